@@ -113,3 +113,9 @@ max = 4.0
 [[goal]]
 figure = "bench_sample_latency_cycles"
 max = 12
+
+# frozen outline: 4:1 at 46% starting utilization, die 5004.80 x 1251.20 um
+[[goal]]
+figure = "die_area_um2"
+min = 6262000
+max = 6262010
