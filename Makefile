@@ -1,4 +1,5 @@
 BUILD := build/flow
+export FLOW_BUILD := $(BUILD)
 DESIGN := baradero_sce
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8

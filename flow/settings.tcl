@@ -1,6 +1,7 @@
 # design and views
 set design baradero_sce
 set build build/flow
+if {[info exists ::env(FLOW_BUILD)]} { set build $::env(FLOW_BUILD) }
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_views $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
