@@ -156,13 +156,22 @@ def unit_amplitude(mode_4k, chan):
     return round(channel.adc_gain(mode_4k) / math.sqrt(power) * FFT_GAIN * math.sqrt(n))
 
 
-def carriers_case(folder, mode_4k, guard, count, paths, early, seed, first_symbol, qam16, snr_db):
+def carrier_symbols(mode_4k, guard, count, paths, early, seed, first_symbol, qam16, snr_db):
+    """FFT-engine carriers of count symbols, each window early samples before its guard end."""
     length = ofdm.symbol_length(mode_4k, guard)
     g = ofdm.guard_length(mode_4k, guard)
     symbols = symbols_for(mode_4k, guard, count + 1, seed, first_symbol, qam16)
     chan = Channel(paths, snr_db=snr_db, seed=seed, timing=0.0)
     signal = received(mode_4k, guard, symbols, chan, (count + 1) * length)
     x_i, x_q = adc_samples(mode_4k, chan, signal)
+    carriers = [fft_engine(x_i, x_q, s * length + g - early, mode_4k) for s in range(count)]
+    return carriers, chan
+
+
+def carriers_case(folder, mode_4k, guard, count, paths, early, seed, first_symbol, qam16, snr_db):
+    length = ofdm.symbol_length(mode_4k, guard)
+    carriers, chan = carrier_symbols(mode_4k, guard, count, paths, early, seed, first_symbol, qam16,
+                                     snr_db)
 
     model = carrier_path.CarrierPath(mode_4k, INTERP_TAPS)
     kmax = ofdm.last_carrier(mode_4k)
@@ -174,7 +183,7 @@ def carriers_case(folder, mode_4k, guard, count, paths, early, seed, first_symbo
     dmp_words = []
     status_words = []
     for s in range(count):
-        y_i, y_q = fft_engine(x_i, x_q, s * length + g - early, mode_4k)
+        y_i, y_q = carriers[s]
         carrier_words.append(vectors.pack_carriers(y_i, y_q, first, last))
         out = model.symbol(y_i, y_q)
         dmp_words.append(vectors.pack_demapper(out["pilot"], out["tps"], out["first"],
@@ -311,6 +320,37 @@ def window_move(folder):
     paths = [Echo(0, 1.0), Echo(6, 0.3j)]
     return adc_case(folder, False, 0, 24, cfo=0.15, sco=0, timing=632.0, paths=paths,
                     snr_db=30, seed=61, first_symbol=20, qam16=True, deadline_symbols=7, tx=True)
+
+
+RAMP_MOVE = 4
+
+
+@case
+def window_ramp(folder):
+    # carriers for the windows of window_move, played in place of the transform, so that the
+    # symbol of a window move can be checked bit for bit; ramp.hex holds that symbol for a move
+    # of -4 and +4 samples at each window from 1 on, with no move before it
+    settings = dict(mode_4k=False, guard=0, count=9, paths=[Echo(0, 1.0), Echo(6, 0.3j)], early=2,
+                    seed=62, first_symbol=20, qam16=True, snr_db=30)
+    params = carriers_case(folder, **settings)
+    carriers, _ = carrier_symbols(**settings)
+    words = []
+    for first in range(1, settings["count"]):
+        for move in (-RAMP_MOVE, RAMP_MOVE):
+            model = carrier_path.CarrierPath(False, INTERP_TAPS)
+            for s in range(first):
+                assert not model.symbol(*carriers[s])["int_valid"]
+            out = model.symbol(*carriers[first], move=move)
+            assert not out["int_valid"]
+            words.append(vectors.pack_demapper(out["pilot"], out["tps"], out["first"],
+                                               out["yh_i"], out["yh_q"], out["h2"]))
+    vectors.write_lines(folder / "ramp.hex", np.concatenate(words), 12,
+                        "window w = 1.. of a move by -4, then +4, each one symbol of dmp.hex words")
+    params.update(ramp_first=1, ramp_last=settings["count"] - 1, ramp_move=RAMP_MOVE)
+    vectors.write_params(folder / "params.hex", params, [
+        "first_symbol", "symbols", "amplitude", "taps", "early", "snr_db", "seed", "ramp_first",
+        "ramp_last", "ramp_move"])
+    return params
 
 
 @case

@@ -2344,6 +2344,121 @@ module baradero_sce_tb;
       end
     end
     if (moves == 0) fail("window_move: no window move happened, so the ramp was not exercised");
+    window_ramp_exact();
+  endtask
+
+  // The same acquisition again from reset, with the carriers of window_ramp played into the windows
+  // in place of the transform. The windows before the first move must give the words of dmp.hex,
+  // and the window of the move the words of ramp.hex for its window and step, bit for bit.
+  logic [47:0] ramp_expected [1 << 16];
+  int          ramp_symbols;
+  int          ramp_played;
+
+  task automatic window_ramp_exact();
+    bit ok;
+    realtime lock_time;
+    realtime start_time;
+    int carriers;
+    int ramp_first;
+    int ramp_last;
+    int ramp_step;
+    int windows;
+    int moved;
+    int step;
+    int base;
+    int bad;
+    int n;
+    int k;
+    int j;
+
+    load_case("window_ramp", 1'b0, 1'b0, 1'b1, 1'b1, ok);
+    if (!ok) return;
+    carriers = last_carrier_of(case_mode) + 1;
+    ramp_symbols = case_car_count / carriers;
+    ramp_first = word(23);
+    ramp_last = word(24);
+    ramp_step = word(25);
+    if (ramp_last - ramp_first + 1 <= 0 || 2 * (ramp_last - ramp_first + 1) * carriers > (1 << 16)) begin
+      fail("window_ramp: ramp.hex is longer than the bench holds");
+      return;
+    end
+    $readmemh("tests/cases/window_ramp/ramp.hex", ramp_expected, 0, 2 * (ramp_last - ramp_first + 1) * carriers - 1);
+
+    // back to reset, where the demapper outputs may fall
+    u_adc.mode = ADC_IDLE;
+    u_dmp.have_word = 1'b0;
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_sleep_n = 1'b0;
+    #(2000.0);
+    u_fft.transform_enable = 1'b0;
+    u_fft.flush_queue();
+    u_fft.windows_done = 0;
+    u_adc.sent_count = 0;
+    u_smp.count = 0;
+    u_dmp.count = 0;
+    u_dmp.resync();
+
+    ramp_played = 0;
+    fork
+      begin
+        wait (u_fft.transform_enable);
+        u_fft.transform_enable = 1'b0;
+        while (ramp_played < ramp_symbols) begin
+          wait (u_fft.windows_done > ramp_played);
+          queue_file_symbol(ramp_played, cycle + FFT_LATENCY, u_fft.next_phase());
+          ramp_played++;
+        end
+      end
+    join_none
+    acquire("window_move", 0, 1'b0, 1, NOMINAL_SLEEP_NS / 16.0, ok, lock_time, start_time);
+    if (!ok) return;
+    wait (u_adc.file_ended);
+    wait_cycles(FFT_LATENCY + 4 * carriers + 2000);
+
+    windows = 0;
+    moved = 0;
+    step = 0;
+    for (j = 0; j < u_smp.count && windows < 4096; j++) begin
+      if (!u_smp.log_start[j]) continue;
+      window_start[windows] = j;
+      if (windows > 0 && moved == 0 && window_start[windows] - window_start[windows - 1] != case_symbol) begin
+        moved = windows;
+        step = window_start[windows] - window_start[windows - 1] - case_symbol;
+      end
+      windows++;
+    end
+    if (moved == 0) begin
+      fail("window_ramp: no window move in the second acquisition");
+      return;
+    end
+    note($sformatf("window_ramp: window %0d moved by %0d samples", moved, step));
+    if (moved < ramp_first || moved > ramp_last || moved >= ramp_symbols || (step != ramp_step && step != -ramp_step)) begin
+      fail($sformatf("window_ramp: ramp.hex has no words for a move of %0d at window %0d", step, moved));
+      return;
+    end
+    if (u_dmp.count < (moved + 1) * carriers) begin
+      fail($sformatf("window_ramp: %0d demapper words, %0d expected by window %0d", u_dmp.count,
+                     (moved + 1) * carriers, moved));
+      return;
+    end
+
+    for (n = 0; n <= moved; n++) begin
+      base = 2 * (moved - ramp_first) + (step > 0);
+      bad = 0;
+      for (k = 0; k < carriers; k++) begin
+        if (u_dmp.received[n * carriers + k] !== (n < moved ? u_dmp.expected[n * carriers + k]
+                                                            : ramp_expected[base * carriers + k])) begin
+          if (bad < 4) fail($sformatf("window_ramp: window %0d carrier %0d is %012h, expected %012h", n, k,
+                                      u_dmp.received[n * carriers + k],
+                                      n < moved ? u_dmp.expected[n * carriers + k] : ramp_expected[base * carriers + k]));
+          bad++;
+        end
+      end
+      note($sformatf("window_ramp: window %0d, move %0d, %0d of %0d words differ", n, n == moved ? step : 0, bad,
+                     carriers));
+    end
   endtask
 
   // run selection
