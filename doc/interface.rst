@@ -121,7 +121,12 @@ has N samples. After a sleep has cut a window, the block sends no sample until t
 
 The FFT engine returns the active carriers of every transformed window in order, k = 0 to Kmax
 (1,704 in 2K, 3,408 in 4K), with ``fft_car_first`` on k = 0 and ``fft_car_last`` on k = Kmax, and at
-most one ``fft_car_valid`` in any four core cycles, at any phase. Carrier k is the bin k - Kmax/2 of the
+most one ``fft_car_valid`` in any four core cycles, at any phase. The first carrier of a window comes
+no earlier than 64 core cycles after the last carrier of the window before it. An engine that takes a
+window's N samples at the port rate before it returns the window's carriers leaves more than a
+thousand cycles there. The Doppler measurement of a symbol is closed 17 cycles after its last carrier
+(``sce_cpilot``), and a next symbol that began within that time would be counted with the wrong
+symbol parity. Carrier k is the bin k - Kmax/2 of the
 transform, scaled as round(8 / sqrt(N) x sum of x(n) exp(-j 2 pi (k - Kmax/2) n / N)) and saturated to
 17 bits, where x is the sample on the FFT port.
 
@@ -276,6 +281,8 @@ Requests that meet
      - The sample is dropped and never reaches the FFT port.
    * - ``fft_car_valid`` twice within four core cycles
      - Not allowed by the FFT engine's rules; the outcome is not specified.
+   * - ``fft_car_first`` within 64 core cycles of the previous ``fft_car_last``
+     - Not allowed by the FFT engine's rules; the Doppler class of either symbol is not specified.
 
 Reset of one domain alone
 -------------------------

@@ -14,6 +14,7 @@ module sce_tb_fft_model (
   timeprecision 1fs;
 
   localparam int QUEUE_DEPTH = 1 << 16;
+  localparam int SYMBOL_GAP = 64;
   localparam real PI = 3.14159265358979323846;
 
   int          errors;
@@ -53,6 +54,7 @@ module sce_tb_fft_model (
   int          symbols_sent;
   int          last_drive_cycle;
   int          last_valid_cycle;
+  int          last_end_cycle;
 
   initial begin
     errors = 0;
@@ -79,6 +81,7 @@ module sce_tb_fft_model (
     symbols_sent = 0;
     last_drive_cycle = -100;
     last_valid_cycle = -100;
+    last_end_cycle = -1000;
     fft_car_i = '0;
     fft_car_q = '0;
     fft_car_valid = 1'b0;
@@ -222,6 +225,11 @@ module sce_tb_fft_model (
         fail($sformatf("fft_car_valid %0d cycles after the previous one", cycle - last_valid_cycle));
       end
       last_valid_cycle = cycle;
+      if (fft_car_first && cycle - last_end_cycle < SYMBOL_GAP) begin
+        fail($sformatf("fft_car_first %0d cycles after the previous fft_car_last, at least %0d", cycle - last_end_cycle,
+                       SYMBOL_GAP));
+      end
+      if (fft_car_last) last_end_cycle = cycle;
     end
 
     if (fft_smp_valid && $realtime > 0.5) begin
