@@ -126,6 +126,8 @@ handoff: $(FINAL).gds $(FINAL).def
 ci:
 	python3 -m pytest -q model
 	python3 scripts/gen_sine_table.py --check
+	python3 tests/mutants/prove.py
+	python3 tests/mutants/prove.py --bad
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv-place

@@ -42,7 +42,8 @@ PASS``. Together the runs take about 34 s in Verilator.
      - DR13
    * - ``carriers_2k``, ``carriers_4k``
      - demapper words bit for bit against the model, carriers at each of the four slot phases,
-       spacing assertion on ``fft_car_valid``, edge carriers
+       spacing assertions on ``fft_car_valid`` and from ``fft_car_last`` to the next
+       ``fft_car_first`` (in every run), edge carriers
      - DR10, DR12
    * - ``acq_2k``, ``acq_4k``
      - closed-loop acquisition: lock time, window position against the true timing, frequency word;
@@ -51,7 +52,9 @@ PASS``. Together the runs take about 34 s in Verilator.
      - DR5
    * - ``window_move``
      - closed loop with window moves; the equalized carriers against the transmitted points (MER
-       above 20 dB) after each move
+       above 20 dB) after each move; then a second acquisition from reset with the model's carriers
+       played into the windows, and the demapper words up to and including the first moved window
+       bit for bit against the model
      - DR11, R2.2
    * - ``resets``
      - each reset alone in mid-traffic, an access or sample in the first cycle after its release,
@@ -105,11 +108,16 @@ Own scripts
    * - equivalence
      - ``make equiv-synth``, ``make equiv-place``
      - proves the synthesized and the placed netlists equal to the RTL
+   * - mutant proofs
+     - ``python3 tests/mutants/prove.py``
+     - proves that mutants 3, 103 and 111 of the sign-off draw change nothing that the design reads,
+       and with ``--bad`` that each proof fails without its assumption
 
 Continuous integration
 ----------------------
 
-``make ci`` runs the model's tests, the check of the RTL sine tables against their formula, ``signoff
+``make ci`` runs the model's tests, the check of the RTL sine tables against their formula, the
+mutant proofs, ``signoff
 run --only lock,design,bench,mutants,coverage``, the flow through placement (whose mode checks stop it
 on an unconstrained endpoint or a constraint that matches nothing, and whose placement stops on an
 illegal macro or an unconnected supply), the equivalence of the placed netlist, ``signoff run
