@@ -27,3 +27,5 @@ is in reset while the clock runs, so it takes 0 before the release. The ramp sin
 carrier runs are open loop with the lock detector idle. Of the control survivors, ``win_start_next``
 without reset and the inverted ``peak_hi`` in a dropped report look unobservable, one needs a pass cut
 by a history restart and one needs back-to-back symbols, which a real FFT does not deliver.
+
+Record M2 answers the survivors of the whole sign-off S4.

@@ -128,3 +128,7 @@ Sign-off runs
      - L16
      - SIGNOFF PASS, 29 checks passed
      - none
+   * - M2
+     - RTL of L16, bench of 7d4eedf
+     - mutants only: PASS, 29 of 30 (96.7%) and 16 of 20 (80%)
+     - none; the survivors 3, 96, 103, 106 and 111 are answered in record M2
