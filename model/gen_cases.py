@@ -304,6 +304,41 @@ def resume(folder):
                     period=4)
 
 
+# One period of four symbols for the restart set, played in a loop. Each carrier offset makes the
+# phase advance a whole number of cycles over the period.
+
+@case
+def restart_2k_g16(folder):
+    paths = [Echo(0, 1.0), Echo(14, 0.25 + 0.3j)]
+    return adc_case(folder, False, 1, 4, cfo=20 / 17, sco=0, timing=4 * 2176.0, paths=paths,
+                    snr_db=25, seed=71, first_symbol=0, qam16=True, deadline_symbols=2,
+                    period=4)
+
+
+@case
+def restart_2k_g8(folder):
+    paths = [Echo(0, 1.0), Echo(27, -0.3 + 0.2j)]
+    return adc_case(folder, False, 2, 4, cfo=-14 / 9, sco=0, timing=4 * 2304.0, paths=paths,
+                    snr_db=25, seed=72, first_symbol=0, qam16=True, deadline_symbols=2,
+                    period=4)
+
+
+@case
+def restart_4k_g32(folder):
+    paths = [Echo(0, 1.0), Echo(19, 0.3 + 0.3j)]
+    return adc_case(folder, True, 0, 4, cfo=40 / 33, sco=0, timing=4 * 4224.0, paths=paths,
+                    snr_db=25, seed=73, first_symbol=0, qam16=False, deadline_symbols=2,
+                    period=4)
+
+
+@case
+def restart_4k_g4(folder):
+    paths = [Echo(0, 1.0), Echo(70, 0.2 - 0.35j)]
+    return adc_case(folder, True, 3, 4, cfo=-0.6, sco=0, timing=4 * 5120.0, paths=paths,
+                    snr_db=25, seed=74, first_symbol=0, qam16=False, deadline_symbols=2,
+                    period=4)
+
+
 @case
 def window_move(folder):
     # every guard end lies midway between two block ends of the correlator when smp_count runs
