@@ -75,7 +75,9 @@
       "tb/sce_tb_reg_host.sv",
       "tb/baradero_sce_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -1879,77 +1879,7 @@ module baradero_sce_tb;
     if (windows < 1) fail($sformatf("%s: no window after lock", what));
   endtask
 
-  task automatic run_restart();
-    bit ok;
-    realtime lock_time;
-    realtime start_time;
-    realtime burst_start;
-    realtime lock_at;
-    realtime bound;
-    int out_first;
-    int skip;
-    int sent_match;
-    int b;
-    int j;
-    int symbols_at;
-    logic [31:0] status;
-    int offs [4];
-    int leads [4];
-    real delays [4];
-    int phases [4];
-
-    watchdog_ns = 120.0e6;
-    acquire("restart", 1, 1'b1, 0, NOMINAL_SLEEP_NS / 16.0, ok, lock_time, start_time);
-    if (!ok) return;
-    if (case_mode) begin
-      fail("the restart case must be 2K");
-      return;
-    end
-    calibration_check();
-    bound = word(20) * SAMPLE_NS;
-
-    // Burst 1 has a wake lead of 2 with the adc back at once, so samples arrive well before the core
-    // clock starts. Burst 3 is off for 260 symbols, so every estimate age saturates, and the middle of
-    // its count runs on a 16 times faster sleep clock.
-    offs[0] = 64;
-    offs[1] = 400;
-    offs[2] = 2500;
-    offs[3] = $rtoi(260.0 * case_symbol * SAMPLE_NS / sleep_period);
-    leads[0] = 6;
-    leads[1] = 2;
-    leads[2] = 12;
-    leads[3] = 8;
-    delays[0] = 1.3;
-    delays[1] = 0.02;
-    delays[2] = 7.7;
-    delays[3] = 2.5;
-    phases[0] = 1;
-    phases[1] = 3;
-    phases[2] = 0;
-    phases[3] = 2;
-
-    for (b = 0; b < 4; b++) begin
-      symbols_at = u_dmp.symbols;
-      restart_burst($sformatf("burst %0d (off %0d, lead %0d)", b, offs[b], leads[b]), offs[b], leads[b], delays[b],
-                    phases[b], 0, b == 3 ? 16 : 1, bound, ok, out_first, skip, sent_match, burst_start, lock_at);
-      if (!ok) return;
-      if (!seen_states[STATE_RESUME]) fail($sformatf("burst %0d did not start in resume", b));
-      if (seen_states[STATE_SEARCH] || seen_states[STATE_VERIFY]) fail($sformatf("burst %0d fell back to acquisition", b));
-      for (j = 0; j < 400000 && u_smp.starts == 0; j++) @(posedge clk_core);
-      #(1.1 * case_symbol * SAMPLE_NS);
-      finish_burst($sformatf("burst %0d", b), out_first, skip, sent_match, lock_at);
-      for (j = 0; j < 3; j++) reg_read(REG_STATUS, status);
-      if (status[6] !== 1'b0) fail($sformatf("burst %0d: the elastic buffer overflowed (STATUS %08h)", b, status));
-      if (b == 3) begin
-        for (j = 0; j < 40000 && u_dmp.symbols <= symbols_at + 1; j++) @(posedge clk_core);
-        if (u_dmp.symbols <= symbols_at + 1) begin
-          fail("no whole symbol out of the demapper port after the long off time");
-        end else if (u_dmp.last_symbol_h2_zero > (last_carrier_of(case_mode) + 1) / 10) begin
-          fail($sformatf("after 260 symbols off, %0d carriers come out with no channel", u_dmp.last_symbol_h2_zero));
-        end
-      end
-    end
-  endtask
+  `include "sce_tb_restart.svh"
 
   task automatic run_resume_offset();
     bit ok;
