@@ -13,5 +13,5 @@ bench_build = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -
 bench_run = $(1)/bench $(2) +period_ns=13.333
 
 # one four-state run, one thread and a fixed seed: sources, plusargs
-bench_four_state = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads 1 --seed 1 --timescale 1ns/1ps -Itb \
+bench_four_state = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps -Itb \
 	--top baradero_sce_tb $(1) $(BENCH_KIT) $(2) +period_ns=13.333
