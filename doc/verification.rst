@@ -63,9 +63,8 @@ PASS``. Together the runs take about 34 s in Verilator.
        4K sleep longer than a symbol whose resume must lock without a search
      - DR7, DR8, R2.3
    * - ``restart``
-     - bursts across off lengths and adc restart phases: no sample lost or repeated from burst start,
-       lock within two 2K symbols, wake lead of two sleep cycles with an early ADC restart, a long off
-       time with the channel state still used
+     - three runs of the restart set (``g32_worst``, ``g16_late``, ``g4_worst``), each from
+       power-on, described under *Restart runs*
      - DR4, DR5, DR15, R2.1, R2.4
    * - ``resume_offset``
      - a resume context 100 samples off locks within the bound, one 1,000 samples off falls back and
@@ -76,6 +75,102 @@ PASS``. Together the runs take about 34 s in Verilator.
        release, two configuration writes while the core clock is stopped with the status registers
        held, and CALIBRATION against its exact value from the bench's clock periods
      - DR14, R2.6
+
+Restart runs
+------------
+
+The restart requirement is checked by a set of 28 runs of the bench, each a separate simulation
+selected by ``+test=restart +restart=NAME``. Every run starts warm, as the host brings the block
+there. It writes a resume context through the register port (CONTEXT_TIMING, CONTEXT_CFO and
+CONTEXT_MISC with bit 16), starts the ADC, waits for the lock on that context and one more window,
+and issues a sleep command just after a window start, so the sleep entry ends that window. The
+sleep clock is nominal and no calibration window completes, so CALIBRATION keeps its reset value,
+which is exact for the bench's clocks.
+
+The run's phases are set from the bench. Holding one rising edge of the sleep clock after the drain
+(by less than one and a half sleep cycles) places the off count against the signal, and moving the
+off length by up to twelve sleep cycles then gives burst start at a chosen sample position in the
+symbol. Off lengths above 100 sleep cycles run the middle of the count on a sleep clock whose cycle
+is exactly 279 samples shorter, and the ADC source moves its signal on by those samples when it
+restarts. An early ADC comes back during the wake lead, with its first edge at a chosen phase of the
+core clock and the capture that must be burst start 205 ns after the count end. A late ADC comes
+back after the count end with a lead of 0.
+
+Each run counts core cycles from the end of the off count to its last check and fails at 50,000 or
+more. Its checks are:
+
+* the sleep entry at the window end with every carrier out, ``tuner_pwr_req`` falling three sleep
+  cycles after the held edge and rising W sleep cycles before the count end, both valids low while
+  the core clock is stopped;
+* the two samples read before the sleep leave the FFT port first and continue the samples before
+  the sleep, and then every ADC sample from burst start reaches the FFT port exactly once and in
+  order up to the lock, matched by magnitude against the samples that the source drove;
+* burst start lies between the core clock's start and the opening of the write side (eight core
+  cycles and three ADC edges after the count end, or six ADC edges after a late ADC's first edge),
+  so no sample taken after the opening is lost and none taken before it is delivered;
+* the burst starts in resume and never searches, and the lock, read from STATUS, comes within two
+  2K symbols of burst start, 2(2048 + G) samples for the guard fraction of the run (up to five
+  samples late, from the status snapshot and the register read);
+* every window start of the burst lies in the case's ISI-free part, and STATUS shows no overflow;
+* in the two runs whose off time ages every estimate past 254 symbols, fewer than a tenth of the
+  carriers of the first symbol after the wake come out without a channel.
+
+Every output is checked for X and Z on every core cycle after 50 ns, and the whole set also
+runs in the four-state simulator. The runs of the set are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Off length (sleep cycles)
+     - What they cover
+   * - ``*_shortest``, ``g8_short``
+     - 3 and 5
+     - 3 is the shortest count that the handshake does not lengthen (from *Sleep and resume*; no
+       run goes below it)
+   * - ``*_worst``, ``*_edge``, ``*_band*``, ``*_quarter``, ``*_late``
+     - 40 to 900
+     - burst start just before and just after the position at which the resume peak moves to the
+       next symbol, found by sweeps with ``+restart_position=N``, and the ADC back before and after
+       the core clock
+   * - ``*_ages``
+     - 1,940 (2K, G = N/32) and 2,340 (G = N/4)
+     - every estimate age saturates, and the channel is still used
+   * - ``*_longest``
+     - 256 G: 16,384 to 262,144
+     - the longest off time of *Sleep and resume* (Accuracy), on the compressed sleep clock
+
+Each 2K guard interval and 4K at G = N/32 and N/4 are covered, from the repeating cases of
+``tests/cases``. The 4K runs report their lock against two 2K symbols at the same guard fraction,
+and the floor of one agreeing peak is N + G/4 samples (4,128 at G = N/32, 4,352 at G = N/4).
+
+``make restart-set`` runs the set in the two-state model, two runs at a time (37 s), and ``make
+restart-four-state`` in the four-state simulator, one run at a time (46 s). Both fail when a run
+fails and its miss is not listed in ``signoff/pending``. ``make restart-table`` writes the table below from their logs,
+and ``make restart-faults`` shows that the checks fail on bad input. A sample dropped from the FFT
+port's view of ``g32_worst`` and a sample repeated in it each fail the run with a lost or repeated
+sample, and ``tuner_pwr_req`` forced to X for three core cycles fails the four-state run with an
+unknown output.
+
+.. include:: restart_runs.rst
+
+Twenty runs pass in both simulators, with the same figures. The misses are listed in
+``signoff/pending``:
+
+* ``restart_band_2k``. In 2K at G = N/32, burst start 36 to 48 samples into the guard interval makes
+  the first resume range report a peak below both thresholds, and the detector falls back to full
+  search (``g32_band``, ``g32_band_end``). A sweep of ``g32_band`` put position 32 on its own guard
+  and 49 on the next symbol, and positions 33 to 35 were not run. The guards from N/16 to N/4 show no such band in their sweeps.
+* ``restart_lock_4k``. Six of the eight 4K runs lock after two 2K symbols. Only the positions just
+  before the move to the next symbol (``k32_edge``, ``k4_edge``) lock in time.
+* ``restart_cycles_4k``. The 4K runs that lock on the symbol after burst start also run past
+  50,000 core cycles.
+
+The sweeps that placed the worst positions moved burst start in steps of one to 32 samples around the
+quarter-guard point at one block alignment each, so a worse alignment may exist. The warm start uses
+a context that the bench computes from the case, not one read back from an earlier burst. A debug
+build that probed the correlator (not kept) showed the predicted resume peak two samples after
+the true one in the G = N/32 runs, which the first peak after the lock corrects.
 
 Own scripts
 -----------

@@ -5,7 +5,7 @@ RESTART_RUNS := $(shell sed -n 's/^ *"\([a-z0-9_]*\)": restart_set.*/\1/p' tb/sc
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 # the memory model reports every access, which the logs leave out
-quiet_memory = grep -v ' \(Reading\|Writing\) '
+quiet_memory = grep -v -E "^ *[0-9]+ (Reading|Writing) "
 
 .PHONY: restart-set restart-four-state restart-table restart-faults
 
@@ -22,11 +22,12 @@ restart-set: $(RESTART)/model/bench
 	  '$(call bench_run,$(RESTART)/model,+test=restart +restart={}) | $(quiet_memory) > $(RESTART)/two_state/{}.log'
 	python3 scripts/restart_table.py $(RESTART)/two_state
 
-# the same runs in four states, where any X or Z on an output after reset fails the run
+# the same runs in four states, one at a time because each takes more than one core, where any X
+# or Z on an output after reset fails the run
 restart-four-state:
 	rm -rf $(RESTART)/four_state
 	mkdir -p $(RESTART)/four_state
-	printf '%s\n' $(RESTART_RUNS) | xargs -P 2 -I{} sh -c \
+	printf '%s\n' $(RESTART_RUNS) | xargs -P 1 -I{} sh -c \
 	  '$(call bench_four_state,$(BENCH_SOURCES),+test=restart +restart={}) 2>&1 | $(quiet_memory) > $(RESTART)/four_state/{}.log'
 	python3 scripts/restart_table.py $(RESTART)/four_state
 

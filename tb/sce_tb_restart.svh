@@ -583,6 +583,7 @@
           end
         join_none
       end
+      void'($value$plusargs("restart_position=%d", restart_position));
       restart_one(ok);
       adc_text = "early";
       if (restart_adc_late) adc_text = "late";
