@@ -7,6 +7,12 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set band_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+}
+
 proc pin_x {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -50,13 +56,14 @@ set sinks [lsort -integer -index 0 $sinks]
 set west [lindex $sinks 0 0]
 set span [expr {[lindex $sinks end 0] - $west + 1}]
 
-# The gate drives one trunk buffer to each side, and that buffer both
-# branches of its half; the nearer branch leaves earlier only by the wire
-# between them.
+# The gate drives one trunk buffer for each branch of the next level,
+# side by side at the root, so that every buffer drives one branch alone:
+# a buffer that drove both branches of its half saw about 0.4 pF and its
+# far load a slew over 0.5 ns.
 set gate_width [[$gate getMaster] getWidth]
 set driving {}
-foreach index {0 1} side {-1 1} {
-  set inst [put_cell clk_core_trunk_0_$index $trunk_cell [expr {$root_x + $side * $gate_width}] $band_y]
+foreach index {0 1 2 3} offset {-2 -1 1 2} {
+  set inst [put_cell clk_core_trunk_0_$index $trunk_cell [expr {$root_x + $offset * $gate_width}] $band_y]
   [$inst findITerm A] connect $gated
   lappend driving $inst
 }
@@ -66,10 +73,17 @@ for {set level 2} {$level <= $levels} {incr level} {
   set nodes [expr {1 << $level}]
   set next {}
   for {set index 0} {$index < $nodes} {incr index} {
-    set parent [lindex $driving [expr {$index / 2}]]
+    set parent [lindex $driving [expr {$level == 2 ? $index : $index / 2}]]
     set name [expr {$level < $levels ? "clk_core_trunk_${level}_$index" : "clk_core_tap_$index"}]
     set x [expr {$west + ($index + 0.5) * $span / $nodes}]
-    set inst [put_cell $name $trunk_cell $x $band_y]
+    # A branching node stands at its child nearer the root, which shortens
+    # the root buffer's run without lengthening its own, and each level
+    # keeps a row of gcells of its own on the band.
+    if {$level < $levels} {
+      set step [expr {$span / (4.0 * $nodes)}]
+      set x [expr {abs($x - $step - $root_x) < abs($x + $step - $root_x) ? $x - $step : $x + $step}]
+    }
+    set inst [put_cell $name $trunk_cell $x [expr {$band_y + [lindex $trunk_rows $level] * $dbu}]]
     set net [[$parent findITerm X] getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "[$parent getName]_out"]
@@ -124,21 +138,47 @@ foreach sink $adc_sinks {
 }
 puts "adc tree: $moved cells moved to x [expr {$adc_x / $dbu}] um"
 
+# The clock climbs from the pin to the band through an inverter pair of
+# its own: one at the pin, one beside the root gate that drives the gate
+# and the free-running flops, which stand there too. Left to the tree
+# builder, this stage took two to five levels, as the placer had put those
+# flops.
+set port_net [$block findNet clk_core]
+set root_loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set pin_box [$clock_pin getBBox]
+set pin_y [expr {[$pin_box yMin] < $band_y ? [$core yMin] : [$core yMax] - round($row_height * $dbu)}]
+set climb [put_cell clk_core_root_0 [lindex $root_cells 0] $root_x $pin_y]
+set feed [put_cell clk_core_root_1 [lindex $root_cells 1] [expr {$root_x + 3 * $gate_width}] $band_y]
+[$climb findITerm A] connect $port_net
+set climb_net [odb::dbNet_create $block clk_core_root_0_out]
+$climb_net setSigType CLOCK
+[output_of $climb] connect $climb_net
+[$feed findITerm A] connect $climb_net
+set feed_net [odb::dbNet_create $block clk_core_root_1_out]
+$feed_net setSigType CLOCK
+[output_of $feed] connect $feed_net
+foreach iterm $root_loads {
+  $iterm disconnect
+  $iterm connect $feed_net
+  if {[$iterm getInst] ne $gate} { put_cell [[$iterm getInst] getName] "" [expr {$root_x + 4 * $gate_width}] $band_y }
+}
+set root_pair [list $climb $feed]
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach inst [concat [list $gate] $trunk] { $inst setPlacementStatus FIRM }
-set_dont_touch [lmap inst $trunk { get_cells [$inst getName] }]
+foreach inst [concat [list $gate] $root_pair $trunk] { $inst setPlacementStatus FIRM }
+set_dont_touch [lmap inst [concat $root_pair $trunk] { get_cells [$inst getName] }]
 
-# The trunk runs on met3 and met4 at twice the width and spacing, so that
-# its long branches stay fast and sharp.
+# The trunk runs on met3 and met4 at twice the width and three times the
+# spacing, so that its long branches stay fast and sharp.
 set_routing_layers -signal $signal_layers -clock $trunk_layers
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach inst [lrange $trunk 0 end-$trunk_taps] {
-  assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
+create_ndr -name clock_trunk -width *$trunk_ndr_width -spacing *$trunk_ndr_spacing
+foreach inst [concat [list $climb] [lrange $trunk 0 end-$trunk_taps]] {
+  assign_ndr -ndr clock_trunk -net [[[output_of $inst] getNet] getName]
 }
 
 # trees below the taps and on the other clocks
-clock_tree_synthesis -clk_nets [concat clk_core [lmap net $tap_nets { $net getName }] clk_adc clk_reg clk_sleep] \
+clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] clk_adc clk_reg clk_sleep] \
   -distance_between_buffers $clock_buffer_distance {*}$::env(TREE_OPTIONS)
 detailed_placement
 

@@ -81,8 +81,15 @@ set scan_stripe 20.0
 # clock tree; the trunk taps split the core clock's sinks into equal spans
 # along the band
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
+# inverter pair that takes the core clock from its pin up to the root gate
+set root_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set trunk_taps 8
+# offset of each trunk level from the band's centre line in um, three
+# gcells apart
+set trunk_rows {0.0 0.0 20.7 -20.7}
 set trunk_layers met3-met4
+set trunk_ndr_width 2
+set trunk_ndr_spacing 3
 set tap_max_slew 0.35
 set tap_delay_cell sky130_fd_sc_hd__clkbuf_2
 set tap_delay_step 0.15
