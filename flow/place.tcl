@@ -104,6 +104,38 @@ repair_tie_fanout -separation 2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
+set screens {}
+# Hot spots. A trial global route finds the gcells over the router's
+# adjusted capacity, where logic has gathered more pins than the wires
+# above can serve; a screen over each, with a margin, spreads that logic
+# in one more incremental placement.
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+file mkdir $build/place/reports
+global_route -congestion_report_file $build/place/reports/trial_congestion.rpt -allow_congestion
+set file [open $build/place/reports/trial_congestion.rpt]
+set hot 0
+foreach line [split [read $file] \n] {
+  if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> lx ly ux uy]} continue
+  set margin [expr {$hot_spot_margin * $dbu}]
+  set screen [odb::dbBlockage_create $block [expr {round($lx * $dbu - $margin)}] [expr {round($ly * $dbu - $margin)}] \
+    [expr {round($ux * $dbu + $margin)}] [expr {round($uy * $dbu + $margin)}]]
+  $screen setMaxDensity $hot_spot_density
+  lappend screens $screen
+  incr hot
+}
+close $file
+puts "hot spots: $hot gcells over capacity in the trial route"
+if {$hot > 0} {
+  global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+  foreach screen $screens { odb::dbBlockage_destroy $screen }
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
+check_placement
 global_connect
 
 # Every macro sits fixed inside the core on the site grid, apart from the
