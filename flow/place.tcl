@@ -11,68 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
 set band_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
-
-# End zones. The adc side of the elastic buffer, with its synchronizers
-# and the adc reset synchronizer, is fenced against the adc pins on the
-# west edge, and the register side of the register file against the
-# register port on the east edge. Each fence spans the band and is as wide
-# as its cells need at the zone density. The members are the registers of
-# the zone's clock and the logic in front of their data pins.
-set band_ly [$core_box yMin]
-set band_uy [$core_box yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMin] > $band_y} {
-    set band_uy [expr {min($band_uy, [$box yMin])}]
-  } else {
-    set band_ly [expr {max($band_ly, [$box yMax])}]
-  }
-}
-set site [expr {round($site_width * $dbu)}]
-foreach {zone clock edge} $end_zones {
-  set flops [all_registers -clock $clock -cells]
-  set cells [get_fanin -to [get_pins -of_objects $flops -filter "name == D"] -flat -only_cells]
-  set members [dict create]
-  foreach cell [concat $flops $cells] {
-    if {[get_full_name $cell] eq ""} continue
-    set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] isSequential] && [lsearch -exact $flops $cell] < 0} continue
-    if {[[$inst getMaster] isBlock]} continue
-    dict set members [$inst getName] $inst
-  }
-  set area 0.0
-  dict for {name inst} $members {
-    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-  }
-  set width [expr {$site * int(ceil($area / ($zone_density * ($band_uy - $band_ly)) / $site))}]
-  if {$edge eq "west"} {
-    set lx [$core_box xMin]
-    set ux [expr {$lx + $width}]
-  } else {
-    set ux [$core_box xMax]
-    set lx [expr {$ux - $width}]
-  }
-  set fence_ux($zone) $ux
-  set region [odb::dbRegion_create $block $zone]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $lx $band_ly $ux $band_uy
-  set group [odb::dbGroup_create $region $zone]
-  dict for {name inst} $members { $group addInst $inst }
-  puts [format "%s: %d cells of %s, %.0f um2, fence %.1f x %.1f um at x %.1f" $zone [dict size $members] $clock \
-    [expr {$area / $dbu / $dbu}] [expr {($ux - $lx) / double($dbu)}] [expr {($band_uy - $band_ly) / double($dbu)}] \
-    [expr {$lx / double($dbu)}]]
-}
-
-# A density screen over the rest of the west end keeps the core clock's
-# sinks east of it, within the trunk's reach, during global placement.
 set screens {}
-if {[info exists fence_ux(adc_zone)]} {
-  set west_screen [odb::dbBlockage_create $block $fence_ux(adc_zone) [$core_box yMin] \
-    [expr {[$core_box xMin] + round($west_screen_edge * $dbu)}] [$core_box yMax]]
-  $west_screen setMaxDensity $west_screen_density
-  lappend screens $west_screen
-}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -94,7 +33,6 @@ source flow/scan_stitch.tcl
 
 # timing-driven placement at the slow corner, from the first one
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
-
 foreach screen $screens { odb::dbBlockage_destroy $screen }
 estimate_parasitics -placement
 repair_design
@@ -103,38 +41,6 @@ repair_tie_fanout -separation 2
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-check_placement
-set screens {}
-# Hot spots. A trial global route finds the gcells over the router's
-# adjusted capacity, where logic has gathered more pins than the wires
-# above can serve; a screen over each, with a margin, spreads that logic
-# in one more incremental placement.
-foreach {layer share} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $share
-}
-set_routing_layers -signal $signal_layers -clock $trunk_layers
-file mkdir $build/place/reports
-global_route -congestion_report_file $build/place/reports/trial_congestion.rpt -allow_congestion
-set file [open $build/place/reports/trial_congestion.rpt]
-set hot 0
-foreach line [split [read $file] \n] {
-  if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> lx ly ux uy]} continue
-  set margin [expr {$hot_spot_margin * $dbu}]
-  set screen [odb::dbBlockage_create $block [expr {round($lx * $dbu - $margin)}] [expr {round($ly * $dbu - $margin)}] \
-    [expr {round($ux * $dbu + $margin)}] [expr {round($uy * $dbu + $margin)}]]
-  $screen setMaxDensity $hot_spot_density
-  lappend screens $screen
-  incr hot
-}
-close $file
-puts "hot spots: $hot gcells over capacity in the trial route"
-if {$hot > 0} {
-  global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
-  foreach screen $screens { odb::dbBlockage_destroy $screen }
-  estimate_parasitics -placement
-  repair_design
-  detailed_placement
-}
 check_placement
 global_connect
 

@@ -76,15 +76,6 @@ set scan_chains_core 5
 # density screens in front of the macros' pin edges, global placement only
 set screen_depth 30.0
 set screen_density 50.0
-# screens over the hot spots of a trial route after legalization
-set hot_spot_margin 10.0
-set hot_spot_density 40.0
-# end-zone fences, sized for their cells at this density, and the west
-# end's screen against core logic, to this distance from the core's edge
-set end_zones {}
-set zone_density 0.5
-set west_screen_edge 650.0
-set west_screen_density 5.0
 set scan_stripe 20.0
 
 # clock tree; the trunk taps split the core clock's sinks into equal spans
