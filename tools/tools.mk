@@ -6,7 +6,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 
 # Options of the tree builder beyond OpenROAD's: skew and sink slew bounds
 # in ns, without which it spends skew on timing. A sink slew aim of 0.3 ns
-# (0.22 before run R3) cut the core clock's insertion by about 0.1 ns.
+# (0.22 before run R3) cut the core clock's insertion by 33 ps.
 tree_options = -max_skew 0.2 -max_slew 0.3
 
 # layout: script, log
