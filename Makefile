@@ -12,6 +12,7 @@ CORNERS := flow/settings.tcl flow/corners.tcl constraints/func.sdc constraints/l
 include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/calibration.mk
 
 .DELETE_ON_ERROR:
 
