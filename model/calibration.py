@@ -158,14 +158,14 @@ class Checker:
         self.result(abs(error) < guard / 8,
                     f"{label}: {rtl_missed} samples advanced, {true_missed:.2f} elapsed, error {error:+.2f} "
                     f"against G/8 = {guard / 8:g} (calibration {cal_ppm:+.3f} ppm)")
-        self.sleeps.append((length, guard, float(run["ppm"]), float(run["jitter_ns"]), error, cal_ppm))
+        self.sleeps.append((length, guard, float(run["ppm"]), float(run["jitter_ns"]), error, cal_ppm, path))
 
     def summary(self):
         if self.sleeps:
-            print("info  off length  G     ppm      jitter ns  error (samples)  calibration (ppm)  G/8  G/2")
-        for length, guard, ppm, jitter, error, cal_ppm in sorted(self.sleeps):
+            print("info  off length  G     ppm      jitter ns  error (samples)  calibration (ppm)  G/8  G/2  log")
+        for length, guard, ppm, jitter, error, cal_ppm, path in sorted(self.sleeps):
             print(f"info  {length:>10}  {guard:<4}  {ppm:+7.2f}  {jitter:9.2f}  {error:+15.2f}  {cal_ppm:+17.3f}  "
-                  f"{guard / 8:<3g}  {guard / 2:g}")
+                  f"{guard / 8:<3g}  {guard / 2:<3g}  {path}")
         for length in sorted({sleep[0] for sleep in self.sleeps}):
             worst = max(abs(sleep[4]) for sleep in self.sleeps if sleep[0] == length)
             print(f"info  off length {length}: worst error {worst:.2f} samples")

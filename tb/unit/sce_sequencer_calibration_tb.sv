@@ -275,14 +275,21 @@ module sce_sequencer_calibration_tb;
     adc_phase = 0;
   end
 
+  // the words change at the falling edge, clear of the buffer's write
   always @(posedge clk_adc) begin
     if (adc_valid) begin
       adc_time[adc_index[9:0]] = $realtime;
     end
-    adc_phase = (adc_phase + 1) % 4;
-    adc_valid <= adc_phase == 0;
-    if (adc_valid) begin
-      adc_index <= adc_index + 24'd1;
+  end
+
+  // a four-state simulator sees a falling edge at time 0, which is not a clock edge
+  always @(negedge clk_adc) begin
+    if (adc_half > 0) begin
+      if (adc_valid) begin
+        adc_index = adc_index + 24'd1;
+      end
+      adc_phase = (adc_phase + 1) % 4;
+      adc_valid = adc_phase == 0;
     end
   end
 
