@@ -166,8 +166,8 @@ item or the project's own script.
      - serious
      - Both window ends are resolved to one core cycle and successive windows are averaged. The
        specification states the longest off time for which the error stays below G/8.
-     - sleep unit test of the calibration; a restart run at the true clock ratio cannot fit in 50,000
-       core cycles, so the long-off-time case rests on the arithmetic in the specification
+     - calibration bench (``make calibration``) at the true clock ratio, off counts up to 262,144
+       sleep cycles with the crystal 20 ppm off
    * - R2.6
      - Core configuration copies returned to reset values after a core reset alone while the register
        file kept the host's values, and writes while the core clock was stopped could hang or be lost.

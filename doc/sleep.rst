@@ -245,6 +245,12 @@ The gap cycles add at most one sample, from the synchronizer offsets at the two 
 which partly cancel, and M is rounded to the sample. The crystal's wander during the off time is not
 measured and adds to these figures.
 
+These bounds are checked at the true clock ratio by the calibration bench of *Baradero-SCE
+verification plan*, which sleeps for every off count of the table with the sleep crystal 20 ppm off
+and each edge moved by up to 13.333 ns. The worst window there was 5.0 units of 1/32 sample
+against the bound of 16.1, and the worst advance error 14.4 samples at 262,144 sleep cycles
+against a G/8 of 128. The bench takes no Farrow skip and no wander of the crystal.
+
 Context
 -------
 

@@ -106,6 +106,93 @@ Own scripts
      - ``make equiv-synth``, ``make equiv-place``
      - proves the synthesized and the placed netlists equal to the RTL
 
+Sleep-clock calibration bench
+-----------------------------
+
+The advance over a long off time rests on ``cal_samples``, which a restart run cannot measure at the
+true clock ratio: one calibration window is 1,024 sleep cycles (2.3 million core cycles) and the
+longest off count is 262,144 sleep cycles. The bench ``sce_sequencer_calibration_tb`` in ``tb/unit/``
+therefore runs the sequencer with only the top's clock control, root gate and elastic buffer around
+it, at 75 MHz core, 36.571 MHz adc (a sample on every fourth edge) and 32.768 kHz sleep. It is not a
+restart run, so the 50,000-cycle bound of the restart target does not apply to it. One run takes about
+33 million core cycles.
+
+The root gate stops the core clock from the end of the sleep entry. The bench then also halts the
+free-running clock and restarts it at a random phase when ``tuner_pwr_req`` rises, which changes only
+its phase, so an off time costs sleep edges alone. The adc clock stops with the tuner and starts again
+40 us after the request, at a random phase. Every edge is placed at an absolute time, so that rounding
+to the 1 ps time step never accumulates over seconds. The adc words carry the sample index, which
+traces every sample read to the time of its adc edge.
+
+A run calibrates over four windows and then sleeps once at each off count below, with the mode and
+guard of that row, two more windows before every later sleep and a wake lead of four sleep cycles.
+The off counts are the longest of the accuracy table in *Sleep and resume* (256 G sleep cycles), after
+a short one.
+
+=============  ======  ============
+Off count      G       Mode
+=============  ======  ============
+2,048          64      2K, G = N/32
+16,384         64      2K, G = N/32
+32,768         128     2K, G = N/16
+65,536         256     2K, G = N/8
+131,072        512     2K, G = N/4
+262,144        1024    4K, G = N/4
+=============  ======  ============
+
+Each run has its own sleep crystal. Its offset is the 20 ppm of finding DR6. The specification gives
+no figure for the sleep clock's jitter, so each edge is moved by a uniform, independent amount within
+plus or minus the figure in the table, which does not accumulate. The crystal's wander during the off
+time and Farrow skips or extra outputs (``sco`` = 0) are not modelled.
+
+========  ======  ==========  ====
+Run       ppm     Jitter      Seed
+========  ======  ==========  ====
+slow      -20     5 ns        1
+fast      +20     5 ns        2
+nominal   0       0           3
+rough     +20     13.333 ns   4
+========  ======  ==========  ====
+
+``python3 -m model.calibration`` reads the bench's log and checks:
+
+* every window value and ``cal_samples`` bit for bit against the model of the window arithmetic and
+  the average, from the window's count and phases as the sequencer held them;
+* every window value against 32 times the samples elapsed between its two sleep edges, within the
+  bound of *Sleep and resume* (4 core cycles and the phase rounding, 16.1 units of 1/32 sample);
+* the resume words bit for bit against the model of the multiplier and divider, from D, C and (Q, R);
+* D = S sleep edges from E0 to E1, ``tuner_pwr_req`` rising W edges before E1, and the first core
+  edge three or four ``clk_core`` cycles after E1;
+* the advance M against the samples elapsed from the last sample before the sleep to burst start,
+  less one, from the times of their adc edges. The error must stay below G/8, the figure that
+  *Sleep and resume* states, which leaves the rest of the resume search of plus or minus G/2.
+
+``make calibration`` runs the four in both the two-state and the four-state simulator (about 4
+minutes with ``make -j2``) and then the check, which also fails on a log that is missing or ends
+early. ``make calibration-fault`` shows the check failing twice. A crystal that moves from +20 to
+-20 ppm during a 2,048-cycle off time gives an error of about 23 samples against G/8 = 8, and an off
+count read one higher by the model gives resume words that differ from the sequencer's.
+
+The worst advance error of either simulator, in samples, from ``make calibration`` at commit
+04516fc:
+
+==========  =====  ======  ======  ========  ======
+Off count   G/8    slow    fast    nominal   rough
+==========  =====  ======  ======  ========  ======
+2,048       8      0.56    0.76    0.15      0.57
+16,384      8      0.04    0.88    0.66      0.58
+32,768      16     0.76    0.71    1.64      0.45
+65,536      32     2.78    0.73    1.78      0.54
+131,072     64     4.29    1.78    3.55      2.16
+262,144     128    0.85    2.84    14.35     13.52
+==========  =====  ======  ======  ========  ======
+
+Every window was within 5.0 units of 1/32 sample (rough), against the bound of 16.1. The two
+simulators give the same sequencer words in three runs. In the nominal run, whose sleep edges carry
+no jitter, a sleep edge can fall on the same 1 ps step as a core edge, and the simulators order the
+two differently. Their words then differ in the first three sleeps, by up to 1.0 sample of error,
+and agree from the fourth on. Either order is a legal outcome of the synchronizer.
+
 Continuous integration
 ----------------------
 
