@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/restart.mk
+include scripts/calibration.mk
 
 .DELETE_ON_ERROR:
 
