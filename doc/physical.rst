@@ -65,9 +65,21 @@ that lies further in (the west-edge address and control pins and the port-1 tie 
 edges). Macro columns start on the site grid and each channel is rounded up to whole sites, so the
 channels are 160.08, 100.28 and 60.26 um wide. During global placement only, a density screen of 50%
 reaches 30 um in front of every macro's pin edge, because the capture flops and bank multiplexers
-packed there at full density had overflowed the global router's capacity at ``u_state_mem4``. The placer packs the units along the band between the macros rather than into the
-end zones, which shortens the clock tree. The plan's zone table is therefore met for the pins and
-macros, while the end-zone units lie nearer the centre than the table shows.
+packed there at full density had overflowed the global router's capacity at ``u_state_mem4``.
+
+The placer packs the units along the band between the macros, from x = 751 um to 4280 um, rather
+than into the end zones. The end zones therefore hold the pins and the port buffers, and the
+elastic buffer and register file lie with the rest of the logic. Fencing the adc side of the
+elastic buffer against the adc pins and the register side of the register file against the register
+port, as the plan's zone table has it, halved the register clock's insertion but lengthened the
+wires by 13%, left four times the global-route overflow and added 0.37 ns to the core clock's
+insertion, because the register side's configuration bus reaches every unit along the band and the
+Farrow and rotator then followed the elastic buffer west of the core clock's reach (runs Z2 and E1).
+The zone table is therefore met for the pins and macros only. The global route of the final layout
+leaves about 20 gcell edges one wire over the router's adjusted capacity, in a cluster of the
+rotator's logic under ``u_corr_mem0`` and one of the time filter's beside ``u_state_mem4``. None is
+over the real tracks and detailed routing is clean. Screens over those spots lengthened the wires
+more than they relieved them (runs R8 and R9).
 
 Pins
 ----
@@ -92,19 +104,24 @@ The static IR-drop limit is 3% of 1.8 V (54 mV) on each rail, with 5 mW for each
 Clock trees
 -----------
 
-The core clock enters at the south edge in the 100 um channel and climbs to the root gate
-(``u_core_gate``, sky130_fd_sc_hd__sdlclkp_4) on the band's centre line. From the gate a binary trunk
-of equal branches runs east and west along the band to taps that each serve an equal span of the
-sinks, so that every tap is reached through the same number of buffers and the same length of wire.
-The tree builder then builds the leaves below each tap alone. Taps that come out early get a weaker
-tap buffer or up to three clkbuf_2 ahead of them. Each level-1 trunk buffer at the root drives the
-two branches of its half, about 1.4 mm of wire, and the ECO stage puts a clkbuf_16 repeater on each
-of those nets, because their far ends exceeded the 0.5 ns slew limit at ss after extraction. The
-five free-running flops ahead of the root gate take their clock through a chain of delay buffers
-sized to the gated sinks' mean arrival, so that they stay near the rest of the domain. The farthest sink lies about 3.1 mm
-(manhattan) from the root, and the budget of 3.5 ns insertion delay is about 0.3 ns for the gate,
-1.5 ns for the trunk and 0.8 ns for the leaves. The core reset synchronizer ``u_rst_core`` is a sink of
-the gated tree. The adc, reg and sleep clocks get trees of their own from the tree builder.
+The core clock enters at the south edge in the 100 um channel. An inverter pair of its own takes it
+to the root gate (``u_core_gate``, sky130_fd_sc_hd__sdlclkp_4) on the band's centre line, with the
+five free-running flops ahead of the gate standing beside it. The gate drives four clkbuf_16 side by
+side at the root, one for each branch of the trunk's second level, and each branch node stands at
+its child tap nearer the root. No trunk net then drives more than about 0.25 pF, and every trunk slew
+stays under 0.45 ns at ss after extraction without a repeater. The taps split the core clock's sinks
+into equal spans along the band, and the tree builder builds the leaves below each tap alone, with
+a sink slew aim of 0.3 ns. Taps that come out early get a weaker tap buffer or up to three clkbuf_2
+ahead of them. The trunk nets run on met3 and met4 at twice the width and three times the spacing,
+and each trunk level keeps a row of gcells of its own. The free-running flops take their clock
+through a chain of delay buffers sized to the gated sinks' mean arrival, so that they stay near the
+rest of the domain. The core reset synchronizer ``u_rst_core`` is a sink of the gated tree. The adc,
+reg and sleep clocks get trees of their own from the tree builder.
+
+The farthest sink lies about 3.1 mm (manhattan) from the root. At ss the core clock reaches its
+latest pin after about 3.05 ns, against the 3.5 ns limit, with about 0.85 ns to the root gate's
+output, 1.3 ns through the trunk and taps with their balancing delays, and 0.8 to 1.0 ns below the
+taps (run L17 in ``runs/``).
 
 Scan
 ----
