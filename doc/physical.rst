@@ -68,7 +68,7 @@ reaches 30 um in front of every macro's pin edge, because the capture flops and 
 packed there at full density had overflowed the global router's capacity at ``u_state_mem4``.
 
 The placer packs the units along the band between the macros, from x = 751 um to 4280 um, rather
-than into the end zones. The end zones therefore hold the pins and the port buffers, and the
+than into the end zones. The end zones therefore hold little logic beyond the pins, and the
 elastic buffer and register file lie with the rest of the logic. Fencing the adc side of the
 elastic buffer against the adc pins and the register side of the register file against the register
 port, as the plan's zone table has it, halved the register clock's insertion but lengthened the
