@@ -5,9 +5,10 @@
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 
 # Options of the tree builder beyond OpenROAD's: skew and sink slew bounds
-# in ns, without which it spends skew on timing. A sink slew aim of 0.3 ns
-# (0.22 before run R3) cut the core clock's insertion by 33 ps.
-tree_options = -max_skew 0.2 -max_slew 0.3
+# in ns, without which it spends skew on timing. An aim of 0.3 ns took 33 ps
+# off the core clock's insertion (run R3) but broke the sign-off's 150 ps
+# sink slew limit at tt on 572 pins (run S5).
+tree_options = -max_skew 0.2 -max_slew 0.22
 
 # layout: script, log
 lay_out = TREE_OPTIONS="$(tree_options)" laypnr -threads 4 -no_splash -log $(2) -exit $(1) > /dev/null
