@@ -197,8 +197,10 @@ Throughput and restart budget
 The lock must come within two 2K symbols of burst start, which is 2(N + G) samples. After a resume
 one agreeing peak locks. In the worst restart phase the first complete guard-interval correlation
 ends 2N + 1.25G samples after burst start, and the search window adds up to G/2. At G = N/32 = 64 in
-2K this leaves 2 x 2,112 - (4,096 + 80 + 32) = 16 samples, or 131 core cycles, so the path from the
-ADC pin to the lock decision has a budget of about 100 core cycles.
+2K this leaves 2 x 2,112 - (4,096 + 80 + 32) = 16 samples, or 131 core cycles. The correlator's
+history restarts when the resume arithmetic ends, up to eight samples after burst start, and the
+check point and lock decision take the other eight, so the worst case meets the bound with no
+margin (*Timing recovery*, Resume).
 
 In 4K one agreeing peak needs at least N + G/4 samples and in the worst case 2N + 1.25G, which always
 exceeds two 2K symbols (5,120 samples at G = N/4 in 2K terms). The 4K restart runs therefore report

@@ -408,12 +408,16 @@ Resume
 
 After a sleep the sequencer pulses ``resume_valid`` shortly after burst start,
 when it has computed the advance (60 core cycles, about seven samples at the
-nominal rate). The correlator has restarted its history with the first sample
-of the burst (``burst_start``), the lock detector advances
-the grid by ``resume_offset`` and enters resume, and windows are marked at the
-predicted positions. The samples that arrived before the pulse have already
-moved the grid, so the advance is the same whenever it comes, and they are
-kept in the history. The restricted search looks at block ends within
+nominal rate). The correlator restarts its history with the first sample of
+the burst (``burst_start``) and again with the pulse, the lock detector
+advances the grid by ``resume_offset`` and enters resume, and windows are
+marked at the predicted positions. The samples that arrived before the pulse
+have already moved the grid, so the advance is the same whenever it comes.
+They are dropped from the history, because the rotator adds ``resume_phase``
+only with the pulse: their guard copies N samples later are corrected, so
+each of their pairs would turn by minus ``resume_phase`` against the others
+and could cancel a short first window (in 2K at ``G = N/32`` with burst
+start 35 to 48 samples into the guard interval). The restricted search looks at block ends within
 ``G/2`` of the predicted correlation peak. The first range whose check point
 has paired history over a quarter of a guard interval gives a peak. Above the
 upper threshold it locks, and its offset is applied as a shift without a move
@@ -430,8 +434,10 @@ In the worst case, when the history restart comes just too late for the
 first symbol's check point, the range that locks ends ``2N + 1.25G + B + G/2``
 samples after the restart, and the lock decision follows its last sample by
 four samples (``w + 4``). In 2K at ``G = N/32`` that is 4216 samples after the
-restart, which is burst start, against 4224 for two symbols. The one-block
-margin of the check point takes most of the slack that the 2K budget leaves.
+restart, which comes with ``resume_valid`` up to eight samples after burst
+start, so the lock comes at most 4224 samples after burst start, exactly two
+2K symbols. The one-block margin of the check point and the resume arithmetic
+take all the slack that the 2K budget leaves.
 
 Ports
 -----

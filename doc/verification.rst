@@ -157,52 +157,36 @@ unknown output.
 
 .. include:: restart_runs.rst
 
-Twenty runs pass in both simulators, with the same figures. The misses are listed in
+Twenty-two runs pass in both simulators, with the same figures. The misses are listed in
 ``signoff/pending``:
 
-* ``restart_band_2k``. In 2K at G = N/32, burst start 35 to 48 samples into the guard interval makes
-  the first resume range report a peak below the upper threshold, and the detector falls back to full
-  search (``g32_band``, ``g32_band_end``). A sweep of ``g32_band`` with ``+restart_position=28`` to 60
-  put positions 28 to 34 on their own guard (2,117 to 2,126 samples), 35 to 48 in the band and 49 to
-  60 on the next symbol (4,205 to 4,217). The guards from N/16 to N/4 show no such band in their
-  sweeps.
-
-  The cause lies in the specification and the RTL follows it. The rotator adds ``resume_phase`` only
-  with ``resume_valid``, seven samples after burst start, while the correlator keeps those seven
-  samples in its history (*Timing recovery*, Resume). Their guard copies N samples later are rotated
-  correctly, so each of their pairs is turned by minus ``resume_phase`` against the others. A debug
-  build of the bench with a probe bound into the correlator (not kept) shows it in ``g32_band_end``,
-  where ``resume_phase`` is 194 degrees. The check point's window holds 19 paired samples. The seven
-  early pairs (10,501 to 10,507) sum to (-27, 5) and the eleven later guard pairs to (42, -3), so the
-  window gives C = (9, 4) against E = 175 and meets neither threshold. The delay line held every
-  sample as written, and after burst start no two samples came closer than three cycles. The seven
-  turned pairs pull 2|C|/E below the upper threshold of one half only when few guard pairs follow them,
-  which takes the 64-sample guard with burst start late in it (at position 35 they are 7 of 31).
-
-  The prediction is not the cause. It lies two samples after the last guard sample (8,472 against
-  8,470), inside the one block that the check point allows. The grid carries the two samples from the
-  warm start, where the settling shifts (-2, then +4) moved it away from the bench's exact context, so
-  the resume arithmetic adds no error of its own.
-
-  The proposed fix restarts the history with ``resume_valid`` as well as with ``burst_start`` (one
-  line in the correlator), with the Resume section and the restart budget changed to match. The same
-  debug build with that change passed every 2K run of the set (``g32_band`` at 2,114 samples,
-  ``g32_band_end`` at 4,218) and left the 4K runs as they were, and its sweeps of ``g32_band``,
-  ``g32_band_end`` and ``g32_worst`` had a worst lock of 4,221 samples, at position 45. The budget
-  then loses up to eight samples to the resume arithmetic, and its worst case of
-  2N + 1.25G + B + G/2 + 4 samples after the history restart becomes 4,224 samples after burst start,
-  exactly two 2K symbols. The change therefore waits for a decision on the specification, and the
-  RTL is unchanged.
 * ``restart_lock_4k``. Six of the eight 4K runs lock after two 2K symbols. Only the positions just
   before the move to the next symbol (``k32_edge``, ``k4_edge``) lock in time.
 * ``restart_cycles_4k``. The 4K runs that lock on the symbol after burst start also run past
   50,000 core cycles.
 
+Before the correlator restarted its history with ``resume_valid`` as well as with burst start, 2K at
+G = N/32 with burst start 35 to 48 samples into the guard interval fell
+back to full search and locked 10,562 samples (``g32_band_end``) and 12,673 samples (``g32_band``)
+after burst start. A probe bound into the correlator in a debug build showed the cause in
+``g32_band_end``: the seven samples ahead of the pulse kept the phase from before the sleep, while
+their guard copies N samples later were corrected, so the seven early pairs summed to (-27, 5)
+against (42, -3) for the eleven later ones and the check point's window gave C = (9, 4) against
+E = 175, below both thresholds. With the history restarted by the pulse, both runs lock on the
+resume (2,114 and 4,218 samples), sweeps of ``g32_band``, ``g32_band_end`` and ``g32_worst`` with
+``+restart_position`` from 28 to 60 had a worst lock of 4,221 samples, and the worst case of the
+budget is exactly two 2K symbols (*Timing recovery*, Resume). The same turned pairs weakened the
+first resume peak at the longer guards too, by up to 7 of at least 32 pairs; their sweeps showed no
+miss before the fix.
+
 The sweeps that placed the worst positions moved burst start in steps of one to 32 samples around the
 quarter-guard point at one block alignment each, so a worse alignment may exist. The warm start uses
 a context that the bench computes from the case, not one read back from an earlier burst. The two-sample
-error of the predicted resume peak in the G = N/32 runs comes from the warm start's grid (see
-``restart_band_2k`` above), and the first peak after the lock corrects it.
+error of the predicted resume peak in the G = N/32 runs comes from the warm start's grid, whose
+settling shifts (-2, then +4) moved it off the bench's exact context, and the first peak after the
+lock corrects it. Holding a sleep-clock edge stretches one sleep cycle by up to one and a half
+cycles, which the real sleep clock never does. It is a bench device that places burst start in the
+symbol, and the sleep-clock calibration bench below runs the sleep clock at its true rate instead.
 
 Own scripts
 -----------

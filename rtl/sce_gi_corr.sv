@@ -235,10 +235,13 @@ module sce_gi_corr (
   assign window_whole = ~window_partial & ~mode_change;
   assign report_now   = pass_end_now & pass_seen & (search_restrict ? center_seen : window_whole);
 
+  // the samples ahead of resume_valid lack the rotator's correction for the
+  // off time and their pairs would turn against the rest of a short first
+  // window, so the history restarts again with the pulse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resume_seen <= 1'b0;
-    end else if (burst_start) begin
+    end else if (burst_start || resume_valid) begin
       resume_seen <= 1'b1;
     end else if (valid_1) begin
       resume_seen <= 1'b0;
