@@ -42,3 +42,20 @@ equiv-place: $(BUILD)/place/$(DESIGN).odb $(VIEWS)
 	EQUIV_LAYOUT=$< EQUIV_NETLIST=$(EQUIV)/place/in/netlist.v $(call lay_out,tools/equiv/place_netlist.tcl,$(EQUIV)/place/netlist.log)
 	$(call equiv_break,$(EQUIV)/place)
 	$(call equiv_run,$(EQUIV)/place)
+
+# The hand-off netlist against the rtl with scan_en and test_mode at 0,
+# without the scan outputs as in equiv-place, on two threads. The last line
+# says "equivalent", "not equivalent" (exit 1) or "no answer" (exit 2 or
+# another failure), for the hand-off check.
+HANDOFF_NETLIST ?= build/handoff/$(DESIGN).v
+
+.PHONY: equiv-handoff
+equiv-handoff: $(VIEWS)
+	@test -f $(HANDOFF_NETLIST) || { echo "no hand-off netlist $(HANDOFF_NETLIST)"; echo "no answer"; exit 1; }
+	$(call equiv_prepare,$(EQUIV)/handoff,tools/equiv/handoff.yaml)
+	$(call equiv_reference,$(EQUIV)/handoff,--remove-port scan_out)
+	python3 tools/equiv/drop_scan_outputs.py $(HANDOFF_NETLIST) $(EQUIV)/handoff/in/netlist.v
+	$(call equiv_break,$(EQUIV)/handoff)
+	@cd "$$(readlink -f $(EQUIV)/handoff)" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep Verdict eqcheck.out || tail -n 20 eqcheck.out; \
+	  case $$status in 0) echo "equivalent";; 1) echo "not equivalent"; exit 1;; *) echo "no answer"; exit 1;; esac
