@@ -12,6 +12,7 @@ CORNERS := flow/settings.tcl flow/corners.tcl constraints/func.sdc constraints/l
 include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .DELETE_ON_ERROR:
 
@@ -104,7 +105,9 @@ $(FINAL).png: $(BUILD)/final_picture.inputs
 
 # Hand-off views of the final layout. Each timing view is written in a
 # session of its own corner, from the functional constraints without the
-# input driving cell.
+# input driving cell. Each mode's constraints are then resolved at every
+# corner on the hand-off netlist and parasitics, by the open timer as in
+# the sign-off, so that they no longer source the sign-off's helper.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -113,13 +116,17 @@ handoff: $(FINAL).gds $(FINAL).def
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
 	cp $(FINAL).gds $(HANDOFF)/$(DESIGN).gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 	grep -v '^ *set_driving_cell' constraints/func.sdc > $(HANDOFF)/logs/timing_view.sdc
 	HANDOFF_DIR=$(HANDOFF) $(call lay_out,flow/abstract.tcl,$(HANDOFF)/logs/abstract.log)
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/logs/timing_view.sdc \
 	    $(call lay_out,flow/timing_view.tcl,$(HANDOFF)/logs/timing_view_$$corner.log) || exit 1; \
 	done
+	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MODE_SDC=constraints/$$mode.sdc \
+	    openroad -threads 2 -no_splash -exit scripts/write_handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	ls -l $(HANDOFF)
 
 # continuous integration, in order, stopping at the first failure

@@ -15,15 +15,86 @@ View                Content
 GDS                 the merged layout, cell and macro layouts included
 LEF                 the block's abstract: outline, pins, obstructions on met1 to met4, the met5
                     supply straps as pins
-Liberty             timing views of the block at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
-                    each written in a session with that corner alone
-Netlist             the final Verilog netlist with scan
-SPEF                extracted parasitics at the slow and fast corners
-SDC                 ``func`` and ``shift`` constraints, as signed off
+Liberty             timing views ``baradero_sce_CORNER.lib`` at ss_100C_1v60, tt_025C_1v80
+                    and ff_n40C_1v95, each written in a session with that corner alone, from the
+                    ``func`` constraints without the input driving cell
+Netlist             the final Verilog netlist with scan, without taps, fillers and decaps
+SPEF                ``baradero_sce_CORNER.spef``, extracted at each of the three corners with
+                    the maximum, nominal and minimum rules
+SDC                 ``baradero_sce_MODE_CORNER.sdc``, the ``func`` and ``shift`` constraints as
+                    signed off, resolved at each corner
 =================== ==========================================================================
 
 Every timing figure that involves the SRAM macros rests on their typical-only timing view with a 10%
 derate, and is an estimate.
+
+Constraints and port delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's constraints count every port delay from the mean clock arrival at the block's
+registers, which the sign-off measures on the layout while it reads them. The hand-off SDC holds the
+result. For each clock it names a reference register, the one whose clock pin is reached nearest the
+mean arrival of the clock's registers at that corner, and every port delay is given with ``-clock``
+and ``-reference_pin`` on that register's clock pin. The SDC sources no file and names no folder.
+Read with the hand-off netlist and the SPEF of its corner, it gives the timer the same constraints as
+the project's SDC does in the sign-off's session. The choice of register depends on the corner, so
+each corner has its own SDC.
+
+An input delay is therefore the arrival of the input after the clock's arrival at the reference
+register, and an output delay the time the output must be stable before that arrival. Each SDC gives
+the reference latency at its head as ``reference_latency(CLOCK)``, early and late in ns from the edge
+at the block's clock pin, with the mode's input drive and derates. The Liberty views count their
+setup, hold and clock-to-output arcs from the block's clock pins, so a chip that times the block by
+its Liberty view moves each budget to the clock pin:
+
+================== ===============================================
+SDC delay          Delay at the block's clock pin
+================== ===============================================
+input, ``-max``    the SDC's delay plus the late reference latency
+input, ``-min``    the SDC's delay plus the early reference latency
+output, ``-max``   the SDC's delay less the early reference latency
+output, ``-min``   the SDC's delay less the late reference latency
+================== ===============================================
+
+The reference latencies of the final layout L16, identical in both modes, are:
+
+========= ============================ ============================ ============================
+Clock     ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
+========= ============================ ============================ ============================
+clk_core  3.137 / 3.467                1.723 / 1.904                1.152 / 1.273
+clk_adc   0.855 / 0.945                0.498 / 0.550                0.347 / 0.384
+clk_reg   1.409 / 1.557                0.803 / 0.887                0.543 / 0.600
+clk_sleep 1.005 / 1.111                0.582 / 0.643                0.400 / 0.443
+========= ============================ ============================ ============================
+
+The Liberty views carry the block's own insertion delay as minimum and maximum clock tree paths on
+each clock pin, so the chip's clock tree can be balanced to the block's registers.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads ``build/handoff/`` and the final DEF in fresh sessions of the open
+timer, as the chip's owner would, and fails on any failed or unread item:
+
+- The LEF's outline and every pin's direction, use, layer and shapes equal the final DEF's.
+- Each mode's SDC at each corner, read with the netlist and SPEF, gives the timer the same
+  constraints as the project's SDC with the sign-off's helper. Its reference registers exist in the
+  netlist, and no line sources a file or names a folder of the machine.
+- At each corner, a top with the block's own port names instantiates ``baradero_sce`` from the LEF
+  and the Liberty view, reads the ``func`` SDC with its delays moved to the clock pins as above,
+  and reports the clock insertion of all four clocks and a setup and hold or clock-to-output path
+  through every port pin. The register port's ``reg_wdata[31:24]`` are read by nothing and have no
+  arc.
+- The netlist is equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, the scan outputs
+  left out of both.
+
+``make handoff-check-fault`` runs the check on a LEF with ``adc_valid`` moved 10 um north, a ``func``
+SDC at ss_100C_1v60 with the ADC inputs' maximum delay changed from 12.3 to 12.2 ns, and a netlist
+with one nand2 changed to a nor2, and passes only when each of these fails.
+
+The views are written under the ``func`` constraints, so the top is checked in that mode alone. The
+top's slacks come from the Liberty views, whose arcs leave out path exceptions, and are not the
+block's signed-off slacks.
 
 Supply
 ------
@@ -54,9 +125,8 @@ east              register port, ``clk_reg``, ``clk_sleep``, resets, ``tuner_pwr
 
 Distances are from the core's west edge; the LEF gives the exact positions. ``clk_core`` is gated
 inside the block by its own root gate, and ``clk_adc``, ``clk_reg`` and ``clk_sleep`` are buffered
-inside. The port budgets are counted from the mean clock arrival at the block's port registers, so
-the chip balances its clocks to the block's clock pins and adds the block's insertion delay, which
-the Liberty views carry.
+inside. The port budgets are counted from the clocks' mean arrival at the block's registers, as
+described under *Constraints and port delays* above.
 
 The four clocks are asynchronous to each other. ``clk_sleep`` must run whenever the block is powered,
 and ``clk_adc`` may stop and start at any phase while the tuner is off. The resets may be asserted at

@@ -1,0 +1,65 @@
+HANDOFF_CHECKS ?= build/checks/handoff
+HANDOFF_DEF ?= $(BUILD)/final/$(DESIGN).def
+HANDOFF_TIMER = openroad -threads 1 -no_splash -exit
+
+# timing check of a hand-off folder: script, folder, mode, corner, way, check folder
+handoff_timing = CHECK_SETTINGS=flow/settings.tcl CHECK_HANDOFF=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_WAY=$(5) \
+  CHECK_REPORTS=$(6)/reports $(if $(filter compare,$(5)),tclsh,$(HANDOFF_TIMER)) $(1) > $(6)/$(5)_$(3)_$(4).log 2>&1
+
+# Both readings of one mode and corner side by side, then their comparison:
+# check folder, hand-off folder, mode, corner. Their lines are appended to
+# the check folder's log.
+handoff_sdc = { $(call handoff_timing,scripts/check_handoff_sdc.tcl,$(2),$(3),$(4),project,$(1)); } & \
+  $(call handoff_timing,scripts/check_handoff_sdc.tcl,$(2),$(3),$(4),handoff,$(1)); \
+  handoff_status=$$?; wait $$! || handoff_status=1; \
+  $(call handoff_timing,scripts/check_handoff_sdc.tcl,$(2),$(3),$(4),compare,$(1)) || handoff_status=1; \
+  for way in handoff compare; do grep -E '^(pass|FAIL)  ' $(1)/$${way}_$(3)_$(4).log; \
+    grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(1)/$${way}_$(3)_$(4).log \
+      || echo "FAIL  $(3) SDC at $(4): no closing tally, see $(1)/$${way}_$(3)_$(4).log"; done >> $(1)/handoff.log; \
+  [ $$handoff_status -eq 0 ] || echo "FAIL  $(3) SDC at $(4): a session failed, see $(1)/*_$(3)_$(4).log" >> $(1)/handoff.log
+
+.PHONY: handoff-check handoff-check-fault
+
+# The hand-off views read back: pins against the final DEF, each SDC
+# against the project's, a top around the LEF and Liberty at each corner,
+# and the netlist against the rtl. Every part runs, and the tally of all
+# their lines decides.
+handoff-check:
+	@rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS)/reports
+	@log=$(HANDOFF_CHECKS)/handoff.log; : > $$log; \
+	python3 scripts/check_handoff_pins.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF_DEF) > $(HANDOFF_CHECKS)/pins.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL)  ' $(HANDOFF_CHECKS)/pins.log >> $$log; \
+	  [ $$status -eq 0 ] || echo "FAIL  pins: exit $$status, see $(HANDOFF_CHECKS)/pins.log" >> $$log; \
+	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_sdc,$(HANDOFF_CHECKS),$(HANDOFF),$${mode},$${corner}); \
+	done; done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_timing,scripts/check_handoff_top.tcl,$(HANDOFF),func,$${corner},top,$(HANDOFF_CHECKS)); \
+	  status=$$?; grep -E '^(pass|FAIL)  ' $(HANDOFF_CHECKS)/top_func_$$corner.log >> $$log; \
+	  grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(HANDOFF_CHECKS)/top_func_$$corner.log && [ $$status -eq 0 ] \
+	    || echo "FAIL  top at $$corner: exit $$status, see $(HANDOFF_CHECKS)/top_func_$$corner.log" >> $$log; \
+	done; \
+	$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v > $(HANDOFF_CHECKS)/equiv.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'equivalent' $(HANDOFF_CHECKS)/equiv.log; then \
+	    echo "pass  netlist against the rtl with scan_en and test_mode at 0: equivalent" >> $$log; \
+	  else echo "FAIL  netlist against the rtl: exit $$status, $$(tail -n 1 $(HANDOFF_CHECKS)/equiv.log)" >> $$log; fi; \
+	echo "$$(grep -c '^pass  ' $$log) passed, $$(grep -c '^FAIL  ' $$log) failed" >> $$log; \
+	status=0; $(call judge,$$log,handoff-check)
+
+# The check on three bad inputs: a LEF with adc_valid 10 um off its DEF
+# place, a func SDC whose adc inputs arrive 0.1 ns early, and a netlist
+# with one nand2 changed to a nor2.
+handoff-check-fault:
+	@rm -rf $(HANDOFF_CHECKS)/faults && mkdir -p $(HANDOFF_CHECKS)/faults/handoff $(HANDOFF_CHECKS)/reports
+	@python3 scripts/break_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECKS)/faults/moved_pin.lef
+	@python3 scripts/check_handoff_pins.py $(HANDOFF_CHECKS)/faults/moved_pin.lef $(HANDOFF_DEF) > $(HANDOFF_CHECKS)/faults/pins.log 2>&1; \
+	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/pins.log,^FAIL  pin direction.*adc_valid shapes,handoff-check on a moved LEF pin)
+	@for file in $(HANDOFF)/*; do ln -s $$(readlink -f $$file) $(HANDOFF_CHECKS)/faults/handoff/; done
+	@rm $(HANDOFF_CHECKS)/faults/handoff/$(DESIGN)_func_ss_100C_1v60.sdc
+	@python3 scripts/break_handoff.py sdc $(HANDOFF)/$(DESIGN)_func_ss_100C_1v60.sdc $(HANDOFF_CHECKS)/faults/handoff/$(DESIGN)_func_ss_100C_1v60.sdc
+	@mkdir -p $(HANDOFF_CHECKS)/faults/reports; : > $(HANDOFF_CHECKS)/faults/handoff.log; \
+	  $(call handoff_sdc,$(HANDOFF_CHECKS)/faults,$(HANDOFF_CHECKS)/faults/handoff,func,ss_100C_1v60); \
+	  status=$$handoff_status; $(call expect_failure,$(HANDOFF_CHECKS)/faults/handoff.log,^FAIL  .*lines differ,handoff-check on a changed SDC value)
+	@$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v EQUIV_BREAK=1 > $(HANDOFF_CHECKS)/faults/equiv.log 2>&1; \
+	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/equiv.log,^not equivalent$$,handoff-check on a changed gate)
