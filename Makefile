@@ -103,11 +103,12 @@ $(FINAL).gds: $(BUILD)/stream.inputs
 $(FINAL).png: $(BUILD)/final_picture.inputs
 	$(call draw,flow/final_picture.tcl,$(@D)/picture.log)
 
-# Hand-off views of the final layout. Each timing view is written in a
-# session of its own corner, from the functional constraints without the
-# input driving cell. Each mode's constraints are then resolved at every
-# corner on the hand-off netlist and parasitics, by the open timer as in
-# the sign-off, so that they no longer source the sign-off's helper.
+# Hand-off views of the final layout. The parasitics are extracted by the
+# open tools as in the sign-off. Each timing view is written in a session
+# of its own corner, from the functional constraints without the input
+# driving cell. Each mode's constraints are then resolved at every corner
+# on the hand-off netlist and parasitics, by the open timer as in the
+# sign-off, so that they no longer source the sign-off's helper.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -119,6 +120,8 @@ handoff: $(FINAL).gds $(FINAL).def
 	grep -v '^ *set_driving_cell' constraints/func.sdc > $(HANDOFF)/logs/timing_view.sdc
 	HANDOFF_DIR=$(HANDOFF) $(call lay_out,flow/abstract.tcl,$(HANDOFF)/logs/abstract.log)
 	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner openroad -threads 2 -no_splash -exit scripts/extract_handoff.tcl \
+	    > $(HANDOFF)/logs/extract_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF)/logs/extract_$$corner.log; exit 1; }; \
 	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/logs/timing_view.sdc \
 	    $(call lay_out,flow/timing_view.tcl,$(HANDOFF)/logs/timing_view_$$corner.log) || exit 1; \
 	done

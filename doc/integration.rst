@@ -20,7 +20,8 @@ Liberty             timing views ``baradero_sce_CORNER.lib`` at ss_100C_1v60, tt
                     ``func`` constraints without the input driving cell
 Netlist             the final Verilog netlist with scan, without taps, fillers and decaps
 SPEF                ``baradero_sce_CORNER.spef``, extracted at each of the three corners with
-                    the maximum, nominal and minimum rules
+                    the maximum, nominal and minimum rules and the kit's typical cut
+                    resistances, as the sign-off extracts them
 SDC                 ``baradero_sce_MODE_CORNER.sdc``, the ``func`` and ``shift`` constraints as
                     signed off, resolved at each corner
 =================== ==========================================================================
@@ -52,19 +53,22 @@ SDC delay          Delay at the block's clock pin
 ================== ===============================================
 input, ``-max``    the SDC's delay plus the late reference latency
 input, ``-min``    the SDC's delay plus the early reference latency
-output, ``-max``   the SDC's delay less the early reference latency
-output, ``-min``   the SDC's delay less the late reference latency
+output, ``-max``   the SDC's delay less the late reference latency
+output, ``-min``   the SDC's delay less the early reference latency
 ================== ===============================================
+
+This follows the timer, which takes the late arrival at a reference pin for maximum delays and the
+early one for minimum delays, for inputs and outputs alike.
 
 The reference latencies of the final layout L16, identical in both modes, are:
 
 ========= ============================ ============================ ============================
 Clock     ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
 ========= ============================ ============================ ============================
-clk_core  3.137 / 3.467                1.723 / 1.904                1.152 / 1.273
-clk_adc   0.855 / 0.945                0.498 / 0.550                0.347 / 0.384
-clk_reg   1.409 / 1.557                0.803 / 0.887                0.543 / 0.600
-clk_sleep 1.005 / 1.111                0.582 / 0.643                0.400 / 0.443
+clk_core  3.048 / 3.369                1.703 / 1.882                1.145 / 1.266
+clk_adc   0.846 / 0.935                0.496 / 0.548                0.347 / 0.384
+clk_reg   1.448 / 1.600                0.840 / 0.929                0.571 / 0.632
+clk_sleep 1.018 / 1.126                0.599 / 0.662                0.415 / 0.459
 ========= ============================ ============================ ============================
 
 The Liberty views carry the block's own insertion delay as minimum and maximum clock tree paths on
@@ -84,7 +88,8 @@ timer, as the chip's owner would, and fails on any failed or unread item:
   and the Liberty view, reads the ``func`` SDC with its delays moved to the clock pins as above,
   and reports the clock insertion of all four clocks and a setup and hold or clock-to-output path
   through every port pin. The register port's ``reg_wdata[31:24]`` are read by nothing and have no
-  arc.
+  arc. Each port's worst slack at the top may lie below the flat timing's with the netlist and
+  SPEF, and at most 10 ps above it.
 - The netlist is equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, the scan outputs
   left out of both.
 
@@ -93,8 +98,8 @@ SDC at ss_100C_1v60 with the ADC inputs' maximum delay changed from 12.3 to 12.2
 with one nand2 changed to a nor2, and passes only when each of these fails.
 
 The views are written under the ``func`` constraints, so the top is checked in that mode alone. The
-top's slacks come from the Liberty views, whose arcs leave out path exceptions, and are not the
-block's signed-off slacks.
+Liberty views leave out path exceptions, so the resets and ``tuner_pwr_req``, which are bounded by
+``set_max_delay`` alone, are not checked at the top.
 
 Supply
 ------

@@ -42,9 +42,12 @@ if {$way eq "compare"} {
     if {$a ne $b} { lappend differ "project: $a | hand-off: $b" }
   }
   set delays [llength [lsearch -all -regexp $own {^set_(input|output)_delay}]]
-  set text "$corner $mode SDC: the timer holds the same [llength $own] constraints ($delays port delays)\
-    from the hand-off SDC as from the project's"
-  if {[llength $differ]} { append text ", [llength $differ] lines differ, first [lindex $differ 0]" }
+  set text "$corner $mode SDC: the hand-off SDC gives the timer the project's [llength $project] constraints\
+    ($delays port delays)"
+  if {[llength $differ]} {
+    set text "$corner $mode SDC: the hand-off SDC gives the timer constraints that differ from the\
+      project's in [llength $differ] of [llength $project] lines, first [lindex $differ 0]"
+  }
   result [expr {[llength $project] > 0 && ![llength $differ]}] $text
   puts "$passed passed, $failed failed"
   exit [expr {$failed > 0 || $passed == 0}]
@@ -84,6 +87,15 @@ if {$way eq "project"} {
 
 set_cmd_units -time ns
 write_sdc -no_timestamp -digits 6 $reports/${mode}_${corner}.$way.sdc
+
+# each port's worst slack, for the top to compare
+if {$way eq "handoff"} {
+  set out [open $reports/${mode}_${corner}.port_slack w]
+  foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
+    puts $out "$port [get_property [get_ports $port] slack_max] [get_property [get_ports $port] slack_min]"
+  }
+  close $out
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 || ($way eq "handoff" && $passed == 0)}]

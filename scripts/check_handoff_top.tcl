@@ -90,8 +90,8 @@ result [expr {[get_property $instance ref_name] eq $design && [llength [get_pins
 # Port delays of the hand-off SDC count from a register inside the block,
 # which the top can't see. The Liberty's arcs count from the block's clock
 # pin, so an input's delay grows by the reference latency and an output's
-# shrinks by it: late for an input's maximum and an output's minimum,
-# early for the other two.
+# shrinks by it, late for a maximum and early for a minimum, as the timer
+# reads a reference pin.
 foreach command {set_input_delay set_output_delay} {
   rename $command ::handoff_$command
   proc $command {args} [format {
@@ -102,7 +102,7 @@ foreach command {set_input_delay set_output_delay} {
     set side [expr {"-max" in $args ? "max" : "-min" in $args ? "min" : ""}]
     if {$side eq ""} { error "%1$s without -min or -max: $args" }
     lassign $::reference_latency($clock) early late
-    set latency [expr {("%1$s" eq "set_input_delay") == ($side eq "max") ? $late : $early}]
+    set latency [expr {$side eq "max" ? $late : $early}]
     set sign [expr {"%1$s" eq "set_input_delay" ? 1 : -1}]
     set numbers [lsearch -all -regexp $args {^-?[0-9.]+$}]
     if {[llength $numbers] != 1} { error "%1$s with [llength $numbers] delays: $args" }
@@ -143,9 +143,21 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 
 # Port arcs: each port that the SDC gives a delay is timed through the
 # block's setup and hold arcs (inputs) or its clock-to-output arcs
-# (outputs), at both path delays. The register port's bits above 23 are
-# read by nothing, so their pins have no arc.
+# (outputs), at both path delays, and its slacks are compared with the
+# flat timing's. The register port's bits above 23 are read by nothing,
+# so their pins have no arc and their ports no net in the netlist.
 set unread {reg_wdata[24] reg_wdata[25] reg_wdata[26] reg_wdata[27] reg_wdata[28] reg_wdata[29] reg_wdata[30] reg_wdata[31]}
+
+# The view's tables are interpolated in slew and load, so its slacks
+# stray a few ps from the flat timing's. The top may be pessimistic, and
+# optimistic by this much at most.
+set slack_tolerance 0.01
+
+set flat {}
+if {![catch { open $reports/${mode}_${corner}.port_slack } in]} {
+  foreach line [split [read -nonewline $in] "\n"] { dict set flat [lindex $line 0] [lrange $line 1 2] }
+  close $in
+}
 set file $reports/${mode}_${corner}_ports.rpt
 file delete $file
 set groups {adc {adc_i* adc_q* adc_valid} fft_car {fft_car_*} fft_smp {fft_smp_*} dmp {dmp_*} reg {reg_*} scan {scan_in* scan_out*}}
@@ -153,6 +165,7 @@ set arcs {input {max "library setup time" min "library hold time"} output {max "
 foreach {group patterns} $groups {
   set missing {}
   set unexpected {}
+  set unmatched {}
   set worst {max {} min {}}
   set ports [get_ports $patterns]
   foreach port $ports {
@@ -169,14 +182,48 @@ foreach {group patterns} $groups {
         dict set worst $side $slack
       }
     }
-    if {$arcless && $name ni $unread} { lappend missing $name }
-    if {!$arcless && $name in $unread} { lappend unexpected $name }
+    if {$name in $unread} {
+      if {!$arcless} { lappend unexpected $name }
+      continue
+    }
+    if {$arcless} { lappend missing $name }
+
+    foreach side {max min} index {0 1} {
+      set top [string tolower [get_property $port slack_$side]]
+      set signed [string tolower [expr {[dict exists $flat $name] ? [lindex [dict get $flat $name] $index] : "none"}]]
+      if {$top eq "inf" && $signed eq "inf"} continue
+      if {"inf" in [list $top $signed] || ![string is double -strict $top] || ![string is double -strict $signed]} {
+        lappend unmatched "$name $side"
+        continue
+      }
+      foreach kind {optimism pessimism} difference [list [expr {$top - $signed}] [expr {$signed - $top}]] {
+        if {![info exists gap($group,$side,$kind)] || $difference > [lindex $gap($group,$side,$kind) 0]} {
+          set gap($group,$side,$kind) [list $difference $name]
+        }
+      }
+    }
   }
+
   set text "$corner $group ports: [llength $ports] timed through the block, worst slack max [dict get $worst max] ns,\
     min [dict get $worst min] ns"
   if {[llength $missing]} { append text ", no path through [llength $missing]: [lrange $missing 0 5]" }
   if {[llength $unexpected]} { append text ", a path through the unread [lrange $unexpected 0 5]" }
   result [expr {[llength $ports] > 0 && ![llength $missing] && ![llength $unexpected]}] $text
+
+  foreach side {max min} {
+    if {![info exists gap($group,$side,optimism)]} {
+      result 0 "$corner $group ports, $side: no slack to compare with the flat timing's"
+      continue
+    }
+    lassign $gap($group,$side,optimism) optimism optimist
+    lassign $gap($group,$side,pessimism) pessimism pessimist
+    result [expr {$optimism <= $slack_tolerance}] [format "%s %s ports, %s: slack at the top against the flat\
+      timing's, at most %.4f ns above it (%s) and %.4f ns below it (%s)" $corner $group $side $optimism $optimist \
+      $pessimism $pessimist]
+  }
+  if {[llength $unmatched]} {
+    result 0 "$corner $group ports: slack unconstrained on one side only at [lrange $unmatched 0 5]"
+  }
 }
 
 finish

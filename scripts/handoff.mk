@@ -60,6 +60,6 @@ handoff-check-fault:
 	@python3 scripts/break_handoff.py sdc $(HANDOFF)/$(DESIGN)_func_ss_100C_1v60.sdc $(HANDOFF_CHECKS)/faults/handoff/$(DESIGN)_func_ss_100C_1v60.sdc
 	@mkdir -p $(HANDOFF_CHECKS)/faults/reports; : > $(HANDOFF_CHECKS)/faults/handoff.log; \
 	  $(call handoff_sdc,$(HANDOFF_CHECKS)/faults,$(HANDOFF_CHECKS)/faults/handoff,func,ss_100C_1v60); \
-	  status=$$handoff_status; $(call expect_failure,$(HANDOFF_CHECKS)/faults/handoff.log,^FAIL  .*lines differ,handoff-check on a changed SDC value)
+	  status=$$handoff_status; $(call expect_failure,$(HANDOFF_CHECKS)/faults/handoff.log,^FAIL  .*differ from the project,handoff-check on a changed SDC value)
 	@$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v EQUIV_BREAK=1 > $(HANDOFF_CHECKS)/faults/equiv.log 2>&1; \
 	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/equiv.log,^not equivalent$$,handoff-check on a changed gate)
