@@ -93,6 +93,10 @@ timer, as the chip's owner would, and fails on any failed or unread item:
 - The netlist is equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, the scan outputs
   left out of both.
 
+On the final layout L16 the check gave 94 passed, 0 failed, in 33 minutes on two cores, 23 of them
+in the equivalence check. The top's port slacks lay at most 4 ps above the flat timing's and at most
+56 ps below it (the hold of ``reg_addr[3]`` at ss_100C_1v60).
+
 ``make handoff-check-fault`` runs the check on a LEF with ``adc_valid`` moved 10 um north, a ``func``
 SDC at ss_100C_1v60 with the ADC inputs' maximum delay changed from 12.3 to 12.2 ns, and a netlist
 with one nand2 changed to a nor2, and passes only when each of these fails.
