@@ -273,7 +273,7 @@ estimate_parasitics -placement
 
 # repair at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -81,9 +81,10 @@ set free_early [expr {$free_arrival < $gated_mean - $free_step / 2}]
 puts $out [format "free-running flops: arrival %.3f ns, gated mean %.3f ns, delay step %.3f ns" \
   $free_arrival $gated_mean $free_step]
 
-# A round runs only where the routed layout misses setup, hold or a limit,
-# a clock net is over the slew bound or the free-running flops are early.
-if {$setup < 0 || $hold < 0 || $limits > 0 || [llength $slow_nets] > 0 || $free_early} {
+# A round runs only where the routed layout keeps less setup slack than the
+# repair margin, misses hold or a limit, a clock net is over the slew bound
+# or the free-running flops are early.
+if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] > 0 || $free_early} {
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
@@ -172,7 +173,7 @@ if {$setup < 0 || $hold < 0 || $limits > 0 || [llength $slow_nets] > 0 || $free_
     $added $free_arrival $gated_mean]
 
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 
   # cells that stand as they were are held, so that only new and resized

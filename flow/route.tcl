@@ -25,7 +25,7 @@ report_tns -max -digits 3 >> $reports/global_route.txt
 # repair on the global routes, both corners
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -97,6 +97,10 @@ set clock_buffer_distance 800
 set free_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
 set tap_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set hold_margin 0.1
+# Setup slack that repair keeps in hand, because the long paths of the time
+# filter's sine table came out of routing anywhere from +0.06 to +1.16 ns
+# (runs R2 to R6 and L18).
+set setup_margin 0.3
 
 # parasitics: setup at the slow corner on maximum wires, hold also at the
 # fast corner on minimum wires
