@@ -147,10 +147,12 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
 	$(MAKE) check-floorplan check-floorplan-fault
 
-# Sign-off of the final layout, then the project's own checks on it. A
-# verdict of OPEN exits 0 and the checks still run; FAIL stops here.
+# Sign-off of the final layout, then the project's own checks on it and
+# the hand-off check. A verdict of OPEN exits 0 and the checks still run;
+# FAIL stops here. SIGNOFF_FLAGS=--record writes the run's figures.
 signoff:
 	$(MAKE) finish handoff
-	signoff run signoff/$(DESIGN).toml -j 8
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) checks PLACED_DEF=$(FINAL).def CLOCK_STAGE=$(FINAL).def CLOCK_DEF=$(FINAL).def \
 	  CLOCK_SPEF_DIR=$(BUILD)/final/parasitics XPROP_NETLIST=$(HANDOFF)/$(DESIGN).v
+	$(MAKE) handoff-check
