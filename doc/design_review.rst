@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by working concrete cases
-through it. A second review of the plan added the cases R2.1 to R2.6. Each row gives the failing case,
+through it. A second review of the plan added the cases R2.1 to R2.6, and a review of layout L16 and its
+sign-off run S4 the findings R3.1 to R3.5. The restart runs found R3.6. Each row gives the failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
 item or the project's own script.
@@ -176,3 +177,51 @@ item or the project's own script.
        Writes are acknowledged without waiting for the core, and a pending flag for each copy is
        served when the core clock runs.
      - ``test=resets`` (core reset alone, mode kept), ``test=regs`` (two writes while stopped)
+   * - R3.1
+     - The core clock reached its latest pin 3.453 ns after the port at ss, 47 ps under the 3.5 ns
+       limit, and only after the ECO stage had put a repeater on each level-1 trunk net, because each
+       root buffer drove both branches of its half, about 0.4 pF.
+     - moderate
+     - One root buffer for each level-2 branch, each branch node at its child tap nearer the root,
+       and an inverter pair from the clock pin to the root gate: 3.115 ns and 0.216 ns of skew over
+       every pin at ss in the flow's extraction (L19), no repeater.
+     - runs R1 to R6 and L19; sign-off item ``clocks``; the project's clock check
+   * - R3.2
+     - Both end zones hold no logic, so the adc inputs, the elastic buffer's adc side and the register
+       port's flops lie 0.8 to 1.0 mm from their pins.
+     - minor
+     - None kept. Fences for the adc and register sides at their edges halved the register clock's
+       insertion but added 13% of wire, four times the global-route overflow and 0.37 ns of core
+       clock insertion. The physical design document states where the units lie.
+     - runs E1, Z2 and Z3
+   * - R3.3
+     - The global route ended with 19 gcell edges over the router's adjusted capacity in every routed
+       run.
+     - minor
+     - The trunk's levels keep separate gcell rows, which cleared the band's centre line. About 20
+       edges stay one wire over the adjusted capacity in two clusters (rotator, time filter), none
+       over the real tracks, and detailed routing is clean. Screens over the clusters lengthened the
+       wires more than they relieved them. Not met in the strict sense.
+     - runs R6, R8 and R9; sign-off item ``routing``
+   * - R3.4
+     - No record showed what limits the worst setup, hold and removal paths.
+     - minor
+     - The worst path of each path group, mode and check is written from the sign-off's reports by
+       ``scripts/worst_paths.py``, with a line on what limits each.
+     - sign-off run S6 and its worst-path excerpt in ``runs/``
+   * - R3.5
+     - Six mutants survived run S4, four of them argued as unobservable or untested.
+     - moderate
+     - A bit-exact check of the window-move symbol against the model, proofs that mutants 3, 103 and
+       111 change nothing the design reads, and an interface rule with a bench assertion that
+       excludes the stimulus of mutant 106. Mutant 96 has no test and stays a miss.
+     - ``test=window_move``, ``tests/mutants/prove.py``, run M2
+   * - R3.6
+     - In 2K at G = N/32, a restart whose burst starts 35 to 48 samples into the guard interval falls
+       back to full search and locks 10,562 to 12,673 samples after burst start. The seven samples
+       ahead of ``resume_valid`` keep the phase from before the sleep while their guard copies are
+       corrected, and their pairs cancel the short first window.
+     - serious
+     - The correlator restarts its history with ``resume_valid`` as well as with burst start. The
+       worst case of the restart budget is then exactly two 2K symbols.
+     - restart set (``g32_band``, ``g32_band_end``, ``g32_worst``)
