@@ -1,5 +1,5 @@
-L17: clock margin, end zones and routing overflow
-=================================================
+L17 to L19: clock margin, end zones and routing overflow
+========================================================
 
 Runs R1 to R9, E1, X1 to X3, Z2 and Z3 were made on the frozen outline and RTL, each from the
 synthesis and floorplan of L16. Figures are from the flow's own reports: routed runs at the final
@@ -7,7 +7,8 @@ stage on the flow's extraction (maximum rules at ss, minimum at ff), probe runs 
 of the clock-tree database with ``estimate_parasitics -global_routing``. Insertion delay and skew
 are taken over every register and macro clock pin of the clock, the free-running flops included.
 "GR" is the global router's total congestion count, which counts gcell edges over its adjusted
-capacity. L17 is the layout of this record's last commit, rebuilt by ``make finish``.
+capacity. L17 is R6 rebuilt by ``make finish`` from committed files (byte-identical DEF), and L19
+the final layout, described at the end.
 
 Core clock insertion
 --------------------
@@ -95,8 +96,9 @@ runs slowed it; a level of its own at each half's centre (T3) was 0.50 ns later;
 root without the inverter pair (T2) let the tree builder choose two buffers there, 0.17 ns slower
 than L16's two inverters.
 
-The clock on the routed database is confirmed by the sign-off run S5 on L17 and by the project's
-clock check (``make checks``), whose figures are in the README.
+The sign-off run S5 on L17 failed its clock check on sink slew: at tt 572 of 7,521 clock pins were
+over 150 ps (178.62 ps at worst), which the 0.3 ns aim at ss had allowed. The aim went back to
+0.22 ns, at the cost of R3's 33 ps.
 
 End zones
 ---------
@@ -198,3 +200,40 @@ strict sense and stays listed, with detailed routing clean and no edge over the 
      - 31
      - 2.548
      - not finished
+
+L18 and L19
+-----------
+
+L18 took the correlator fix of the restart band (one line of RTL, see the verification plan) and the
+0.22 ns sink slew aim. Its time filter path from ``stage_valid`` to ``sin_value`` came out of routing
+at +0.059 ns at ss in the flow's extraction, a path of 12.2 ns of logic whose slack had ranged from
++0.19 to +1.16 ns between R2 and R6. Repair now keeps 0.3 ns of setup slack in hand at the clock
+tree, global route and ECO stages, and the ECO stage runs a round below it (L19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+     - clk_core insertion / skew at ss (ns)
+     - clk_adc / clk_reg at ss (ns)
+     - GR
+   * - L18
+     - +0.059
+     - +0.157
+     - 3.123 / 0.212
+     - 0.851 / 1.615
+     - 35
+   * - L19
+     - +0.919
+     - +0.153
+     - 3.115 / 0.216
+     - 0.856 / 1.614
+     - 41
+
+L19's global route has 28 gcells in the congestion report, each one wire over the adjusted capacity,
+13 of them in the time filter's cluster near (3130, 540) um and six near (2950, 550) um. The
+changed netlist was placed anew, and its route had 35 before the setup margin (L18) against R6's 20.
+Detailed routing is clean and no edge is over the real tracks. L19 is the layout of the
+release run.
