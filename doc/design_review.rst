@@ -198,11 +198,12 @@ item or the project's own script.
      - The global route ended with 19 gcell edges over the router's adjusted capacity in every routed
        run.
      - minor
-     - The trunk's levels keep separate gcell rows, which cleared the band's centre line. About 20
-       edges stay one wire over the adjusted capacity in two clusters (rotator, time filter), none
-       over the real tracks, and detailed routing is clean. Screens over the clusters lengthened the
-       wires more than they relieved them. Not met in the strict sense.
-     - runs R6, R8 and R9; sign-off item ``routing``
+     - The trunk's levels keep separate gcell rows, which cleared the band's centre line. In the
+       final layout 28 gcells stay one wire over the adjusted capacity, most of them near the pin
+       edges of ``u_state_mem1`` and ``u_state_mem4``, none over the real tracks, and detailed
+       routing is clean. Screens over such spots lengthened the wires more than they relieved them.
+       Not met in the strict sense.
+     - runs R6, R8, R9 and L19; sign-off item ``routing``
    * - R3.4
      - No record showed what limits the worst setup, hold and removal paths.
      - minor

@@ -76,10 +76,10 @@ wires by 13%, left four times the global-route overflow and added 0.37 ns to the
 insertion, because the register side's configuration bus reaches every unit along the band and the
 Farrow and rotator then followed the elastic buffer west of the core clock's reach (runs Z2 and E1).
 The zone table is therefore met for the pins and macros only. The global route of the final layout
-leaves about 20 gcell edges one wire over the router's adjusted capacity, in a cluster of the
-rotator's logic under ``u_corr_mem0`` and one of the time filter's beside ``u_state_mem4``. None is
-over the real tracks and detailed routing is clean. Screens over those spots lengthened the wires
-more than they relieved them (runs R8 and R9).
+(L19) leaves 28 gcells one wire over the router's adjusted capacity, 24 of them between x = 2,590
+and 3,200 um near the pin edges of ``u_state_mem1`` and ``u_state_mem4``. None is over the real
+tracks and detailed routing is clean. Screens over such spots lengthened the wires more than they
+relieved them (runs R8 and R9).
 
 Pins
 ----
