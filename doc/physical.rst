@@ -77,7 +77,7 @@ insertion, because the register side's configuration bus reaches every unit alon
 Farrow and rotator then followed the elastic buffer west of the core clock's reach (runs Z2 and E1).
 The zone table is therefore met for the pins and macros only. The global route of the final layout
 (L19) leaves 28 gcells one wire over the router's adjusted capacity, 24 of them between x = 2,590
-and 3,200 um near the pin edges of ``u_state_mem1`` and ``u_state_mem4``. None is over the real
+and 3,210 um near the pin edges of ``u_state_mem1`` and ``u_state_mem4``. None is over the real
 tracks and detailed routing is clean. Screens over such spots lengthened the wires more than they
 relieved them (runs R8 and R9).
 

@@ -233,7 +233,7 @@ tree, global route and ECO stages, and the ECO stage runs a round below it (L19)
      - 41
 
 L19's global route has 28 gcells in the congestion report, each one wire over the adjusted capacity:
-24 between x = 2,590 and 3,200 um, 15 of them within 90 um of the north macros' pin edge and nine
+24 between x = 2,590 and 3,210 um, 14 of them within 95 um of the north macros' pin edge and ten
 within 130 um of the south macros' pin edge, mostly on the nets of repair buffers and of the common
 pilot unit, three among the Farrow's logic near x = 900 um and one near x = 3,600 um. The changed
 netlist was placed anew, and its route had 35 before the setup margin (L18) against R6's 20.
