@@ -92,6 +92,42 @@ records of the runs that decided something are in the files beside this one.
      - as L14
      - 0 router
      - 48.6%
+   * - R1 to R9, Z2
+     - see record
+     - final, GDS (trials)
+     - see record
+     - 0
+     - see record
+     - 20 to 88 (GR)
+     - 0 router
+     - trials of the clock trunk, the end zones and the hot spots (record L17 to L19)
+   * - L17
+     - d0c8937
+     - final, GDS
+     - +1.137
+     - 0
+     - +0.143
+     - GR 20
+     - 0 router
+     - 48.6%; clk_core 3.049 / 0.211 ns at ss
+   * - L18
+     - 7be8dff
+     - final, GDS
+     - +0.059
+     - 0
+     - +0.157
+     - GR 35
+     - 0 router
+     - correlator fix; clk_core 3.123 / 0.212 ns
+   * - L19
+     - 09f686f
+     - final, GDS, hand-off
+     - +0.919
+     - 0
+     - +0.153
+     - GR 41, 28 gcells one wire over adjusted capacity
+     - 0 router
+     - 48.6%; clk_core 3.115 / 0.216 ns; release 1.0
 
 ¹ Runs L1 to L11 used the layout scripts while they were being written, and ebd06e0 commits them as
 run L11 used them. Each run took the RTL of the newest commit before it. Between L1 and L11 the RTL
