@@ -121,32 +121,93 @@ to the block's straps must stay within the chip's budget less the block's share.
 Pins and clocks
 ---------------
 
-================= ==============================================================================
-Side              Pins
-================= ==============================================================================
-west              ``adc_i``, ``adc_q``, ``adc_valid``, ``clk_adc``
-north             ``fft_smp_*`` near x = 700 um, ``fft_car_*`` in the channel at x = 1,600 to
-                  1,740 um
-south             ``dmp_*`` near x = 4,050 um, ``clk_core`` at the channel near x = 2,480 um
-east              register port, ``clk_reg``, ``clk_sleep``, resets, ``tuner_pwr_req``, test and
-                  scan ports
-================= ==============================================================================
+The pins lie on met3 on the west and east edges, met2 on the north and south edges and met4 for
+``clk_core``. Positions are those of each pin's origin in the final DEF, from the die's south-west
+corner; the LEF gives every shape.
 
-Distances are from the core's west edge; the LEF gives the exact positions. ``clk_core`` is gated
-inside the block by its own root gate, and ``clk_adc``, ``clk_reg`` and ``clk_sleep`` are buffered
-inside. The port budgets are counted from the clocks' mean arrival at the block's registers, as
-described under *Constraints and port delays* above.
+.. include:: integration_pins.rst
+
+``clk_core`` is gated inside the block by its own root gate, and ``clk_adc``, ``clk_reg`` and
+``clk_sleep`` are buffered inside. The insertion delay of each clock, from its pin to its registers
+and macro clock pins, is as follows (@@RUN_INS@@, flow extraction, no derates):
+
+@@INS_TABLE@@
+
+The chip balances its clock tree to these figures, or to the minimum and maximum clock tree paths of
+the Liberty views, which carry the same insertion.
 
 The four clocks are asynchronous to each other. ``clk_sleep`` must run whenever the block is powered,
-and ``clk_adc`` may stop and start at any phase while the tuner is off. The resets may be asserted at
-any time and released at any time; each domain's synchronizer times the release.
+and ``clk_adc`` may stop and start at any phase while the tuner is off. ``clk_core`` must run while
+the block is awake; the block stops its own core clock at its root gate during a sleep and starts it
+again before the wake, so the chip needs no clock gate of its own for it.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the clock's reference arrival, as described under *Constraints and port
+delays* above. The chip must deliver inputs and take outputs within these times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Budget
+   * - ``adc_i``, ``adc_q``, ``adc_valid``
+     - ``clk_adc``
+     - ``func``
+     - input delay at most 12.3 ns and at least 1.0 ns
+   * - ``fft_smp_*``
+     - ``clk_core``
+     - ``func``
+     - output delay 5.3 ns (the FFT engine's setup and wire)
+   * - ``fft_car_*``
+     - ``clk_core``
+     - ``func``
+     - input delay at most 5.3 ns
+   * - ``dmp_*``
+     - ``clk_core``
+     - ``func``
+     - output delay 6.0 ns
+   * - ``reg_*``
+     - ``clk_reg``
+     - ``func``
+     - 23.0 ns each way
+   * - ``scan_in*``, ``scan_out*``
+     - chain's clock
+     - ``func``, ``shift``
+     - 3.3 ns each way in ``func``, 10 ns each way in ``shift``
+   * - every port
+     - every clock at 25 MHz
+     - ``shift``
+     - 10 ns each way
+   * - ``rst_core_n``, ``rst_adc_n``, ``rst_reg_n``, ``rst_sleep_n``, ``tuner_pwr_req``
+     - none
+     - ``func``
+     - at most 10 ns from the pin to the reset synchronizer or from the sleep domain's flop to the
+       pin, no hold check
+
+Each input is driven by a sky130_fd_sc_hd__buf_4 and each output loaded by 20 fF in the sign-off.
+
+Resets and clock stops
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four resets is active low, may be asserted at any time without a clock and is released
+through its own domain's two-flop synchronizer, so the chip may release it at any time. Each resets
+its own domain alone; *Baradero-SCE interface* (Reset of one domain alone) gives what each does
+alone. After a core reset the core copies of the registers reload from the register file before the
+datapath starts. The block asks for the tuner's power with ``tuner_pwr_req`` before its wake and
+drops it after the sleep entry (*Sleep and resume*). The chip must keep ``clk_sleep`` running across
+every sleep; ``clk_adc`` may stop while the tuner is off and come back at any phase.
 
 Interfaces
 ----------
 
 The FFT engine must follow the rules in *Baradero-SCE interface*: it transforms the N samples after
 each ``fft_smp_start``, abandons a window when a new one starts early, scales its output as stated
-there, and returns the active carriers of a symbol in order, at most one in any four core cycles. The
+there, and returns the active carriers of a symbol in order, at most one in any four core cycles,
+with at least 64 core cycles between one window's last carrier and the next window's first. The
 demapper takes ``dmp_*`` whenever ``dmp_valid`` is 1. ``tuner_pwr_req`` is a level from the sleep
 domain for the chip's power control, bounded only by a maximum delay.
 

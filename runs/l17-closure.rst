@@ -2,8 +2,8 @@ L17 to L19: clock margin, end zones and routing overflow
 ========================================================
 
 Runs R1 to R9, E1, X1 to X3, Z2 and Z3 were made on the frozen outline and RTL, each from the
-synthesis and floorplan of L16. R1 to R5 and the X, T and V trials ran intermediate forms of the
-clock-tree script that were not committed; R6 is the clock tree of commit 3c478e3, Z2 the placement
+synthesis and floorplan of L16. R1 to R5, R8 and the X, T and V trials ran intermediate forms of the
+clock-tree and placement scripts that were not committed; R6 is the clock tree of commit 3c478e3, Z2 the placement
 of commit 660ab7f and R9 that of commit 2170b3b. Figures are from the flow's own reports: routed runs at the final
 stage on the flow's extraction (maximum rules at ss, minimum at ff), probe runs from a global route
 of the clock-tree database with ``estimate_parasitics -global_routing``. Insertion delay and skew
