@@ -44,7 +44,7 @@ def summary(block):
         stages.append((float(delay), float(time), pin, cell))
     # the launch clock ends at the first register or port after the clock tree
     for index, (delay, time, pin, cell) in enumerate(stages):
-        if not re.search(r"clk|clock|trunk|tap|icg|repeater", pin) and index > 0:
+        if not re.search(r"clk|clock|trunk|tap|icg|repeater|root", pin, re.I) and index > 0:
             clock_at = stages[index - 1][1]
             break
     capture = [line.strip() for line in lines[launch_end:] if re.search(
