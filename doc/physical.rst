@@ -111,7 +111,7 @@ side at the root, one for each branch of the trunk's second level, and each bran
 its child tap nearer the root. No trunk net then drives more than about 0.25 pF, and every trunk slew
 stays under 0.45 ns at ss after extraction without a repeater. The taps split the core clock's sinks
 into equal spans along the band, and the tree builder builds the leaves below each tap alone, with
-a sink slew aim of 0.3 ns. Taps that come out early get a weaker tap buffer or up to three clkbuf_2
+a sink slew aim of 0.22 ns. Taps that come out early get a weaker tap buffer or up to three clkbuf_2
 ahead of them. The trunk nets run on met3 and met4 at twice the width and three times the spacing,
 and each trunk level keeps a row of gcells of its own. The free-running flops take their clock
 through a chain of delay buffers sized to the gated sinks' mean arrival, so that they stay near the
@@ -119,9 +119,9 @@ rest of the domain. The core reset synchronizer ``u_rst_core`` is a sink of the 
 reg and sleep clocks get trees of their own from the tree builder.
 
 The farthest sink lies about 3.1 mm (manhattan) from the root. At ss the core clock reaches its
-latest pin after about 3.05 ns, against the 3.5 ns limit, with about 0.85 ns to the root gate's
-output, 1.3 ns through the trunk and taps with their balancing delays, and 0.8 to 1.0 ns below the
-taps (run L17 in ``runs/``).
+latest pin after 3.115 ns, against the 3.5 ns limit, with about 0.9 ns to the root gate's output,
+1.2 to 1.6 ns through the trunk and taps with their balancing delays, and 0.5 to 1.0 ns below the
+taps (layout L19, run S6 in ``runs/``).
 
 Scan
 ----
