@@ -60,15 +60,16 @@ output, ``-min``   the SDC's delay less the early reference latency
 This follows the timer, which takes the late arrival at a reference pin for maximum delays and the
 early one for minimum delays, for inputs and outputs alike.
 
-The reference latencies of the final layout L16, identical in both modes, are:
+The reference latencies of the release layout L19 (run S6, commit 09f686f), identical in both
+modes, are:
 
 ========= ============================ ============================ ============================
 Clock     ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
 ========= ============================ ============================ ============================
-clk_core  3.048 / 3.369                1.703 / 1.882                1.145 / 1.266
-clk_adc   0.846 / 0.935                0.496 / 0.548                0.347 / 0.384
-clk_reg   1.448 / 1.600                0.840 / 0.929                0.571 / 0.632
-clk_sleep 1.018 / 1.126                0.599 / 0.662                0.415 / 0.459
+clk_core  2.793 / 3.088                1.552 / 1.715                1.043 / 1.153
+clk_adc   0.805 / 0.889                0.479 / 0.529                0.334 / 0.369
+clk_reg   1.541 / 1.703                0.889 / 0.983                0.606 / 0.669
+clk_sleep 1.107 / 1.223                0.653 / 0.722                0.454 / 0.502
 ========= ============================ ============================ ============================
 
 The Liberty views carry the block's own insertion delay as minimum and maximum clock tree paths on
@@ -93,9 +94,15 @@ timer, as the chip's owner would, and fails on any failed or unread item:
 - The netlist is equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, the scan outputs
   left out of both.
 
-On the final layout L16 the check gave 94 passed, 0 failed, in 33 minutes on two cores, 23 of them
-in the equivalence check. The top's port slacks lay at most 4 ps above the flat timing's and at most
-56 ps below it (the hold of ``reg_addr[3]`` at ss_100C_1v60).
+On the views of the release run S6 (layout L19, commit 09f686f) the check gave 93 passed and 2
+failed, in about 31 minutes. The netlist is equivalent to the RTL, the LEF matches the DEF and
+every SDC gives the project's constraints. At ss_100C_1v60 the top's hold slack of
+``fft_car_i[14]`` lies 18.2 ps above the flat timing's, over the check's 10 ps, and the session of
+that corner fails with it; at tt_025C_1v80 the same pin lies 9.3 ps above. The Liberty view's hold
+arc at that pin is therefore optimistic by up to 18 ps. The flat hold slack of every ``fft_car``
+port at ss is at least 0.765 ns, so the chip's hold on them is not at risk, but the check stays as
+written and its failure is an open item. The other port slacks at the top lay at most 4 ps above
+the flat timing's and at most 30 ps below it. On layout L16 the same check had given 94 passed.
 
 ``make handoff-check-fault`` runs the check on a LEF with ``adc_valid`` moved 10 um north, a ``func``
 SDC at ss_100C_1v60 with the ADC inputs' maximum delay changed from 12.3 to 12.2 ns, and a netlist
@@ -115,8 +122,10 @@ width, over the block. The SRAM macros inside draw their supply only through via
 No signal of the block uses met5.
 
 The block was signed off against a static IR drop of 3% of the supply on each rail with 5 mW for each
-active SRAM. In the chip the drops of the block and of the chip grid add, so the chip grid's own drop
-to the block's straps must stay within the chip's budget less the block's share.
+active SRAM. Run S6 read 1.18% (21.2 mV) on the worse rail, with the supply fed at both ends of every
+met5 strap, where the chip grid meets the block, at 97.1 mW for the workload. In the chip the drops of
+the block and of the chip grid add, so the chip grid's own drop to the ends of the block's straps must
+stay within the chip's budget less the block's 1.18%.
 
 Pins and clocks
 ---------------
@@ -129,9 +138,33 @@ corner; the LEF gives every shape.
 
 ``clk_core`` is gated inside the block by its own root gate, and ``clk_adc``, ``clk_reg`` and
 ``clk_sleep`` are buffered inside. The insertion delay of each clock, from its pin to its registers
-and macro clock pins, is as follows (@@RUN_INS@@, flow extraction, no derates):
+and macro clock pins, is as follows. The latest arrival and the skew over every pin come from the
+project's clock check on the extracted layout at ss and ff, without derates; the mean arrival at tt
+is the sign-off's (run S6 on layout L19, commit 09f686f).
 
-@@INS_TABLE@@
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, latest / skew (ns)
+     - tt_025C_1v80, mean (ns)
+     - ff_n40C_1v95, latest / skew (ns)
+   * - ``clk_core``
+     - 3.115 / 0.216
+     - 1.634
+     - 1.129 / 0.071
+   * - ``clk_adc``
+     - 0.856 / 0.025
+     - 0.504
+     - 0.352 / 0.013
+   * - ``clk_reg``
+     - 1.614 / 0.097
+     - 0.936
+     - 0.628 / 0.072
+   * - ``clk_sleep``
+     - 1.131 / 0.009
+     - 0.688
+     - 0.453 / 0.029
 
 The chip balances its clock tree to these figures, or to the minimum and maximum clock tree paths of
 the Liberty views, which carry the same insertion.
@@ -216,4 +249,41 @@ Test
 
 In scan shift every clock port runs at 25 MHz, ``test_mode`` and ``scan_en`` are 1, the root gate is
 forced on and the reset synchronizers are bypassed, so the resets are controlled from their ports.
-The eight chains are listed in *Physical design*; the tester's budget is 10 ns each way.
+The tester's budget is 10 ns each way. Each chain stays in one clock domain, so it needs no lockup
+latch; the 63 synchronizer and free-running flops are on no chain. The chains of layout L19, each
+shifted intact through the final netlist by the project's scan check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Clock
+     - Flops
+   * - 0 to 4
+     - ``clk_core``
+     - 1,339, 1,339, 1,339, 1,339 and 1,336
+   * - 5
+     - ``clk_adc``
+     - 395
+   * - 6
+     - ``clk_reg``
+     - 300
+   * - 7
+     - ``clk_sleep``
+     - 71
+
+Open items
+----------
+
+The block's open items are listed in the README with their figures. Those that concern the chip:
+
+- A 4K restart locks later than two 2K symbols after burst start in most phases, as the
+  specification derives; in 2K the worst restart phase locks exactly at the bound.
+- The SRAM macros have a typical-only timing view, so every figure of a path through them is an
+  estimate with a 10% derate.
+- The hand-off check reads the top in ``func`` only, and the resets and ``tuner_pwr_req`` have no
+  arcs in the Liberty views: the chip must apply their maximum delays itself.
+- The Liberty views' hold arc at ``fft_car_i[14]`` reads up to 18 ps more slack than the flat
+  timing (ss_100C_1v60), which fails the hand-off check; the flat hold slack there is 0.765 ns or
+  more.
+- The sample-clock offset is corrected from the host's SCO register only.

@@ -220,6 +220,12 @@ Own scripts
      - ``python3 tests/mutants/prove.py``
      - proves that mutants 3, 103 and 111 of the sign-off draw change nothing that the design reads,
        and with ``--bad`` that each proof fails without its assumption
+   * - hand-off views
+     - ``make handoff-check``, ``make handoff-check-fault``
+     - reads the hand-off views back as the chip's owner would (*Integration notes*, Reading the
+       views back). On the release views of run S6 it gave 93 passed and 2 failed: the Liberty
+       view's hold arc at ``fft_car_i[14]`` reads 18.2 ps more slack than the flat timing at
+       ss_100C_1v60, over the check's 10 ps. The miss stays listed.
 
 Sleep-clock calibration bench
 -----------------------------
