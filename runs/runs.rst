@@ -168,3 +168,15 @@ Sign-off runs
      - RTL of L16, bench of 7d4eedf
      - mutants only: PASS, 29 of 30 (96.7%) and 16 of 20 (80%)
      - none; the survivors 3, 96, 103, 106 and 111 are answered in record M2
+   * - S5
+     - L17
+     - stopped after 22 minutes, when the correlator fix came in
+     - clocks: sink slew at tt 178.62 ps against 150 on 572 of 7,521 pins, from the 0.3 ns slew aim
+   * - S6
+     - L19, clean checkout of 09f686f (``make signoff SIGNOFF_FLAGS=--record``)
+     - SIGNOFF PASS, 28 checks passed; lock not applicable from that folder
+     - none; then the project's checks passed and the hand-off check gave 93 passed, 2 failed
+   * - S7
+     - L19, checkout of 09f686f beside the locked limits, ``--release``
+     - SIGNOFF FAIL, 29 checks passed
+     - record: 16,648 excepted endpoints against the 16,650 that S4 had recorded in that checkout

@@ -84,5 +84,16 @@ Worst paths
 S7
 --
 
-The release bars were applied to the same build. The verdict and the items it failed are in
-``runs.rst``.
+The release bars, applied to the same build from a checkout of 09f686f beside the locked limits,
+passed the lock and every other check but the record, whose figures in that checkout were still
+those of S4:
+
+::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 16648, recorded as 16650 (within 0.02)
+    SIGNOFF FAIL baradero_sce (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+S6 had written its own figures into the clean checkout's ``runs/signoff.csv``, which was then
+committed. S8 applies the release bars again to the same build from that commit.
+
