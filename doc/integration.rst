@@ -99,9 +99,9 @@ failed, in about 31 minutes. The netlist is equivalent to the RTL, the LEF match
 every SDC gives the project's constraints. At ss_100C_1v60 the top's hold slack of
 ``fft_car_i[14]`` lies 18.2 ps above the flat timing's, over the check's 10 ps, and the session of
 that corner fails with it; at tt_025C_1v80 the same pin lies 9.3 ps above. The Liberty view's hold
-arc at that pin is therefore optimistic by up to 18 ps. The flat hold slack of every ``fft_car``
-port at ss is at least 0.765 ns, so the chip's hold on them is not at risk, but the check stays as
-written and its failure is an open item. The other port slacks at the top lay at most 4 ps above
+arc at that pin is therefore optimistic by up to 18 ps. The pin's flat hold slack at ss is
+1.471 ns, so the chip's hold on it is not at risk, but the check stays as written and its failure
+is an open item. The other port slacks at the top lay at most 4 ps above
 the flat timing's and at most 30 ps below it. On layout L16 the same check had given 94 passed.
 
 ``make handoff-check-fault`` runs the check on a LEF with ``adc_valid`` moved 10 um north, a ``func``
@@ -284,6 +284,5 @@ The block's open items are listed in the README with their figures. Those that c
 - The hand-off check reads the top in ``func`` only, and the resets and ``tuner_pwr_req`` have no
   arcs in the Liberty views: the chip must apply their maximum delays itself.
 - The Liberty views' hold arc at ``fft_car_i[14]`` reads up to 18 ps more slack than the flat
-  timing (ss_100C_1v60), which fails the hand-off check; the flat hold slack there is 0.765 ns or
-  more.
+  timing (ss_100C_1v60), which fails the hand-off check; the pin's flat hold slack is 1.471 ns.
 - The sample-clock offset is corrected from the host's SCO register only.
