@@ -180,3 +180,7 @@ Sign-off runs
      - L19, checkout of 09f686f beside the locked limits, ``--release``
      - SIGNOFF FAIL, 29 checks passed
      - record: 16,648 excepted endpoints against the 16,650 that S4 had recorded in that checkout
+   * - S8
+     - L19, checkout of 0f1b14c beside the locked limits, ``--release``
+     - SIGNOFF PASS, 30 checks passed
+     - none

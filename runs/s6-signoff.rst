@@ -1,4 +1,4 @@
-S6 and S7: the release run of release 1.0
+S6 to S8: the release runs of release 1.0
 =========================================
 
 A clean checkout of commit 09f686f, with ``build/`` linked to an empty folder, ran ``make signoff
@@ -97,3 +97,15 @@ those of S4:
 S6 had written its own figures into the clean checkout's ``runs/signoff.csv``, which was then
 committed. S8 applies the release bars again to the same build from that commit.
 
+S8
+--
+
+Commit 0f1b14c holds S6's figures in ``runs/signoff.csv`` and differs from 09f686f only in
+documents, run records and scripts that the build does not use. Checked out beside the locked
+limits, on the same build:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS baradero_sce: 30 passed; not applicable: frozen, rebuilt, levels, faults
