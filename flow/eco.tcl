@@ -81,10 +81,53 @@ set free_early [expr {$free_arrival < $gated_mean - $free_step / 2}]
 puts $out [format "free-running flops: arrival %.3f ns, gated mean %.3f ns, delay step %.3f ns" \
   $free_arrival $gated_mean $free_step]
 
+# An input port whose net reaches a gate farther than this from its pin
+# gets a buffer beside the pin. Up to 100 um of met2 (about 90 ohm and
+# 20 fF with its gate) the port wire's own RC delay is about a picosecond.
+set port_buffer_reach 100
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+
+# Input ports whose wire runs far to the first gate. The block's timing
+# view holds a port net as one pin capacitance, so the resistance of a long
+# wire between the top's driving cell and the block's first gate is lost
+# from it: on L19 the view read the hold arc at fft_car_i[14], 440 um from
+# its gate, 18 ps more optimistic than flat timing at ss. A buffer beside
+# the pin puts that wire inside the view's arcs. Clock ports keep their
+# trunk.
+proc far_input_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} continue
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "RESET"} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$reach > $::port_buffer_reach * $dbu} { lappend found [list $bterm $pin_x $pin_y [expr {$reach / double($dbu)}]] }
+  }
+  return $found
+}
+set far_ports [far_input_ports]
+foreach entry $far_ports {
+  lassign $entry bterm x y reach
+  puts $out [format "input port %s: a gate %.1f um from the pin, over %d um" [$bterm getName] $reach $port_buffer_reach]
+}
+
 # A round runs only where the routed layout keeps less setup slack than the
-# repair margin, misses hold or a limit, a clock net is over the slew bound
-# or the free-running flops are early.
-if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] > 0 || $free_early} {
+# repair margin, misses hold or a limit, a clock net is over the slew bound,
+# the free-running flops are early or an input port's wire runs far.
+if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] > 0 || $free_early
+    || [llength $far_ports] > 0} {
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
@@ -150,6 +193,26 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] >
       [expr {$x / $dbu}] [expr {$y / $dbu}] [$repeated getName] [llength $loads]]
   }
 
+  # a buffer beside each far input pin, inside the core's edge, drives every
+  # load of the port's net
+  set core [$block getCoreArea]
+  set margin [expr {3 * $dbu}]
+  foreach entry $far_ports {
+    lassign $entry bterm pin_x pin_y reach
+    set x [expr {min(max($pin_x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { $iterm getName }]
+    regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _ tag
+    set tag [string trimright $tag _]
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_pins $loads] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_buffer_${tag}_ -net_name port_buffered_${tag}_]
+    if {[catch {$buffer getName}]} { set buffer [$block findInst [get_full_name $buffer]] }
+    puts $out [format "port buffer %s at (%.1f, %.1f) um drives %d loads of %s" [$buffer getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $loads] [$bterm getName]]
+  }
+
   # Extracted arrivals put the free-running flops early once the trunk is
   # routed, so their chain grows by whole delay buffers until it ends within
   # half a step of the gated mean. Nets made in this round have no extracted
@@ -205,6 +268,15 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] >
   }
   global_route -end_incremental
   detailed_route -output_drc $reports/drc.rpt -verbose 1
+  # rerouted long nets may break the antenna rule again: diodes and another
+  # detailed route, three times at most
+  set rounds 0
+  while {[set antennas [check_antennas]] > 0 && $rounds < 3} {
+    puts $out "antenna check: $antennas nets over the ratio, repair round [incr rounds]"
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+  }
+  puts $out "antenna check: $antennas nets over the ratio after $rounds repair rounds"
   check_placement
   filler_placement $filler_cells
   global_connect
