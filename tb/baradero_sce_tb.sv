@@ -1813,6 +1813,99 @@ module baradero_sce_tb;
     if (at - u_smp.log_time[first] > bound * SAMPLE_NS) begin
       fail($sformatf("4K wake-up: lock %0.0f samples after burst start, bound %0d", (at - u_smp.log_time[first]) / SAMPLE_NS, bound));
     end
+
+    restart_reset();
+    sleep_in_search();
+  endtask
+
+  // A sleep taken in full search cuts the correlator's first window after its guard peak. The burst
+  // restarts the history, so none of the window's block ends after the wake-up is eligible, and the
+  // window must still report the peak from before the sleep at its end w. Search then turns to
+  // verify by sample w + 4, long before the N + G/4 samples that any peak of the new burst needs.
+  task automatic sleep_in_search();
+    bit loaded;
+    bit ok;
+    bit awake;
+    bit found;
+    int base;
+    int sent_base;
+    int skip;
+    int sent_match;
+    int fft_size;
+    int guard;
+    int block;
+    int content_zero;
+    int guard_peak;
+    int cut;
+    int window_end;
+    int limit;
+    int state;
+    logic [31:0] status;
+
+    power_on(NOMINAL_SLEEP_NS);
+    load_case("resume", 1'b1, 1'b0, 1'b0, 1'b0, loaded);
+    if (!loaded) return;
+    fft_size = fft_size_of(case_mode);
+    guard = guard_of(case_mode, case_guard);
+    block = guard / 16;
+    if (case_mode || case_sco != 0 || guard < 512) begin
+      fail("case resume must be 2K with sco = 0 and G = N/4, so that the first window holds its guard peak");
+      return;
+    end
+    configure(case_mode, case_guard, 1'b1, case_thr_hi, case_thr_lo, case_sco);
+    #(2000.0);
+    base = u_smp.count;
+    sent_base = u_adc.sent_count;
+
+    // guard peak 260 samples before the end of the first window
+    start_closed_loop(1, 1'b1);
+    u_adc.content_shift = 260;
+    wait (u_smp.count > base + 600);
+    if (!find_chain(base, sent_base, sent_base + 200, skip, sent_match)) begin
+      fail("sleep in search: the first fft-port samples follow no run of adc samples");
+      return;
+    end
+    content_zero = u_adc.sent_content[sent_match] - skip;
+    guard_peak = modulo(longint'(case_offset) - 1 + fft_size - content_zero, case_symbol);
+    window_end = case_symbol - 1;
+    if (guard_peak < fft_size + guard / 4 - 1 + block || guard_peak > window_end - 4 * block) begin
+      fail($sformatf("sleep in search: guard peak at sample %0d, outside the eligible part of the first window", guard_peak));
+      return;
+    end
+
+    // sleep command four blocks after the guard peak
+    wait (u_smp.count >= base + guard_peak + 4 * block - 16);
+    read_state(state, status);
+    if (state != STATE_SEARCH) fail($sformatf("sleep in search: lock state %0d before the sleep, expected search", state));
+    sleep_cycle(6, 2, 1.0, 2, 0, ADC_NOMINAL_FILE, entry_bound(1'b0), 1'b0, 1, ok);
+    if (!ok) return;
+    cut = u_smp.count - base;
+    if (cut < guard_peak + block || cut > window_end - block) begin
+      fail($sformatf("sleep in search: %0d samples before the sleep, outside %0d to %0d", cut, guard_peak + block,
+                     window_end - block));
+      return;
+    end
+    wait_awake(20.0 * sleep_period, awake);
+    if (!awake) return;
+    if (!seen_states[STATE_SEARCH] || seen_states[STATE_VERIFY]) begin
+      fail($sformatf("sleep in search: lock state %b at the wake-up, expected search", seen_states));
+    end
+
+    // report of the cut window, seen through a snapshot up to eight clk_reg cycles old
+    limit = window_end + 12;
+    while (u_smp.count <= base + limit && !seen_states[STATE_VERIFY]) read_state(state, status);
+    found = seen_states[STATE_VERIFY];
+    note($sformatf("sleep in search: guard peak at sample %0d, sleep after sample %0d, window end %0d, %0d samples after burst start",
+                   guard_peak, cut - 1, window_end, window_end - cut));
+    if (!found) begin
+      fail($sformatf("sleep in search: still searching at sample %0d, so the window cut by the sleep was not reported at its end (%0d)",
+                     limit, window_end));
+    end else if (state_time[STATE_VERIFY] < u_smp.log_time[base + window_end]) begin
+      fail($sformatf("sleep in search: verify %0.2f us before the end of the cut window",
+                     (u_smp.log_time[base + window_end] - state_time[STATE_VERIFY]) / 1000.0));
+    end else begin
+      note($sformatf("sleep in search: verify %0.2f us after the window end", (state_time[STATE_VERIFY] - u_smp.log_time[base + window_end]) / 1000.0));
+    end
   endtask
 
   // restart burst
