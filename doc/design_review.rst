@@ -215,8 +215,9 @@ item or the project's own script.
      - moderate
      - A bit-exact check of the window-move symbol against the model, proofs that mutants 3, 103 and
        111 change nothing the design reads, and an interface rule with a bench assertion that
-       excludes the stimulus of mutant 106. Mutant 96 has no test and stays a miss.
-     - ``test=window_move``, ``tests/mutants/prove.py``, run M2
+       excludes the stimulus of mutant 106. A sleep in full search that cuts a correlator window
+       after its guard peak catches mutant 96.
+     - ``test=window_move``, ``tests/mutants/prove.py``, ``test=sleep``, runs M2 and M3
    * - R3.6
      - In 2K at G = N/32, a restart whose burst starts 35 to 48 samples into the guard interval falls
        back to full search and locks 10,562 to 12,673 samples after burst start. The seven samples

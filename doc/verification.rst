@@ -21,7 +21,8 @@ Bench runs
 
 The bench has twelve runs, selected by ``+test=NAME``. Every run checks every output for unknown
 values after reset, checks that the demapper outputs hold between carriers, and ends with ``BENCH
-PASS``. Together the runs take about 34 s in Verilator.
+PASS``. Together the runs took 36.8 s in Verilator in sign-off run M3, against the sign-off's
+budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +64,9 @@ PASS``. Together the runs take about 34 s in Verilator.
    * - ``sleep``
      - sleep entry in 2K and 4K counting carriers in and out, both valids low while the gate is
        closed; an adc reset then a sleep command, with ``tuner_pwr_req`` falling within the bound; a
-       4K sleep longer than a symbol whose resume must lock without a search
-     - DR7, DR8, R2.3
+       4K sleep longer than a symbol whose resume must lock without a search; then, from reset, a
+       sleep in full search that cuts the correlator's first window after its guard peak (below)
+     - DR7, DR8, R2.3, R3.5
    * - ``restart``
      - three runs of the restart set (``g32_worst``, ``g16_late``, ``g4_worst``), each from
        power-on, described under *Restart runs*
@@ -78,6 +80,21 @@ PASS``. Together the runs take about 34 s in Verilator.
        release, two configuration writes while the core clock is stopped with the status registers
        held, and CALIBRATION against its exact value from the bench's clock periods
      - DR14, R2.6
+
+Sleep in full search
+~~~~~~~~~~~~~~~~~~~~
+
+The last part of the ``sleep`` run acquires the ``resume`` case (2K, G = N/4) from reset, with the
+signal moved so that the guard peak falls at sample 2301, inside the eligible part of the
+correlator's first window (samples 2175 to 2559). The sleep command goes in four blocks after the
+peak, with no context, so the boundary wait is skipped and the sleep cuts the window after sample
+2417. The burst restarts the history, and none of the window's block ends after the wake-up is
+eligible. The window must still be reported at its end, sample 2559, with the peak from before the
+sleep (*Timing recovery*, Eligibility and passes), so the detector must leave search for verify by
+sample 2563. The run fails when STATUS still shows search at sample 2571, which allows for a
+snapshot eight ``clk_reg`` cycles old and the read, or shows verify before sample 2559. Without the
+report the first peak of the burst would need N + G/4 = 2,176 samples of history. The check catches
+mutant 96 of the sign-off draw (run M3).
 
 Restart runs
 ------------

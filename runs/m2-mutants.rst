@@ -124,3 +124,5 @@ default seed. Its report:
       note: survivor 103 (control): rtl/sce_gi_corr.sv:622: u_gi_corr.peak_hi inverted in ...
       note: survivor 106 (control): rtl/sce_cpilot.sv:467: 'cp_valid && cp_last' inverted ...
       note: survivor 111 (control): rtl/sce_lock.sv:324: u_lock.win_start_next is never reset
+
+Record M3 adds the test for mutant 96.

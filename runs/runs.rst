@@ -184,3 +184,7 @@ Sign-off runs
      - L19, checkout of 0f1b14c beside the locked limits, ``--release``
      - SIGNOFF PASS, 30 checks passed
      - none
+   * - M3
+     - RTL of L19, bench of 87acf6b
+     - bench, mutants and coverage only: PASS, 29 of 30 (96.7%) and 17 of 20 (85%)
+     - none; mutant 96 is caught by ``test=sleep`` (record M3)
