@@ -97,7 +97,9 @@ machine's load.
 Unchecked
 ---------
 
-The new part was not run in the four-state simulator or on the netlists (the sign-off's ``gatesim``).
+The ``sleep`` run, the new part included, also passes in the four-state simulator with the same
+figures (one thread, seed 1, ``+test=sleep``). It was not run on the netlists (the sign-off's
+``gatesim``).
 Its stimulus places one guard peak in the first window of one case, and the expected ``peak_hi``
 rests on that case's guard correlation passing the upper threshold in a window of which half is
 paired, which the run shows but does not compute from the model. The sign-off still counts
