@@ -76,7 +76,7 @@ wires by 13%, left four times the global-route overflow and added 0.37 ns to the
 insertion, because the register side's configuration bus reaches every unit along the band and the
 Farrow and rotator then followed the elastic buffer west of the core clock's reach (runs Z2 and E1).
 The zone table is therefore met for the pins and macros only. The global route of the final layout
-(L19) leaves 28 gcells one wire over the router's adjusted capacity, 24 of them between x = 2,590
+(L19, whose route stage L20 keeps) leaves 28 gcells one wire over the router's adjusted capacity, 24 of them between x = 2,590
 and 3,210 um near the pin edges of ``u_state_mem1`` and ``u_state_mem4``. None is over the real
 tracks and detailed routing is clean. Screens over such spots lengthened the wires more than they
 relieved them (runs R8 and R9).
@@ -87,6 +87,13 @@ Pins
 Pins are placed by side from the data flow, on met3 (east and west edges) and met2 (north and south
 edges). The demapper pins start 20 um east of the last south macro, near x = 4050 um. ``clk_core`` enters on met4 in the 100 um channel south of the band's centre. Every port must
 match one side, or the pin script stops.
+
+The FFT carrier inputs on the north edge lie above the carrier path's inputs, up to 445 um away. An
+input port whose net reaches a gate more than 100 um from its pin gets a buf_4 beside the pin in the
+ECO stage (28 FFT carrier inputs and ``rst_core_n`` in L20). The Liberty views hold a port net as a
+single pin capacitance, so without the buffer the wire's resistance between the chip's driver and
+the first gate was lost from the view. On L19 the view's hold arc at ``fft_car_i[14]`` read 18.2 ps
+more slack than flat timing at ss for that reason (record L20).
 
 Power grid
 ----------
@@ -121,7 +128,7 @@ reg and sleep clocks get trees of their own from the tree builder.
 The farthest sink lies about 3.1 mm (manhattan) from the root. At ss the core clock reaches its
 latest pin after 3.115 ns, against the 3.5 ns limit, with about 0.9 ns to the root gate's output,
 1.2 to 1.6 ns through the trunk and taps with their balancing delays, and 0.5 to 1.0 ns below the
-taps (layout L19, run S6 in ``runs/``).
+taps (layout L20, as in L19, run S10 in ``runs/``).
 
 Scan
 ----
