@@ -128,6 +128,15 @@ records of the runs that decided something are in the files beside this one.
      - GR 41, 28 gcells one wire over adjusted capacity
      - 0 router
      - 48.6%; clk_core 3.115 / 0.216 ns; release 1.0
+   * - L20
+     - 71fa33c
+     - final, GDS, hand-off
+     - +0.919
+     - 0
+     - +0.153
+     - GR 41, the route stage of L19
+     - 0 router
+     - L19 with buffers at 29 far input pins (record L20); release 1.1
 
 ¹ Runs L1 to L11 used the layout scripts while they were being written, and ebd06e0 commits them as
 run L11 used them. Each run took the RTL of the newest commit before it. Between L1 and L11 the RTL
@@ -188,3 +197,15 @@ Sign-off runs
      - RTL of L19, bench of 87acf6b
      - bench, mutants and coverage only: PASS, 29 of 30 (96.7%) and 17 of 20 (85%)
      - none; mutant 96 is caught by ``test=sleep`` (record M3)
+   * - S9
+     - L20, clean checkout of 71fa33c (``make signoff SIGNOFF_FLAGS=--record``)
+     - SIGNOFF PASS, 28 checks passed; lock not applicable from that folder
+     - none; the project's checks passed and the hand-off check gave 94 passed, 0 failed
+   * - S10
+     - L20, clean checkout of c7402f7 (``make signoff SIGNOFF_FLAGS=--record``)
+     - SIGNOFF PASS, 28 checks passed; lock not applicable from that folder
+     - none; the project's checks passed and the hand-off check gave 94 passed, 0 failed
+   * - S11
+     - L20, checkout of e7eab3d beside the locked limits, ``--release``
+     - SIGNOFF PASS, 30 checks passed
+     - none
