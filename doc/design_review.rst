@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it. A second review of the plan added the cases R2.1 to R2.6, and a review of layout L16 and its
-sign-off run S4 the findings R3.1 to R3.5. The restart runs found R3.6. Each row gives the failing case,
+sign-off run S4 the findings R3.1 to R3.5. The restart runs found R3.6 and the hand-off check of
+release 1.0 found R3.7. Each row gives the failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
 item or the project's own script.
@@ -227,3 +228,11 @@ item or the project's own script.
      - The correlator restarts its history with ``resume_valid`` as well as with burst start. The
        worst case of the restart budget is then exactly two 2K symbols.
      - restart set (``g32_band``, ``g32_band_end``, ``g32_worst``)
+   * - R3.7
+     - The Liberty views read the hold arc at ``fft_car_i[14]`` 18.2 ps more optimistic than flat
+       timing at ss, because 437 um of wire between that pin and its first gate lay in the port net,
+       which a view holds as one pin capacitance.
+     - moderate
+     - The ECO stage puts a buffer beside every input pin whose net reaches a gate more than 100 um
+       away (29 pins in L20). Every port slack at the top then lies within 3.9 ps above flat timing.
+     - ``make handoff-check`` on runs S9 and S10; record L20

@@ -60,8 +60,8 @@ output, ``-min``   the SDC's delay less the early reference latency
 This follows the timer, which takes the late arrival at a reference pin for maximum delays and the
 early one for minimum delays, for inputs and outputs alike.
 
-The reference latencies of the release layout L19 (run S6, commit 09f686f), identical in both
-modes, are:
+The reference latencies of the release layout L20 (run S10, commit c7402f7), identical in both
+modes and to those of L19, are:
 
 ========= ============================ ============================ ============================
 Clock     ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
@@ -94,15 +94,15 @@ timer, as the chip's owner would, and fails on any failed or unread item:
 - The netlist is equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, the scan outputs
   left out of both.
 
-On the views of the release run S6 (layout L19, commit 09f686f) the check gave 93 passed and 2
-failed, in about 31 minutes. The netlist is equivalent to the RTL, the LEF matches the DEF and
-every SDC gives the project's constraints. At ss_100C_1v60 the top's hold slack of
-``fft_car_i[14]`` lies 18.2 ps above the flat timing's, over the check's 10 ps, and the session of
-that corner fails with it; at tt_025C_1v80 the same pin lies 9.3 ps above. The Liberty view's hold
-arc at that pin is therefore optimistic by up to 18 ps. The pin's flat hold slack at ss is
-1.471 ns, so the chip's hold on it is not at risk, but the check stays as written and its failure
-is an open item. The other port slacks at the top lay at most 4 ps above
-the flat timing's and at most 30 ps below it. On layout L16 the same check had given 94 passed.
+On the views of the release run S10 (layout L20, commit c7402f7) the check gave 94 passed and 0
+failed. The netlist is equivalent to the RTL, the LEF matches the DEF and every SDC gives the
+project's constraints. Every port slack at the top lies at most 3.9 ps above the flat timing's
+(``scan_in[7]``, setup at ss_100C_1v60) and at most 30 ps below it (``fft_car_valid``, hold at
+ss_100C_1v60). On release 1.0 (layout L19) the view's hold arc at ``fft_car_i[14]`` had read
+18.2 ps above the flat timing at ss, because 437 um of wire ran between that pin and its first
+gate. Every input pin whose net reaches a gate more than 100 um away now has a buffer beside it
+(record L20), so each input's capacitance in the views is a gate and a few microns of wire, at most
+0.019 pF on the FFT carrier port.
 
 ``make handoff-check-fault`` runs the check on a LEF with ``adc_valid`` moved 10 um north, a ``func``
 SDC at ss_100C_1v60 with the ADC inputs' maximum delay changed from 12.3 to 12.2 ns, and a netlist
@@ -122,7 +122,7 @@ width, over the block. The SRAM macros inside draw their supply only through via
 No signal of the block uses met5.
 
 The block was signed off against a static IR drop of 3% of the supply on each rail with 5 mW for each
-active SRAM. Run S6 read 1.18% (21.2 mV) on the worse rail, with the supply fed at both ends of every
+active SRAM. Run S10 read 1.18% (21.2 mV) on the worse rail, with the supply fed at both ends of every
 met5 strap, where the chip grid meets the block, at 97.1 mW for the workload. In the chip the drops of
 the block and of the chip grid add, so the chip grid's own drop to the ends of the block's straps must
 stay within the chip's budget less the block's 1.18%.
@@ -140,7 +140,7 @@ corner; the LEF gives every shape.
 ``clk_sleep`` are buffered inside. The insertion delay of each clock, from its pin to its registers
 and macro clock pins, is as follows. The latest arrival and the skew over every pin come from the
 project's clock check on the extracted layout at ss and ff, without derates; the mean arrival at tt
-is the sign-off's (run S6 on layout L19, commit 09f686f).
+is the sign-off's (run S10 on layout L20, commit c7402f7).
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ Test
 In scan shift every clock port runs at 25 MHz, ``test_mode`` and ``scan_en`` are 1, the root gate is
 forced on and the reset synchronizers are bypassed, so the resets are controlled from their ports.
 The tester's budget is 10 ns each way. Each chain stays in one clock domain, so it needs no lockup
-latch; the 63 synchronizer and free-running flops are on no chain. The chains of layout L19, each
+latch; the 63 synchronizer and free-running flops are on no chain. The chains of layout L20, each
 shifted intact through the final netlist by the project's scan check:
 
 .. list-table::
@@ -283,6 +283,4 @@ The block's open items are listed in the README with their figures. Those that c
   estimate with a 10% derate.
 - The hand-off check reads the top in ``func`` only, and the resets and ``tuner_pwr_req`` have no
   arcs in the Liberty views: the chip must apply their maximum delays itself.
-- The Liberty views' hold arc at ``fft_car_i[14]`` reads up to 18 ps more slack than the flat
-  timing (ss_100C_1v60), which fails the hand-off check; the pin's flat hold slack is 1.471 ns.
 - The sample-clock offset is corrected from the host's SCO register only.

@@ -240,9 +240,10 @@ Own scripts
    * - hand-off views
      - ``make handoff-check``, ``make handoff-check-fault``
      - reads the hand-off views back as the chip's owner would (*Integration notes*, Reading the
-       views back). On the release views of run S6 it gave 93 passed and 2 failed: the Liberty
-       view's hold arc at ``fft_car_i[14]`` reads 18.2 ps more slack than the flat timing at
-       ss_100C_1v60, over the check's 10 ps. The miss stays listed.
+       views back). On the release views of run S10 (layout L20) it gave 94 passed and 0 failed.
+       On release 1.0 (run S6, layout L19) it had failed the hold arc at ``fft_car_i[14]``, 18.2 ps
+       above the flat timing at ss_100C_1v60, which the buffers at the far input pins removed
+       (record L20).
 
 Sleep-clock calibration bench
 -----------------------------
