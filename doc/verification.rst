@@ -21,8 +21,8 @@ Bench runs
 
 The bench has twelve runs, selected by ``+test=NAME``. Every run checks every output for unknown
 values after reset, checks that the demapper outputs hold between carriers, and ends with ``BENCH
-PASS``. Together the runs took 36.8 s in Verilator in sign-off run M3, against the sign-off's
-budget of 40 s.
+PASS``. Together the runs took 36.8 s in Verilator in sign-off run M3, 40.2 s in S10 and 36.4 s in
+S11, against the sign-off's budget of 40 s, which it notes but does not fail.
 
 .. list-table::
    :header-rows: 1
