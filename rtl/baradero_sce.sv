@@ -255,6 +255,7 @@ module baradero_sce #(
   sce_farrow u_farrow (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .sco       (cfg_sco),
     .in_valid  (smp_valid),
     .in_i      (smp_i),
@@ -271,6 +272,7 @@ module baradero_sce #(
   sce_rotator u_rotator (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .mode_4k        (cfg_mode_4k),
     .in_valid       (frw_valid),
     .in_i           (frw_i),
@@ -299,6 +301,7 @@ module baradero_sce #(
   sce_gi_corr u_gi_corr (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .mode_4k         (cfg_mode_4k),
     .guard           (cfg_guard),
     .thr_hi          (cfg_thr_hi),
@@ -322,6 +325,7 @@ module baradero_sce #(
   sce_lock u_lock (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .run             (cfg_run),
     .mode_4k         (cfg_mode_4k),
     .guard           (cfg_guard),
@@ -351,6 +355,7 @@ module baradero_sce #(
   sce_cpilot u_cpilot (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .mode_4k          (cfg_mode_4k),
     .fft_car_i        (fft_car_i),
     .fft_car_q        (fft_car_q),
@@ -392,6 +397,7 @@ module baradero_sce #(
   sce_time_filter u_time_filter (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .mode_4k          (cfg_mode_4k),
     .doppler_class    (doppler_class),
     .state_invalidate (tf_invalidate),
@@ -435,6 +441,7 @@ module baradero_sce #(
   ) u_freq_interp (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .mode_4k   (cfg_mode_4k),
     .tf_valid  (tf_valid),
     .tf_i      (tf_i),
@@ -463,6 +470,7 @@ module baradero_sce #(
   sce_equalizer u_equalizer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .fi_valid  (fi_valid),
     .fi_y_i    (fi_y_i),
     .fi_y_q    (fi_y_q),
@@ -542,6 +550,7 @@ module baradero_sce #(
     .reg_rdata        (reg_rdata),
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .cfg_run          (cfg_run),
     .cfg_mode_4k      (cfg_mode_4k),
     .cfg_guard        (cfg_guard),

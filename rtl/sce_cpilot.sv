@@ -1,6 +1,7 @@
 module sce_cpilot (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        mode_4k,
   input  logic [16:0] fft_car_i,
   input  logic [16:0] fft_car_q,

@@ -1,6 +1,7 @@
 module sce_equalizer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        fi_valid,
   input  logic [16:0] fi_y_i,

@@ -1,6 +1,7 @@
 module sce_farrow (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic signed [15:0] sco,
   input  logic               in_valid,
   input  logic signed [11:0] in_i,

@@ -3,6 +3,7 @@ module sce_freq_interp #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        mode_4k,
 
   input  logic        tf_valid,

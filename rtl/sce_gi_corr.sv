@@ -1,6 +1,7 @@
 module sce_gi_corr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        mode_4k,
   input  logic [1:0]  guard,
   input  logic [7:0]  thr_hi,
@@ -143,23 +144,25 @@ module sce_gi_corr (
   logic [31:0] mem_rdata1;
 
   sce_sram_512x32 u_corr_mem0 (
-    .clk   (clk),
-    .cs    (mem_cs[0]),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wmask (mem_wmask),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata0)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .cs        (mem_cs[0]),
+    .we        (mem_we),
+    .addr      (mem_addr),
+    .wmask     (mem_wmask),
+    .wdata     (mem_wdata),
+    .rdata     (mem_rdata0)
   );
 
   sce_sram_512x32 u_corr_mem1 (
-    .clk   (clk),
-    .cs    (mem_cs[1]),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wmask (mem_wmask),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata1)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .cs        (mem_cs[1]),
+    .we        (mem_we),
+    .addr      (mem_addr),
+    .wmask     (mem_wmask),
+    .wdata     (mem_wdata),
+    .rdata     (mem_rdata1)
   );
 
   // read capture, placed against the macros

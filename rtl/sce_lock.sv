@@ -1,6 +1,7 @@
 module sce_lock (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        run,
   input  logic        mode_4k,
   input  logic [1:0]  guard,

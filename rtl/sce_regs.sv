@@ -12,6 +12,7 @@ module sce_regs (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic        cfg_run,
   output logic        cfg_mode_4k,
   output logic [1:0]  cfg_guard,

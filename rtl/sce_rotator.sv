@@ -1,6 +1,7 @@
 module sce_rotator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               mode_4k,
   input  logic               in_valid,
   input  logic signed [13:0] in_i,

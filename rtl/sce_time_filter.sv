@@ -1,6 +1,7 @@
 module sce_time_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        mode_4k,
   input  logic [1:0]  doppler_class,
   input  logic        state_invalidate,
@@ -580,63 +581,69 @@ module sce_time_filter (
   assign write_high = pass_active ? 32'hf000_0000 : w_high;
 
   sce_sram_512x32 u_state_mem0 (
-    .clk   (clk),
-    .cs    (bank_cs[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wmask (4'hf),
-    .wdata (write_low),
-    .rdata (mem_rdata[0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .cs        (bank_cs[0]),
+    .we        (bank_we[0]),
+    .addr      (bank_addr[0]),
+    .wmask     (4'hf),
+    .wdata     (write_low),
+    .rdata     (mem_rdata[0])
   );
 
   sce_sram_512x32 u_state_mem1 (
-    .clk   (clk),
-    .cs    (bank_cs[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wmask (4'hf),
-    .wdata (write_low),
-    .rdata (mem_rdata[1])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .cs        (bank_cs[1]),
+    .we        (bank_we[1]),
+    .addr      (bank_addr[1]),
+    .wmask     (4'hf),
+    .wdata     (write_low),
+    .rdata     (mem_rdata[1])
   );
 
   sce_sram_512x32 u_state_mem2 (
-    .clk   (clk),
-    .cs    (bank_cs[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wmask (4'hf),
-    .wdata (write_low),
-    .rdata (mem_rdata[2])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .cs        (bank_cs[2]),
+    .we        (bank_we[2]),
+    .addr      (bank_addr[2]),
+    .wmask     (4'hf),
+    .wdata     (write_low),
+    .rdata     (mem_rdata[2])
   );
 
   sce_sram_512x32 u_state_mem3 (
-    .clk   (clk),
-    .cs    (bank_cs[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wmask (4'hf),
-    .wdata (write_high),
-    .rdata (mem_rdata[3])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .cs        (bank_cs[0]),
+    .we        (bank_we[0]),
+    .addr      (bank_addr[0]),
+    .wmask     (4'hf),
+    .wdata     (write_high),
+    .rdata     (mem_rdata[3])
   );
 
   sce_sram_512x32 u_state_mem4 (
-    .clk   (clk),
-    .cs    (bank_cs[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wmask (4'hf),
-    .wdata (write_high),
-    .rdata (mem_rdata[4])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .cs        (bank_cs[1]),
+    .we        (bank_we[1]),
+    .addr      (bank_addr[1]),
+    .wmask     (4'hf),
+    .wdata     (write_high),
+    .rdata     (mem_rdata[4])
   );
 
   sce_sram_512x32 u_state_mem5 (
-    .clk   (clk),
-    .cs    (bank_cs[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wmask (4'hf),
-    .wdata (write_high),
-    .rdata (mem_rdata[5])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .cs        (bank_cs[2]),
+    .we        (bank_we[2]),
+    .addr      (bank_addr[2]),
+    .wmask     (4'hf),
+    .wdata     (write_high),
+    .rdata     (mem_rdata[5])
   );
 
   // read data arrive after the falling edge, so each macro's data go
