@@ -87,9 +87,6 @@ module sce_gi_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_i     <= '0;
-      x_q     <= '0;
-      x_index <= '0;
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
@@ -99,11 +96,31 @@ module sce_gi_corr (
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
-      if (in_valid) begin
-        x_i     <= quantize(in_i);
-        x_q     <= quantize(in_q);
-        x_index <= smp_count;
-      end
+    end
+  end
+
+  // sample clock
+  logic sample_load;
+  logic clk_sample;
+
+  assign sample_load = in_valid;
+
+  sce_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (test_mode),
+    .gclk        (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      x_i     <= '0;
+      x_q     <= '0;
+      x_index <= '0;
+    end else if (in_valid) begin
+      x_i     <= quantize(in_i);
+      x_q     <= quantize(in_q);
+      x_index <= smp_count;
     end
   end
 
@@ -120,23 +137,48 @@ module sce_gi_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_cs    <= '0;
-      mem_we    <= 1'b0;
-      mem_addr  <= '0;
+      mem_cs <= '0;
+      mem_we <= 1'b0;
+    end else if (in_valid) begin
+      mem_cs <= read_macro ? 2'b10 : 2'b01;
+      mem_we <= 1'b0;
+    end else if (valid_1) begin
+      mem_cs <= x_index[11] ? 2'b10 : 2'b01;
+      mem_we <= 1'b1;
+    end else begin
+      mem_cs <= '0;
+      mem_we <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+    end else if (in_valid) begin
+      mem_addr <= smp_count[10:2];
+    end
+  end
+
+  // store clock
+  logic store_load;
+  logic clk_store;
+
+  assign store_load = valid_1;
+
+  sce_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_load),
+    .test_enable (test_mode),
+    .gclk        (clk_store)
+  );
+
+  always_ff @(posedge clk_store or negedge rst_n) begin
+    if (!rst_n) begin
       mem_wmask <= '0;
       mem_wdata <= '0;
-    end else if (in_valid) begin
-      mem_cs    <= read_macro ? 2'b10 : 2'b01;
-      mem_we    <= 1'b0;
-      mem_addr  <= smp_count[10:2];
-    end else if (valid_1) begin
-      mem_cs    <= x_index[11] ? 2'b10 : 2'b01;
-      mem_we    <= 1'b1;
+    end else if (valid_1 && !in_valid) begin
       mem_wmask <= 4'b0001 << x_index[1:0];
       mem_wdata <= {4{x_i, x_q}};
-    end else begin
-      mem_cs    <= '0;
-      mem_we    <= 1'b0;
     end
   end
 
@@ -169,7 +211,23 @@ module sce_gi_corr (
   logic [31:0] read_word0;
   logic [31:0] read_word1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The read data move only in the cycle after a macro edge, and the macros
+  // are clocked only a cycle after in_valid or valid_1, so the capture clock
+  // runs on valid_2 and valid_3. Only the words held from reset up to the
+  // first read differ from an ungated capture, and no product reads them.
+  logic capture_load;
+  logic clk_capture;
+
+  assign capture_load = valid_2 | valid_3;
+
+  sce_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (test_mode),
+    .gclk        (clk_capture)
+  );
+
+  always_ff @(posedge clk_capture or negedge rst_n) begin
     if (!rst_n) begin
       read_word0 <= '0;
       read_word1 <= '0;
@@ -251,7 +309,7 @@ module sce_gi_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_store or negedge rst_n) begin
     if (!rst_n) begin
       history       <= '0;
       smp_paired    <= 1'b0;
@@ -269,7 +327,19 @@ module sce_gi_corr (
 
   // block ends are at least 16 cycles apart, longer than the block
   // pipeline, so their flags are held here instead of piped
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic block_load;
+  logic clk_block;
+
+  assign block_load = valid_1 & block_end_now;
+
+  sce_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_load),
+    .test_enable (test_mode),
+    .gclk        (clk_block)
+  );
+
+  always_ff @(posedge clk_block or negedge rst_n) begin
     if (!rst_n) begin
       mode_block     <= 1'b0;
       window_count   <= '0;
@@ -309,8 +379,19 @@ module sce_gi_corr (
   logic signed [8:0] prod_i;
   logic signed [8:0] prod_q;
   logic [8:0]        prod_e;
+  logic              product_load;
+  logic              clk_product;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign product_load = valid_3;
+
+  sce_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_mode),
+    .gclk        (clk_product)
+  );
+
+  always_ff @(posedge clk_product or negedge rst_n) begin
     if (!rst_n) begin
       prod_i <= '0;
       prod_q <= '0;
@@ -346,28 +427,64 @@ module sce_gi_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_i   <= '0;
-      acc_q   <= '0;
-      acc_e   <= '0;
-      new_i   <= '0;
-      new_q   <= '0;
-      new_e   <= '0;
       valid_5 <= 1'b0;
     end else begin
       valid_5 <= valid_4 & smp_block_end;
-      if (valid_4) begin
-        if (smp_block_end) begin
-          acc_i <= '0;
-          acc_q <= '0;
-          acc_e <= '0;
-          new_i <= sum_i;
-          new_q <= sum_q;
-          new_e <= sum_e;
-        end else begin
-          acc_i <= sum_i;
-          acc_q <= sum_q;
-          acc_e <= sum_e;
-        end
+    end
+  end
+
+  logic accumulate_load;
+  logic clk_accumulate;
+
+  assign accumulate_load = valid_4;
+
+  sce_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (accumulate_load),
+    .test_enable (test_mode),
+    .gclk        (clk_accumulate)
+  );
+
+  always_ff @(posedge clk_accumulate or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i <= '0;
+      acc_q <= '0;
+      acc_e <= '0;
+    end else if (valid_4) begin
+      if (smp_block_end) begin
+        acc_i <= '0;
+        acc_q <= '0;
+        acc_e <= '0;
+      end else begin
+        acc_i <= sum_i;
+        acc_q <= sum_q;
+        acc_e <= sum_e;
+      end
+    end
+  end
+
+  logic total_load;
+  logic clk_total;
+
+  assign total_load = valid_4 & smp_block_end;
+
+  sce_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (total_load),
+    .test_enable (test_mode),
+    .gclk        (clk_total)
+  );
+
+  always_ff @(posedge clk_total or negedge rst_n) begin
+    if (!rst_n) begin
+      new_i <= '0;
+      new_q <= '0;
+      new_e <= '0;
+    end else if (valid_4) begin
+      if (smp_block_end) begin
+        new_i <= sum_i;
+        new_q <= sum_q;
+        new_e <= sum_e;
       end
     end
   end
@@ -383,30 +500,46 @@ module sce_gi_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_6 <= 1'b0;
+    end else begin
+      valid_6 <= valid_5;
+    end
+  end
+
+  logic window_load;
+  logic clk_window;
+
+  assign window_load = valid_5;
+
+  sce_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (test_mode),
+    .gclk        (clk_window)
+  );
+
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
       for (int b = 0; b < 16; b++) begin
         block_i[b] <= '0;
         block_q[b] <= '0;
         block_e[b] <= '0;
       end
-      corr_i  <= '0;
-      corr_q  <= '0;
-      energy  <= '0;
-      valid_6 <= 1'b0;
-    end else begin
-      valid_6 <= valid_5;
-      if (valid_5) begin
-        block_i[0] <= new_i;
-        block_q[0] <= new_q;
-        block_e[0] <= new_e;
-        for (int b = 1; b < 16; b++) begin
-          block_i[b] <= block_i[b-1];
-          block_q[b] <= block_q[b-1];
-          block_e[b] <= block_e[b-1];
-        end
-        corr_i <= corr_i + 19'(new_i) - 19'(block_i[15]);
-        corr_q <= corr_q + 19'(new_q) - 19'(block_q[15]);
-        energy <= energy + 19'(new_e) - 19'(block_e[15]);
+      corr_i <= '0;
+      corr_q <= '0;
+      energy <= '0;
+    end else if (valid_5) begin
+      block_i[0] <= new_i;
+      block_q[0] <= new_q;
+      block_e[0] <= new_e;
+      for (int b = 1; b < 16; b++) begin
+        block_i[b] <= block_i[b-1];
+        block_q[b] <= block_q[b-1];
+        block_e[b] <= block_e[b-1];
       end
+      corr_i <= corr_i + 19'(new_i) - 19'(block_i[15]);
+      corr_q <= corr_q + 19'(new_q) - 19'(block_q[15]);
+      energy <= energy + 19'(new_e) - 19'(block_e[15]);
     end
   end
 
@@ -419,57 +552,67 @@ module sce_gi_corr (
   logic signed [18:0] hold_q;
   logic [18:0]        hold_e;
   logic               valid_7;
+  logic [20:0]        magnitude;
+  logic               valid_8;
+  logic signed [21:0] metric;
+  logic               valid_9;
 
   assign mag_i = corr_i[18] ? 18'(-corr_i) : 18'(corr_i);
   assign mag_q = corr_q[18] ? 18'(-corr_q) : 18'(corr_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_7 <= 1'b0;
+      valid_8 <= 1'b0;
+      valid_9 <= 1'b0;
+    end else begin
+      valid_7 <= valid_6;
+      valid_8 <= valid_7;
+      valid_9 <= valid_8;
+    end
+  end
+
+  logic metric_load;
+  logic clk_metric;
+
+  assign metric_load = valid_6 | valid_7 | valid_8;
+
+  sce_clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (metric_load),
+    .test_enable (test_mode),
+    .gclk        (clk_metric)
+  );
+
+  always_ff @(posedge clk_metric or negedge rst_n) begin
+    if (!rst_n) begin
       mag_max <= '0;
       mag_min <= '0;
       hold_i  <= '0;
       hold_q  <= '0;
       hold_e  <= '0;
-      valid_7 <= 1'b0;
-    end else begin
-      valid_7 <= valid_6;
-      if (valid_6) begin
-        mag_max <= (mag_i > mag_q) ? mag_i : mag_q;
-        mag_min <= (mag_i > mag_q) ? mag_q : mag_i;
-        hold_i  <= corr_i;
-        hold_q  <= corr_q;
-        hold_e  <= energy;
-      end
+    end else if (valid_6) begin
+      mag_max <= (mag_i > mag_q) ? mag_i : mag_q;
+      mag_min <= (mag_i > mag_q) ? mag_q : mag_i;
+      hold_i  <= corr_i;
+      hold_q  <= corr_q;
+      hold_e  <= energy;
     end
   end
 
-  logic [20:0]        magnitude;
-  logic               valid_8;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_metric or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
-      valid_8   <= 1'b0;
-    end else begin
-      valid_8 <= valid_7;
-      if (valid_7) begin
-        magnitude <= {mag_max, 3'b000} + {2'b00, mag_min, 1'b0} + {3'b000, mag_min};
-      end
+    end else if (valid_7) begin
+      magnitude <= {mag_max, 3'b000} + {2'b00, mag_min, 1'b0} + {3'b000, mag_min};
     end
   end
 
-  logic signed [21:0] metric;
-  logic               valid_9;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_metric or negedge rst_n) begin
     if (!rst_n) begin
-      metric  <= '0;
-      valid_9 <= 1'b0;
-    end else begin
-      valid_9 <= valid_8;
-      if (valid_8) begin
-        metric <= $signed({1'b0, magnitude}) - $signed({2'b00, hold_e, 1'b0}) - $signed({3'b000, hold_e});
-      end
+      metric <= '0;
+    end else if (valid_8) begin
+      metric <= $signed({1'b0, magnitude}) - $signed({2'b00, hold_e, 1'b0}) - $signed({3'b000, hold_e});
     end
   end
 
@@ -496,6 +639,28 @@ module sce_gi_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      report_load <= 1'b0;
+    end else begin
+      report_load <= valid_9 & blk_pass_end & blk_report;
+    end
+  end
+
+  // take ends in a 22-bit compare, too late for a gate, so the peak clock
+  // runs on every block's valid_9
+  logic peak_load;
+  logic clk_peak;
+
+  assign peak_load = valid_9;
+
+  sce_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_load),
+    .test_enable (test_mode),
+    .gclk        (clk_peak)
+  );
+
+  always_ff @(posedge clk_peak or negedge rst_n) begin
+    if (!rst_n) begin
       best_valid  <= 1'b0;
       best_metric <= '0;
       best_mag    <= '0;
@@ -503,31 +668,27 @@ module sce_gi_corr (
       best_i      <= '0;
       best_q      <= '0;
       best_pos    <= '0;
-      report_load <= 1'b0;
       report_mag  <= '0;
       report_e    <= '0;
       report_i    <= '0;
       report_q    <= '0;
       report_pos  <= '0;
-    end else begin
-      report_load <= valid_9 & blk_pass_end & blk_report;
-      if (valid_9) begin
-        best_valid <= ~blk_pass_end & (best_live | take);
-        if (take) begin
-          best_metric <= metric;
-          best_mag    <= magnitude;
-          best_e      <= hold_e;
-          best_i      <= hold_i;
-          best_q      <= hold_q;
-          best_pos    <= blk_pos;
-        end
-        if (blk_pass_end && blk_report) begin
-          report_mag <= take ? magnitude : best_mag;
-          report_e   <= take ? hold_e : best_e;
-          report_i   <= take ? hold_i : best_i;
-          report_q   <= take ? hold_q : best_q;
-          report_pos <= take ? blk_pos : best_pos;
-        end
+    end else if (valid_9) begin
+      best_valid <= ~blk_pass_end & (best_live | take);
+      if (take) begin
+        best_metric <= metric;
+        best_mag    <= magnitude;
+        best_e      <= hold_e;
+        best_i      <= hold_i;
+        best_q      <= hold_q;
+        best_pos    <= blk_pos;
+      end
+      if (blk_pass_end && blk_report) begin
+        report_mag <= take ? magnitude : best_mag;
+        report_e   <= take ? hold_e : best_e;
+        report_i   <= take ? hold_i : best_i;
+        report_q   <= take ? hold_q : best_q;
+        report_pos <= take ? blk_pos : best_pos;
       end
     end
   end
@@ -541,13 +702,31 @@ module sce_gi_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bound_hi     <= '0;
-      bound_lo     <= '0;
       compare_load <= 1'b0;
-      report_hi    <= 1'b0;
-      report_lo    <= 1'b0;
     end else begin
       compare_load <= report_load;
+    end
+  end
+
+  logic bound_load;
+  logic clk_bound;
+
+  assign bound_load = report_load | compare_load;
+
+  sce_clock_gate u_bound_gate (
+    .clk         (clk),
+    .enable      (bound_load),
+    .test_enable (test_mode),
+    .gclk        (clk_bound)
+  );
+
+  always_ff @(posedge clk_bound or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_hi  <= '0;
+      bound_lo  <= '0;
+      report_hi <= 1'b0;
+      report_lo <= 1'b0;
+    end else begin
       if (report_load) begin
         bound_hi <= thr_hi * report_e;
         bound_lo <= thr_lo * report_e;
@@ -576,7 +755,19 @@ module sce_gi_corr (
   assign cordic_x_shift = cordic_x >>> cordic_step;
   assign cordic_y_shift = cordic_y >>> cordic_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic cordic_load;
+  logic clk_cordic;
+
+  assign cordic_load = report_load | cordic_busy;
+
+  sce_clock_gate u_cordic_gate (
+    .clk         (clk),
+    .enable      (cordic_load),
+    .test_enable (test_mode),
+    .gclk        (clk_cordic)
+  );
+
+  always_ff @(posedge clk_cordic or negedge rst_n) begin
     if (!rst_n) begin
       cordic_x    <= '0;
       cordic_y    <= '0;
@@ -610,23 +801,25 @@ module sce_gi_corr (
   logic [2:0] countdown;
   logic       report_mode;
 
+  logic report_start;
+  logic report_step;
+
+  assign report_start = valid_1 && block_end_now && report_now;
+  assign report_step  = in_valid && countdown_active && !resume_valid && !report_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       countdown_active <= 1'b0;
       countdown        <= '0;
       report_mode      <= 1'b0;
       peak_valid       <= 1'b0;
-      peak_pos         <= '0;
-      peak_hi          <= 1'b0;
-      peak_lo          <= 1'b0;
       cfo_frac_valid   <= 1'b0;
-      cfo_frac         <= '0;
     end else begin
       peak_valid     <= 1'b0;
       cfo_frac_valid <= 1'b0;
       if (resume_valid) begin
         countdown_active <= 1'b0;
-      end else if (valid_1 && block_end_now && report_now) begin
+      end else if (report_start) begin
         countdown_active <= 1'b1;
         countdown        <= '0;
         report_mode      <= search_restrict;
@@ -636,15 +829,43 @@ module sce_gi_corr (
           countdown_active <= 1'b0;
         end else if (countdown == 3'd2) begin
           peak_valid <= 1'b1;
-          peak_pos   <= report_pos;
-          peak_hi    <= report_hi;
-          peak_lo    <= report_lo;
         end
         if (countdown == 3'd6) begin
           countdown_active <= 1'b0;
           cfo_frac_valid   <= peak_hi;
-          cfo_frac         <= cordic_z;
         end
+      end
+    end
+  end
+
+  // report_step takes in the late report_now, so the gate opens on its two
+  // register terms alone
+  logic output_load;
+  logic clk_output;
+
+  assign output_load = in_valid & countdown_active;
+
+  sce_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_mode),
+    .gclk        (clk_output)
+  );
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_pos <= '0;
+      peak_hi  <= 1'b0;
+      peak_lo  <= 1'b0;
+      cfo_frac <= '0;
+    end else if (report_step) begin
+      if (countdown == 3'd2 && search_restrict == report_mode) begin
+        peak_pos <= report_pos;
+        peak_hi  <= report_hi;
+        peak_lo  <= report_lo;
+      end
+      if (countdown == 3'd6) begin
+        cfo_frac <= cordic_z;
       end
     end
   end
