@@ -177,8 +177,19 @@ foreach inst [concat [list $climb] [lrange $trunk 0 end-$trunk_taps]] {
   assign_ndr -ndr clock_trunk -net [[[output_of $inst] getNet] getName]
 }
 
+# Each gate below the root stands among its taps' sinks and its own clock
+# net is listed too, since the tree builder leaves a net behind a gate
+# unbuffered unless it is named.
+set branch_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || $inst eq $gate} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 2} { lappend branch_nets [$net getName] }
+}
+puts "gated branches: [llength $branch_nets] nets with a tree of their own"
+
 # trees below the taps and on the other clocks
-clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] clk_adc clk_reg clk_sleep] \
+clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] $branch_nets clk_adc clk_reg clk_sleep] \
   -distance_between_buffers $clock_buffer_distance {*}$::env(TREE_OPTIONS)
 detailed_placement
 
