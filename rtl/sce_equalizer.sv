@@ -66,7 +66,19 @@ module sce_equalizer (
   end
 
   // operands
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic operand_load;
+  logic clk_operand;
+
+  assign operand_load = fi_valid | phase[0] | phase[1];
+
+  sce_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (test_mode),
+    .gclk        (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand or negedge rst_n) begin
     if (!rst_n) begin
       operand_a0 <= '0;
       operand_a1 <= '0;
@@ -87,7 +99,19 @@ module sce_equalizer (
   end
 
   // products
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic product_load;
+  logic clk_product;
+
+  assign product_load = |phase[2:0];
+
+  sce_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_mode),
+    .gclk        (clk_product)
+  );
+
+  always_ff @(posedge clk_product or negedge rst_n) begin
     if (!rst_n) begin
       product0 <= '0;
       product1 <= '0;
@@ -100,23 +124,65 @@ module sce_equalizer (
   // sums
   assign sum = phase[2] ? 32'(product0) - 32'(product1) : 32'(product0) + 32'(product1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  logic real_load;
+  logic clk_real;
+
+  assign real_load = phase[1];
+
+  sce_clock_gate u_real_gate (
+    .clk         (clk),
+    .enable      (real_load),
+    .test_enable (test_mode),
+    .gclk        (clk_real)
+  );
+
+  always_ff @(posedge clk_real or negedge rst_n) begin
+    if (!rst_n)
       sum_i <= '0;
-      sum_q <= '0;
-      sum_h <= '0;
-    end else begin
-      if (phase[1])
-        sum_i <= sum;
-      if (phase[2])
-        sum_q <= sum;
-      if (phase[3])
-        sum_h <= sum;
-    end
+    else if (phase[1])
+      sum_i <= sum;
   end
 
-  // flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic imaginary_load;
+  logic clk_imaginary;
+
+  assign imaginary_load = phase[2];
+
+  sce_clock_gate u_imaginary_gate (
+    .clk         (clk),
+    .enable      (imaginary_load),
+    .test_enable (test_mode),
+    .gclk        (clk_imaginary)
+  );
+
+  always_ff @(posedge clk_imaginary or negedge rst_n) begin
+    if (!rst_n)
+      sum_q <= '0;
+    else if (phase[2])
+      sum_q <= sum;
+  end
+
+  logic energy_load;
+  logic clk_energy;
+
+  assign energy_load = phase[3];
+
+  sce_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (energy_load),
+    .test_enable (test_mode),
+    .gclk        (clk_energy)
+  );
+
+  always_ff @(posedge clk_energy or negedge rst_n) begin
+    if (!rst_n)
+      sum_h <= '0;
+    else if (phase[3])
+      sum_h <= sum;
+  end
+
+  // flags, loaded with sum_i
+  always_ff @(posedge clk_real or negedge rst_n) begin
     if (!rst_n) begin
       flag_first <= 1'b0;
       flag_pilot <= 1'b0;
@@ -132,24 +198,39 @@ module sce_equalizer (
 
   // demapper port
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       dmp_valid <= 1'b0;
+    else
+      dmp_valid <= phase[4];
+  end
+
+  logic demapper_load;
+  logic clk_demapper;
+
+  assign demapper_load = phase[4];
+
+  sce_clock_gate u_demapper_gate (
+    .clk         (clk),
+    .enable      (demapper_load),
+    .test_enable (test_mode),
+    .gclk        (clk_demapper)
+  );
+
+  always_ff @(posedge clk_demapper or negedge rst_n) begin
+    if (!rst_n) begin
       dmp_yh_i <= '0;
       dmp_yh_q <= '0;
       dmp_h2 <= '0;
       dmp_first <= 1'b0;
       dmp_pilot <= 1'b0;
       dmp_tps <= 1'b0;
-    end else begin
-      dmp_valid <= phase[4];
-      if (phase[4]) begin
-        dmp_yh_i <= flag_ok ? round_sat15(sum_i) : '0;
-        dmp_yh_q <= flag_ok ? round_sat15(sum_q) : '0;
-        dmp_h2 <= flag_ok ? round_sat15_unsigned(sum_h) : '0;
-        dmp_first <= flag_first;
-        dmp_pilot <= flag_pilot;
-        dmp_tps <= flag_tps;
-      end
+    end else if (phase[4]) begin
+      dmp_yh_i <= flag_ok ? round_sat15(sum_i) : '0;
+      dmp_yh_q <= flag_ok ? round_sat15(sum_q) : '0;
+      dmp_h2 <= flag_ok ? round_sat15_unsigned(sum_h) : '0;
+      dmp_first <= flag_first;
+      dmp_pilot <= flag_pilot;
+      dmp_tps <= flag_tps;
     end
   end
 
