@@ -98,22 +98,55 @@ module sce_cpilot (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+    end else begin
+      in_valid <= fft_car_valid;
+    end
+  end
+
+  logic carrier_in_load;
+  logic clk_carrier_in;
+
+  assign carrier_in_load = fft_car_valid;
+
+  sce_clock_gate u_carrier_in_gate (
+    .clk         (clk),
+    .enable      (carrier_in_load),
+    .test_enable (test_mode),
+    .gclk        (clk_carrier_in)
+  );
+
+  always_ff @(posedge clk_carrier_in or negedge rst_n) begin
+    if (!rst_n) begin
       in_i <= '0;
       in_q <= '0;
       in_first <= 1'b0;
       in_last <= 1'b0;
+    end else if (fft_car_valid) begin
+      in_i <= fft_car_i;
+      in_q <= fft_car_q;
+      in_first <= fft_car_first;
+      in_last <= fft_car_last;
+    end
+  end
+
+  // symbol count
+  logic symbol_count_load;
+  logic clk_symbol_count;
+
+  assign symbol_count_load = fft_car_valid & fft_car_last;
+
+  sce_clock_gate u_symbol_count_gate (
+    .clk         (clk),
+    .enable      (symbol_count_load),
+    .test_enable (test_mode),
+    .gclk        (clk_symbol_count)
+  );
+
+  always_ff @(posedge clk_symbol_count or negedge rst_n) begin
+    if (!rst_n) begin
       symbols_received <= '0;
-    end else begin
-      in_valid <= fft_car_valid;
-      if (fft_car_valid) begin
-        in_i <= fft_car_i;
-        in_q <= fft_car_q;
-        in_first <= fft_car_first;
-        in_last <= fft_car_last;
-      end
-      if (fft_car_valid && fft_car_last) begin
-        symbols_received <= symbols_received + 16'd1;
-      end
+    end else if (fft_car_valid && fft_car_last) begin
+      symbols_received <= symbols_received + 16'd1;
     end
   end
 
@@ -180,12 +213,31 @@ module sce_cpilot (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cp_valid <= 1'b0;
+    end else begin
+      cp_valid <= in_valid;
+    end
+  end
+
+  logic carrier_load;
+  logic clk_carrier;
+
+  assign carrier_load = in_valid;
+
+  sce_clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (carrier_load),
+    .test_enable (test_mode),
+    .gclk        (clk_carrier)
+  );
+
+  always_ff @(posedge clk_carrier or negedge rst_n) begin
+    if (!rst_n) begin
       k_next <= '0;
       mod12_next <= '0;
       prbs_next <= '1;
       cp_window <= '0;
       tps_window <= '0;
-      cp_valid <= 1'b0;
       cp_i <= '0;
       cp_q <= '0;
       cp_k <= '0;
@@ -206,7 +258,6 @@ module sce_cpilot (
       square_i <= '0;
       square_q <= '0;
     end else begin
-      cp_valid <= in_valid;
       if (in_valid) begin
         k_next <= k_cur + 12'd1;
         mod12_next <= (mod12_cur == 4'd11) ? 4'd0 : mod12_cur + 4'd1;
@@ -255,36 +306,84 @@ module sce_cpilot (
       sum_valid <= 1'b0;
       compare_valid <= 1'b0;
       decide_valid <= 1'b0;
-      power <= '0;
     end else begin
       power_valid <= in_valid;
       sum_valid <= power_valid;
       compare_valid <= sum_valid;
       decide_valid <= compare_valid;
-      if (power_valid) begin
-        power <= 16'((22'(square_i) + 22'(square_q)) >> 6);
-      end
     end
   end
 
+  logic power_load;
+  logic clk_power;
+
+  assign power_load = power_valid;
+
+  sce_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (power_load),
+    .test_enable (test_mode),
+    .gclk        (clk_power)
+  );
+
+  always_ff @(posedge clk_power or negedge rst_n) begin
+    if (!rst_n) begin
+      power <= '0;
+    end else if (power_valid) begin
+      power <= 16'((22'(square_i) + 22'(square_q)) >> 6);
+    end
+  end
+
+  // each sum is clocked only when it clears or adds a pilot's power, because
+  // a carrier that adds zero leaves it unchanged
   for (genvar s = 0; s < 17; s++) begin : g_shift_sum
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [21:0] total;
+    logic        shift_sum_load;
+    logic        clk_shift_sum;
+
+    assign shift_sum_load = sum_valid & (car_first | cp_window[s]);
+
+    sce_clock_gate u_shift_sum_gate (
+      .clk         (clk),
+      .enable      (shift_sum_load),
+      .test_enable (test_mode),
+      .gclk        (clk_shift_sum)
+    );
+
+    always_ff @(posedge clk_shift_sum or negedge rst_n) begin
       if (!rst_n) begin
-        shift_sum[s] <= '0;
+        total <= '0;
       end else if (sum_valid) begin
-        shift_sum[s] <= (car_first ? 22'd0 : shift_sum[s]) + (cp_window[s] ? 22'(power) : 22'd0);
+        total <= (car_first ? 22'd0 : total) + (cp_window[s] ? 22'(power) : 22'd0);
       end
     end
+
+    assign shift_sum[s] = total;
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_phase_sum
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [23:0] total;
+    logic        phase_sum_load;
+    logic        clk_phase_sum;
+
+    assign phase_sum_load = sum_valid & (car_first | (car_sp_grid & (car_sp_index == 2'(j))));
+
+    sce_clock_gate u_phase_sum_gate (
+      .clk         (clk),
+      .enable      (phase_sum_load),
+      .test_enable (test_mode),
+      .gclk        (clk_phase_sum)
+    );
+
+    always_ff @(posedge clk_phase_sum or negedge rst_n) begin
       if (!rst_n) begin
-        phase_sum[j] <= '0;
+        total <= '0;
       end else if (sum_valid) begin
-        phase_sum[j] <= (car_first ? 24'd0 : phase_sum[j]) + ((car_sp_grid && car_sp_index == 2'(j)) ? 24'(power) : 24'd0);
+        total <= (car_first ? 24'd0 : total) + ((car_sp_grid && car_sp_index == 2'(j)) ? 24'(power) : 24'd0);
       end
     end
+
+    assign phase_sum[j] = total;
   end
 
   // best shift, compared as the sums complete
@@ -304,7 +403,20 @@ module sce_cpilot (
 
   assign best_take = car_done_start || (done_sum > best_sum) || (done_sum == best_sum && car_done_slot == 5'd8);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // best_take is left out of the enable, as it ends a 22-bit comparison
+  logic best_load;
+  logic clk_best;
+
+  assign best_load = compare_valid & car_done;
+
+  sce_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_load),
+    .test_enable (test_mode),
+    .gclk        (clk_best)
+  );
+
+  always_ff @(posedge clk_best or negedge rst_n) begin
     if (!rst_n) begin
       best_sum <= '0;
       best_slot <= 5'd8;
@@ -424,27 +536,59 @@ module sce_cpilot (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_new_i <= '0;
-      pair_new_q <= '0;
-      pair_old_i <= '0;
-      pair_old_q <= '0;
       pair_step <= '0;
-      product <= '0;
       product_valid <= 1'b0;
       product_den <= 1'b0;
     end else begin
       pair_step <= {pair_step[2:0], dop_valid};
-      if (dop_valid) begin
-        pair_new_i <= dop_new_i;
-        pair_new_q <= dop_new_q;
-        pair_old_i <= dop_old_i;
-        pair_old_q <= dop_old_q;
-      end
       product_valid <= |pair_step;
       product_den <= pair_step[2] | pair_step[3];
-      if (|pair_step) begin
-        product <= factor_a * factor_b;
-      end
+    end
+  end
+
+  logic pair_load;
+  logic clk_pair;
+
+  assign pair_load = dop_valid;
+
+  sce_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (test_mode),
+    .gclk        (clk_pair)
+  );
+
+  always_ff @(posedge clk_pair or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_new_i <= '0;
+      pair_new_q <= '0;
+      pair_old_i <= '0;
+      pair_old_q <= '0;
+    end else if (dop_valid) begin
+      pair_new_i <= dop_new_i;
+      pair_new_q <= dop_new_q;
+      pair_old_i <= dop_old_i;
+      pair_old_q <= dop_old_q;
+    end
+  end
+
+  logic product_load;
+  logic clk_product;
+
+  assign product_load = |pair_step;
+
+  sce_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_mode),
+    .gclk        (clk_product)
+  );
+
+  always_ff @(posedge clk_product or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else if (|pair_step) begin
+      product <= factor_a * factor_b;
     end
   end
 
@@ -501,7 +645,19 @@ module sce_cpilot (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic doppler_load;
+  logic clk_doppler;
+
+  assign doppler_load = context_drop | eval_now | product_valid | (in_valid & in_first);
+
+  sce_clock_gate u_doppler_gate (
+    .clk         (clk),
+    .enable      (doppler_load),
+    .test_enable (test_mode),
+    .gclk        (clk_doppler)
+  );
+
+  always_ff @(posedge clk_doppler or negedge rst_n) begin
     if (!rst_n) begin
       dop_num <= '0;
       dop_den <= '0;
