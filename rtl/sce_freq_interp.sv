@@ -186,27 +186,68 @@ module sce_freq_interp #(
 
   // input side
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < CAR_DEPTH; entry++)
-        car_mem[entry] <= '0;
+    if (!rst_n)
       car_write <= '0;
-    end else if (tf_valid) begin
-      car_mem[car_write] <= {tf_first, tf_pilot, tf_tps, tf_i, tf_q};
+    else if (tf_valid)
       car_write <= (car_write == CAR_PTR'(CAR_DEPTH - 1)) ? '0 : car_write + 1'b1;
+  end
+
+  // one gate for each buffer word, open only when that word is written
+  for (genvar entry = 0; entry < CAR_DEPTH; entry++) begin : g_car_entry
+    logic                 car_entry_load;
+    logic                 clk_car_entry;
+    logic [CAR_WIDTH-1:0] word;
+
+    assign car_entry_load = tf_valid && (car_write == CAR_PTR'(entry));
+
+    sce_clock_gate u_car_entry_gate (
+      .clk         (clk),
+      .enable      (car_entry_load),
+      .test_enable (test_mode),
+      .gclk        (clk_car_entry)
+    );
+
+    always_ff @(posedge clk_car_entry or negedge rst_n) begin
+      if (!rst_n)
+        word <= '0;
+      else if (tf_valid && (car_write == CAR_PTR'(entry)))
+        word <= {tf_first, tf_pilot, tf_tps, tf_i, tf_q};
     end
+
+    assign car_mem[entry] = word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      est_write <= '0;
+    else if (est_valid)
+      est_write <= est_wrap({1'b0, est_write} + 1'b1);
   end
 
   // an invalid estimate is stored as zero so that an unwritten state word
   // never reaches the products
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < EST_DEPTH; entry++)
-        est_mem[entry] <= '0;
-      est_write <= '0;
-    end else if (est_valid) begin
-      est_mem[est_write] <= {est_ok, est_ok ? est_i : 14'd0, est_ok ? est_q : 14'd0};
-      est_write <= est_wrap({1'b0, est_write} + 1'b1);
+  for (genvar entry = 0; entry < EST_DEPTH; entry++) begin : g_est_entry
+    logic                 est_entry_load;
+    logic                 clk_est_entry;
+    logic [EST_WIDTH-1:0] word;
+
+    assign est_entry_load = est_valid && (est_write == EST_PTR'(entry));
+
+    sce_clock_gate u_est_entry_gate (
+      .clk         (clk),
+      .enable      (est_entry_load),
+      .test_enable (test_mode),
+      .gclk        (clk_est_entry)
+    );
+
+    always_ff @(posedge clk_est_entry or negedge rst_n) begin
+      if (!rst_n)
+        word <= '0;
+      else if (est_valid && (est_write == EST_PTR'(entry)))
+        word <= {est_ok, est_ok ? est_i : 14'd0, est_ok ? est_q : 14'd0};
     end
+
+    assign est_mem[entry] = word;
   end
 
   // plan
@@ -263,9 +304,6 @@ module sce_freq_interp #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cooldown <= '0;
-      position_p <= '0;
-      position_r <= '0;
-      window_start <= '0;
       window_ptr <= '0;
       est_avail <= '0;
       car_waiting <= '0;
@@ -280,20 +318,39 @@ module sce_freq_interp #(
         cooldown <= 2'd3;
       else if (cooldown != 2'd0)
         cooldown <= cooldown - 1'b1;
+    end
+  end
 
-      if (issue) begin
-        if (plan_end) begin
-          position_p <= '0;
+  // carrier position
+  logic position_load;
+  logic clk_position;
+
+  assign position_load = issue;
+
+  sce_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (test_mode),
+    .gclk        (clk_position)
+  );
+
+  always_ff @(posedge clk_position or negedge rst_n) begin
+    if (!rst_n) begin
+      position_p <= '0;
+      position_r <= '0;
+      window_start <= '0;
+    end else if (issue) begin
+      if (plan_end) begin
+        position_p <= '0;
+        position_r <= '0;
+        window_start <= '0;
+      end else begin
+        window_start <= plan_start;
+        if (position_r == 2'd2) begin
+          position_p <= position_p + 1'b1;
           position_r <= '0;
-          window_start <= '0;
         end else begin
-          window_start <= plan_start;
-          if (position_r == 2'd2) begin
-            position_p <= position_p + 1'b1;
-            position_r <= '0;
-          end else begin
-            position_r <= position_r + 1'b1;
-          end
+          position_r <= position_r + 1'b1;
         end
       end
     end
@@ -322,6 +379,29 @@ module sce_freq_interp #(
     end
   end
 
+  // tap and product gates
+  logic tap_load;
+  logic clk_tap;
+  logic product_load;
+  logic clk_product;
+
+  assign tap_load = mac_active;
+  assign product_load = tap_valid;
+
+  sce_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tap_load),
+    .test_enable (test_mode),
+    .gclk        (clk_tap)
+  );
+
+  sce_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_mode),
+    .gclk        (clk_product)
+  );
+
   // tap read and coefficient
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [2:0]           tap;
@@ -344,7 +424,7 @@ module sce_freq_interp #(
     assign index = in_range ? 7'(mac_set * TAPS + tap) : '0;
     assign lane_ok[lane] = entry[EST_WIDTH-1] || !needed;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_tap or negedge rst_n) begin
       if (!rst_n) begin
         tap_e_i[lane] <= '0;
         tap_e_q[lane] <= '0;
@@ -356,7 +436,7 @@ module sce_freq_interp #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_product or negedge rst_n) begin
       if (!rst_n) begin
         prod_i[lane] <= '0;
         prod_q[lane] <= '0;
@@ -390,6 +470,18 @@ module sce_freq_interp #(
   end
 
   // accumulate
+  logic accumulator_load;
+  logic clk_accumulator;
+
+  assign accumulator_load = prod_valid;
+
+  sce_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_load),
+    .test_enable (test_mode),
+    .gclk        (clk_accumulator)
+  );
+
   always_comb begin
     prod_sum_i = '0;
     prod_sum_q = '0;
@@ -400,18 +492,21 @@ module sce_freq_interp #(
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      acc_done <= 1'b0;
+    else
+      acc_done <= prod_valid && prod_last;
+  end
+
+  always_ff @(posedge clk_accumulator or negedge rst_n) begin
     if (!rst_n) begin
       acc_i <= '0;
       acc_q <= '0;
       acc_ok <= 1'b0;
-      acc_done <= 1'b0;
-    end else begin
-      acc_done <= prod_valid && prod_last;
-      if (prod_valid) begin
-        acc_i <= (prod_first ? '0 : acc_i) + prod_sum_i;
-        acc_q <= (prod_first ? '0 : acc_q) + prod_sum_q;
-        acc_ok <= (prod_first || acc_ok) && prod_ok;
-      end
+    end else if (prod_valid) begin
+      acc_i <= (prod_first ? '0 : acc_i) + prod_sum_i;
+      acc_q <= (prod_first ? '0 : acc_q) + prod_sum_q;
+      acc_ok <= (prod_first || acc_ok) && prod_ok;
     end
   end
 
@@ -423,10 +518,28 @@ module sce_freq_interp #(
         car_out = car_mem[slot];
   end
 
+  logic output_load;
+  logic clk_output;
+
+  assign output_load = out_fire;
+
+  sce_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_mode),
+    .gclk        (clk_output)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fi_valid <= 1'b0;
+    else
+      fi_valid <= out_fire;
+  end
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
     if (!rst_n) begin
       car_read <= '0;
-      fi_valid <= 1'b0;
       fi_y_i <= '0;
       fi_y_q <= '0;
       fi_h_i <= '0;
@@ -435,19 +548,16 @@ module sce_freq_interp #(
       fi_pilot <= 1'b0;
       fi_tps <= 1'b0;
       fi_h_ok <= 1'b0;
-    end else begin
-      fi_valid <= out_fire;
-      if (out_fire) begin
-        car_read <= (car_read == CAR_PTR'(CAR_DEPTH - 1)) ? '0 : car_read + 1'b1;
-        fi_first <= car_out[36];
-        fi_pilot <= car_out[35];
-        fi_tps <= car_out[34];
-        fi_y_i <= car_out[33:17];
-        fi_y_q <= car_out[16:0];
-        fi_h_i <= round_sat14(acc_i);
-        fi_h_q <= round_sat14(acc_q);
-        fi_h_ok <= acc_ok;
-      end
+    end else if (out_fire) begin
+      car_read <= (car_read == CAR_PTR'(CAR_DEPTH - 1)) ? '0 : car_read + 1'b1;
+      fi_first <= car_out[36];
+      fi_pilot <= car_out[35];
+      fi_tps <= car_out[34];
+      fi_y_i <= car_out[33:17];
+      fi_y_q <= car_out[16:0];
+      fi_h_i <= round_sat14(acc_i);
+      fi_h_q <= round_sat14(acc_q);
+      fi_h_ok <= acc_ok;
     end
   end
 

@@ -74,12 +74,32 @@ module sce_lock (
   assign lock_state = state;
   assign timing_pos = position;
 
-  // sample counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sample counter and symbol count
+  logic sample_load;
+  logic clk_sample;
+
+  assign sample_load = in_valid;
+
+  sce_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (test_mode),
+    .gclk        (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       smp_count <= '0;
     end else if (in_valid) begin
       smp_count <= smp_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      symbols_sent <= '0;
+    end else if (in_valid && win_start_next) begin
+      symbols_sent <= symbols_sent + 16'd1;
     end
   end
 
@@ -93,21 +113,37 @@ module sce_lock (
 
   assign age = 13'(smp_count - peak_pos - 16'(fft_len) - 16'd1);
 
+  // one gate for both peak steps
+  logic peak_load;
+  logic clk_peak;
+
+  assign peak_load = peak_valid | first_valid;
+
+  sce_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_load),
+    .test_enable (test_mode),
+    .gclk        (clk_peak)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       first_valid <= 1'b0;
-      first_age   <= '0;
-      first_z     <= '0;
-      first_hi    <= 1'b0;
-      first_lo    <= 1'b0;
-    end else begin
+    else
       first_valid <= peak_valid;
-      if (peak_valid) begin
-        first_age <= age;
-        first_z   <= $signed({1'b0, position}) - $signed({1'b0, age});
-        first_hi  <= peak_hi;
-        first_lo  <= peak_lo;
-      end
+  end
+
+  always_ff @(posedge clk_peak or negedge rst_n) begin
+    if (!rst_n) begin
+      first_age <= '0;
+      first_z   <= '0;
+      first_hi  <= 1'b0;
+      first_lo  <= 1'b0;
+    end else if (peak_valid) begin
+      first_age <= age;
+      first_z   <= $signed({1'b0, position}) - $signed({1'b0, age});
+      first_hi  <= peak_hi;
+      first_lo  <= peak_lo;
     end
   end
 
@@ -135,24 +171,27 @@ module sce_lock (
   assign wrapped_size = wrapped[13] ? 13'(-wrapped) : 13'(wrapped);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       second_valid <= 1'b0;
-      peak_offset  <= '0;
-      peak_anchor  <= '0;
-      peak_agree   <= 1'b0;
-      peak_near    <= 1'b0;
-      second_hi    <= 1'b0;
-      second_lo    <= 1'b0;
-    end else begin
+    else
       second_valid <= first_valid;
-      if (first_valid) begin
-        peak_offset <= wrapped;
-        peak_anchor <= (first_age >= symbol_len) ? first_age - symbol_len : first_age;
-        peak_agree  <= wrapped_size <= block_len;
-        peak_near   <= wrapped_size <= half_guard;
-        second_hi   <= first_hi;
-        second_lo   <= first_lo;
-      end
+  end
+
+  always_ff @(posedge clk_peak or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_offset <= '0;
+      peak_anchor <= '0;
+      peak_agree  <= 1'b0;
+      peak_near   <= 1'b0;
+      second_hi   <= 1'b0;
+      second_lo   <= 1'b0;
+    end else if (first_valid) begin
+      peak_offset <= wrapped;
+      peak_anchor <= (first_age >= symbol_len) ? first_age - symbol_len : first_age;
+      peak_agree  <= wrapped_size <= block_len;
+      peak_near   <= wrapped_size <= half_guard;
+      second_hi   <= first_hi;
+      second_lo   <= first_lo;
     end
   end
 
@@ -359,7 +398,6 @@ module sce_lock (
   // markers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbols_sent   <= '0;
       window_open    <= 1'b0;
       sym_boundary   <= 1'b0;
       win_move_valid <= 1'b0;
@@ -367,8 +405,7 @@ module sce_lock (
       sym_boundary   <= in_valid & window_open & (position == symbol_last);
       win_move_valid <= in_valid & win_start_next & move_outstanding;
       if (in_valid && win_start_next) begin
-        symbols_sent <= symbols_sent + 16'd1;
-        window_open  <= 1'b1;
+        window_open <= 1'b1;
       end else if (in_valid && position == symbol_last) begin
         window_open <= 1'b0;
       end

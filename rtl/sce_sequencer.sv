@@ -453,11 +453,31 @@ module sce_sequencer (
   // the fft until the next window start, which makes the fft abandon it.
   assign window_cut = window_open & (state == STATE_DRAIN) & (state_next == STATE_REQUEST);
 
+  // the gate leaves out state_next, which is too late for its latch
+  logic cut_load;
+  logic clk_cut;
+
+  assign cut_load = window_open & (state == STATE_DRAIN);
+
+  sce_clock_gate u_cut_gate (
+    .clk         (clk),
+    .enable      (cut_load),
+    .test_enable (test_mode),
+    .gclk        (clk_cut)
+  );
+
+  always_ff @(posedge clk_cut or negedge rst_n) begin
+    if (!rst_n) begin
+      symbols_cut <= 16'd0;
+    end else if (window_cut) begin
+      symbols_cut <= symbols_cut + 16'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_seen   <= 1'b0;
       window_open <= 1'b0;
-      symbols_cut <= 16'd0;
       smp_hold    <= 1'b0;
     end else begin
       sent_seen <= symbols_sent[0];
@@ -465,9 +485,6 @@ module sce_sequencer (
         window_open <= 1'b1;
       end else if (sym_boundary || window_cut) begin
         window_open <= 1'b0;
-      end
-      if (window_cut) begin
-        symbols_cut <= symbols_cut + 16'd1;
       end
       if (window_cut) begin
         smp_hold <= 1'b1;
@@ -525,17 +542,38 @@ module sce_sequencer (
   assign cal_diff      = $signed({1'b0, window_result}) - $signed({1'b0, cal_samples});
   assign cal_step      = (cal_diff + 25'sd2) >>> 2;
 
+  // window_good ends in an adder, too late for a gate's latch, so the
+  // calibration gate opens on every tick instead. cal_samples stays on clk
+  // because its reset value is not zero, and a simulator applies a reset
+  // that is low from time zero only at a clock edge.
+  logic window_load;
+  logic clk_window;
+  logic calibration_load;
+  logic clk_calibration;
+
+  assign window_load      = window_ok & (tick | fft_smp_valid);
+  assign calibration_load = tick | window_ready;
+
+  sce_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (test_mode),
+    .gclk        (clk_window)
+  );
+
+  sce_clock_gate u_calibration_gate (
+    .clk         (clk),
+    .enable      (calibration_load),
+    .test_enable (test_mode),
+    .gclk        (clk_calibration)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_seen     <= 1'b0;
       phase         <= 5'd31;
-      phase_start   <= 5'd0;
-      tick_count    <= 10'd0;
-      window_count  <= 19'd0;
       window_active <= 1'b0;
       window_ready  <= 1'b0;
-      window_result <= 24'd0;
-      cal_measured  <= 1'b0;
       cal_samples   <= CAL_NOMINAL;
     end else begin
       tick_seen <= tick_sync;
@@ -550,9 +588,24 @@ module sce_sequencer (
         window_active <= 1'b0;
       end else if (tick && (!window_active || (tick_count == 10'd1023))) begin
         window_active <= ~phase[4];
-        phase_start   <= phase;
-        tick_count    <= 10'd0;
-        window_count  <= {18'd0, fft_smp_valid};
+      end
+      window_ready <= window_good;
+      if (window_ready) begin
+        cal_samples <= cal_measured ? cal_samples + cal_step[23:0] : window_result;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_start  <= 5'd0;
+      tick_count   <= 10'd0;
+      window_count <= 19'd0;
+    end else if (window_ok) begin
+      if (tick && (!window_active || (tick_count == 10'd1023))) begin
+        phase_start  <= phase;
+        tick_count   <= 10'd0;
+        window_count <= {18'd0, fft_smp_valid};
       end else begin
         if (tick) begin
           tick_count <= tick_count + 10'd1;
@@ -561,13 +614,19 @@ module sce_sequencer (
           window_count <= window_count + 19'd1;
         end
       end
-      window_ready <= window_good;
+    end
+  end
+
+  always_ff @(posedge clk_calibration or negedge rst_n) begin
+    if (!rst_n) begin
+      window_result <= 24'd0;
+      cal_measured  <= 1'b0;
+    end else begin
       if (window_good) begin
         window_result <= window_value[23:0];
       end
       if (window_ready) begin
         cal_measured <= 1'b1;
-        cal_samples  <= cal_measured ? cal_samples + cal_step[23:0] : window_result;
       end
     end
   end
@@ -591,36 +650,76 @@ module sce_sequencer (
   assign quotient_bad    = divide_last & context_valid & ~warm & (dividend_next[33:16] != 18'd0);
   assign resume_fire     = divide_last & context_valid & ~warm & ~drop_event & (dividend_next[33:16] == 18'd0);
 
+  logic product_load;
+  logic clk_product;
+  logic divider_load;
+  logic clk_divider;
+
+  assign product_load = (state == STATE_WAKE) | (state == STATE_MULTIPLY);
+  assign divider_load = (state == STATE_ADD) | (state == STATE_DIVIDE);
+
+  sce_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_mode),
+    .gclk        (clk_product)
+  );
+
+  sce_clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      (divider_load),
+    .test_enable (test_mode),
+    .gclk        (clk_divider)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step         <= 6'd0;
+      step <= 6'd0;
+    end else begin
+      case (state)
+        STATE_WAKE:     step <= 6'd0;
+        STATE_MULTIPLY: step <= step + 6'd1;
+        STATE_ADD:      step <= 6'd0;
+        STATE_DIVIDE:   step <= step + 6'd1;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_product or negedge rst_n) begin
+    if (!rst_n) begin
       product_high <= 24'd0;
       product_low  <= 24'd0;
       cfo_held     <= 24'd0;
-      dividend     <= 34'd0;
-      remainder    <= 13'd0;
-      phase_sum    <= 24'd0;
     end else begin
       case (state)
         STATE_WAKE: begin
-          step         <= 6'd0;
           product_high <= 24'd0;
           product_low  <= off_count;
           cfo_held     <= cfo_word;
         end
         STATE_MULTIPLY: begin
-          step         <= step + 6'd1;
           product_high <= partial[24:1];
           product_low  <= {partial[0], product_low[23:1]};
         end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_divider or negedge rst_n) begin
+    if (!rst_n) begin
+      dividend  <= 34'd0;
+      remainder <= 13'd0;
+      phase_sum <= 24'd0;
+    end else begin
+      case (state)
         STATE_ADD: begin
-          step      <= 6'd0;
           dividend  <= missed;
           remainder <= 13'd0;
           phase_sum <= 24'd0;
         end
         STATE_DIVIDE: begin
-          step      <= step + 6'd1;
           dividend  <= dividend_next;
           remainder <= remainder_next;
           phase_sum <= phase_sum_next;
@@ -645,6 +744,19 @@ module sce_sequencer (
   end
 
   // context
+  // resume_fire is late, so the gate opens for the whole divide instead
+  logic confirm_load;
+  logic clk_confirm;
+
+  assign confirm_load = ctx_load | confirming | (state == STATE_DIVIDE);
+
+  sce_clock_gate u_confirm_gate (
+    .clk         (clk),
+    .enable      (confirm_load),
+    .test_enable (test_mode),
+    .gclk        (clk_confirm)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       context_valid    <= 1'b0;
@@ -655,8 +767,6 @@ module sce_sequencer (
       loaded_seen      <= 1'b0;
       mode_seen        <= 1'b0;
       guard_seen       <= 2'd0;
-      confirming       <= 1'b0;
-      confirm_count    <= 17'd0;
       warm             <= 1'b0;
     end else begin
       context_drop     <= drop_event;
@@ -673,8 +783,21 @@ module sce_sequencer (
         context_valid <= 1'b1;
       end
 
-      // after a context load or a resume the detector leaves the locked
-      // state on purpose; the context holds until it locks or times out
+      if (command_take) begin
+        warm <= 1'b0;
+      end else if (ctx_load && (state != STATE_RUN) && (state != STATE_BOUNDARY) && (state != STATE_START)) begin
+        warm <= 1'b1;
+      end
+    end
+  end
+
+  // after a context load or a resume the detector leaves the locked
+  // state on purpose; the context holds until it locks or times out
+  always_ff @(posedge clk_confirm or negedge rst_n) begin
+    if (!rst_n) begin
+      confirming    <= 1'b0;
+      confirm_count <= 17'd0;
+    end else begin
       if (ctx_load || resume_fire) begin
         confirming    <= 1'b1;
         confirm_count <= 17'd0;
@@ -682,12 +805,6 @@ module sce_sequencer (
         confirming <= 1'b0;
       end else if (confirming) begin
         confirm_count <= confirm_count + 17'd1;
-      end
-
-      if (command_take) begin
-        warm <= 1'b0;
-      end else if (ctx_load && (state != STATE_RUN) && (state != STATE_BOUNDARY) && (state != STATE_START)) begin
-        warm <= 1'b1;
       end
     end
   end
