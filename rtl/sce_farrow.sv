@@ -11,6 +11,19 @@ module sce_farrow (
   output logic signed [13:0] out_q
 );
 
+  // sample clock
+  logic sample_load;
+  logic clk_sample;
+
+  assign sample_load = in_valid;
+
+  sce_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (test_mode),
+    .gclk        (clk_sample)
+  );
+
   // timing nco
   logic        [23:0] mu;
   logic               skip;
@@ -34,7 +47,7 @@ module sce_farrow (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       mu   <= '0;
       skip <= 1'b0;
@@ -91,12 +104,6 @@ module sce_farrow (
       cube_m2       <= '0;
       cube_low      <= '0;
       cube_high     <= '0;
-      regular_m1    <= '0;
-      regular_m2    <= '0;
-      regular_m3    <= '0;
-      extra_m1      <= '0;
-      extra_m2      <= '0;
-      extra_m3      <= '0;
     end else begin
       power_extra   <= ~in_valid & ~power_extra;
       square_extra  <= power_extra;
@@ -111,15 +118,53 @@ module sce_farrow (
       cube_m2       <= cube_in_m2;
       cube_low      <= 24'(cube_in_m2) * 24'(cube_in_m1[7:0]);
       cube_high     <= 24'(cube_in_m2) * 24'(cube_in_m1[15:8]);
-      if (cube_extra) begin
-        extra_m1 <= cube_m1;
-        extra_m2 <= cube_m2;
-        extra_m3 <= cube_round;
-      end else begin
-        regular_m1 <= cube_m1;
-        regular_m2 <= cube_m2;
-        regular_m3 <= cube_round;
-      end
+    end
+  end
+
+  // held powers
+  logic regular_load;
+  logic extra_load;
+  logic clk_regular;
+  logic clk_extra;
+
+  assign regular_load = ~cube_extra;
+  assign extra_load = cube_extra;
+
+  sce_clock_gate u_regular_gate (
+    .clk         (clk),
+    .enable      (regular_load),
+    .test_enable (test_mode),
+    .gclk        (clk_regular)
+  );
+
+  sce_clock_gate u_extra_gate (
+    .clk         (clk),
+    .enable      (extra_load),
+    .test_enable (test_mode),
+    .gclk        (clk_extra)
+  );
+
+  always_ff @(posedge clk_regular or negedge rst_n) begin
+    if (!rst_n) begin
+      regular_m1 <= '0;
+      regular_m2 <= '0;
+      regular_m3 <= '0;
+    end else if (!cube_extra) begin
+      regular_m1 <= cube_m1;
+      regular_m2 <= cube_m2;
+      regular_m3 <= cube_round;
+    end
+  end
+
+  always_ff @(posedge clk_extra or negedge rst_n) begin
+    if (!rst_n) begin
+      extra_m1 <= '0;
+      extra_m2 <= '0;
+      extra_m3 <= '0;
+    end else if (cube_extra) begin
+      extra_m1 <= cube_m1;
+      extra_m2 <= cube_m2;
+      extra_m3 <= cube_round;
     end
   end
 
@@ -138,6 +183,15 @@ module sce_farrow (
 
   assign extra_launch = extra_wait[4];
   assign out_load = sum_valid | (sum_extra & ~in_valid);
+
+  logic clk_out;
+
+  sce_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_mode),
+    .gclk        (clk_out)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,7 +249,7 @@ module sce_farrow (
     assign c2 = (16'(xm1) <<< 1) - 16'(x0) * 16'sd5 + (16'(x1) <<< 2) - 16'(x2);
     assign c3 = 15'(x0) * 15'sd3 - 15'(x1) * 15'sd3 + 15'(x2) - 15'(xm1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_sample or negedge rst_n) begin
       if (!rst_n) begin
         x1   <= '0;
         x0   <= '0;
@@ -264,7 +318,7 @@ module sce_farrow (
     // cancelled by it
     assign y = 14'((sum_q + 33'sd32768) >>> 16) + (14'(c0_q) <<< 1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_out or negedge rst_n) begin
       if (!rst_n) begin
         y_q <= '0;
       end else if (out_load) begin
