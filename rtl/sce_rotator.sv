@@ -107,12 +107,44 @@ module sce_rotator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // word and phase clocks
+  // word_next and phase_next keep the held values in every cycle in which
+  // no term of the load is high, so the gates stop only edges that change
+  // nothing
+  logic word_load;
+  logic phase_load;
+  logic clk_word;
+  logic clk_phase;
+
+  assign word_load = ctx_load | int_valid | cfo_frac_valid;
+  assign phase_load = in_valid | resume_valid;
+
+  sce_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (test_mode),
+    .gclk        (clk_word)
+  );
+
+  sce_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_load),
+    .test_enable (test_mode),
+    .gclk        (clk_phase)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_n) begin
     if (!rst_n) begin
-      word  <= '0;
+      word <= '0;
+    end else begin
+      word <= word_next;
+    end
+  end
+
+  always_ff @(posedge clk_phase or negedge rst_n) begin
+    if (!rst_n) begin
       phase <= '0;
     end else begin
-      word  <= word_next;
       phase <= phase_next;
     end
   end
@@ -253,34 +285,66 @@ module sce_rotator (
     end
   end
 
+  logic rot_load;
+  logic clk_rot;
+
+  assign rot_load = sum_valid;
+
+  sce_clock_gate u_rot_gate (
+    .clk         (clk),
+    .enable      (rot_load),
+    .test_enable (test_mode),
+    .gclk        (clk_rot)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rot_valid <= 1'b0;
-      rot_i     <= '0;
-      rot_q     <= '0;
     end else begin
       rot_valid <= sum_valid;
-      if (sum_valid) begin
-        rot_i <= sat_i;
-        rot_q <= sat_q;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_rot or negedge rst_n) begin
+    if (!rst_n) begin
+      rot_i <= '0;
+      rot_q <= '0;
+    end else if (sum_valid) begin
+      rot_i <= sat_i;
+      rot_q <= sat_q;
     end
   end
 
   // fft port
+  logic fft_load;
+  logic clk_fft;
+
+  assign fft_load = rot_valid;
+
+  sce_clock_gate u_fft_gate (
+    .clk         (clk),
+    .enable      (fft_load),
+    .test_enable (test_mode),
+    .gclk        (clk_fft)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_smp_valid <= 1'b0;
       fft_smp_start <= 1'b0;
-      fft_smp_i     <= '0;
-      fft_smp_q     <= '0;
     end else begin
       fft_smp_valid <= rot_valid & (win_start_next | ~smp_hold);
       fft_smp_start <= rot_valid & win_start_next;
-      if (rot_valid) begin
-        fft_smp_i <= rot_i;
-        fft_smp_q <= rot_q;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_fft or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_smp_i <= '0;
+      fft_smp_q <= '0;
+    end else if (rot_valid) begin
+      fft_smp_i <= rot_i;
+      fft_smp_q <= rot_q;
     end
   end
 
