@@ -193,6 +193,31 @@ module sce_farrow (
     .gclk        (clk_out)
   );
 
+  // products and sum clocks
+  // p and sum_q are used only in the cycle after their load, so they hold
+  // in every other cycle
+  logic products_load;
+  logic sum_load;
+  logic clk_products;
+  logic clk_sum;
+
+  assign products_load = coef_valid | extra_launch;
+  assign sum_load = product_valid | product_extra;
+
+  sce_clock_gate u_products_gate (
+    .clk         (clk),
+    .enable      (products_load),
+    .test_enable (test_mode),
+    .gclk        (clk_products)
+  );
+
+  sce_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (test_mode),
+    .gclk        (clk_sum)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_valid    <= 1'b0;
@@ -281,7 +306,7 @@ module sce_farrow (
     logic signed [13:0] y;
     logic signed [13:0] y_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_products or negedge rst_n) begin
       if (!rst_n) begin
         p1_low  <= '0;
         p1_high <= '0;
@@ -289,7 +314,7 @@ module sce_farrow (
         p2_high <= '0;
         p3_low  <= '0;
         p3_high <= '0;
-      end else begin
+      end else if (products_load) begin
         p1_low  <= c1_q * $signed({1'b0, use_m1[7:0]});
         p1_high <= c1_q * $signed({1'b0, use_m1[15:8]});
         p2_low  <= c2_q * $signed({1'b0, use_m2[7:0]});
@@ -304,10 +329,10 @@ module sce_farrow (
                        + (33'(p2_high) <<< 8) + 33'(p2_low)
                        + (33'(p3_high) <<< 8) + 33'(p3_low);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_sum or negedge rst_n) begin
       if (!rst_n) begin
         sum_q <= '0;
-      end else begin
+      end else if (sum_load) begin
         sum_q <= product_sum;
       end
     end

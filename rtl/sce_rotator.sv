@@ -187,30 +187,78 @@ module sce_rotator (
     endcase
   end
 
+  // pipeline clocks
+  // each stage's data is used only in the cycle after its load, so it
+  // holds in every other cycle
   logic               table_valid;
+  logic               partial_valid;
+  logic               sum_valid;
+  logic               table_load;
+  logic               partial_load;
+  logic               sum_load;
+  logic               clk_table;
+  logic               clk_partial;
+  logic               clk_sum;
+
+  assign table_load = in_valid;
+  assign partial_load = table_valid;
+  assign sum_load = partial_valid;
+
+  sce_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_load),
+    .test_enable (test_mode),
+    .gclk        (clk_table)
+  );
+
+  sce_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (partial_load),
+    .test_enable (test_mode),
+    .gclk        (clk_partial)
+  );
+
+  sce_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (test_mode),
+    .gclk        (clk_sum)
+  );
+
+  // valid chain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_valid   <= 1'b0;
+      partial_valid <= 1'b0;
+      sum_valid     <= 1'b0;
+    end else begin
+      table_valid   <= in_valid;
+      partial_valid <= table_valid;
+      sum_valid     <= partial_valid;
+    end
+  end
+
+  // table stage
   logic signed [13:0] table_i;
   logic signed [13:0] table_q;
   logic signed [15:0] table_cos;
   logic signed [15:0] table_sin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_table or negedge rst_n) begin
     if (!rst_n) begin
-      table_valid <= 1'b0;
-      table_i     <= '0;
-      table_q     <= '0;
-      table_cos   <= '0;
-      table_sin   <= '0;
-    end else begin
-      table_valid <= in_valid;
-      table_i     <= in_i;
-      table_q     <= in_q;
-      table_cos   <= cosine;
-      table_sin   <= sine;
+      table_i   <= '0;
+      table_q   <= '0;
+      table_cos <= '0;
+      table_sin <= '0;
+    end else if (table_load) begin
+      table_i   <= in_i;
+      table_q   <= in_q;
+      table_cos <= cosine;
+      table_sin <= sine;
     end
   end
 
   // partial products on the two bytes of cosine and sine
-  logic               partial_valid;
   logic signed [21:0] i_cos_high;
   logic signed [21:0] i_cos_low;
   logic signed [21:0] i_sin_high;
@@ -220,44 +268,39 @@ module sce_rotator (
   logic signed [21:0] q_sin_high;
   logic signed [21:0] q_sin_low;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_partial or negedge rst_n) begin
     if (!rst_n) begin
-      partial_valid <= 1'b0;
-      i_cos_high    <= '0;
-      i_cos_low     <= '0;
-      i_sin_high    <= '0;
-      i_sin_low     <= '0;
-      q_cos_high    <= '0;
-      q_cos_low     <= '0;
-      q_sin_high    <= '0;
-      q_sin_low     <= '0;
-    end else begin
-      partial_valid <= table_valid;
-      i_cos_high    <= table_i * $signed(table_cos[15:8]);
-      i_cos_low     <= table_i * $signed({1'b0, table_cos[7:0]});
-      i_sin_high    <= table_i * $signed(table_sin[15:8]);
-      i_sin_low     <= table_i * $signed({1'b0, table_sin[7:0]});
-      q_cos_high    <= table_q * $signed(table_cos[15:8]);
-      q_cos_low     <= table_q * $signed({1'b0, table_cos[7:0]});
-      q_sin_high    <= table_q * $signed(table_sin[15:8]);
-      q_sin_low     <= table_q * $signed({1'b0, table_sin[7:0]});
+      i_cos_high <= '0;
+      i_cos_low  <= '0;
+      i_sin_high <= '0;
+      i_sin_low  <= '0;
+      q_cos_high <= '0;
+      q_cos_low  <= '0;
+      q_sin_high <= '0;
+      q_sin_low  <= '0;
+    end else if (partial_load) begin
+      i_cos_high <= table_i * $signed(table_cos[15:8]);
+      i_cos_low  <= table_i * $signed({1'b0, table_cos[7:0]});
+      i_sin_high <= table_i * $signed(table_sin[15:8]);
+      i_sin_low  <= table_i * $signed({1'b0, table_sin[7:0]});
+      q_cos_high <= table_q * $signed(table_cos[15:8]);
+      q_cos_low  <= table_q * $signed({1'b0, table_cos[7:0]});
+      q_sin_high <= table_q * $signed(table_sin[15:8]);
+      q_sin_low  <= table_q * $signed({1'b0, table_sin[7:0]});
     end
   end
 
   // complex products
-  logic               sum_valid;
   logic signed [29:0] sum_i;
   logic signed [29:0] sum_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sum or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
-      sum_i     <= '0;
-      sum_q     <= '0;
-    end else begin
-      sum_valid <= partial_valid;
-      sum_i     <= (30'(i_cos_high) <<< 8) + 30'(i_cos_low) + (30'(q_sin_high) <<< 8) + 30'(q_sin_low);
-      sum_q     <= (30'(q_cos_high) <<< 8) + 30'(q_cos_low) - (30'(i_sin_high) <<< 8) - 30'(i_sin_low);
+      sum_i <= '0;
+      sum_q <= '0;
+    end else if (sum_load) begin
+      sum_i <= (30'(i_cos_high) <<< 8) + 30'(i_cos_low) + (30'(q_sin_high) <<< 8) + 30'(q_sin_low);
+      sum_q <= (30'(q_cos_high) <<< 8) + 30'(q_cos_low) - (30'(i_sin_high) <<< 8) - 30'(i_sin_low);
     end
   end
 
