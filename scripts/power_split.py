@@ -483,6 +483,23 @@ def main():
         out.append("What-if: macro and register clock pins at their access and load shares (mW)")
         out.append("")
         table(["Group", "S10", "What-if", "Less"], rows, out)
+        before_unit = collections.defaultdict(float)
+        after_unit = collections.defaultdict(float)
+        for name, row in power.items():
+            if group_of_instance[name] in ("sequential", "macro"):
+                before_unit[unit[name], group_of_instance[name]] += row[4]
+                after_unit[unit[name], group_of_instance[name]] += gated[name][4]
+        rows = []
+        for key in sorted({k for k, _ in before_unit}, key=lambda k: -(before_unit[k, "sequential"] - after_unit[k, "sequential"])):
+            seq = before_unit[key, "sequential"] - after_unit[key, "sequential"]
+            mac = before_unit[key, "macro"] - after_unit[key, "macro"]
+            if seq + mac < 5e-5:
+                continue
+            rows.append([f"``{key}``", mw(before_unit[key, "sequential"]), mw(after_unit[key, "sequential"]), mw(seq),
+                         mw(mac) if mac else ""])
+        out.append("What-if by unit (mW)")
+        out.append("")
+        table(["Unit", "Sequential, S10", "Sequential, what-if", "Less", "Macros less"], rows, out)
     print("\n".join(out))
 
 

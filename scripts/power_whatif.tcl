@@ -10,6 +10,7 @@ read_spef $signoff/parasitics/tt_025C_1v80.spef
 # the run's own loads and activity, then the what-if's clock pins
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $signoff/power/ports.sdc
+namespace eval ::so {}
 source $signoff/activity/activity.tcl
 
 set overrides [open $env(OVERRIDES)]
