@@ -1,14 +1,12 @@
-"""Power split of a signed-off run: groups, units, clock tree levels, macro access and load shares.
-
-Prints reStructuredText tables. Every figure it cannot find or parse stops the script with an error.
-"""
 import argparse
 import collections
 import json
+import os
 import re
 import sys
+import tomllib
 
-LIBERTY = "/opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+LIBERTY = os.environ["PDK_ROOT"] + "/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 CLOCK_PORTS = ("clk_core", "clk_adc", "clk_reg", "clk_sleep")
 TREE_CELL = re.compile(r"sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|bufbuf|inv|bufinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|sdlclkp|dlclkp)_\d+$")
@@ -227,7 +225,8 @@ def main():
     report = json.load(open(f"{args.signoff}/report.json"))["figures"]
     power = read_instances(f"{args.signoff}/power/instances.tsv")
     groups = read_groups(f"{args.signoff}/power/clocks.log")
-    macro_mw = 5.0
+    with open("signoff/baradero_sce.limits.toml", "rb") as limits:
+        macro_mw = tomllib.load(limits)["power"]["macro_mw"][MACRO]
 
     # 1. groups
     split = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
