@@ -117,7 +117,7 @@ Macro access
 ------------
 
 The run has 246,510 core cycles. The access rate is the share of core cycles with ``csb0`` low,
-counted in the simulation, and agrees with the ``csb0`` duty in S10's activity to 0.01 point.
+counted in the simulation, and lies within 0.01 point of the ``csb0`` duty in S10's activity.
 
 ============================== =========== ================== ===========================
 Macro                          Access rate Writes of accesses ``web0`` low (S10 activity)
