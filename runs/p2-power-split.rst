@@ -36,7 +36,8 @@ an ideal gate at every register, with no cost for the gates and the tree left as
     make -f scripts/power_split.mk power-split power-split-faults
 
 ``scripts/power_split.py`` generated every table below from S10's sign-off folder and the
-simulation's counts.
+simulation's counts. A second run from an empty build folder gave the same counts and tables. It
+takes about three minutes on two cores, most of it in building the simulation.
 
 Split by group
 --------------
