@@ -338,7 +338,20 @@ module sce_time_filter (
   assign move_due = move_pending && (move_tag == symbol_index);
   assign pass_move = move_due ? move_value : 8'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // symbol gate
+  logic symbol_load;
+  logic clk_symbol;
+
+  assign symbol_load = (cp_valid && cp_first) || win_move_valid || resume_valid;
+
+  sce_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_load),
+    .test_enable (test_mode),
+    .gclk        (clk_symbol)
+  );
+
+  always_ff @(posedge clk_symbol or negedge rst_n) begin
     if (!rst_n) begin
       move_pending <= 1'b0;
       move_value   <= '0;
@@ -363,7 +376,7 @@ module sce_time_filter (
   logic       bias_valid;
   logic [7:0] bias_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_symbol or negedge rst_n) begin
     if (!rst_n) begin
       bias_valid <= 1'b0;
       bias_value <= '0;
@@ -413,7 +426,20 @@ module sce_time_filter (
   assign phase_cur = cp_first ? ramp_start : ramp_phase;
   assign step_cur = cp_first ? ramp_start_step : ramp_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // carrier gate, pass settings and stage a
+  logic carrier_load;
+  logic clk_carrier;
+
+  assign carrier_load = cp_valid || pass_active;
+
+  sce_clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (carrier_load),
+    .test_enable (test_mode),
+    .gclk        (clk_carrier)
+  );
+
+  always_ff @(posedge clk_carrier or negedge rst_n) begin
     if (!rst_n) begin
       pass_class <= '0;
       pass_bias <= '0;
@@ -464,7 +490,7 @@ module sce_time_filter (
   logic [1:0]  a_class;
   logic [7:0]  a_bias;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_carrier or negedge rst_n) begin
     if (!rst_n) begin
       a_i <= '0;
       a_q <= '0;
@@ -532,10 +558,31 @@ module sce_time_filter (
   assign table_value = sine_table(table_index);
   assign table_signed = table_negate ? -16'($signed({1'b0, table_value})) : 16'($signed({1'b0, table_value}));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sine_load;
+  logic clk_sine;
+  logic cosine_load;
+  logic clk_cosine;
+
+  assign sine_load = stage_valid[1];
+  assign cosine_load = stage_valid[2];
+
+  sce_clock_gate u_sine_gate (
+    .clk         (clk),
+    .enable      (sine_load),
+    .test_enable (test_mode),
+    .gclk        (clk_sine)
+  );
+
+  sce_clock_gate u_cosine_gate (
+    .clk         (clk),
+    .enable      (cosine_load),
+    .test_enable (test_mode),
+    .gclk        (clk_cosine)
+  );
+
+  always_ff @(posedge clk_sine or negedge rst_n) begin
     if (!rst_n) begin
       sin_value <= '0;
-      cos_value <= '0;
       hp_i <= '0;
       hp_q <= '0;
     end else begin
@@ -544,6 +591,13 @@ module sce_time_filter (
         hp_i <= pilot_channel(a_i, a_prbs);
         hp_q <= pilot_channel(a_q, a_prbs);
       end
+    end
+  end
+
+  always_ff @(posedge clk_cosine or negedge rst_n) begin
+    if (!rst_n) begin
+      cos_value <= '0;
+    end else begin
       if (stage_valid[2]) begin
         cos_value <= table_signed;
       end
@@ -646,10 +700,53 @@ module sce_time_filter (
     .rdata     (mem_rdata[5])
   );
 
+  // Each bank's capture flops are clocked only in the cycle after an access
+  // to its macros, because read data change only after a macro clock edge,
+  // which the wrapper passes only with cs. The flags reset to 1 because the
+  // invalidate pass selects every macro from reset.
+  logic [2:0] bank_clocked;
+  logic       capture0_load;
+  logic       capture1_load;
+  logic       capture2_load;
+  logic [2:0] clk_capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_clocked <= '1;
+    end else begin
+      bank_clocked <= bank_cs;
+    end
+  end
+
+  assign capture0_load = bank_clocked[0];
+  assign capture1_load = bank_clocked[1];
+  assign capture2_load = bank_clocked[2];
+
+  sce_clock_gate u_capture0_gate (
+    .clk         (clk),
+    .enable      (capture0_load),
+    .test_enable (test_mode),
+    .gclk        (clk_capture[0])
+  );
+
+  sce_clock_gate u_capture1_gate (
+    .clk         (clk),
+    .enable      (capture1_load),
+    .test_enable (test_mode),
+    .gclk        (clk_capture[1])
+  );
+
+  sce_clock_gate u_capture2_gate (
+    .clk         (clk),
+    .enable      (capture2_load),
+    .test_enable (test_mode),
+    .gclk        (clk_capture[2])
+  );
+
   // read data arrive after the falling edge, so each macro's data go
   // straight into flops at its pins and the bank is chosen after them
   for (genvar m = 0; m < 6; m++) begin : g_capture
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_capture[m % 3] or negedge rst_n) begin
       if (!rst_n) begin
         mem_capture[m] <= '0;
       end else begin
@@ -688,8 +785,19 @@ module sce_time_filter (
   logic signed [13:0] b_hp_q;
   logic signed [15:0] b_sin;
   logic signed [15:0] b_cos;
+  logic        stage_b_load;
+  logic        clk_stage_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign stage_b_load = stage_valid[3] || pass_active;
+
+  sce_clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (stage_b_load),
+    .test_enable (test_mode),
+    .gclk        (clk_stage_b)
+  );
+
+  always_ff @(posedge clk_stage_b or negedge rst_n) begin
     if (!rst_n) begin
       b_i <= '0;
       b_q <= '0;
@@ -758,17 +866,45 @@ module sce_time_filter (
 
   assign factor = stage_valid[4] ? b_e_i : (stage_valid[5] ? b_e_q : (stage_valid[6] ? b_p_i : b_p_q));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic product_load;
+  logic clk_product;
+  logic rotate_load;
+  logic clk_rotate;
+
+  assign product_load = |stage_valid[7:4];
+  assign rotate_load = |stage_valid[8:5];
+
+  sce_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_mode),
+    .gclk        (clk_product)
+  );
+
+  sce_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (rotate_load),
+    .test_enable (test_mode),
+    .gclk        (clk_rotate)
+  );
+
+  always_ff @(posedge clk_product or negedge rst_n) begin
     if (!rst_n) begin
       product_cos <= '0;
       product_sin <= '0;
-      rotate_re <= '0;
-      rotate_im <= '0;
     end else begin
       if (|stage_valid[7:4]) begin
         product_cos <= factor * b_cos;
         product_sin <= factor * b_sin;
       end
+    end
+  end
+
+  always_ff @(posedge clk_rotate or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate_re <= '0;
+      rotate_im <= '0;
+    end else begin
       if (stage_valid[5] || stage_valid[7]) begin
         rotate_re <= 31'(product_cos);
         rotate_im <= 31'(product_sin);
@@ -805,8 +941,29 @@ module sce_time_filter (
   logic [7:0]  c_age;
   logic signed [13:0] c_hp_i;
   logic signed [13:0] c_hp_q;
+  logic        stage_c_load;
+  logic        clk_stage_c;
+  logic        pilot_load;
+  logic        clk_pilot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign stage_c_load = stage_valid[7] || pass_active;
+  assign pilot_load = stage_valid[9];
+
+  sce_clock_gate u_stage_c_gate (
+    .clk         (clk),
+    .enable      (stage_c_load),
+    .test_enable (test_mode),
+    .gclk        (clk_stage_c)
+  );
+
+  sce_clock_gate u_pilot_gate (
+    .clk         (clk),
+    .enable      (pilot_load),
+    .test_enable (test_mode),
+    .gclk        (clk_pilot)
+  );
+
+  always_ff @(posedge clk_stage_c or negedge rst_n) begin
     if (!rst_n) begin
       c_i <= '0;
       c_q <= '0;
@@ -824,8 +981,6 @@ module sce_time_filter (
       c_bias <= '0;
       c_e_i <= '0;
       c_e_q <= '0;
-      c_p_i <= '0;
-      c_p_q <= '0;
       c_age <= '1;
       c_hp_i <= '0;
       c_hp_q <= '0;
@@ -850,14 +1005,22 @@ module sce_time_filter (
         c_hp_i <= b_hp_i;
         c_hp_q <= b_hp_q;
       end
-      if (stage_valid[9]) begin
-        c_p_i <= rotated_re;
-        c_p_q <= rotated_im;
-      end
       if (pass_active) begin
         c_use <= 1'b0;
       end else if (stage_valid[7]) begin
         c_use <= b_use;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_pilot or negedge rst_n) begin
+    if (!rst_n) begin
+      c_p_i <= '0;
+      c_p_q <= '0;
+    end else begin
+      if (stage_valid[9]) begin
+        c_p_i <= rotated_re;
+        c_p_q <= rotated_im;
       end
     end
   end
@@ -921,9 +1084,52 @@ module sce_time_filter (
   end
 
   // outputs and write-back
+  logic result_load;
+  logic clk_result;
+  logic estimate_load;
+  logic clk_estimate;
+  logic doppler_load;
+  logic clk_doppler;
+
+  assign result_load = stage_valid[10] || pass_active;
+  assign estimate_load = stage_valid[10] && c_bearing;
+  assign doppler_load = stage_valid[10] && c_cpilot;
+
+  sce_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (test_mode),
+    .gclk        (clk_result)
+  );
+
+  sce_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (estimate_load),
+    .test_enable (test_mode),
+    .gclk        (clk_estimate)
+  );
+
+  sce_clock_gate u_doppler_gate (
+    .clk         (clk),
+    .enable      (doppler_load),
+    .test_enable (test_mode),
+    .gclk        (clk_doppler)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tf_valid <= 1'b0;
+      est_valid <= 1'b0;
+      dop_valid <= 1'b0;
+    end else begin
+      tf_valid <= stage_valid[10];
+      est_valid <= stage_valid[10] & c_bearing;
+      dop_valid <= stage_valid[10] & c_use & c_cpilot & age_valid;
+    end
+  end
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
       tf_i <= '0;
       tf_q <= '0;
       tf_k <= '0;
@@ -931,24 +1137,8 @@ module sce_time_filter (
       tf_last <= 1'b0;
       tf_pilot <= 1'b0;
       tf_tps <= 1'b0;
-      est_valid <= 1'b0;
-      est_i <= '0;
-      est_q <= '0;
-      est_ok <= 1'b0;
-      dop_valid <= 1'b0;
-      dop_new_i <= '0;
-      dop_new_q <= '0;
-      dop_old_i <= '0;
-      dop_old_q <= '0;
       w_use <= 1'b0;
-      w_bank <= '0;
-      w_addr <= '0;
-      w_low <= '0;
-      w_high <= '0;
     end else begin
-      tf_valid <= stage_valid[10];
-      est_valid <= stage_valid[10] & c_bearing;
-      dop_valid <= stage_valid[10] & c_use & c_cpilot & age_valid;
       if (stage_valid[10]) begin
         tf_i <= c_i;
         tf_q <= c_q;
@@ -958,6 +1148,24 @@ module sce_time_filter (
         tf_pilot <= c_pilot;
         tf_tps <= c_tps;
       end
+      if (pass_active) begin
+        w_use <= 1'b0;
+      end else if (stage_valid[10]) begin
+        w_use <= c_use & c_bearing;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_estimate or negedge rst_n) begin
+    if (!rst_n) begin
+      est_i <= '0;
+      est_q <= '0;
+      est_ok <= 1'b0;
+      w_bank <= '0;
+      w_addr <= '0;
+      w_low <= '0;
+      w_high <= '0;
+    end else begin
       if (stage_valid[10] && c_bearing) begin
         est_i <= new_e_i;
         est_q <= new_e_q;
@@ -967,16 +1175,21 @@ module sce_time_filter (
         w_low <= {new_age[3:0], new_e_q, new_e_i};
         w_high <= {new_age[7:4], new_p_q, new_p_i};
       end
+    end
+  end
+
+  always_ff @(posedge clk_doppler or negedge rst_n) begin
+    if (!rst_n) begin
+      dop_new_i <= '0;
+      dop_new_q <= '0;
+      dop_old_i <= '0;
+      dop_old_q <= '0;
+    end else begin
       if (stage_valid[10] && c_use && c_cpilot && age_valid) begin
         dop_new_i <= c_hp_i;
         dop_new_q <= c_hp_q;
         dop_old_i <= c_p_i;
         dop_old_q <= c_p_q;
-      end
-      if (pass_active) begin
-        w_use <= 1'b0;
-      end else if (stage_valid[10]) begin
-        w_use <= c_use & c_bearing;
       end
     end
   end
