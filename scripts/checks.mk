@@ -114,3 +114,71 @@ check-xprop-fault: $(XPROP_NETLIST) tests/xprop/xprop_tb.sv
 	@python3 scripts/drop_resets.py $(XPROP_NETLIST) $(CHECKS)/faults/no_reset.v u_sequencer
 	@$(call check_simulate,xprop_tb,$(CHECKS)/faults/xprop.log,$(XPROP_FILES) $(CHECKS)/faults/no_reset.v tests/xprop/xprop_tb.sv); \
 	  status=$$?; $(call expect_failure,$(CHECKS)/faults/xprop.log,^FAIL  .*tuner_pwr_req is x,check-xprop on flops without reset)
+
+# Clock gates against the workload run: a monitor written from the RTL is
+# built into the bench, and its counts are judged against the enables and
+# the committed idle-edge bounds.
+GATING := build/gating
+GATING_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GATING_BOUNDS := tests/gating/idle_bounds.txt
+GATING_TIMEOUT := 120
+
+.PHONY: check-gating check-gating-fault gating-bounds gating-mutants
+
+# monitor and bench model of one RTL copy: folder, RTL folder
+gating_model = python3 scripts/gating_monitor.py --rtl-dir $(2) --out-dir $(1) > $(1)/monitor.log 2>&1 \
+	  || { cat $(1)/monitor.log; false; }; \
+	mkdir -p $(1)/model; \
+	$(call bench_build,$(1)/model,$(addprefix $(2)/,$(RTL)) $(GATING_BENCH) $(1)/gating_monitor.sv) \
+	  || { tail -20 $(1)/model/build.log; false; }
+
+# workload run of a model and its judgement: folder, plusargs
+gating_run = status=0; timeout $(GATING_TIMEOUT) $(call bench_run,$(1)/model,+test=workload $(2)) 2>&1 \
+	  | grep -v -E "^ *[0-9]+ (Reading|Writing) " > $(1)/workload.log || status=1; \
+	python3 scripts/gating_check.py $(1)/manifest.txt $(1)/workload.log --bounds $(GATING_BOUNDS) > $(1)/check.log 2>&1 \
+	  || status=1
+
+$(GATING)/design/model/bench: $(RTL) $(GATING_BENCH) scripts/gating_monitor.py
+	@rm -rf $(GATING)/design
+	@mkdir -p $(GATING)/design
+	@$(call gating_model,$(GATING)/design,.)
+
+check-gating: $(GATING)/design/model/bench
+	@$(call gating_run,$(GATING)/design); \
+	  sed -n '/^macro/,/^$$/p;/^register group/,/^$$/p' $(GATING)/design/check.log; \
+	  $(call judge,$(GATING)/design/check.log,check-gating)
+
+# the bounds, written from a design run after the design's gates change
+gating-bounds: $(GATING)/design/model/bench
+	@$(call gating_run,$(GATING)/design); \
+	  grep -q '^BENCH PASS$$' $(GATING)/design/workload.log && grep -q '^gating monitor end$$' $(GATING)/design/workload.log
+	python3 scripts/gating_bounds.py $(GATING)/design/workload.log $(GATING_BOUNDS)
+
+# every macro's gate enable tied high in a copy of the RTL
+check-gating-fault:
+	@rm -rf $(GATING)/fault
+	@mkdir -p $(GATING)/fault
+	@python3 scripts/gating_mutants.py --fault --out-dir $(GATING)/fault/rtl_copy
+	@$(call gating_model,$(GATING)/fault,$(GATING)/fault/rtl_copy)
+	@$(call gating_run,$(GATING)/fault); \
+	  $(call expect_failure,$(GATING)/fault/check.log,^FAIL  u_gi_corr.u_corr_mem0: .* [1-9][0-9]* edges without access,check-gating with a macro clocked in every cycle)
+
+# Each gate's mutants, one build, two runs at a time. A mutant is caught
+# when the check fails, and the list of those caught and missed is left in
+# the folder.
+gating-mutants: $(GATING)/design/model/bench
+	@rm -rf $(GATING)/mutants
+	@mkdir -p $(GATING)/mutants
+	@python3 scripts/gating_mutants.py --out-dir $(GATING)/mutants/rtl_copy
+	@cp $(GATING)/design/manifest.txt $(GATING)/design/gating_monitor.sv $(GATING)/mutants/
+	@mkdir -p $(GATING)/mutants/model
+	@$(call bench_build,$(GATING)/mutants/model,$(addprefix $(GATING)/mutants/rtl_copy/,$(RTL)) $(GATING_BENCH) $(GATING)/mutants/gating_monitor.sv) \
+	  || { tail -20 $(GATING)/mutants/model/build.log; false; }
+	@cut -d' ' -f1 $(GATING)/mutants/rtl_copy/mutants.txt | xargs -P 2 -I{} sh -c \
+	  'mkdir -p $(GATING)/mutants/{}; ln -s ../model $(GATING)/mutants/{}/model; cp $(GATING)/mutants/manifest.txt $(GATING)/mutants/{}/; \
+	  $(call gating_run,$(GATING)/mutants/{},+gating_mutant={})' ; true
+	@while read number where kind; do \
+	  if ! grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(GATING)/mutants/$$number/check.log; then \
+	    echo "caught  $$number $$where $$kind: $$(grep -E '^FAIL  ' $(GATING)/mutants/$$number/check.log | head -1)"; \
+	  else echo "missed  $$number $$where $$kind"; fi; \
+	done < $(GATING)/mutants/rtl_copy/mutants.txt | tee $(GATING)/mutants/results.txt
