@@ -244,6 +244,36 @@ Own scripts
        On release 1.0 (run S6, layout L19) it had failed the hold arc at ``fft_car_i[14]``, 18.2 ps
        above the flat timing at ss_100C_1v60, which the buffers at the far input pins removed
        (record L20).
+   * - clock gates
+     - ``make check-gating``, ``make check-gating-fault``
+     - counts the clock edges of every macro and register group in the ``workload`` run against the
+       accesses and loads, described below
+
+Clock-gate check
+~~~~~~~~~~~~~~~~
+
+Every macro is clocked through a gate in its memory wrapper, enabled by ``cs`` with no look-ahead, and
+every register group ``<group>`` of a datapath unit through a gate ``u_<group>_gate`` enabled by
+``<group>_load`` and driving ``clk_<group>``. ``make check-gating`` elaborates the RTL, finds every gate
+but the root gate ``u_core_gate`` and every memory wrapper, and writes a monitor that is bound into the
+bench for the ``workload`` run. The registers of a group are those that the elaboration shows on
+``clk_<group>``. Enables are sampled as the gate's latch samples them, in the low phase before the
+edge. The run fails on any of the following:
+
+* a macro clock edge in a core cycle with ``cs`` low, or macro edges unequal to accesses;
+* a group clock edge in a cycle with ``<group>_load`` low, or more group edges than load cycles;
+* more idle edges (edges after which no register of the group changed) than the group's bound in
+  ``tests/gating/idle_bounds.txt``, or a group without a bound;
+* a counter missing from the log, an unparsed counter line, a bench run that fails, crashes or runs
+  past 120 s.
+
+An enable that is wider than needed but still drives the gate alone passes the first two rules, so
+the bounds catch it. ``make gating-bounds`` writes them from a design run as its idle edges plus 2% of
+its load cycles, at least 8 edges, and must be run again when a unit's gates change. A wider ``cs``
+is an access by this definition and is left to the bench. ``make check-gating-fault`` ties every
+macro's gate enable high in a copy of the RTL and expects the check to fail, and ``make
+gating-mutants`` runs two mutants of each gate enable (tied high, and ORed with a second term) and
+lists those that the check misses. The figures are in record G1.
 
 Sleep-clock calibration bench
 -----------------------------
