@@ -34,8 +34,21 @@ def change_delay(source, target):
     print(f"{target}: the adc maximum input delay changed from 12.3 to 12.2 ns")
 
 
+def change_scan_delay(source, target):
+    with open(source) as handle:
+        text = handle.read()
+
+    # the scan inputs' latest arrival in shift, 10.0 ns, becomes 9.9 ns
+    text, count = re.subn(r"(set_input_delay -clock \$clock \S+ \S+ -max )10\.0( \[get_ports \"scan_in)", r"\g<1>9.9\2", text)
+    if count != 1:
+        sys.exit(f"{count} scan maximum input delays in {source}, not 1")
+    with open(target, "w") as handle:
+        handle.write(text)
+    print(f"{target}: the scan maximum input delay changed from 10.0 to 9.9 ns")
+
+
 if __name__ == "__main__":
-    kinds = {"lef": move_pin, "sdc": change_delay}
+    kinds = {"lef": move_pin, "sdc": change_delay, "scan": change_scan_delay}
     if len(sys.argv) != 4 or sys.argv[1] not in kinds:
-        sys.exit("usage: break_handoff.py lef|sdc SOURCE TARGET")
+        sys.exit("usage: break_handoff.py lef|sdc|scan SOURCE TARGET")
     kinds[sys.argv[1]](sys.argv[2], sys.argv[3])

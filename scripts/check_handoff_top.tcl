@@ -45,7 +45,7 @@ read_liberty $handoff/${design}_$corner.lib
 set master [[ord::get_db] findMaster $design]
 set view [get_lib_cells -quiet ${design}_$corner/$design]
 if {$master eq "NULL" || $view eq ""} {
-  result 0 "$corner views: LEF master [expr {$master ne "NULL"}], Liberty cell [expr {$view ne ""}]"
+  result 0 "$corner $mode views: LEF master [expr {$master ne "NULL"}], Liberty cell [expr {$view ne ""}]"
   finish
 }
 
@@ -85,7 +85,7 @@ read_verilog $top
 link_design handoff_top
 set instance [get_cells u_block]
 result [expr {[get_property $instance ref_name] eq $design && [llength [get_pins u_block/*]] == [llength [get_ports *]]}] \
-  "$corner top: u_block is $design from ${design}_$corner, [llength [get_ports *]] ports wired to its pins"
+  "$corner $mode top: u_block is $design from ${design}_$corner, [llength [get_ports *]] ports wired to its pins"
 
 # Port delays of the hand-off SDC count from a register inside the block,
 # which the top can't see. The Liberty's arcs count from the block's clock
@@ -138,7 +138,7 @@ foreach line [split $text "\n"] {
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   lassign [expr {[dict exists $found $clock] ? [dict get $found $clock] : {none none}}] early late
   result [expr {[string is double -strict $early] && $early > 0 && $late >= $early}] \
-    "$corner $clock insertion: the view's clock tree path at the rising edge, early $early ns, late $late ns"
+    "$corner $mode $clock insertion: the view's clock tree path at the rising edge, early $early ns, late $late ns"
 }
 
 # Port arcs: each port that the SDC gives a delay is timed through the
@@ -204,7 +204,7 @@ foreach {group patterns} $groups {
     }
   }
 
-  set text "$corner $group ports: [llength $ports] timed through the block, worst slack max [dict get $worst max] ns,\
+  set text "$corner $mode $group ports: [llength $ports] timed through the block, worst slack max [dict get $worst max] ns,\
     min [dict get $worst min] ns"
   if {[llength $missing]} { append text ", no path through [llength $missing]: [lrange $missing 0 5]" }
   if {[llength $unexpected]} { append text ", a path through the unread [lrange $unexpected 0 5]" }
@@ -212,17 +212,17 @@ foreach {group patterns} $groups {
 
   foreach side {max min} {
     if {![info exists gap($group,$side,optimism)]} {
-      result 0 "$corner $group ports, $side: no slack to compare with the flat timing's"
+      result 0 "$corner $mode $group ports, $side: no slack to compare with the flat timing's"
       continue
     }
     lassign $gap($group,$side,optimism) optimism optimist
     lassign $gap($group,$side,pessimism) pessimism pessimist
-    result [expr {$optimism <= $slack_tolerance}] [format "%s %s ports, %s: slack at the top against the flat\
-      timing's, at most %.4f ns above it (%s) and %.4f ns below it (%s)" $corner $group $side $optimism $optimist \
+    result [expr {$optimism <= $slack_tolerance}] [format "%s %s %s ports, %s: slack at the top against the flat\
+      timing's, at most %.4f ns above it (%s) and %.4f ns below it (%s)" $corner $mode $group $side $optimism $optimist \
       $pessimism $pessimist]
   }
   if {[llength $unmatched]} {
-    result 0 "$corner $group ports: slack unconstrained on one side only at [lrange $unmatched 0 5]"
+    result 0 "$corner $mode $group ports: slack unconstrained on one side only at [lrange $unmatched 0 5]"
   }
 }
 

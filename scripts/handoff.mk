@@ -21,9 +21,9 @@ handoff_sdc = { $(call handoff_timing,scripts/check_handoff_sdc.tcl,$(2),$(3),$(
 .PHONY: handoff-check handoff-check-fault
 
 # The hand-off views read back: pins against the final DEF, each SDC
-# against the project's, a top around the LEF and Liberty at each corner,
-# and the netlist against the rtl. Every part runs, and the tally of all
-# their lines decides.
+# against the project's, a top around the LEF and Liberty in each mode at
+# each corner, and the netlist against the rtl. Every part runs, and the
+# tally of all their lines decides.
 handoff-check:
 	@rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS)/reports
 	@log=$(HANDOFF_CHECKS)/handoff.log; : > $$log; \
@@ -33,12 +33,12 @@ handoff-check:
 	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_sdc,$(HANDOFF_CHECKS),$(HANDOFF),$${mode},$${corner}); \
 	done; done; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_timing,scripts/check_handoff_top.tcl,$(HANDOFF),func,$${corner},top,$(HANDOFF_CHECKS)); \
-	  status=$$?; grep -E '^(pass|FAIL)  ' $(HANDOFF_CHECKS)/top_func_$$corner.log >> $$log; \
-	  grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(HANDOFF_CHECKS)/top_func_$$corner.log && [ $$status -eq 0 ] \
-	    || echo "FAIL  top at $$corner: exit $$status, see $(HANDOFF_CHECKS)/top_func_$$corner.log" >> $$log; \
-	done; \
+	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_timing,scripts/check_handoff_top.tcl,$(HANDOFF),$${mode},$${corner},top,$(HANDOFF_CHECKS)); \
+	  status=$$?; grep -E '^(pass|FAIL)  ' $(HANDOFF_CHECKS)/top_$${mode}_$$corner.log >> $$log; \
+	  grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(HANDOFF_CHECKS)/top_$${mode}_$$corner.log && [ $$status -eq 0 ] \
+	    || echo "FAIL  $$mode top at $$corner: exit $$status, see $(HANDOFF_CHECKS)/top_$${mode}_$$corner.log" >> $$log; \
+	done; done; \
 	$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v > $(HANDOFF_CHECKS)/equiv.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx 'equivalent' $(HANDOFF_CHECKS)/equiv.log; then \
@@ -47,9 +47,11 @@ handoff-check:
 	echo "$$(grep -c '^pass  ' $$log) passed, $$(grep -c '^FAIL  ' $$log) failed" >> $$log; \
 	status=0; $(call judge,$$log,handoff-check)
 
-# The check on three bad inputs: a LEF with adc_valid 10 um off its DEF
-# place, a func SDC whose adc inputs arrive 0.1 ns early, and a netlist
-# with one nand2 changed to a nor2.
+# The check on four bad inputs: a LEF with adc_valid 10 um off its DEF
+# place, a func SDC whose adc inputs arrive 0.1 ns early, a shift SDC whose
+# scan inputs arrive 0.1 ns early, and a netlist with one nand2 changed to
+# a nor2. The top reads the bad shift SDC against the flat slacks of the
+# intact one, because flat slacks of the bad SDC would move with it.
 handoff-check-fault:
 	@rm -rf $(HANDOFF_CHECKS)/faults && mkdir -p $(HANDOFF_CHECKS)/faults/handoff $(HANDOFF_CHECKS)/reports
 	@python3 scripts/break_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECKS)/faults/moved_pin.lef
@@ -61,5 +63,10 @@ handoff-check-fault:
 	@mkdir -p $(HANDOFF_CHECKS)/faults/reports; : > $(HANDOFF_CHECKS)/faults/handoff.log; \
 	  $(call handoff_sdc,$(HANDOFF_CHECKS)/faults,$(HANDOFF_CHECKS)/faults/handoff,func,ss_100C_1v60); \
 	  status=$$handoff_status; $(call expect_failure,$(HANDOFF_CHECKS)/faults/handoff.log,^FAIL  .*differ from the project,handoff-check on a changed SDC value)
+	@rm $(HANDOFF_CHECKS)/faults/handoff/$(DESIGN)_shift_ss_100C_1v60.sdc
+	@python3 scripts/break_handoff.py scan $(HANDOFF)/$(DESIGN)_shift_ss_100C_1v60.sdc $(HANDOFF_CHECKS)/faults/handoff/$(DESIGN)_shift_ss_100C_1v60.sdc
+	@$(call handoff_timing,scripts/check_handoff_sdc.tcl,$(HANDOFF),shift,ss_100C_1v60,handoff,$(HANDOFF_CHECKS)/faults); \
+	  $(call handoff_timing,scripts/check_handoff_top.tcl,$(HANDOFF_CHECKS)/faults/handoff,shift,ss_100C_1v60,top,$(HANDOFF_CHECKS)/faults); \
+	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/top_shift_ss_100C_1v60.log,^FAIL  ss_100C_1v60 shift scan ports. max: slack at the top,handoff-check on a changed shift scan delay)
 	@$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v EQUIV_BREAK=1 > $(HANDOFF_CHECKS)/faults/equiv.log 2>&1; \
 	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/equiv.log,^not equivalent$$,handoff-check on a changed gate)
