@@ -36,6 +36,12 @@ module sce_cpilot (
   output logic [15:0] symbols_received
 );
 
+  // The register gates are also open while the reset is asserted, so that
+  // a reset held from power-up reaches the gated registers in simulation
+  // too, where it acts only at a clock edge.
+  logic gates_open;
+  assign gates_open = test_mode | !rst_n;
+
   // the time filter's delay from cp_valid to dop_valid
   localparam int DOP_DELAY = 11;
 
@@ -111,7 +117,7 @@ module sce_cpilot (
   sce_clock_gate u_carrier_in_gate (
     .clk         (clk),
     .enable      (carrier_in_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_carrier_in)
   );
 
@@ -138,7 +144,7 @@ module sce_cpilot (
   sce_clock_gate u_symbol_count_gate (
     .clk         (clk),
     .enable      (symbol_count_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_symbol_count)
   );
 
@@ -227,7 +233,7 @@ module sce_cpilot (
   sce_clock_gate u_carrier_gate (
     .clk         (clk),
     .enable      (carrier_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_carrier)
   );
 
@@ -322,7 +328,7 @@ module sce_cpilot (
   sce_clock_gate u_power_gate (
     .clk         (clk),
     .enable      (power_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_power)
   );
 
@@ -346,7 +352,7 @@ module sce_cpilot (
     sce_clock_gate u_shift_sum_gate (
       .clk         (clk),
       .enable      (shift_sum_load),
-      .test_enable (test_mode),
+      .test_enable (gates_open),
       .gclk        (clk_shift_sum)
     );
 
@@ -371,7 +377,7 @@ module sce_cpilot (
     sce_clock_gate u_phase_sum_gate (
       .clk         (clk),
       .enable      (phase_sum_load),
-      .test_enable (test_mode),
+      .test_enable (gates_open),
       .gclk        (clk_phase_sum)
     );
 
@@ -412,7 +418,7 @@ module sce_cpilot (
   sce_clock_gate u_best_gate (
     .clk         (clk),
     .enable      (best_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_best)
   );
 
@@ -554,7 +560,7 @@ module sce_cpilot (
   sce_clock_gate u_pair_gate (
     .clk         (clk),
     .enable      (pair_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_pair)
   );
 
@@ -580,7 +586,7 @@ module sce_cpilot (
   sce_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (product_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_product)
   );
 
@@ -653,7 +659,7 @@ module sce_cpilot (
   sce_clock_gate u_doppler_gate (
     .clk         (clk),
     .enable      (doppler_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_doppler)
   );
 

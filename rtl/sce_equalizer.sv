@@ -22,6 +22,12 @@ module sce_equalizer (
   output logic        dmp_tps
 );
 
+  // The register gates are also open while the reset is asserted, so that
+  // a reset held from power-up reaches the gated registers in simulation
+  // too, where it acts only at a clock edge.
+  logic gates_open;
+  assign gates_open = test_mode | !rst_n;
+
   function automatic logic [14:0] round_sat15(input logic signed [31:0] value);
     logic signed [31:0] shifted;
     shifted = (value + 32'sd16384) >>> 15;
@@ -74,7 +80,7 @@ module sce_equalizer (
   sce_clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (operand_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_operand)
   );
 
@@ -107,7 +113,7 @@ module sce_equalizer (
   sce_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (product_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_product)
   );
 
@@ -132,7 +138,7 @@ module sce_equalizer (
   sce_clock_gate u_real_gate (
     .clk         (clk),
     .enable      (real_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_real)
   );
 
@@ -151,7 +157,7 @@ module sce_equalizer (
   sce_clock_gate u_imaginary_gate (
     .clk         (clk),
     .enable      (imaginary_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_imaginary)
   );
 
@@ -170,7 +176,7 @@ module sce_equalizer (
   sce_clock_gate u_energy_gate (
     .clk         (clk),
     .enable      (energy_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_energy)
   );
 
@@ -212,7 +218,7 @@ module sce_equalizer (
   sce_clock_gate u_demapper_gate (
     .clk         (clk),
     .enable      (demapper_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_demapper)
   );
 

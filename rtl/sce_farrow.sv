@@ -11,6 +11,12 @@ module sce_farrow (
   output logic signed [13:0] out_q
 );
 
+  // The register gates are also open while the reset is asserted, so that
+  // a reset held from power-up reaches the gated registers in simulation
+  // too, where it acts only at a clock edge.
+  logic gates_open;
+  assign gates_open = test_mode | !rst_n;
+
   // sample clock
   logic sample_load;
   logic clk_sample;
@@ -20,7 +26,7 @@ module sce_farrow (
   sce_clock_gate u_sample_gate (
     .clk         (clk),
     .enable      (sample_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_sample)
   );
 
@@ -133,14 +139,14 @@ module sce_farrow (
   sce_clock_gate u_regular_gate (
     .clk         (clk),
     .enable      (regular_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_regular)
   );
 
   sce_clock_gate u_extra_gate (
     .clk         (clk),
     .enable      (extra_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_extra)
   );
 
@@ -189,7 +195,7 @@ module sce_farrow (
   sce_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (out_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_out)
   );
 
@@ -207,14 +213,14 @@ module sce_farrow (
   sce_clock_gate u_products_gate (
     .clk         (clk),
     .enable      (products_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_products)
   );
 
   sce_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (sum_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_sum)
   );
 

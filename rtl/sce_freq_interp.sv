@@ -35,6 +35,12 @@ module sce_freq_interp #(
   output logic        busy
 );
 
+  // The register gates are also open while the reset is asserted, so that
+  // a reset held from power-up reaches the gated registers in simulation
+  // too, where it acts only at a clock edge.
+  logic gates_open;
+  assign gates_open = test_mode | !rst_n;
+
   import sce_pkg::*;
 
   // sizes
@@ -203,7 +209,7 @@ module sce_freq_interp #(
     sce_clock_gate u_car_entry_gate (
       .clk         (clk),
       .enable      (car_entry_load),
-      .test_enable (test_mode),
+      .test_enable (gates_open),
       .gclk        (clk_car_entry)
     );
 
@@ -236,7 +242,7 @@ module sce_freq_interp #(
     sce_clock_gate u_est_entry_gate (
       .clk         (clk),
       .enable      (est_entry_load),
-      .test_enable (test_mode),
+      .test_enable (gates_open),
       .gclk        (clk_est_entry)
     );
 
@@ -330,7 +336,7 @@ module sce_freq_interp #(
   sce_clock_gate u_position_gate (
     .clk         (clk),
     .enable      (position_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_position)
   );
 
@@ -391,14 +397,14 @@ module sce_freq_interp #(
   sce_clock_gate u_tap_gate (
     .clk         (clk),
     .enable      (tap_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_tap)
   );
 
   sce_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (product_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_product)
   );
 
@@ -478,7 +484,7 @@ module sce_freq_interp #(
   sce_clock_gate u_accumulator_gate (
     .clk         (clk),
     .enable      (accumulator_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_accumulator)
   );
 
@@ -526,7 +532,7 @@ module sce_freq_interp #(
   sce_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (output_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_output)
   );
 

@@ -22,6 +22,12 @@ module sce_gi_corr (
   output logic [15:0] cfo_frac
 );
 
+  // The register gates are also open while the reset is asserted, so that
+  // a reset held from power-up reaches the gated registers in simulation
+  // too, where it acts only at a clock edge.
+  logic gates_open;
+  assign gates_open = test_mode | !rst_n;
+
   import sce_pkg::*;
 
   localparam int CORDIC_STEPS = 14;
@@ -108,7 +114,7 @@ module sce_gi_corr (
   sce_clock_gate u_sample_gate (
     .clk         (clk),
     .enable      (sample_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_sample)
   );
 
@@ -168,7 +174,7 @@ module sce_gi_corr (
   sce_clock_gate u_store_gate (
     .clk         (clk),
     .enable      (store_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_store)
   );
 
@@ -223,7 +229,7 @@ module sce_gi_corr (
   sce_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (capture_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_capture)
   );
 
@@ -335,7 +341,7 @@ module sce_gi_corr (
   sce_clock_gate u_block_gate (
     .clk         (clk),
     .enable      (block_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_block)
   );
 
@@ -387,7 +393,7 @@ module sce_gi_corr (
   sce_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (product_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_product)
   );
 
@@ -441,7 +447,7 @@ module sce_gi_corr (
   sce_clock_gate u_accumulate_gate (
     .clk         (clk),
     .enable      (accumulate_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_accumulate)
   );
 
@@ -471,7 +477,7 @@ module sce_gi_corr (
   sce_clock_gate u_total_gate (
     .clk         (clk),
     .enable      (total_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_total)
   );
 
@@ -514,7 +520,7 @@ module sce_gi_corr (
   sce_clock_gate u_window_gate (
     .clk         (clk),
     .enable      (window_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_window)
   );
 
@@ -580,7 +586,7 @@ module sce_gi_corr (
   sce_clock_gate u_metric_gate (
     .clk         (clk),
     .enable      (metric_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_metric)
   );
 
@@ -655,7 +661,7 @@ module sce_gi_corr (
   sce_clock_gate u_peak_gate (
     .clk         (clk),
     .enable      (peak_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_peak)
   );
 
@@ -716,7 +722,7 @@ module sce_gi_corr (
   sce_clock_gate u_bound_gate (
     .clk         (clk),
     .enable      (bound_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_bound)
   );
 
@@ -763,7 +769,7 @@ module sce_gi_corr (
   sce_clock_gate u_cordic_gate (
     .clk         (clk),
     .enable      (cordic_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_cordic)
   );
 
@@ -848,7 +854,7 @@ module sce_gi_corr (
   sce_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (output_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_output)
   );
 

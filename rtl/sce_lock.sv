@@ -28,6 +28,12 @@ module sce_lock (
   output logic [7:0]  win_move
 );
 
+  // The register gates are also open while the reset is asserted, so that
+  // a reset held from power-up reaches the gated registers in simulation
+  // too, where it acts only at a clock edge.
+  logic gates_open;
+  assign gates_open = test_mode | !rst_n;
+
   import sce_pkg::*;
 
   localparam logic [2:0] IDLE   = 3'd0;
@@ -83,7 +89,7 @@ module sce_lock (
   sce_clock_gate u_sample_gate (
     .clk         (clk),
     .enable      (sample_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_sample)
   );
 
@@ -122,7 +128,7 @@ module sce_lock (
   sce_clock_gate u_peak_gate (
     .clk         (clk),
     .enable      (peak_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_peak)
   );
 

@@ -29,6 +29,12 @@ module sce_rotator (
   output logic               fft_smp_start
 );
 
+  // The register gates are also open while the reset is asserted, so that
+  // a reset held from power-up reaches the gated registers in simulation
+  // too, where it acts only at a clock edge.
+  logic gates_open;
+  assign gates_open = test_mode | !rst_n;
+
   // quarter wave, round(16384 sin(pi j / 512)) for j = 0 .. 256, written by
   // scripts/gen_sine_table.py
   localparam logic [14:0] SINE [257] = '{
@@ -122,14 +128,14 @@ module sce_rotator (
   sce_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (word_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_word)
   );
 
   sce_clock_gate u_phase_gate (
     .clk         (clk),
     .enable      (phase_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_phase)
   );
 
@@ -207,21 +213,21 @@ module sce_rotator (
   sce_clock_gate u_table_gate (
     .clk         (clk),
     .enable      (table_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_table)
   );
 
   sce_clock_gate u_partial_gate (
     .clk         (clk),
     .enable      (partial_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_partial)
   );
 
   sce_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (sum_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_sum)
   );
 
@@ -336,7 +342,7 @@ module sce_rotator (
   sce_clock_gate u_rot_gate (
     .clk         (clk),
     .enable      (rot_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_rot)
   );
 
@@ -367,7 +373,7 @@ module sce_rotator (
   sce_clock_gate u_fft_gate (
     .clk         (clk),
     .enable      (fft_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_fft)
   );
 

@@ -44,6 +44,12 @@ module sce_sequencer (
   output logic        sleeping
 );
 
+  // The register gates are also open while the reset is asserted, so that
+  // a reset held from power-up reaches the gated registers in simulation
+  // too, where it acts only at a clock edge.
+  logic gates_open;
+  assign gates_open = test_mode | !rst_n;
+
   import sce_pkg::*;
 
   localparam logic [3:0] STATE_START    = 4'd0;
@@ -462,7 +468,7 @@ module sce_sequencer (
   sce_clock_gate u_cut_gate (
     .clk         (clk),
     .enable      (cut_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_cut)
   );
 
@@ -557,14 +563,14 @@ module sce_sequencer (
   sce_clock_gate u_window_gate (
     .clk         (clk),
     .enable      (window_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_window)
   );
 
   sce_clock_gate u_calibration_gate (
     .clk         (clk),
     .enable      (calibration_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_calibration)
   );
 
@@ -661,14 +667,14 @@ module sce_sequencer (
   sce_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (product_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_product)
   );
 
   sce_clock_gate u_divider_gate (
     .clk         (clk),
     .enable      (divider_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_divider)
   );
 
@@ -753,7 +759,7 @@ module sce_sequencer (
   sce_clock_gate u_confirm_gate (
     .clk         (clk),
     .enable      (confirm_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_confirm)
   );
 

@@ -40,6 +40,12 @@ module sce_time_filter (
   output logic        busy
 );
 
+  // The register gates are also open while the reset is asserted, so that
+  // a reset held from power-up reaches the gated registers in simulation
+  // too, where it acts only at a clock edge.
+  logic gates_open;
+  assign gates_open = test_mode | !rst_n;
+
   // quarter-wave sine, floor(16384 sin(pi i / 512) + 0.5), written by
   // scripts/gen_sine_table.py
   function automatic logic [14:0] sine_table(input logic [8:0] index);
@@ -347,7 +353,7 @@ module sce_time_filter (
   sce_clock_gate u_symbol_gate (
     .clk         (clk),
     .enable      (symbol_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_symbol)
   );
 
@@ -435,7 +441,7 @@ module sce_time_filter (
   sce_clock_gate u_carrier_gate (
     .clk         (clk),
     .enable      (carrier_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_carrier)
   );
 
@@ -569,14 +575,14 @@ module sce_time_filter (
   sce_clock_gate u_sine_gate (
     .clk         (clk),
     .enable      (sine_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_sine)
   );
 
   sce_clock_gate u_cosine_gate (
     .clk         (clk),
     .enable      (cosine_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_cosine)
   );
 
@@ -725,21 +731,21 @@ module sce_time_filter (
   sce_clock_gate u_capture0_gate (
     .clk         (clk),
     .enable      (capture0_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_capture[0])
   );
 
   sce_clock_gate u_capture1_gate (
     .clk         (clk),
     .enable      (capture1_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_capture[1])
   );
 
   sce_clock_gate u_capture2_gate (
     .clk         (clk),
     .enable      (capture2_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_capture[2])
   );
 
@@ -793,7 +799,7 @@ module sce_time_filter (
   sce_clock_gate u_stage_b_gate (
     .clk         (clk),
     .enable      (stage_b_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_stage_b)
   );
 
@@ -877,14 +883,14 @@ module sce_time_filter (
   sce_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (product_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_product)
   );
 
   sce_clock_gate u_rotate_gate (
     .clk         (clk),
     .enable      (rotate_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_rotate)
   );
 
@@ -952,14 +958,14 @@ module sce_time_filter (
   sce_clock_gate u_stage_c_gate (
     .clk         (clk),
     .enable      (stage_c_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_stage_c)
   );
 
   sce_clock_gate u_pilot_gate (
     .clk         (clk),
     .enable      (pilot_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_pilot)
   );
 
@@ -1098,21 +1104,21 @@ module sce_time_filter (
   sce_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (result_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_result)
   );
 
   sce_clock_gate u_estimate_gate (
     .clk         (clk),
     .enable      (estimate_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_estimate)
   );
 
   sce_clock_gate u_doppler_gate (
     .clk         (clk),
     .enable      (doppler_load),
-    .test_enable (test_mode),
+    .test_enable (gates_open),
     .gclk        (clk_doppler)
   );
 
