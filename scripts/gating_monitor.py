@@ -54,9 +54,12 @@ def net_names(module):
     for name, net in module["netnames"].items():
         if not public(name):
             continue
-        for bit in net["bits"]:
+        wide = len(net["bits"]) > 1
+        for index, bit in enumerate(net["bits"]):
             if isinstance(bit, int):
                 names.setdefault(bit, []).append(name)
+                if wide:
+                    names.setdefault(("bit", bit), []).append(f"{name}[{index}]")
     return names
 
 
@@ -100,22 +103,27 @@ def find_gating(module):
         group = match.group(1)
         prefix = scope + "." if scope else ""
         ports = {}
-        for port, expected in (("enable", f"{prefix}{group}_load"), ("gclk", f"{prefix}clk_{group}"), ("clk", None)):
+        for port, expected in (("enable", f"{prefix}{group}_load"), ("gclk", f"{prefix}clk_{group}"), ("clk", None),
+                               ("test_enable", None)):
             bit = single_bit(cell, port)
-            candidates = names.get(bit, []) if bit is not None else []
+            candidates = names.get(bit, []) + names.get(("bit", bit), []) if bit is not None else []
             if expected is None:
                 if not candidates:
-                    fail(f"gate {name}: no named net on its clk pin")
+                    fail(f"gate {name}: no named net on its {port} pin")
                 ports[port] = sorted(candidates, key=len)[0]
             elif expected in candidates:
                 ports[port] = expected
+            elif port == "gclk" and (numbered := re.fullmatch(r"(\w*?)(\d+)", group)) \
+                    and f"{prefix}clk_{numbered.group(1)}[{numbered.group(2)}]" in candidates:
+                # a numbered group may take its bit of a clock vector
+                ports[port] = f"{prefix}clk_{numbered.group(1)}[{numbered.group(2)}]"
             else:
                 fail(f"gate {name}: {port} is not connected to {expected}")
         state = sorted({sorted(names[bit], key=len)[0] for bit in registers.get(single_bit(cell, "gclk"), ())})
         if not state:
             fail(f"gate {name}: no register is clocked by {ports['gclk']}")
         groups.append({"path": name, "group": group, "clk": ports["clk"], "load": ports["enable"],
-                       "gclk": ports["gclk"], "state": state,
+                       "gclk": ports["gclk"], "open": ports["test_enable"], "state": state,
                        "width": sum(len(module["netnames"][net]["bits"]) for net in state)})
 
     if not memories:
@@ -169,6 +177,7 @@ def write_monitor(path, dut, memories, groups, clock_pin):
         lines += [
             f"  // {group['path']}",
             f"  logic group_load_{index};",
+            f"  logic group_open_{index};",
             f"  logic [{width - 1}:0] group_state_{index};",
             f"  logic [{width - 1}:0] group_before_{index};",
             f"  bit group_pending_{index};",
@@ -176,16 +185,19 @@ def write_monitor(path, dut, memories, groups, clock_pin):
             f"  assign group_state_{index} = {{>>{{{state}}}}};",
             "",
             f"  always_latch if (!{clk}) group_load_{index} = {ref(group['load'])};",
+            f"  always_latch if (!{clk}) group_open_{index} = {ref(group['open'])};",
             "",
             f"  always @(posedge {clk}) begin",
-            f"    group_core[{index}]++;",
-            f"    if (group_load_{index}) group_load[{index}]++;",
+            f"    if (!group_open_{index}) group_core[{index}]++;",
+            f"    if (!group_open_{index} && group_load_{index}) group_load[{index}]++;",
             "  end",
             "",
             f"  always @(posedge {ref(group['gclk'])}) begin",
-            f"    group_edges[{index}]++;",
-            f"    if (!group_load_{index}) group_outside[{index}]++;",
-            f"    group_pending_{index} = 1'b1;",
+            f"    if (!group_open_{index}) begin",
+            f"      group_edges[{index}]++;",
+            f"      if (!group_load_{index}) group_outside[{index}]++;",
+            f"      group_pending_{index} = 1'b1;",
+            "    end",
             "  end",
             "",
             f"  always @(negedge {clk}) begin",
