@@ -5,8 +5,9 @@ Release 1.2 clocks each macro through a gate in its memory wrapper, enabled by `
 look-ahead. The locked bench cannot see a gate that opens too often, because an extra edge with the
 macro deselected, or an extra edge on registers that keep their own load conditions, changes no
 output. ``make check-gating`` counts the edges instead (*Baradero-SCE verification plan*, Clock-gate
-check). The figures below are from commit 400c738 on this branch, which holds the eight macro gates
-and none of the register-group gates.
+check). The first figures below are from commit 400c738, which holds the eight macro gates and none
+of the register-group gates; the last section gives the run with all 104 register-group gates
+(commit 8717395).
 
 What is counted
 ---------------
@@ -84,6 +85,30 @@ are for, was not run, so the bounds are written but not yet seen to catch anythi
 The judge was also fed two broken logs of the design run by hand. A log without one macro's line
 gave ``FAIL  u_time_filter.u_state_mem3: no memory counter in the log``, and a misspelled counter
 line gave ``FAIL  log: unparsed line``.
+
+All gates
+---------
+
+With the register gates merged, the monitor also counts a group only while its gates are closed to
+the reset (they open while the reset is asserted, so that a reset held from power-up reaches the
+gated registers in simulation), and takes a numbered group's bit of a clock vector
+(``clk_capture[0]`` for ``u_capture0_gate``). ``make gating-bounds`` wrote the bounds of the 104
+groups from the design run, and ``make check-gating`` then gave 218 passed, 0 failed (commit
+8717395). ``make check-gating-fault`` failed as before on the eight macros.
+
+``make gating-mutants`` ran 160 mutants (two for each gate instance in the source) and the bench
+passed with all of them; the check caught 147. The 13 it missed:
+
+===============================================  ===================================================
+Mutant                                           Reason
+===============================================  ===================================================
+state_mem0 to 5, ``cs | we`` (6)                 equivalent, as above
+``u_carrier_in_gate`` or ``symbol_count_load``   equivalent: the second term lies inside the load
+time filter ``u_carrier_gate`` or ``symbol_load``  equivalent, as above
+sequencer gates or ``cut_load`` (5)              ``cut_load`` is high only while the sequencer drains
+                                                 before a sleep, which the workload run does not
+                                                 contain; only the workload run is counted
+===============================================  ===================================================
 
 Not covered
 -----------
