@@ -118,12 +118,23 @@ side at the root, one for each branch of the trunk's second level, and each bran
 its child tap nearer the root. No trunk net then drives more than about 0.25 pF, and every trunk slew
 stays under 0.45 ns at ss after extraction without a repeater. The taps split the core clock's sinks
 into equal spans along the band, and the tree builder builds the leaves below each tap alone, with
-a sink slew aim of 0.22 ns. Taps that come out early get a weaker tap buffer or up to three clkbuf_2
+a sink slew aim of 0.22 ns. Taps that come out early get a weaker tap buffer or clkbuf_2 delay cells
 ahead of them. The trunk nets run on met3 and met4 at twice the width and three times the spacing,
 and each trunk level keeps a row of gcells of its own. The free-running flops take their clock
 through a chain of delay buffers sized to the gated sinks' mean arrival, so that they stay near the
 rest of the domain. The core reset synchronizer ``u_rst_core`` is a sink of the gated tree. The adc,
 reg and sleep clocks get trees of their own from the tree builder.
+
+Release 1.2 adds 104 register gates inside the units and one gate in front of each macro's clock.
+A memory gate drives its macro's clock pin alone and is a sink of its tap's tree, which reaches it
+early by the gate's own delay. A register gate is copied once for each further tap under which its
+registers lie (165 gates and copies in layout L21), and every copy stands beside its tap on the band,
+where its own tree to its registers starts. The copies of a tap hang on a feed buffer beside the tap,
+driven like the tap from the trunk's second level, so that a gated branch takes the place of a tap's
+tree rather than a level inside it. The gates' trees are built first, then the taps' trees, and taps
+and feeds are evened out together with up to six clkbuf_2 ahead of an early one. Hung inside the
+taps' trees, or at the centres of small clusters of their registers, the gates came out 0.2 to 0.5 ns
+later than the free registers at ss (record L21).
 
 The farthest sink lies about 3.1 mm (manhattan) from the root. At ss the core clock reaches its
 latest pin after 3.115 ns, against the 3.5 ns limit, with about 0.9 ns to the root gate's output,

@@ -46,15 +46,85 @@ set gated [[$gate findITerm GCLK] getNet]
 # The gated sinks are split into equal spans along the band, one tap for
 # each. A binary trunk reaches every tap through the same number of buffers
 # and nearly the same length of wire, so that the taps leave together and
-# the tree builder works below each tap alone.
+# the tree builder works below each tap alone. The spans count the
+# registers behind the unit gates too.
+proc is_branch_gate {inst} {
+  global gate
+  expr {$inst ne $gate && [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]}
+}
+proc gate_loads {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { return {} }
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+set leaf_x {}
+set branch_gates {}
+foreach iterm [$gated getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[is_branch_gate $inst] && [llength [gate_loads $inst]] > 1} {
+    lappend branch_gates $inst
+    foreach load [gate_loads $inst] { lappend leaf_x [pin_x $load] }
+  } else {
+    lappend leaf_x [pin_x $iterm]
+  }
+}
+set leaf_x [lsort -integer $leaf_x]
+set west [lindex $leaf_x 0]
+set span [expr {[lindex $leaf_x end] - $west + 1}]
+proc tap_index {x} {
+  global west span trunk_taps
+  expr {max(0, min($trunk_taps - 1, int(($x - $west) * $trunk_taps / $span)))}
+}
+
+# A unit gate whose registers lie under several taps is copied once for
+# each further tap. Every copy stands beside its tap and builds its own
+# tree to its registers, so that a gated branch takes the place of a tap's
+# tree: hung inside the taps' trees, or at the centre of small clusters
+# of their registers, the gates came out 0.2 to 0.5 ns later than the
+# free registers at ss (record L21).
+set copies 0
+foreach inst $branch_gates {
+  set parts [dict create]
+  foreach load [gate_loads $inst] {
+    lassign [$load getAvgXY] found x y
+    if {!$found} { set x [pin_x $load]; set y [lindex [[$load getInst] getLocation] 1] }
+    dict lappend parts [tap_index $x] [list $x $y $load]
+  }
+  set number 0
+  foreach {index cluster} $parts {
+    set tap_x [expr {$west + ($index + 0.5) * $span / $trunk_taps}]
+    if {$number == 0} {
+      put_cell [$inst getName] "" $tap_x $band_y
+      set net [[$inst findITerm GCLK] getNet]
+    } else {
+      set name "[$inst getName]_copy$number"
+      set copy [put_cell $name [[$inst getMaster] getName] $tap_x $band_y]
+      foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+      set net [odb::dbNet_create $block "${name}_clk"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      incr copies
+    }
+    foreach item $cluster {
+      set load [lindex $item 2]
+      if {[$load getNet] ne $net} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    incr number
+  }
+}
+puts "unit gates: [llength $branch_gates], $copies copies for further taps"
+set branch_gates [concat $branch_gates [lmap inst [$block getInsts] { expr {[string match *_copy* [$inst getName]] && [is_branch_gate $inst] ? $inst : [continue]} }]]
+
 set sinks {}
 foreach iterm [$gated getITerms] {
   if {[$iterm isOutputSignal]} continue
   lappend sinks [list [pin_x $iterm] $iterm]
 }
 set sinks [lsort -integer -index 0 $sinks]
-set west [lindex $sinks 0 0]
-set span [expr {[lindex $sinks end 0] - $west + 1}]
 
 # The gate drives one trunk buffer for each branch of the next level,
 # side by side at the root, so that every buffer drives one branch alone:
@@ -103,12 +173,33 @@ foreach tap $driving {
   [$tap findITerm X] connect $net
   lappend tap_nets $net
 }
+set feeds {}
+set feed_nets [dict create]
+# the gates of a tap hang on a feed buffer beside it, not on the tap
 foreach sink $sinks {
   lassign $sink x iterm
-  set index [expr {min($trunk_taps - 1, int(($x - $west) * $trunk_taps / $span))}]
+  set index [tap_index $x]
+  set inst [$iterm getInst]
   $iterm disconnect
-  $iterm connect [lindex $tap_nets $index]
+  if {[lsearch -exact $branch_gates $inst] < 0} {
+    $iterm connect [lindex $tap_nets $index]
+    continue
+  }
+  if {![dict exists $feed_nets $index]} {
+    set tap [lindex $driving $index]
+    lassign [$tap getLocation] tap_x tap_y
+    set feed [put_cell clk_core_gates_$index $trunk_cell [expr {$tap_x + 3 * $gate_width}] $tap_y]
+    [$feed findITerm A] connect [[$tap findITerm A] getNet]
+    set net [odb::dbNet_create $block clk_core_gates_${index}_out]
+    $net setSigType CLOCK
+    [$feed findITerm X] connect $net
+    dict set feed_nets $index $net
+    lappend feeds $feed
+  }
+  $iterm connect [dict get $feed_nets $index]
 }
+set trunk [concat $trunk $feeds]
+puts "gate feeds: [llength $feeds] beside their taps, [llength $branch_gates] gates"
 puts [format "trunk: %d sinks from x %.0f to %.0f um, %d taps" [llength $sinks] \
   [expr {$west / double($dbu)}] [expr {($west + $span) / double($dbu)}] $trunk_taps]
 
@@ -173,23 +264,20 @@ set_dont_touch [lmap inst [concat $root_pair $trunk] { get_cells [$inst getName]
 # spacing, so that its long branches stay fast and sharp.
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 create_ndr -name clock_trunk -width *$trunk_ndr_width -spacing *$trunk_ndr_spacing
-foreach inst [concat [list $climb] [lrange $trunk 0 end-$trunk_taps]] {
+foreach inst [concat [list $climb] [lrange $trunk 0 end-[expr {$trunk_taps + [llength $feeds]}]]] {
   assign_ndr -ndr clock_trunk -net [[[output_of $inst] getNet] getName]
 }
 
-# Each gate below the root stands among its taps' sinks and its own clock
-# net is listed too, since the tree builder leaves a net behind a gate
-# unbuffered unless it is named.
+# the gates' own trees, before the taps' trees are balanced to them
 set branch_nets {}
-foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || $inst eq $gate} continue
+foreach inst $branch_gates {
   set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] > 2} { lappend branch_nets [$net getName] }
+  if {[llength [$net getITerms]] > 2} { lappend branch_nets [$net getName] }
 }
-puts "gated branches: [llength $branch_nets] nets with a tree of their own"
+clock_tree_synthesis -clk_nets $branch_nets -distance_between_buffers $clock_buffer_distance {*}$::env(TREE_OPTIONS)
 
 # trees below the taps and on the other clocks
-clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] $branch_nets clk_adc clk_reg clk_sleep] \
+clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] clk_adc clk_reg clk_sleep] \
   -distance_between_buffers $clock_buffer_distance {*}$::env(TREE_OPTIONS)
 detailed_placement
 
@@ -198,51 +286,82 @@ detailed_placement
 # out the core clock without another level. The slew bound leaves room
 # under the 0.5 ns limit for what extraction adds to the estimate.
 estimate_parasitics -placement
-proc tap_latency {index} {
-  set tree [get_cells "clkbuf_*_clk_core_tap_${index}_out"]
-  set nets [get_nets -of_objects [get_pins -of_objects $tree -filter "direction == output"]]
+# a tap's latency is that of its latest register, behind the unit gates too
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clkbuf|clkinv|buf|inv|dlygate|clkdlybuf|sdlclkp)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[tree_sinks [$out getNet]] }
+      }
+    } else {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+proc root_latency {root} {
   set latest 0.0
-  foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
-    if {[string match "clkbuf_*" [get_full_name [get_cells -of_objects $pin]]]} continue
-    set arrival [get_property $pin arrival_max_rise]
+  foreach name [tree_sinks [[output_of $root] getNet]] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
     if {[string is double -strict $arrival] && $arrival > $latest} { set latest $arrival }
   }
   return $latest
 }
-set taps [lrange $trunk end-[expr {$trunk_taps - 1}] end]
-unset_dont_touch [lmap tap $taps { get_cells [$tap getName] }]
+set roots [concat [lrange $trunk end-[expr {$trunk_taps + [llength $feeds] - 1}] end-[llength $feeds]] $feeds]
+unset_dont_touch [lmap root $roots { get_cells [$root getName] }]
 set latest 0.0
-foreach tap $taps {
-  set index [lindex [split [$tap getName] _] end]
-  set latency($index) [tap_latency $index]
-  set latest [expr {max($latest, $latency($index))}]
+foreach root $roots {
+  set latency([$root getName]) [root_latency $root]
+  set latest [expr {max($latest, $latency([$root getName]))}]
 }
-proc size_tap {tap index latest} {
+proc size_root {root latest} {
   set best $::trunk_cell
   foreach cell $::tap_cells {
-    replace_cell [$tap getName] $cell
-    set slew [get_property [get_pins [$tap getName]/X] slew_max_rise]
-    if {[tap_latency $index] > $latest + 0.02 || $slew > $::tap_max_slew} break
+    replace_cell [$root getName] $cell
+    set slew [get_property [get_pins [$root getName]/X] slew_max_rise]
+    if {[root_latency $root] > $latest + 0.02 || $slew > $::tap_max_slew} break
     set best $cell
   }
-  replace_cell [$tap getName] $best
+  replace_cell [$root getName] $best
   return $best
 }
-foreach tap $taps {
-  set index [lindex [split [$tap getName] _] end]
-  set best [size_tap $tap $index $latest]
-  # a tap that its slew keeps early gets small buffers ahead of it
+foreach root $roots {
+  set name [$root getName]
+  set best [size_root $root $latest]
+  # a root that its slew keeps early gets small buffers ahead of it
   set count 0
-  while {[tap_latency $index] < $latest - $tap_delay_step && $count < 3} {
-    replace_cell [$tap getName] $trunk_cell
-    insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins [$tap getName]/A] \
-      -buffer_name clk_core_delay_${index}_$count -net_name clk_core_delay_${index}_$count
+  while {[root_latency $root] < $latest - $tap_delay_step && $count < 6} {
+    replace_cell $name $trunk_cell
+    set suffix [string map {clk_core_ {}} $name]
+    insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins $name/A] \
+      -buffer_name clk_core_delay_${suffix}_$count -net_name clk_core_delay_${suffix}_$count
     incr count
-    set best "$count x $tap_delay_cell, [size_tap $tap $index $latest]"
+    set best "$count x $tap_delay_cell, [size_root $root $latest]"
   }
-  puts [format "tap %s: %s, %.3f ns, was %.3f ns" $index $best [tap_latency $index] $latency($index)]
+  puts [format "%s: %s, %.3f ns, was %.3f ns" $name $best [root_latency $root] $latency($name)]
 }
-set_dont_touch [get_cells {clk_core_tap_* clk_core_delay_*}]
+set_dont_touch [get_cells {clk_core_tap_* clk_core_gates_* clk_core_delay_*}]
+
+# The gates on one feed have trees of different depths, so each gate that
+# comes out early gets clkbuf_2 delay cells ahead of it as well.
+set delayed 0
+foreach inst $branch_gates {
+  set name [$inst getName]
+  set count 0
+  while {[root_latency $inst] < $latest - $tap_delay_step && $count < 6} {
+    set suffix [string map {. _ [ _ ] _} $name]
+    insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins $name/CLK] \
+      -buffer_name gate_delay_${suffix}_$count -net_name gate_delay_${suffix}_$count
+    incr count
+    incr delayed
+  }
+}
+puts "gate delays: $delayed clkbuf_2 ahead of [llength $branch_gates] gates"
+if {$delayed} { set_dont_touch [get_cells gate_delay_*] }
 
 # The gate-control flops run ahead of the root gate. Delay buffers bring
 # their clock to the mean arrival of the gated sinks, so that the core
