@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it. A second review of the plan added the cases R2.1 to R2.6, and a review of layout L16 and its
 sign-off run S4 the findings R3.1 to R3.5. The restart runs found R3.6 and the hand-off check of
-release 1.0 found R3.7. Each row gives the failing case,
+release 1.0 found R3.7. The power job of release 1.2 and its review of release 1.1 gave R4.1 to
+R4.9; R4.5 and R4.7 are still open. Each row gives the failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
 item or the project's own script.
@@ -236,3 +237,69 @@ item or the project's own script.
      - The ECO stage puts a buffer beside every input pin whose net reaches a gate more than 100 um
        away (29 pins in L20). Every port slack at the top then lies within 3.9 ps above flat timing.
      - ``make handoff-check`` on runs S9 and S10; record L20
+   * - R4.1
+     - Release 1.1 drew 57.1 mW of its own in the workload run: every register and every macro's
+       clock toggled in every core cycle, while the macros were accessed in 1.6% to 10.4% of the
+       cycles and the registers loaded in 24% on average.
+     - moderate
+     - The split by group, unit and clock tree level, the macros' access rates and the units' load
+       shares, measured on release 1.1, give the gating its targets.
+     - record P2 (``scripts/power_split.mk``)
+   * - R4.2
+     - A macro clocked only in its access cycles keeps its read data until its next clock edge, where
+       the kit's model turns them unknown after each rising edge; a reader that captured later than
+       the cycle after a read would see a stale or unknown word.
+     - moderate
+     - Each macro's clock runs through a gate enabled by its chip select. The correlator captures the
+       read words on ``valid_2`` or ``valid_3``, the cycle after each access, and the time filter's
+       capture registers are clocked in the cycle after their bank's access (``bank_clocked``), so
+       every reader takes the word in the cycle after the read, as before.
+     - locked bench (12 runs); ``make check-gating`` (every macro edge falls in an access)
+   * - R4.3
+     - Synthesis's own clock-gate inference gated 171 of about 6,170 enabled register bits and tied
+       the test enable low.
+     - minor
+     - 104 gates are instantiated in the units on register groups that load one cycle in four or
+       less, each with its own load signal; the registers keep their load conditions.
+     - ``tools/README.rst``; locked bench; ``make check-gating``
+   * - R4.4
+     - A gated register kept its start value in simulation when the reset was held from power-up,
+       since a reset acts there only at a clock edge that a closed gate withholds.
+     - moderate
+     - The register gates are open while the reset is asserted and in test mode (``test_mode``, the
+       root gate's control).
+     - locked bench (a register with a non-zero reset value failed four runs before the fix)
+   * - R4.5
+     - The gates' delay makes the gated registers later than the free ones, against 3.3 ns of
+       insertion at ss that release 1.1 gives the chip's owner and 0.6 ns of skew.
+     - serious
+     - Register gates are copied per tap and stand beside their taps on feed buffers of their own;
+       trials in record L21. Open until a routed layout meets both figures.
+     - record L21; project clock check
+   * - R4.6
+     - An enable that only wastes power changes no output, so the locked bench cannot see it.
+     - moderate
+     - A check of the project's own counts each gate's edges against its macro's accesses or its
+       group's loads and idle edges in the workload run.
+     - ``make check-gating``, ``make check-gating-fault``, ``make gating-mutants`` (147 of 160);
+       record G1
+   * - R4.7
+     - Release 1.2 is not yet built and signed off from a clean checkout.
+     - serious
+     - Open.
+     - none yet
+   * - R4.8
+     - The hand-off parasitics, SDC and check ran in OpenROAD although the layout tool takes the same
+       scripts.
+     - minor
+     - Each step was run in the layout tool on release 1.1's views; it gave other capacitance, other
+       reference registers and no internal clock latency, so OpenROAD keeps these steps, as
+       ``tools/README.rst`` records.
+     - ``tools/README.rst``
+   * - R4.9
+     - The hand-off check read the block's top in ``func`` only, though the shift SDC is handed over.
+     - minor
+     - The top is read in ``shift`` too, at each corner, with its own fault (a scan input delay cut
+       by 0.1 ns).
+     - ``make handoff-check`` and ``make handoff-check-fault`` on release 1.1's views (24 of 24
+       shift lines at each corner)

@@ -249,6 +249,13 @@ Test
 
 In scan shift every clock port runs at 25 MHz, ``test_mode`` and ``scan_en`` are 1, the root gate is
 forced on and the reset synchronizers are bypassed, so the resets are controlled from their ports.
+From release 1.2 every other clock gate (one in front of each macro, 104 on register groups and their
+copies in the layout) takes ``test_mode`` on its test enable as the root gate does, so it is open in
+shift and in capture with ``test_mode`` at 1; the register gates are also open while their unit's
+reset is asserted. A gate's enable is built from the same
+load conditions that select its registers' data, and those are captured in the chains; where an
+enable is wider than its registers' own conditions (a few gates take a simpler, earlier term), the
+extra term is observed only through the registers it reaches, not through the gate.
 The tester's budget is 10 ns each way. Each chain stays in one clock domain, so it needs no lockup
 latch; the 63 synchronizer and free-running flops are on no chain. The chains of layout L20, each
 shifted intact through the final netlist by the project's scan check:

@@ -209,3 +209,20 @@ Sign-off runs
      - L20, checkout of e7eab3d beside the locked limits, ``--release``
      - SIGNOFF PASS, 30 checks passed
      - none
+   * - P2
+     - S10's reports and the RTL of c7402f7 (``make -f scripts/power_split.mk power-split``)
+     - power split of release 1.1 by group, unit and tree level; access and load shares
+     - none (record P2)
+   * - G1
+     - RTL with all gates, commit 8717395 (``make check-gating``, ``check-gating-fault``,
+       ``gating-mutants``)
+     - 218 passed, 0 failed; the fault run fails as it should; 147 of 160 mutants caught
+     - 13 mutants missed, listed with reasons (record G1)
+   * - L21 trials
+     - RTL of 5c2a05b, clock tree stage only unless routed
+     - core clock at ss from 3.24 to 4.51 ns by where the gates stand (record L21)
+     - limits missed by every routed trial so far
+   * - P3
+     - routed L21 trial with four feeds a tap (``--only power,slack,clocks,electrical``)
+     - power 55.03 mW (design's own 15.03 mW); setup +1.191 ns, hold +0.113 ns
+     - electrical: 60 gate clock pins over 0.5 ns of slew at ss (record P3)

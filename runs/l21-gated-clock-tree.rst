@@ -1,0 +1,58 @@
+L21: the core clock tree with the gates of release 1.2
+======================================================
+
+Release 1.2 clocks each macro through a gate enabled by its access, and 104 register groups of the
+datapath units through gates of their own (RTL of commit 5c2a05b). Every gated branch adds the gate's
+own delay, about 0.4 ns at ss for the sdlclkp_4, to the path of its registers, and the core clock of
+release 1.1 already reached its latest pin after 3.115 ns of the 3.5 ns limit (S10). The trials
+below change only the clock tree stage (``flow/cts.tcl``) on one placed layout. Their figures are
+the stage's own estimates at ss after the taps are evened out, unless marked as routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Gates in the tree
+     - Gates
+     - ``clk_core`` latest at ss
+     - Note
+   * - memory gates only, as sinks of the taps' trees
+     - 8
+     - 3.184 ns, skew 0.326 ns (routed)
+     - power 81.3 mW (power check alone)
+   * - correlator's 13 gates added, their trees built with the taps'
+     - 21
+     - 4.509 ns, skew 1.679 ns (routed)
+     - the gated trees come after the gates
+   * - all gates, one per tap, trees with the taps'
+     - 165
+     - 3.94 to 4.07 ns at the taps
+     -
+   * - all gates, one per tap, their trees first
+     - 165
+     - 3.61 to 3.75 ns
+     - the taps' trees wait for the gated ones
+   * - copies driving 24, 16 or 12 registers each without a tree
+     - 482 to 930
+     - 3.59 to 4.09 ns
+     - slow edges (up to 0.5 ns) at the registers
+   * - copies for clusters of up to 64 registers, on feed buffers beside the taps
+     - 248
+     - 3.45 to 3.64 ns
+     - feeds with trees; 2 or 4 feeds a tap without trees: 3.53 ns
+   * - the same with 4 feeds a tap
+     - 248
+     - 3.388 ns, skew 0.616 ns; routed 3.708 ns, skew 0.825 ns
+     - 60 slew or capacitance misses after the ECO stage
+   * - one copy for each tap, beside its tap, on a feed beside the tap
+     - 165
+     - 3.24 to 3.39 ns
+     - chosen
+
+The cause of the late gated registers is where the gate stands. A gate inside a tap's tree adds its
+delay to a branch that the tree builder then matches by delaying every free register of that tap.
+A gate at the centre of a small cluster needs the clock brought to it across the tap's span, and a
+feed that drives such gates without a tree is slow once routed. A gate beside its tap, fed like the
+tap from the trunk's second level, takes the place of the tap buffer, and its own tree covers the
+same span as the tap's tree, so the gated and free branches differ by the gate's delay less the tap
+buffer's.
