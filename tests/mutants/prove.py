@@ -59,19 +59,22 @@ def lost_reset(text, spec, bad):
 
 
 def report_block(text, bad):
-    """Copy the report block with its registers renamed, and apply the mutation to the copy."""
+    """Copy the report blocks with their registers renamed, and apply the mutation to the copy."""
     start = text.index("  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n"
                        "      countdown_active <= 1'b0;")
     end = text.index("\n  end\n", start) + len("\n  end\n")
-    block = text[start:end]
+    # the report's output registers stand in a block of their own behind a gate
+    output = text.index("  always_ff @(posedge clk_output or negedge rst_n) begin\n", end)
+    output_end = text.index("\n  end\n", output) + len("\n  end\n")
+    block = text[start:end] + "\n" + text[output:output_end]
     registers = ["countdown_active", "countdown", "report_mode", "peak_valid", "peak_pos", "peak_hi",
                  "peak_lo", "cfo_frac_valid", "cfo_frac"]
     copy = block
     for register in registers:
         copy = re.sub(r"\b%s\b" % register, register + "_mutant", copy)
-    resume = "if (resume_valid) begin\n        countdown_active_mutant <= 1'b0;\n"
-    assert copy.count(resume) == 1
-    copy = copy.replace(resume, resume + "        peak_hi_mutant <= ~peak_hi_mutant;\n")
+    step = "    end else if (report_step) begin\n"
+    assert copy.count(step) == 1
+    copy = copy.replace(step, "    end else if (resume_valid) begin\n      peak_hi_mutant <= ~peak_hi_mutant;\n" + step)
     declarations = "".join("  logic %s_mutant;\n" % r for r in
                            ["countdown_active", "report_mode", "peak_valid", "peak_hi", "peak_lo",
                             "cfo_frac_valid"])
@@ -120,6 +123,19 @@ prep -top {unit}
 {files}
 """
 
+# The clock gates are open in the proofs, so every register takes the one
+# clock. A gated register keeps its own load conditions, so an open gate
+# changes none of the values that these proofs compare.
+GATE_STUB = """module sce_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+  assign gclk = clk;
+endmodule
+"""
+
 SRAM_STUB = """(* blackbox *)
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
@@ -155,7 +171,9 @@ def prove(number, out, bad):
     for name in spec.get("extra", []):
         shutil.copy(ROOT / "rtl" / name, folder / name)
         files.append(folder / name)
-    stub = " ".join(spec.get("extra", []))
+    (folder / "gate_stub.sv").write_text(GATE_STUB)
+    files.append(folder / "gate_stub.sv")
+    stub = " ".join(spec.get("extra", []) + ["gate_stub.sv"])
     cut = ""
     if unit == "sce_gi_corr":
         # the correlator's memories are cut: their read data are free in every cycle
