@@ -46,8 +46,12 @@ the stage's own estimates at ss after the taps are evened out, unless marked as 
      - 60 slew or capacitance misses after the ECO stage
    * - one copy for each tap, beside its tap, on a feed beside the tap
      - 165
-     - 3.24 to 3.39 ns
-     - chosen
+     - 3.24 to 3.39 ns at the taps and feeds; routed 3.389 ns, skew 0.847 ns
+     - gates on one feed differ by their trees' depths
+   * - the same, with clkbuf_2 delay cells ahead of each early gate (commit 6058a5e)
+     - 165
+     - 3.341 ns, skew 0.364 ns; routed 3.445 ns, skew 0.442 ns
+     - layout L21: setup +0.747 ns, hold +0.138 ns, no slew or capacitance miss after the ECO stage
 
 The cause of the late gated registers is where the gate stands. A gate inside a tap's tree adds its
 delay to a branch that the tree builder then matches by delaying every free register of that tap.
@@ -56,3 +60,12 @@ feed that drives such gates without a tree is slow once routed. A gate beside it
 tap from the trunk's second level, takes the place of the tap buffer, and its own tree covers the
 same span as the tap's tree, so the gated and free branches differ by the gate's delay less the tap
 buffer's.
+
+Layout L21 meets the specification's limits of 3.5 ns and 0.6 ns on the core clock at ss, but not
+the 3.3 ns of insertion that release 1.1 gives the chip's owner: 0.145 ns over. The latest pins are
+the gated branches of the widest tap spans. Moving the gates up to the trunk's first level, or
+giving the widest groups two taps' worth of copies, are the next trials.
+
+.. image:: l21-layout.png
+   :width: 640
+   :alt: layout L21
