@@ -47,6 +47,20 @@ foreach corner [list $slow_corner $fast_corner] {
   report_clock_skew -corner $corner > $reports/clock_$corner.txt
   report_clock_skew -hold -corner $corner >> $reports/clock_$corner.txt
 }
+
+# The gates below the root take their enables at the gate's clock edge,
+# which comes earlier in the tree than their registers' edge.
+set gate_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [$inst getName] ne "u_core_gate.u_icg"} {
+    lappend gate_enables [get_pins "[$inst getName]/GATE"]
+  }
+}
+foreach corner [list $slow_corner $fast_corner] check {max min} name {setup hold} {
+  report_checks -to $gate_enables -path_delay $check -corner $corner -group_path_count 3 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} > $reports/gate_enables_${name}_$corner.txt
+}
+
 clock_figures $reports/summary.txt
 
 # overflow of the last global route
