@@ -128,18 +128,20 @@ reg and sleep clocks get trees of their own from the tree builder.
 Release 1.2 adds 104 register gates inside the units and one gate in front of each macro's clock.
 A memory gate drives its macro's clock pin alone and is a sink of its tap's tree, which reaches it
 early by the gate's own delay. A register gate is copied once for each further tap under which its
-registers lie (165 gates and copies in layout L21), and every copy stands beside its tap on the band,
-where its own tree to its registers starts. The copies of a tap hang on a feed buffer beside the tap,
-driven like the tap from the trunk's second level, so that a gated branch takes the place of a tap's
-tree rather than a level inside it. The gates' trees are built first, then the taps' trees, and taps
-and feeds are evened out together with up to six clkbuf_2 ahead of an early one. Hung inside the
-taps' trees, or at the centres of small clusters of their registers, the gates came out 0.2 to 0.5 ns
-later than the free registers at ss (record L21).
+registers lie (165 gates and copies), and every copy stands beside its tap on the band, where its
+own tree to its registers starts. The gates of each tap hang on a feed buffer of their
+own beside the tap's second-level trunk node, driven from the first level as the node is, so that a
+gated branch takes the place of the node and tap buffers rather than adding a level. The gates' trees are built first, then
+the taps' trees, and taps, feeds and gates are evened out with up to six clkbuf_2 ahead of an early
+one. Hung inside the taps' trees, or at the centres of small clusters of their registers, the gates
+came out 0.2 to 0.5 ns later than the free registers at ss, a feed beside each tap 0.17 ns later
+once routed, and one feed for both taps of a node drove 0.36 pF (record L21).
 
-The farthest sink lies about 3.1 mm (manhattan) from the root. At ss the core clock reaches its
-latest pin after 3.115 ns, against the 3.5 ns limit, with about 0.9 ns to the root gate's output,
-1.2 to 1.6 ns through the trunk and taps with their balancing delays, and 0.5 to 1.0 ns below the
-taps (layout L20, as in L19, run S10 in ``runs/``).
+The farthest sink lies about 3.1 mm (manhattan) from the root. At ss the core clock of L21 reaches
+its latest pin after 3.280 ns with 0.387 ns of skew, against the 3.5 ns and 0.6 ns limits (L20:
+3.115 ns, with about 0.9 ns to the root gate's output, 1.2 to 1.6 ns through the trunk and taps with
+their balancing delays, and 0.5 to 1.0 ns below the taps). The figures of L21 are the final stage's
+at the clock tree's own corners; the release run's clock check gives those of the release.
 
 Scan
 ----

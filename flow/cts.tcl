@@ -175,7 +175,10 @@ foreach tap $driving {
 }
 set feeds {}
 set feed_nets [dict create]
-# the gates of a tap hang on a feed buffer beside it, not on the tap
+# The gates of each tap hang on a feed buffer beside the tap's
+# second-level node, driven from the first level as the node is: a feed
+# beside each tap, behind the node, came out 0.15 ns later at ss, and one
+# feed for both taps of a node drove 0.36 pF (record L21).
 foreach sink $sinks {
   lassign $sink x iterm
   set index [tap_index $x]
@@ -185,11 +188,14 @@ foreach sink $sinks {
     $iterm connect [lindex $tap_nets $index]
     continue
   }
+  set upper [[[lindex $driving $index] findITerm A] getNet]
+  set node [[lindex [lmap term [$upper getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getInst]
   if {![dict exists $feed_nets $index]} {
-    set tap [lindex $driving $index]
-    lassign [$tap getLocation] tap_x tap_y
-    set feed [put_cell clk_core_gates_$index $trunk_cell [expr {$tap_x + 3 * $gate_width}] $tap_y]
-    [$feed findITerm A] connect [[$tap findITerm A] getNet]
+    set source [[$node findITerm A] getNet]
+    lassign [$node getLocation] node_x node_y
+    set side [expr {$index % 2 ? 1 : -1}]
+    set feed [put_cell clk_core_gates_$index $trunk_cell [expr {$node_x + $side * 3 * $gate_width}] $node_y]
+    [$feed findITerm A] connect $source
     set net [odb::dbNet_create $block clk_core_gates_${index}_out]
     $net setSigType CLOCK
     [$feed findITerm X] connect $net
@@ -199,7 +205,7 @@ foreach sink $sinks {
   $iterm connect [dict get $feed_nets $index]
 }
 set trunk [concat $trunk $feeds]
-puts "gate feeds: [llength $feeds] beside their taps, [llength $branch_gates] gates"
+puts "gate feeds: [llength $feeds] beside the second-level nodes, [llength $branch_gates] gates"
 puts [format "trunk: %d sinks from x %.0f to %.0f um, %d taps" [llength $sinks] \
   [expr {$west / double($dbu)}] [expr {($west + $span) / double($dbu)}] $trunk_taps]
 
@@ -353,7 +359,7 @@ foreach inst $branch_gates {
   set name [$inst getName]
   set count 0
   while {[root_latency $inst] < $latest - $tap_delay_step && $count < 6} {
-    set suffix [string map {. _ [ _ ] _} $name]
+    set suffix [string map {\\ {} . _ [ _ ] _} $name]
     insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins $name/CLK] \
       -buffer_name gate_delay_${suffix}_$count -net_name gate_delay_${suffix}_$count
     incr count

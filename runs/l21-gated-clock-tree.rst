@@ -51,20 +51,29 @@ the stage's own estimates at ss after the taps are evened out, unless marked as 
    * - the same, with clkbuf_2 delay cells ahead of each early gate (commit 6058a5e)
      - 165
      - 3.341 ns, skew 0.364 ns; routed 3.445 ns, skew 0.442 ns
-     - layout L21: setup +0.747 ns, hold +0.138 ns, no slew or capacitance miss after the ECO stage
+     - setup +0.747 ns, hold +0.138 ns, no slew or capacitance miss after the ECO stage
+   * - one feed for both taps of a second-level node, beside the node, driven from the first level
+     - 165
+     - 3.143 ns, skew 0.291 ns; routed 3.585 ns, skew 0.627 ns
+     - each feed drove 69 gates, 0.36 pF behind a repeater; 70 slew or capacitance misses
+   * - one feed for each tap, beside its node, driven from the first level
+     - 165
+     - 3.152 ns, skew 0.283 ns; routed 3.280 ns, skew 0.387 ns
+     - chosen: layout L21, setup +1.242 ns, hold +0.138 ns, no slew or capacitance miss
 
 The cause of the late gated registers is where the gate stands. A gate inside a tap's tree adds its
 delay to a branch that the tree builder then matches by delaying every free register of that tap.
 A gate at the centre of a small cluster needs the clock brought to it across the tap's span, and a
-feed that drives such gates without a tree is slow once routed. A gate beside its tap, fed like the
-tap from the trunk's second level, takes the place of the tap buffer, and its own tree covers the
-same span as the tap's tree, so the gated and free branches differ by the gate's delay less the tap
-buffer's.
+feed that drives such gates without a tree is slow once routed. A gate beside its tap, whose own
+tree covers the tap's span, comes after the node, the feed and the gate, one stage more than a free
+register after the node and the tap buffer. Driving the feeds from the trunk's first level, beside
+the second-level node, takes that stage out, and one feed for each tap keeps each feed's load at the
+gates of one tap.
 
-Layout L21 meets the specification's limits of 3.5 ns and 0.6 ns on the core clock at ss, but not
-the 3.3 ns of insertion that release 1.1 gives the chip's owner: 0.145 ns over. The latest pins are
-the gated branches of the widest tap spans. Moving the gates up to the trunk's first level, or
-giving the widest groups two taps' worth of copies, are the next trials.
+Layout L21 (commit of this record) meets the specification's limits of 3.5 ns and 0.6 ns on the
+core clock at ss and the 3.3 ns of insertion that release 1.1 gives the chip's owner. Its global
+route leaves 116 gcell edges over the router's adjusted capacity by 117 tracks, all with free
+tracks, against 28 in L20; detailed routing has no marker.
 
 .. image:: l21-layout.png
    :width: 640
