@@ -235,12 +235,15 @@ Own scripts
      - proves the synthesized and the placed netlists equal to the RTL
    * - mutant proofs
      - ``python3 tests/mutants/prove.py``
-     - proves that mutants 3, 103 and 111 of the sign-off draw change nothing that the design reads,
-       and with ``--bad`` that each proof fails without its assumption
+     - proves that mutants 3, 103 and 111 of release 1.1's sign-off draw change nothing that the
+       design reads, and with ``--bad`` that each proof fails without its assumption. The clock
+       gates are pass-through in the proofs, which give every register one clock; a gated register
+       keeps its own load conditions
    * - hand-off views
      - ``make handoff-check``, ``make handoff-check-fault``
      - reads the hand-off views back as the chip's owner would (*Integration notes*, Reading the
-       views back). On the release views of run S10 (layout L20) it gave 94 passed and 0 failed.
+       views back), the top in both modes. On the release views of run S10 (layout L20) it gave 94
+       passed and 0 failed with the top read in ``func`` only.
        On release 1.0 (run S6, layout L19) it had failed the hold arc at ``fft_car_i[14]``, 18.2 ps
        above the flat timing at ss_100C_1v60, which the buffers at the far input pins removed
        (record L20).
@@ -258,7 +261,8 @@ every register group ``<group>`` of a datapath unit through a gate ``u_<group>_g
 but the root gate ``u_core_gate`` and every memory wrapper, and writes a monitor that is bound into the
 bench for the ``workload`` run. The registers of a group are those that the elaboration shows on
 ``clk_<group>``. Enables are sampled as the gate's latch samples them, in the low phase before the
-edge. The run fails on any of the following:
+edge. A group is counted only while its unit's reset is released, since the register gates are open
+while it is asserted. The run fails on any of the following:
 
 * a macro clock edge in a core cycle with ``cs`` low, or macro edges unequal to accesses;
 * a group clock edge in a cycle with ``<group>_load`` low, or more group edges than load cycles;
