@@ -85,8 +85,9 @@ timer, as the chip's owner would, and fails on any failed or unread item:
 - Each mode's SDC at each corner, read with the netlist and SPEF, gives the timer the same
   constraints as the project's SDC with the sign-off's helper. Its reference registers exist in the
   netlist, and no line sources a file or names a folder of the machine.
-- At each corner, a top with the block's own port names instantiates ``baradero_sce`` from the LEF
-  and the Liberty view, reads the ``func`` SDC with its delays moved to the clock pins as above,
+- At each corner and in each mode, a top with the block's own port names instantiates
+  ``baradero_sce`` from the LEF and the Liberty view, reads the mode's SDC with its delays moved to
+  the clock pins as above,
   and reports the clock insertion of all four clocks and a setup and hold or clock-to-output path
   through every port pin. The register port's ``reg_wdata[31:24]`` are read by nothing and have no
   arc. Each port's worst slack at the top may lie below the flat timing's with the netlist and
@@ -288,6 +289,7 @@ The block's open items are listed in the README with their figures. Those that c
   specification derives; in 2K the worst restart phase locks exactly at the bound.
 - The SRAM macros have a typical-only timing view, so every figure of a path through them is an
   estimate with a 10% derate.
-- The hand-off check reads the top in ``func`` only, and the resets and ``tuner_pwr_req`` have no
-  arcs in the Liberty views: the chip must apply their maximum delays itself.
+- The resets and ``tuner_pwr_req`` have no arcs in the Liberty views: the chip must apply their
+  maximum delays itself. The Liberty views are written from the ``func`` constraints and serve the
+  top's ``shift`` reading as well.
 - The sample-clock offset is corrected from the host's SCO register only.

@@ -2,7 +2,12 @@
 """Write the worst path of each path group, mode and check from the timing
 reports of a sign-off run, shortened to the figures that decide its slack.
 
-usage: worst_paths.py SIGNOFF_OUT RUN > runs/RUN-worst-paths.txt
+usage: worst_paths.py SIGNOFF_OUT RUN [FINAL_REPORTS] > runs/RUN-worst-paths.txt
+
+With FINAL_REPORTS, the final stage's reports of the layout, the worst path
+into a clock gate's enable at each check follows: the sign-off's reports
+list only the worst paths of each group, and a gate's enable meets the
+gate's clock edge, which comes earlier in the tree than its registers'.
 """
 
 import re
@@ -62,7 +67,7 @@ def summary(block):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         raise SystemExit(__doc__)
     root = Path(sys.argv[1]) / "timing"
     run = sys.argv[2]
@@ -91,6 +96,24 @@ def main():
                 print(f"  to {field(block, 'Endpoint')}")
                 for line in summary(block):
                     print(line)
+    if len(sys.argv) == 4:
+        for check, corner in CHECKS:
+            report = Path(sys.argv[3]) / f"gate_enables_{check}_{corner}.txt"
+            if not report.is_file():
+                raise SystemExit(f"missing report {report}")
+            blocks = paths(report.read_text())
+            if not blocks:
+                raise SystemExit(f"no path in {report}")
+            block = min(blocks, key=lambda text: float(re.search(r"^\s*(-?[\d.]+)\s+slack", text, re.M).group(1)))
+            title = f"clock gate enables, {check} at {corner} (final stage, test_mode and scan_en free)"
+            print()
+            print(title)
+            print("=" * len(title))
+            print()
+            print(f"{field(block, 'Path Group')}: {field(block, 'Startpoint')}")
+            print(f"  to {field(block, 'Endpoint')}")
+            for line in summary(block):
+                print(line)
 
 
 if __name__ == "__main__":
