@@ -274,11 +274,13 @@ foreach inst [concat [list $climb] [lrange $trunk 0 end-[expr {$trunk_taps + [ll
   assign_ndr -ndr clock_trunk -net [[[output_of $inst] getNet] getName]
 }
 
-# the gates' own trees, before the taps' trees are balanced to them
+# The gates' own trees come first, so that the taps' trees are balanced
+# to them. A copy with a single register gets a tree too: it stands at its
+# tap, and one such unbuffered net left a clock slew of 234 ps at tt.
 set branch_nets {}
 foreach inst $branch_gates {
   set net [[$inst findITerm GCLK] getNet]
-  if {[llength [$net getITerms]] > 2} { lappend branch_nets [$net getName] }
+  if {[llength [$net getITerms]] > 1} { lappend branch_nets [$net getName] }
 }
 clock_tree_synthesis -clk_nets $branch_nets -distance_between_buffers $clock_buffer_distance {*}$::env(TREE_OPTIONS)
 
