@@ -83,6 +83,7 @@ proc tap_index {x} {
 # tree: hung inside the taps' trees, or at the centre of small clusters
 # of their registers, the gates came out 0.2 to 0.5 ns later than the
 # free registers at ss (record L21).
+set gate_part_least 4
 set copies 0
 foreach inst $branch_gates {
   set parts [dict create]
@@ -90,6 +91,19 @@ foreach inst $branch_gates {
     lassign [$load getAvgXY] found x y
     if {!$found} { set x [pin_x $load]; set y [lindex [[$load getInst] getLocation] 1] }
     dict lappend parts [tap_index $x] [list $x $y $load]
+  }
+  # a few registers under a tap join the gate's nearest larger part, so
+  # that no copy drives a lone far register without a tree
+  foreach index [dict keys $parts] {
+    if {[dict size $parts] < 2 || [llength [dict get $parts $index]] >= $gate_part_least} continue
+    set nearest ""
+    foreach other [dict keys $parts] {
+      if {$other == $index || [llength [dict get $parts $other]] < $gate_part_least} continue
+      if {$nearest eq "" || abs($other - $index) < abs($nearest - $index)} { set nearest $other }
+    }
+    if {$nearest eq ""} continue
+    dict set parts $nearest [concat [dict get $parts $nearest] [dict get $parts $index]]
+    dict unset parts $index
   }
   set number 0
   foreach {index cluster} $parts {
@@ -274,13 +288,11 @@ foreach inst [concat [list $climb] [lrange $trunk 0 end-[expr {$trunk_taps + [ll
   assign_ndr -ndr clock_trunk -net [[[output_of $inst] getNet] getName]
 }
 
-# The gates' own trees come first, so that the taps' trees are balanced
-# to them. A copy with a single register gets a tree too: it stands at its
-# tap, and one such unbuffered net left a clock slew of 234 ps at tt.
+# the gates' own trees, before the taps' trees are balanced to them
 set branch_nets {}
 foreach inst $branch_gates {
   set net [[$inst findITerm GCLK] getNet]
-  if {[llength [$net getITerms]] > 1} { lappend branch_nets [$net getName] }
+  if {[llength [$net getITerms]] > 2} { lappend branch_nets [$net getName] }
 }
 clock_tree_synthesis -clk_nets $branch_nets -distance_between_buffers $clock_buffer_distance {*}$::env(TREE_OPTIONS)
 
@@ -331,11 +343,26 @@ proc size_root {root latest} {
   foreach cell $::tap_cells {
     replace_cell [$root getName] $cell
     set slew [get_property [get_pins [$root getName]/X] slew_max_rise]
-    if {[root_latency $root] > $latest + 0.02 || $slew > $::tap_max_slew} break
+    if {[root_latency $root] > $latest - $::route_allowance || $slew > $::tap_max_slew} break
     set best $cell
   }
   replace_cell [$root getName] $best
   return $best
+}
+# Routing adds up to about 40 ps to a branch over this estimate, so the
+# branches evened out to the latest end that much below it.
+set route_allowance 0.04
+
+# takes the delay cell ahead of a pin back out when it made its branch
+# later than the aim (insert_buffer adds a number to the names given)
+proc undo_delay {pin} {
+  set output [$pin getNet]
+  set cell [[lindex [lmap term [$output getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getInst]
+  set input [[$cell findITerm A] getNet]
+  $pin disconnect
+  $pin connect $input
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
 }
 foreach root $roots {
   set name [$root getName]
@@ -364,6 +391,10 @@ foreach inst $branch_gates {
     set suffix [string map {\\ {} . _ [ _ ] _} $name]
     insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins $name/CLK] \
       -buffer_name gate_delay_${suffix}_$count -net_name gate_delay_${suffix}_$count
+    if {[root_latency $inst] > $latest - $route_allowance} {
+      undo_delay [$inst findITerm CLK]
+      break
+    }
     incr count
     incr delayed
   }
