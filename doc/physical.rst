@@ -128,7 +128,7 @@ reg and sleep clocks get trees of their own from the tree builder.
 Release 1.2 adds 104 register gates inside the units and one gate in front of each macro's clock.
 A memory gate drives its macro's clock pin alone and is a sink of its tap's tree, which reaches it
 early by the gate's own delay. A register gate is copied once for each further tap under which its
-registers lie (165 gates and copies), and every copy stands beside its tap on the band, where its
+registers lie (159 gates and copies), and every copy stands beside its tap on the band, where its
 own tree to its registers starts. The gates of each tap hang on a feed buffer of their
 own beside the tap's second-level trunk node, driven from the first level as the node is, so that a
 gated branch takes the place of the node and tap buffers rather than adding a level. The gates' trees are built first, then

@@ -59,7 +59,17 @@ the stage's own estimates at ss after the taps are evened out, unless marked as 
    * - one feed for each tap, beside its node, driven from the first level
      - 165
      - 3.152 ns, skew 0.283 ns; routed 3.280 ns, skew 0.387 ns
-     - chosen: layout L21, setup +1.242 ns, hold +0.138 ns, no slew or capacitance miss
+     - the sign-off's clock check failed: two copies drove one far register each without a tree,
+       234 ps of clock slew at tt against 150
+   * - the same, with a tree on every copy
+     - 165
+     - routed 3.316 ns, skew 0.333 ns
+     - gated branches 20 to 40 ps later routed than estimated
+   * - the same, a gate's parts of fewer than four registers joined to its nearest larger part,
+       branches evened out to 40 ps below the latest
+     - 159
+     - 3.287 ns at the latest tap; routed 3.274 ns, skew 0.321 ns
+     - chosen: layout L21, hold +0.122 ns, no slew or capacitance miss, no router marker
 
 The cause of the late gated registers is where the gate stands. A gate inside a tap's tree adds its
 delay to a branch that the tree builder then matches by delaying every free register of that tap.
@@ -70,10 +80,11 @@ register after the node and the tap buffer. Driving the feeds from the trunk's f
 the second-level node, takes that stage out, and one feed for each tap keeps each feed's load at the
 gates of one tap.
 
-Layout L21 (commit of this record) meets the specification's limits of 3.5 ns and 0.6 ns on the
-core clock at ss and the 3.3 ns of insertion that release 1.1 gives the chip's owner. Its global
-route leaves 116 gcell edges over the router's adjusted capacity by 117 tracks, all with free
-tracks, against 28 in L20; detailed routing has no marker.
+Layout L21 (commit 4cd8000) meets the specification's limits of 3.5 ns and 0.6 ns on the core clock
+at ss and, by 26 ps, the 3.3 ns of insertion that release 1.1 gives the chip's owner (the project's
+clock check on the final stage's extraction). Its global route leaves 113 gcell edges over the
+router's adjusted capacity by 117 tracks, all with free tracks, against 28 in L20; detailed routing
+has no marker. The release runs give the sign-off's figures of this layout.
 
 .. image:: l21-layout.png
    :width: 640
