@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-"""Proofs that three surviving mutants change nothing that the design reads.
+"""Proofs that four surviving mutants change nothing that the design reads.
 
-python3 tests/mutants/prove.py [--bad] [--out DIR] [NUMBER ...]
+python3 tests/mutants/prove.py [--bad] [--out DIR] [NAME ...]
 
 Each proof copies one unit from rtl/ into DIR, adds the mutated logic beside the
 original (the mutant's registers carry the suffix _mutant and read the unit's own
 signals), and asks SymbiYosys (engine abc pdr) to prove the assertions below. With
 --bad each proof drops the assumption or the condition that it rests on, and must
 then fail. The exit status is 0 only when every proof gives the expected answer.
+The names 3, 103 and 111 are numbers of sign-off run S4, and l21-103 is number 103
+of run ci_l21 on the gated RTL.
 """
 
 import argparse
@@ -41,14 +43,16 @@ LOST_RESET_CHECK = """
 
 SURVIVORS = {
     # sce_sequencer: cfg_loaded comes from a register of sce_regs on the same rst_n
-    3: dict(unit="sce_sequencer", kind="lost_reset", name="state_invalidate", next="invalidate_event",
+    "3": dict(unit="sce_sequencer", kind="lost_reset", name="state_invalidate", next="invalidate_event",
             assumption="if (!rst_n) assume (!cfg_loaded);", extra=["sce_sync.sv"]),
     # sce_lock: run is cfg_run, a register of sce_regs on the same rst_n
-    111: dict(unit="sce_lock", kind="lost_reset", name="win_start_next",
+    "111": dict(unit="sce_lock", kind="lost_reset", name="win_start_next",
               next="marking_next & (position_next == window_first)",
               assumption="if (!rst_n) assume (!run);"),
     # sce_gi_corr: peak_hi inverted when resume_valid drops the countdown
-    103: dict(unit="sce_gi_corr", kind="report_block", extra=["sce_sram_512x32.sv"]),
+    "103": dict(unit="sce_gi_corr", kind="report_block", extra=["sce_sram_512x32.sv"]),
+    # sce_gi_corr: the peak block loads without valid_9, behind the gate that valid_9 opens
+    "l21-103": dict(unit="sce_gi_corr", kind="peak_gate", extra=["sce_sram_512x32.sv"]),
 }
 
 
@@ -100,6 +104,60 @@ def report_block(text, bad):
   end
 """.format(declarations=declarations, copy=copy, peak_hi_check=peak_hi_check)
     return insert_before_end(text, check)
+
+
+PEAK_REGISTERS = {
+    "best_valid": "", "best_metric": "signed [21:0] ", "best_mag": "[20:0] ", "best_e": "[18:0] ",
+    "best_i": "signed [18:0] ", "best_q": "signed [18:0] ", "best_pos": "[15:0] ",
+    "report_mag": "[20:0] ", "report_e": "[18:0] ", "report_i": "signed [18:0] ",
+    "report_q": "signed [18:0] ", "report_pos": "[15:0] ",
+}
+
+
+def peak_gate(text, bad):
+    """Model the peak block's gate at the cycle level, and copy the block with its valid_9 condition dropped.
+
+    The gate's latch takes its enable in the low phase before an edge, and both terms
+    of the enable (valid_9 and gates_open) are steady then, so the block loads at an
+    edge exactly when the enable is high in that cycle. Both blocks are clocked by clk
+    under that condition. The proof starts from any state in which the copy equals
+    the block, reset or not, and holds test_mode at 0; --bad leaves test_mode free.
+    The block's registers load only after a considered block end, over 2,000
+    samples after a reset, so a start from reset would make --bad search that deep.
+    """
+    head = "  always_ff @(posedge clk_peak or negedge rst_n) begin\n"
+    start = text.index(head)
+    end = text.index("\n  end\n", start) + len("\n  end\n")
+    block = text[start:end]
+    condition = "    end else if (valid_9) begin\n"
+    assert block.count(condition) == 1
+    gated = block.replace(head, "  always_ff @(posedge clk or negedge rst_n) begin\n")
+    gated = gated.replace(condition, "    end else if (peak_load | gates_open) if (valid_9) begin\n")
+    copy = gated.replace("if (valid_9) begin\n", "if (1'b1) begin\n")
+    for register in list(PEAK_REGISTERS) + ["best_live", "take"]:
+        copy = re.sub(r"\b%s\b" % register, register + "_mutant", copy)
+    declarations = "".join("  logic %s%s_mutant;\n" % (kind, name) for name, kind in PEAK_REGISTERS.items())
+    comparisons = "".join("    assert (%s_mutant == %s);\n" % (name, name) for name in PEAK_REGISTERS)
+    check = """
+  logic first_cycle = 1'b1;
+  logic best_live_mutant;
+  logic take_mutant;
+{declarations}
+  assign best_live_mutant = best_valid_mutant & ~blk_first;
+  assign take_mutant = blk_consider & (~best_live_mutant | (metric > best_metric_mutant));
+
+  always_ff @(posedge clk) first_cycle <= 1'b0;
+
+{copy}
+  always_comb begin
+    if (first_cycle) begin
+{equal}    end
+    {assumption}
+{comparisons}  end
+""".format(declarations=declarations, copy=copy, comparisons=comparisons,
+           equal=comparisons.replace("    assert", "      assume"),
+           assumption="" if bad else "assume (!test_mode);")
+    return insert_before_end(text.replace(block, gated), check)
 
 
 def insert_before_end(text, addition):
@@ -157,12 +215,14 @@ endmodule
 def prove(number, out, bad):
     spec = SURVIVORS[number]
     unit = spec["unit"]
-    folder = out / ("%d%s" % (number, "_bad" if bad else ""))
+    folder = out / ("%s%s" % (number, "_bad" if bad else ""))
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     text = (ROOT / "rtl" / (unit + ".sv")).read_text()
     if spec["kind"] == "lost_reset":
         text = lost_reset(text, spec, bad)
+    elif spec["kind"] == "peak_gate":
+        text = peak_gate(text, bad)
     else:
         text = report_block(text, bad)
     (folder / (unit + ".sv")).write_text(text)
@@ -194,13 +254,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--bad", action="store_true", help="drop each proof's assumption; expect FAIL")
     parser.add_argument("--out", default=str(ROOT / "build" / "mutant-proofs"))
-    parser.add_argument("numbers", nargs="*", type=int, default=sorted(SURVIVORS))
+    parser.add_argument("numbers", nargs="*", default=list(SURVIVORS), help="of %s" % ", ".join(SURVIVORS))
     args = parser.parse_args()
+    unknown = [number for number in args.numbers if number not in SURVIVORS]
+    if unknown:
+        parser.error("no proof for %s" % ", ".join(unknown))
     expected = "FAIL" if args.bad else "PASS"
     good = True
     for number in args.numbers:
         status = prove(number, Path(args.out).resolve(), args.bad)
-        print("mutant %d (%s): %s, expected %s" % (number, SURVIVORS[number]["unit"], status, expected))
+        print("mutant %s (%s): %s, expected %s" % (number, SURVIVORS[number]["unit"], status, expected))
         good &= status == expected
     return 0 if good else 1
 
