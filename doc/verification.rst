@@ -235,8 +235,9 @@ Own scripts
      - proves the synthesized and the placed netlists equal to the RTL
    * - mutant proofs
      - ``python3 tests/mutants/prove.py``
-     - proves that mutants 3, 103 and 111 of the sign-off draw change nothing that the design reads,
-       and with ``--bad`` that each proof fails without its assumption
+     - proves that mutants 3, 103 and 111 of the sign-off draw of S4 and mutant 103 of run ci_l21
+       change nothing that the design reads, and with ``--bad`` that each proof fails without its
+       assumption
    * - hand-off views
      - ``make handoff-check``, ``make handoff-check-fault``
      - reads the hand-off views back as the chip's owner would (*Integration notes*, Reading the
@@ -274,6 +275,22 @@ is an access by this definition and is left to the bench. ``make check-gating-fa
 macro's gate enable high in a copy of the RTL and expects the check to fail, and ``make
 gating-mutants`` runs two mutants of each gate enable (tied high, and ORed with a second term) and
 lists those that the check misses. The figures are in record G1.
+
+Unit benches for the correlator's angle and the offset search
+-------------------------------------------------------------
+
+Two unit benches in ``tests/units/`` check results that the bench's closed loops absorb.
+``gi_corr_angle_tb`` plays random symbols with a cyclic prefix into ``sce_gi_corr``, each turned so
+that its guard correlation has a set angle, one sample every four cycles, in 2K with G = N/32 and
+in 4K with G = N/8. Every ``peak_valid`` and ``cfo_frac_valid`` must match a reference of the
+correlator, the passes and the CORDIC written from *Timing recovery*, bit for bit and at its sample,
+and the reference's angles must lie within 512 units (2.8 degrees) of the set angles in all four
+quadrants. ``cpilot_offset_tb`` plays one symbol of the model's transmitter into ``sce_cpilot`` from
+reset at each shift from -8 to +8, in 2K and 4K, and ``int_offset``, the ``int_valid`` pulses and
+``sp_phase`` must equal the carrier-path model, so that every one of the 17 shift sums decides a
+symbol. ``make unit-tests`` runs both in Verilator, and ``make unit-tests-fault`` applies mutants
+23 and 94 of sign-off run ci_l21 to a copy of the RTL in the build folder and expects each bench
+to fail (record M4).
 
 Sleep-clock calibration bench
 -----------------------------
