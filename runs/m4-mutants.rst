@@ -78,8 +78,9 @@ The proof clocks the block and a copy on ``clk`` under that condition, drops ``v
 copy's own condition, and asserts that all twelve registers of the copy equal the block's in every
 cycle, from any state in which they are equal. The other gates are open as in the earlier proofs. It
 passes in 2 s with ``test_mode`` at 0. With ``test_mode`` free (``--bad``) it fails at step 1, also
-in 2 s. All four proofs took 9 s, and 10 s with ``--bad``. A first version of ``--bad`` started from reset and took 23 minutes to find its trace, because the
-block's registers change only after a considered block end, so it was not kept.
+in 2 s. All four proofs took 9 s, and 10 s with ``--bad``. A first version of ``--bad`` started
+from reset and took 23 minutes to find its trace, because the block's registers change only after a
+considered block end, so it was not kept.
 
 Open items
 ----------
