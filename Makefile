@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/restart.mk
 include scripts/calibration.mk
 include scripts/handoff.mk
+include scripts/unit_tests.mk
 
 .DELETE_ON_ERROR:
 
@@ -141,6 +142,7 @@ ci:
 	python3 scripts/gen_sine_table.py --check
 	python3 tests/mutants/prove.py
 	python3 tests/mutants/prove.py --bad
+	$(MAKE) unit-tests unit-tests-fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv-place
