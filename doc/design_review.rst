@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by workin
 through it. A second review of the plan added the cases R2.1 to R2.6, and a review of layout L16 and its
 sign-off run S4 the findings R3.1 to R3.5. The restart runs found R3.6 and the hand-off check of
 release 1.0 found R3.7. The power job of release 1.2 and its review of release 1.1 gave R4.1 to
-R4.9; R4.5 and R4.7 are still open. Each row gives the failing case,
+R4.10. Each row gives the failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
 item or the project's own script.
@@ -273,8 +273,9 @@ item or the project's own script.
      - The gates' delay makes the gated registers later than the free ones, against 3.3 ns of
        insertion at ss that release 1.1 gives the chip's owner and 0.6 ns of skew.
      - serious
-     - Register gates are copied per tap and stand beside their taps on feed buffers of their own;
-       trials in record L21. Open until a routed layout meets both figures.
+     - Register gates are copied per tap and stand beside their taps, their trees built first, on
+       feed buffers beside the second-level trunk nodes, driven from the first level; every branch
+       is evened out to 40 ps below the latest. Layout L21: 3.274 ns and 0.321 ns at ss.
      - record L21; project clock check
    * - R4.6
      - An enable that only wastes power changes no output, so the locked bench cannot see it.
@@ -303,3 +304,11 @@ item or the project's own script.
        by 0.1 ns).
      - ``make handoff-check`` and ``make handoff-check-fault`` on release 1.1's views (24 of 24
        shift lines at each corner)
+   * - R4.10
+     - On the gated RTL the sign-off's mutant draw left survivors that the locked bench cannot see:
+       a bit of the correlator's offset fraction (23), one shift sum's gate enable (94), a load
+       condition that the peak gate already holds (103).
+     - moderate
+     - Unit benches of the correlator's angle and the pilot unit's offset search kill 23 and 94; a
+       proof with the gate modelled shows 103 harmless with ``test_mode`` at 0.
+     - ``make unit-tests``, ``python3 tests/mutants/prove.py``; record M4
