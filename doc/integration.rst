@@ -60,16 +60,16 @@ output, ``-min``   the SDC's delay less the early reference latency
 This follows the timer, which takes the late arrival at a reference pin for maximum delays and the
 early one for minimum delays, for inputs and outputs alike.
 
-The reference latencies of the release layout L20 (run S10, commit c7402f7), identical in both
-modes and to those of L19, are:
+The reference latencies of the release layout L21 (run S12, commit 4cd8000), identical in both
+modes, are:
 
 ========= ============================ ============================ ============================
 Clock     ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
 ========= ============================ ============================ ============================
-clk_core  2.793 / 3.088                1.552 / 1.715                1.043 / 1.153
-clk_adc   0.805 / 0.889                0.479 / 0.529                0.334 / 0.369
-clk_reg   1.541 / 1.703                0.889 / 0.983                0.606 / 0.669
-clk_sleep 1.107 / 1.223                0.653 / 0.722                0.454 / 0.502
+clk_core  2.903 / 3.208                1.581 / 1.747                1.049 / 1.160
+clk_adc   0.894 / 0.988                0.525 / 0.580                0.366 / 0.404
+clk_reg   1.398 / 1.545                0.823 / 0.910                0.568 / 0.628
+clk_sleep 1.836 / 2.030                1.035 / 1.144                0.697 / 0.770
 ========= ============================ ============================ ============================
 
 The Liberty views carry the block's own insertion delay as minimum and maximum clock tree paths on
@@ -133,15 +133,19 @@ Pins and clocks
 
 The pins lie on met3 on the west and east edges, met2 on the north and south edges and met4 for
 ``clk_core``. Positions are those of each pin's origin in the final DEF, from the die's south-west
-corner; the LEF gives every shape.
+corner; the LEF gives every shape. The pins are placed from the placement of their cells, so
+release 1.2 moved them along their edges by up to 86 um from release 1.1 (``reg_addr``); every pin
+keeps its edge and layer.
 
 .. include:: integration_pins.rst
 
-``clk_core`` is gated inside the block by its own root gate, and ``clk_adc``, ``clk_reg`` and
-``clk_sleep`` are buffered inside. The insertion delay of each clock, from its pin to its registers
-and macro clock pins, is as follows. The latest arrival and the skew over every pin come from the
-project's clock check on the extracted layout at ss and ff, without derates; the mean arrival at tt
-is the sign-off's (run S10 on layout L20, commit c7402f7).
+``clk_core`` is gated inside the block by its own root gate, and from release 1.2 also by a gate in
+front of each macro and by the register gates of the datapath units, all behind the root gate.
+``clk_adc``, ``clk_reg`` and ``clk_sleep`` are buffered inside. The insertion delay of each clock,
+from its pin to its registers and macro clock pins, gated ones included, is as follows. The latest
+arrival and the skew over every pin come from the project's clock check on the extracted layout at
+ss and ff, without derates; the mean arrival at tt is the sign-off's (run S12 on layout L21, commit
+4cd8000).
 
 .. list-table::
    :header-rows: 1
@@ -151,21 +155,24 @@ is the sign-off's (run S10 on layout L20, commit c7402f7).
      - tt_025C_1v80, mean (ns)
      - ff_n40C_1v95, latest / skew (ns)
    * - ``clk_core``
-     - 3.115 / 0.216
-     - 1.634
-     - 1.129 / 0.071
+     - 3.274 / 0.321
+     - 1.664
+     - 1.165 / 0.144
    * - ``clk_adc``
-     - 0.856 / 0.025
-     - 0.504
-     - 0.352 / 0.013
+     - 0.955 / 0.016
+     - 0.553
+     - 0.388 / 0.012
    * - ``clk_reg``
-     - 1.614 / 0.097
-     - 0.936
-     - 0.628 / 0.072
+     - 1.451 / 0.214
+     - 0.867
+     - 0.574 / 0.123
    * - ``clk_sleep``
-     - 1.131 / 0.009
-     - 0.688
-     - 0.453 / 0.029
+     - 1.970 / 0.023
+     - 1.092
+     - 0.733 / 0.036
+
+Release 1.1 (layout L20) reached its latest ``clk_core`` pin after 3.115 ns at ss; the gates of
+release 1.2 add 0.159 ns, within the 3.3 ns that release 1.1 gave and the 3.5 ns limit.
 
 The chip balances its clock tree to these figures, or to the minimum and maximum clock tree paths of
 the Liberty views, which carry the same insertion.
