@@ -219,10 +219,22 @@ Sign-off runs
      - 218 passed, 0 failed; the fault run fails as it should; 147 of 160 mutants caught
      - 13 mutants missed, listed with reasons (record G1)
    * - L21 trials
-     - RTL of 5c2a05b, clock tree stage only unless routed
-     - core clock at ss from 3.24 to 4.51 ns by where the gates stand (record L21)
-     - limits missed by every routed trial so far
+     - RTL of 5c2a05b, clock tree stage and routed trials (record L21)
+     - core clock at ss from 3.27 to 4.51 ns by where the gates stand
+     - the chosen tree: 3.274 / 0.321 ns routed (commit 4cd8000)
    * - P3
-     - routed L21 trial with four feeds a tap (``--only power,slack,clocks,electrical``)
-     - power 55.03 mW (design's own 15.03 mW); setup +1.191 ns, hold +0.113 ns
-     - electrical: 60 gate clock pins over 0.5 ns of slew at ss (record P3)
+     - S12 beside S10 (``scripts/power_groups.py``)
+     - power 97.10 -> 54.81 mW, the design's own share 57.10 -> 14.81 mW
+     - none (record P3); a routed trial had given 55.03 mW
+   * - ci_l21
+     - RTL of 5c2a05b (``--only lock,design,bench,mutants,coverage``)
+     - PASS; mutants 28 of 30 (93.3%) and 17 of 20 (85%)
+     - survivors 23 and 94 get unit benches, 103 a proof (record M4)
+   * - M4
+     - unit benches and proofs on the gated RTL (``make unit-tests``, ``prove.py``)
+     - 6 of 6 and 36 of 36 passed; each fails with its mutant
+     - none
+   * - S12
+     - L21, clean checkout of 4cd8000 beside the locked limits (``make signoff SIGNOFF_FLAGS=--record``)
+     - SIGNOFF PASS, 29 checks passed
+     - hand-off check 165 passed, 1 failed: the netlist's equivalence with the RTL had no answer in 2,400 s, its gate copies unpaired

@@ -2,16 +2,16 @@ name,figure,value
 baradero_sce,bench_cycles_per_carrier,4
 baradero_sce,bench_cycles_per_sample,4
 baradero_sce,bench_sample_latency_cycles,10
-baradero_sce,cell_area_um2,637465
+baradero_sce,cell_area_um2,653277
 baradero_sce,core_area_um2,6.12822e+06
 baradero_sce,die_area_um2,6.26201e+06
-baradero_sce,excepted_endpoints,16648
+baradero_sce,excepted_endpoints,16656
 baradero_sce,exceptions,38
-baradero_sce,hold_slack_ns,0.14689
+baradero_sce,hold_slack_ns,0.131858
 baradero_sce,max_delays_ns,90.677
 baradero_sce,period_ns,13.333
-baradero_sce,power_mw,97.1022
-baradero_sce,setup_slack_ns,1.03304
-baradero_sce,synth_cells,46573
-baradero_sce,timed_endpoints,45920
-baradero_sce,wire_length_um,2.45746e+06
+baradero_sce,power_mw,54.8065
+baradero_sce,setup_slack_ns,0.868206
+baradero_sce,synth_cells,47798
+baradero_sce,timed_endpoints,46432
+baradero_sce,wire_length_um,2.65188e+06
