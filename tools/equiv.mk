@@ -44,7 +44,10 @@ equiv-place: $(BUILD)/place/$(DESIGN).odb $(VIEWS)
 	$(call equiv_run,$(EQUIV)/place)
 
 # The hand-off netlist against the rtl with scan_en and test_mode at 0,
-# without the scan outputs as in equiv-place, on two threads. The last line
+# without the scan outputs as in equiv-place, on two threads. The clock tree
+# stage's copies of the register gates are folded back into their gates
+# first: eqcheck found no partner for them and gave no answer in 2,400 s
+# (run S12), also with cloned_gates: allow. The last line
 # says "equivalent", "not equivalent" (exit 1) or "no answer" (exit 2 or
 # another failure), for the hand-off check.
 HANDOFF_NETLIST ?= build/handoff/$(DESIGN).v
@@ -54,7 +57,9 @@ equiv-handoff: $(VIEWS)
 	@test -f $(HANDOFF_NETLIST) || { echo "no hand-off netlist $(HANDOFF_NETLIST)"; echo "no answer"; exit 1; }
 	$(call equiv_prepare,$(EQUIV)/handoff,tools/equiv/handoff.yaml)
 	$(call equiv_reference,$(EQUIV)/handoff,--remove-port scan_out)
-	python3 tools/equiv/drop_scan_outputs.py $(HANDOFF_NETLIST) $(EQUIV)/handoff/in/netlist.v
+	python3 tools/equiv/drop_scan_outputs.py $(HANDOFF_NETLIST) $(EQUIV)/handoff/in/without_scan.v
+	python3 tools/equiv/merge_gate_copies.py $(EQUIV)/handoff/in/without_scan.v $(EQUIV)/handoff/in/netlist.v
+	rm $(EQUIV)/handoff/in/without_scan.v
 	$(call equiv_break,$(EQUIV)/handoff)
 	@cd "$$(readlink -f $(EQUIV)/handoff)" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep Verdict eqcheck.out || tail -n 20 eqcheck.out; \
