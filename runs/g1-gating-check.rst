@@ -99,16 +99,16 @@ groups from the design run, and ``make check-gating`` then gave 218 passed, 0 fa
 ``make gating-mutants`` ran 160 mutants (two for each gate instance in the source) and the bench
 passed with all of them; the check caught 147. The 13 it missed:
 
-===============================================  ===================================================
-Mutant                                           Reason
-===============================================  ===================================================
-state_mem0 to 5, ``cs | we`` (6)                 equivalent, as above
-``u_carrier_in_gate`` or ``symbol_count_load``   equivalent: the second term lies inside the load
+=================================================  =================================================
+Mutant                                             Reason
+=================================================  =================================================
+state_mem0 to 5, ``cs | we`` (6)                   equivalent, as above
+``u_carrier_in_gate`` or ``symbol_count_load``     equivalent: the second term lies inside the load
 time filter ``u_carrier_gate`` or ``symbol_load``  equivalent, as above
-sequencer gates or ``cut_load`` (5)              ``cut_load`` is high only while the sequencer drains
-                                                 before a sleep, which the workload run does not
-                                                 contain; only the workload run is counted
-===============================================  ===================================================
+sequencer gates or ``cut_load`` (5)                ``cut_load`` is high only while the sequencer
+                                                   drains before a sleep, which the workload run
+                                                   does not contain; only the workload run is counted
+=================================================  =================================================
 
 Not covered
 -----------
