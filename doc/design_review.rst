@@ -285,10 +285,13 @@ item or the project's own script.
      - ``make check-gating``, ``make check-gating-fault``, ``make gating-mutants`` (147 of 160);
        record G1
    * - R4.7
-     - Release 1.2 is not yet built and signed off from a clean checkout.
+     - Release 1.2 had to be built from a clean checkout and signed off beside the locked limits,
+       with the hand-off views read back.
      - serious
-     - Open.
-     - none yet
+     - Commit 4cd8000 rebuilt from a clean checkout: SIGNOFF PASS (29 checks), own checks passed,
+       hand-off check 165 passed; the release bars from f720b39: SIGNOFF PASS (30 checks). The
+       hand-off equivalence needed the clock tree's gate copies folded into their gates.
+     - runs S12 and S13; ``make equiv-handoff`` on commit 9760cd4
    * - R4.8
      - The hand-off parasitics, SDC and check ran in OpenROAD although the layout tool takes the same
        scripts.

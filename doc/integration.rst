@@ -95,11 +95,14 @@ timer, as the chip's owner would, and fails on any failed or unread item:
 - The netlist is equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, the scan outputs
   left out of both.
 
-On the views of the release run S10 (layout L20, commit c7402f7) the check gave 94 passed and 0
-failed. The netlist is equivalent to the RTL, the LEF matches the DEF and every SDC gives the
-project's constraints. Every port slack at the top lies at most 3.9 ps above the flat timing's
-(``scan_in[7]``, setup at ss_100C_1v60) and at most 30 ps below it (``fft_car_valid``, hold at
-ss_100C_1v60). On release 1.0 (layout L19) the view's hold arc at ``fft_car_i[14]`` had read
+On the views of the release run S12 (layout L21, commit 4cd8000) the check gave 165 lines passed
+with the top read in both modes: the LEF matches the DEF and every SDC gives the project's
+constraints. Every port slack at the top lies at most 3.2 ps above the flat timing's
+(``reg_wdata[20]``) and at most 31 ps below it (``fft_car_valid``, hold at ss_100C_1v60). The
+netlist's equivalence with the RTL gave no answer there, because the checker found no partner for
+the clock tree's copies of the register gates; with the copies folded back into their gates it ran
+again on the same netlist (commit 9760cd4): equivalent, with ``scan_en`` and ``test_mode`` at 0. On release 1.1 (run S10, layout L20) the
+check gave 94 passed and 0 failed with the top read in ``func`` only. On release 1.0 (layout L19) the view's hold arc at ``fft_car_i[14]`` had read
 18.2 ps above the flat timing at ss, because 437 um of wire ran between that pin and its first
 gate. Every input pin whose net reaches a gate more than 100 um away now has a buffer beside it
 (record L20), so each input's capacitance in the views is a gate and a few microns of wire, at most

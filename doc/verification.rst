@@ -242,8 +242,10 @@ Own scripts
    * - hand-off views
      - ``make handoff-check``, ``make handoff-check-fault``
      - reads the hand-off views back as the chip's owner would (*Integration notes*, Reading the
-       views back), the top in both modes. On the release views of run S10 (layout L20) it gave 94
-       passed and 0 failed with the top read in ``func`` only.
+       views back), the top in both modes. On the release views of run S12 (layout L21) it gave 165
+       lines passed and the equivalence no answer in 2,400 s with the clock tree's gate copies;
+       folded into their gates, the equivalence gave equivalent (commit 9760cd4). On run S10
+       (layout L20) it gave 94 passed and 0 failed with the top read in ``func`` only.
        On release 1.0 (run S6, layout L19) it had failed the hold arc at ``fft_car_i[14]``, 18.2 ps
        above the flat timing at ss_100C_1v60, which the buffers at the far input pins removed
        (record L20).

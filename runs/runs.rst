@@ -238,3 +238,11 @@ Sign-off runs
      - L21, clean checkout of 4cd8000 beside the locked limits (``make signoff SIGNOFF_FLAGS=--record``)
      - SIGNOFF PASS, 29 checks passed
      - hand-off check 165 passed, 1 failed: the netlist's equivalence with the RTL had no answer in 2,400 s, its gate copies unpaired
+   * - S13
+     - L21, checkout of f720b39 beside the locked limits, ``--release``
+     - SIGNOFF PASS, 30 checks passed
+     - none
+   * - S13 equivalence
+     - S12's hand-off netlist, commit 9760cd4 (``make equiv-handoff``)
+     - equivalent with ``scan_en`` and ``test_mode`` at 0, 55 gate copies folded, about 2,300 s of 3,600
+     - none

@@ -5,8 +5,10 @@ S12 is a clean checkout of commit 4cd8000 beside the locked limits, with ``build
 empty folder, that ran ``make signoff SIGNOFF_FLAGS=--record`` once. It rebuilt every stage from
 committed files (layout L21, with the same DEF, byte for byte, as the working copy), wrote the
 hand-off views, ran the whole sign-off and then the project's own checks and the hand-off check.
-S13 applied the release bars to S12's build from a later commit of the same checkout, which holds
+S13 applied the release bars to S12's build from commit f720b39 of the same checkout, which holds
 S12's figures and differs from 4cd8000 only in documents, run records and the project's own tests.
+The hand-off equivalence then ran again on S12's netlist from commit 9760cd4, which folds the clock
+tree's gate copies back into their gates for it.
 
 S12
 ---
@@ -91,3 +93,34 @@ port's 5.3 ns input budget and by the buffers that carry the north pin's net to 
 gate clock edge that comes about a stage ahead of its registers'. The worst hold path into an
 enable, +0.420 ns at ff, runs from the time filter's ``stage_valid[1]`` straight to a copy of its
 sine gate.
+
+S13
+---
+
+::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        18 of 18 items passed, 553 s
+            note: the runs took 68 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        45 of 45 items passed, 740 s
+    PASS  clocks       28 of 28 items passed, 1166 s
+    PASS  drc          3 of 3 items passed, 2306 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS baradero_sce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals S12's. The bench's time was again taken beside another run (the hand-off
+equivalence).
+
+Hand-off equivalence
+--------------------
+
+``make equiv-handoff`` on S12's hand-off netlist from commit 9760cd4 folded the 55 copies of the
+register gates into their gates, after checking that each copy's enable and test enable come from
+its gate's own nets through buffers and inverter pairs, and then gave::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
+    registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0
+
+It took about 2,300 s of its 3,600 s budget. With the copies in place the same check had ended
+without an answer after 2,400 s in S12, and again with the checker's option for cloned gates.
+With the pins, SDC and top lines of S12, the hand-off check of release 1.2 has passed every item.
