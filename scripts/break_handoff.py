@@ -5,20 +5,34 @@ import sys
 PIN = "adc_valid"
 
 
-def move_pin(source, target):
+def track_pitch(tracks, layer, axis):
+    with open(tracks) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["make_tracks", layer] and f"-{axis}_pitch" in words:
+                return float(words[words.index(f"-{axis}_pitch") + 1])
+    sys.exit(f"no {axis} pitch of {layer} in {tracks}")
+
+
+def move_pin(source, target, tracks):
     with open(source) as handle:
         text = handle.read()
 
-    # the pin's met3 shape goes 10 um north along the west edge
+    # the pin's shape goes one track of its layer along its edge
     block = re.search(r"(\n\s*PIN " + PIN + r"\n.*?\n\s*END " + PIN + r"\n)", text, re.S)
     if block is None:
         sys.exit(f"no pin {PIN} in {source}")
+    layer = re.search(r"PORT\s+LAYER\s+(\S+)\s*;", block.group(1)).group(1)
     rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", block.group(1))
     x1, y1, x2, y2 = (float(value) for value in rect.groups())
-    moved = block.group(1).replace(rect.group(0), f"RECT  {x1:g} {y1 + 10:g} {x2:g} {y2 + 10:g} ;")
+    width = float(re.search(r"SIZE\s+(\S+)\s+BY", text).group(1))
+    along_x = x1 > 0 and x2 < width
+    step = track_pitch(tracks, layer, "x" if along_x else "y")
+    dx, dy = (step, 0) if along_x else (0, step)
+    moved = block.group(1).replace(rect.group(0), f"RECT  {x1 + dx:.3f} {y1 + dy:.3f} {x2 + dx:.3f} {y2 + dy:.3f} ;")
     with open(target, "w") as handle:
         handle.write(text.replace(block.group(1), moved))
-    print(f"{target}: {PIN} moved from y = {y1:g} to {y1 + 10:g} um")
+    print(f"{target}: {PIN} on {layer} moved by one track, {step:g} um {'east' if along_x else 'north'}")
 
 
 def change_delay(source, target):
@@ -49,6 +63,7 @@ def change_scan_delay(source, target):
 
 if __name__ == "__main__":
     kinds = {"lef": move_pin, "sdc": change_delay, "scan": change_scan_delay}
-    if len(sys.argv) != 4 or sys.argv[1] not in kinds:
-        sys.exit("usage: break_handoff.py lef|sdc|scan SOURCE TARGET")
-    kinds[sys.argv[1]](sys.argv[2], sys.argv[3])
+    if sys.argv[1:2] == ["lef"] and len(sys.argv) == 5 or sys.argv[1:2] in (["sdc"], ["scan"]) and len(sys.argv) == 4:
+        kinds[sys.argv[1]](*sys.argv[2:])
+    else:
+        sys.exit("usage: break_handoff.py lef SOURCE TARGET TRACKS | sdc|scan SOURCE TARGET")

@@ -91,6 +91,47 @@ def read_lef(path, design):
     return size, pins
 
 
+def micron(value):
+    text = f"{value / 1000:.4f}".rstrip("0").rstrip(".")
+    return "0" if text == "-0" else text
+
+
+def edge_of(box, size):
+    """The die edge that a shape touches; "across" for a supply strap that
+    touches both the west and the east edge."""
+    lx, ly, ux, uy = box
+    touched = [edge for edge, hit in (("west", lx == 0), ("east", ux == size[0]),
+                                      ("south", ly == 0), ("north", uy == size[1])) if hit]
+    if touched == ["west", "east"]:
+        return "across"
+    return touched[0] if len(touched) == 1 else None
+
+
+def read_pin_file(path):
+    outline = None
+    pins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if words[:2] == ["#", "outline"] and len(words) == 4:
+                outline = tuple(round(float(word) * 1000) for word in words[2:])
+                continue
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 12 or words[1] not in ("signal", "power", "ground", "clock"):
+                raise Unparsed(f"{path} line {number}: '{line.strip()}'")
+            name, use, edge, layer = words[:4]
+            box = tuple(round(float(word) * 1000) for word in words[4:8])
+            pin = pins.setdefault(name, {"use": use.upper(), "shapes": [], "edges": []})
+            pin["shapes"].append((layer,) + box)
+            pin["edges"].append(edge)
+    if outline is None:
+        raise Unparsed(f"{path}: no outline line")
+    if not pins:
+        raise Unparsed(f"{path}: no pins")
+    return outline, pins
+
+
 ORIENT = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
@@ -172,7 +213,7 @@ def read_def(path):
     return (die[2], die[3]), pins
 
 
-def main(lef_path, def_path):
+def main(lef_path, def_path, pin_path):
     failed = passed = 0
 
     def result(ok, text):
@@ -186,6 +227,7 @@ def main(lef_path, def_path):
     try:
         lef_size, lef_pins = read_lef(lef_path, DESIGN)
         def_size, def_pins = read_def(def_path)
+        frozen_size, frozen_pins = read_pin_file(pin_path)
     except (Unparsed, OSError, ValueError, IndexError) as error:
         print(f"FAIL  pins: cannot read the views: {error}")
         print("0 passed, 1 failed")
@@ -217,11 +259,42 @@ def main(lef_path, def_path):
     result(not differ, f"pin direction, use, layer and shapes: {shapes} shapes compared"
            + ("" if not differ else f", {len(differ)} differ: " + "; ".join(differ[:5])))
 
+    # the pins frozen from release 1.2 on
+    result(lef_size == frozen_size, f"outline against the pin file: LEF {micron(lef_size[0])} x "
+           f"{micron(lef_size[1])} um, pin file {micron(frozen_size[0])} x {micron(frozen_size[1])} um")
+
+    missing = sorted(set(frozen_pins) - set(lef_pins))
+    extra = sorted(set(lef_pins) - set(frozen_pins))
+    result(not missing and not extra, f"pin names against the pin file: {len(frozen_pins)} in the file, "
+           f"{len(lef_pins)} in the LEF"
+           + (f", missing from the LEF: {' '.join(missing[:10])}" if missing else "")
+           + (f", not in the pin file: {' '.join(extra[:10])}" if extra else ""))
+
+    differ = []
+    for name in sorted(set(lef_pins) & set(frozen_pins)):
+        lef_pin = lef_pins[name]
+        frozen = frozen_pins[name]
+        if lef_pin["use"] != frozen["use"]:
+            differ.append(f"{name} use {lef_pin['use']} in the LEF, {frozen['use']} in the pin file")
+        lef_edges = sorted(edge_of(shape[1:], lef_size) or "none" for shape in set(lef_pin["shapes"]))
+        if lef_edges != sorted(frozen["edges"]):
+            differ.append(f"{name} edge {' '.join(sorted(set(lef_edges)))} in the LEF, "
+                          f"{' '.join(sorted(set(frozen['edges'])))} in the pin file")
+        lef_shapes = sorted(set(lef_pin["shapes"]))
+        frozen_shapes = sorted(set(frozen["shapes"]))
+        if lef_shapes != frozen_shapes or len(frozen["shapes"]) != len(frozen_shapes):
+            only_lef = [shape for shape in lef_shapes if shape not in frozen_shapes]
+            only_file = [shape for shape in frozen_shapes if shape not in lef_shapes]
+            differ.append(f"{name} shapes: LEF has {only_lef[:2]}, pin file has {only_file[:2]} (nm)")
+    shapes = sum(len(pin["shapes"]) for pin in frozen_pins.values())
+    result(not differ, f"pin edge, layer and rectangle against the pin file: {shapes} shapes compared"
+           + ("" if not differ else f", {len(differ)} differ: " + "; ".join(differ[:5])))
+
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_handoff_pins.py LEF DEF")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    if len(sys.argv) != 4:
+        sys.exit("usage: check_handoff_pins.py LEF DEF PINFILE")
+    sys.exit(main(*sys.argv[1:]))

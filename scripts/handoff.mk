@@ -1,6 +1,8 @@
 HANDOFF_CHECKS ?= build/checks/handoff
 HANDOFF_DEF ?= $(BUILD)/final/$(DESIGN).def
 HANDOFF_TIMER = openroad -threads 1 -no_splash -exit
+PIN_FILE := flow/pins.txt
+TRACKS ?= $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
 # timing check of a hand-off folder: script, folder, mode, corner, way, check folder
 handoff_timing = CHECK_SETTINGS=flow/settings.tcl CHECK_HANDOFF=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_WAY=$(5) \
@@ -20,14 +22,15 @@ handoff_sdc = { $(call handoff_timing,scripts/check_handoff_sdc.tcl,$(2),$(3),$(
 
 .PHONY: handoff-check handoff-check-fault
 
-# The hand-off views read back: pins against the final DEF, each SDC
+# The hand-off views read back: pins against the final DEF and the frozen
+# pin file, each SDC
 # against the project's, a top around the LEF and Liberty in each mode at
 # each corner, and the netlist against the rtl. Every part runs, and the
 # tally of all their lines decides.
 handoff-check:
 	@rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS)/reports
 	@log=$(HANDOFF_CHECKS)/handoff.log; : > $$log; \
-	python3 scripts/check_handoff_pins.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF_DEF) > $(HANDOFF_CHECKS)/pins.log 2>&1; \
+	python3 scripts/check_handoff_pins.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF_DEF) $(PIN_FILE) > $(HANDOFF_CHECKS)/pins.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL)  ' $(HANDOFF_CHECKS)/pins.log >> $$log; \
 	  [ $$status -eq 0 ] || echo "FAIL  pins: exit $$status, see $(HANDOFF_CHECKS)/pins.log" >> $$log; \
 	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
@@ -47,16 +50,17 @@ handoff-check:
 	echo "$$(grep -c '^pass  ' $$log) passed, $$(grep -c '^FAIL  ' $$log) failed" >> $$log; \
 	status=0; $(call judge,$$log,handoff-check)
 
-# The check on four bad inputs: a LEF with adc_valid 10 um off its DEF
-# place, a func SDC whose adc inputs arrive 0.1 ns early, a shift SDC whose
-# scan inputs arrive 0.1 ns early, and a netlist with one nand2 changed to
-# a nor2. The top reads the bad shift SDC against the flat slacks of the
+# The check on four bad inputs: a LEF with adc_valid one met3 track off
+# its DEF place and its frozen place, a func SDC whose adc inputs arrive
+# 0.1 ns early, a shift SDC whose scan inputs arrive 0.1 ns early, and a
+# netlist with one nand2 changed to a nor2. The top reads the bad shift SDC against the flat slacks of the
 # intact one, because flat slacks of the bad SDC would move with it.
 handoff-check-fault:
 	@rm -rf $(HANDOFF_CHECKS)/faults && mkdir -p $(HANDOFF_CHECKS)/faults/handoff $(HANDOFF_CHECKS)/reports
-	@python3 scripts/break_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECKS)/faults/moved_pin.lef
-	@python3 scripts/check_handoff_pins.py $(HANDOFF_CHECKS)/faults/moved_pin.lef $(HANDOFF_DEF) > $(HANDOFF_CHECKS)/faults/pins.log 2>&1; \
-	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/pins.log,^FAIL  pin direction.*adc_valid shapes,handoff-check on a moved LEF pin)
+	@python3 scripts/break_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECKS)/faults/moved_pin.lef $(TRACKS)
+	@python3 scripts/check_handoff_pins.py $(HANDOFF_CHECKS)/faults/moved_pin.lef $(HANDOFF_DEF) $(PIN_FILE) > $(HANDOFF_CHECKS)/faults/pins.log 2>&1; \
+	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/pins.log,^FAIL  pin direction.*adc_valid shapes,handoff-check on a moved LEF pin) && \
+	  $(call expect_failure,$(HANDOFF_CHECKS)/faults/pins.log,^FAIL  pin edge.*against the pin file.*adc_valid shapes,handoff-check on a LEF pin off the pin file)
 	@for file in $(HANDOFF)/*; do ln -s $$(readlink -f $$file) $(HANDOFF_CHECKS)/faults/handoff/; done
 	@rm $(HANDOFF_CHECKS)/faults/handoff/$(DESIGN)_func_ss_100C_1v60.sdc
 	@python3 scripts/break_handoff.py sdc $(HANDOFF)/$(DESIGN)_func_ss_100C_1v60.sdc $(HANDOFF_CHECKS)/faults/handoff/$(DESIGN)_func_ss_100C_1v60.sdc
