@@ -51,13 +51,6 @@ set macro_pin_reach 200.0
 set pin_channel 60.0
 set pin_channel_margin 2.0
 
-# pins
-set pin_layer_h met3
-set pin_layer_v met2
-set fft_smp_centre 700.0
-set dmp_centre 4050.0
-set dmp_clearance 20.0
-
 # power grid; met5 straps are the block's supply pins and lie on the chip
 # grid's tracks, measured from the die's south edge
 set rail_width 0.48
