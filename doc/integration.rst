@@ -81,7 +81,9 @@ Reading the views back
 ``make handoff-check`` reads ``build/handoff/`` and the final DEF in fresh sessions of the open
 timer, as the chip's owner would, and fails on any failed or unread item:
 
-- The LEF's outline and every pin's direction, use, layer and shapes equal the final DEF's.
+- The LEF's outline and every pin's direction, use, layer and shapes equal the final DEF's, and
+  its outline and every pin's edge, layer and rectangle equal those of the frozen pin file (see
+  *Frozen pins* below).
 - Each mode's SDC at each corner, read with the netlist and SPEF, gives the timer the same
   constraints as the project's SDC with the sign-off's helper. Its reference registers exist in the
   netlist, and no line sources a file or names a folder of the machine.
@@ -108,7 +110,8 @@ gate. Every input pin whose net reaches a gate more than 100 um away now has a b
 (record L20), so each input's capacitance in the views is a gate and a few microns of wire, at most
 0.019 pF on the FFT carrier port.
 
-``make handoff-check-fault`` runs the check on a LEF with ``adc_valid`` moved 10 um north, a ``func``
+``make handoff-check-fault`` runs the check on a LEF with ``adc_valid`` moved north by one met3
+track (0.68 um), which must fail against both the DEF and the pin file, a ``func``
 SDC at ss_100C_1v60 with the ADC inputs' maximum delay changed from 12.3 to 12.2 ns, and a netlist
 with one nand2 changed to a nor2, and passes only when each of these fails.
 
@@ -135,12 +138,27 @@ Pins and clocks
 ---------------
 
 The pins lie on met3 on the west and east edges, met2 on the north and south edges and met4 for
-``clk_core``. Positions are those of each pin's origin in the final DEF, from the die's south-west
-corner; the LEF gives every shape. The pins are placed from the placement of their cells, so
-release 1.2 moved them along their edges by up to 86 um from release 1.1 (``reg_addr``); every pin
-keeps its edge and layer.
+``clk_core``. Positions are those of each pin's origin in the final DEF of run S12 (layout L21,
+commit 4cd8000), from the die's south-west corner; the LEF gives every shape.
 
 .. include:: integration_pins.rst
+
+Frozen pins
+~~~~~~~~~~~
+
+The pins are frozen from release 1.2 on. Every pin keeps the edge, layer and rectangle that the
+hand-off LEF of release 1.2 (run S12, commit 4cd8000) gives it, and the chip can route to these
+shapes for every later release. Release 1.2 was the last layout whose pins followed the placement of
+their cells, and it moved them along their edges by up to 86 um from release 1.1 (``reg_addr``).
+
+The shapes are held in the pin file ``flow/pins.txt``, which ``scripts/freeze_pins.py`` generates
+from that LEF and which is never edited by hand. It has one line for each shape, with the pin's
+name, use, edge, layer, rectangle, centre and size in um, 239 signal pins and the 72 met5 shapes of
+``VDD`` and ``VSS``. The floorplan places every signal pin at its line and fixes it, and stops when a
+port has no line, a line names no port or a placed pin differs from its line. No later stage places
+a pin. The supply shapes are drawn by the power grid. ``make handoff-check`` compares every pin of
+the hand-off LEF with the file (see *Reading the views back* above), so a release whose pins differ
+from release 1.2's fails its hand-off check.
 
 ``clk_core`` is gated inside the block by its own root gate, and from release 1.2 also by a gate in
 front of each macro and by the register gates of the datapath units, all behind the root gate.

@@ -84,9 +84,12 @@ relieved them (runs R8 and R9).
 Pins
 ----
 
-Pins are placed by side from the data flow, on met3 (east and west edges) and met2 (north and south
-edges). The demapper pins start 20 um east of the last south macro, near x = 4050 um. ``clk_core`` enters on met4 in the 100 um channel south of the band's centre. Every port must
-match one side, or the pin script stops.
+Pins lie by side from the data flow, on met3 (east and west edges) and met2 (north and south
+edges). The demapper pins start 20 um east of the last south macro, near x = 4050 um. ``clk_core``
+enters on met4 in the 100 um channel south of the band's centre. From release 1.2 on the pins are
+frozen: the floorplan places and fixes each one at the shape that release 1.2's LEF gives it, from
+the pin file ``flow/pins.txt`` (*Integration notes*, Frozen pins). The pin script stops when a port
+has no line in the file or a line names no port.
 
 The FFT carrier inputs on the north edge lie above the carrier path's inputs, up to 445 um away. An
 input port whose net reaches a gate more than 100 um from its pin gets a buf_4 beside the pin in the
