@@ -33,7 +33,7 @@ finish: $(FINAL).gds $(FINAL).png
 # holds their hashes and is rewritten only when these differ.
 $(BUILD)/views.inputs: STAMPED = flow/sram_views.tcl $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_VIEWS)/lef/$(SRAM).lef
 $(BUILD)/synth.inputs: STAMPED = $(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc $(VIEWS)
-$(BUILD)/floorplan.inputs: STAMPED = $(BUILD)/synth/$(DESIGN).v $(SESSION) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl flow/scan_swap.tcl $(VIEWS)
+$(BUILD)/floorplan.inputs: STAMPED = $(BUILD)/synth/$(DESIGN).v $(SESSION) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl $(VIEWS)
 $(BUILD)/place.inputs: STAMPED = $(BUILD)/floorplan/$(DESIGN).odb $(SESSION) flow/place.tcl flow/scan_stitch.tcl \
   flow/check_modes.tcl constraints/shift.sdc $(VIEWS)
 $(BUILD)/picture.inputs: STAMPED = $(BUILD)/place/$(DESIGN).def flow/picture.tcl

@@ -66,6 +66,9 @@ puts [format "floorplan: utilization %.1f%%" [expr {100 * [used_area] / ($core_w
 source flow/scan_swap.tcl
 puts [format "floorplan: utilization %.1f%% with scan flops" [expr {100 * [used_area] / ($core_width * $core_height)}]]
 
+source flow/spares.tcl
+puts [format "floorplan: utilization %.1f%% with spare cells" [expr {100 * [used_area] / ($core_width * $core_height)}]]
+
 file mkdir $build/floorplan
 write_db $build/floorplan/$design.odb
 write_def $build/floorplan/$design.def

@@ -51,6 +51,24 @@ set macro_pin_reach 200.0
 set pin_channel 60.0
 set pin_channel_margin 2.0
 
+# spare groups; the band's three rows of thirty and the channels' columns
+# of three keep every placed cell within about 100 um of a group. East of
+# the macros a second column reaches the demapper's port buffers.
+set spare_band_columns 30
+set spare_west_offsets {60.0}
+set spare_east_offsets {60.0 180.0}
+# distance from any placed cell to the nearest group's centre
+set spare_reach 110.0
+set spare_cells_even {
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1
+  sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_8
+}
+set spare_cells_odd {
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__nand2_1
+  sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__inv_2
+  sky130_fd_sc_hd__sdlclkp_4
+}
+
 # power grid; met5 straps are the block's supply pins and lie on the chip
 # grid's tracks, measured from the die's south edge
 set rail_width 0.48

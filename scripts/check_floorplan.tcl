@@ -35,6 +35,7 @@ check_item "core margin" [expr {$margin >= 10.0 * $dbu}] \
 
 # utilization at the floorplan: cells, taps and macros over the core
 set used 0.0
+set spare_used 0.0
 set floorplan_die ""
 set in_components 0
 set def [open $::env(CHECK_FLOORPLAN_DEF)]
@@ -48,17 +49,25 @@ while {[gets $def line] >= 0} {
   } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "floorplan DEF: unknown master $master_name of $name" }
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match spare_g* $name]} {
+      set spare_used [expr {$spare_used + $area}]
+    } else {
+      set used [expr {$used + $area}]
+    }
   }
 }
 close $def
 set core_area [expr {double($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set utilization [expr {100.0 * $used / $core_area}]
-# the core is sized for 46%, and whole rows and the scan flops move it a little
+# The core is sized for 46%, and whole rows and the scan flops move it a
+# little. The spare cells came after the outline was frozen, so they are
+# reported beside the figure and not held to it.
 set same_die [expr {$floorplan_die eq [list $die_lx $die_ly $die_ux $die_uy]}]
 check_item "utilization at the floorplan" [expr {$same_die && abs($utilization - 46.0) <= 1.0}] \
-  [format "%.1f%% of a %.0f um2 core (46%% +- 1 point)%s" $utilization \
-    [expr {$core_area / $dbu / $dbu}] [expr {$same_die ? "" : ", floorplan die differs"}]]
+  [format "%.1f%% of a %.0f um2 core (46%% +- 1 point), %.1f%% with the spare cells%s" $utilization \
+    [expr {$core_area / $dbu / $dbu}] [expr {100.0 * ($used + $spare_used) / $core_area}] \
+    [expr {$same_die ? "" : ", floorplan die differs"}]]
 
 # macros
 set sram_name sky130_sram_2kbyte_1rw1r_32x512_8

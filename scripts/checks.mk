@@ -29,12 +29,12 @@ judge = grep -E '^(pass|FAIL|info)  ' $(1); \
 expect_failure = if [ $$status -ne 0 ] && grep -Eq '$(2)' $(1); then echo "pass  $(3): $$(grep -E '$(2)' $(1) | head -1)"; \
   else echo "FAIL  $(3): no failure matching '$(2)', see $(1)"; false; fi
 
-.PHONY: checks check-faults check-floorplan check-clocks check-scan check-xprop \
-  check-floorplan-fault check-clocks-fault check-scan-fault check-xprop-fault
+.PHONY: checks check-faults check-floorplan check-spares check-clocks check-scan check-xprop \
+  check-floorplan-fault check-spares-fault check-clocks-fault check-scan-fault check-xprop-fault
 
-checks: check-floorplan check-clocks check-scan check-xprop
+checks: check-floorplan check-spares check-clocks check-scan check-xprop
 
-check-faults: check-floorplan-fault check-clocks-fault check-scan-fault check-xprop-fault
+check-faults: check-floorplan-fault check-spares-fault check-clocks-fault check-scan-fault check-xprop-fault
 
 # floorplan and scan chains on the placed layout
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -51,6 +51,23 @@ check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	  status=$$?; \
 	  $(call expect_failure,$(CHECKS)/faults/floorplan.log,^FAIL  macro u_state_mem1: .*not flush with the north,check-floorplan on a lifted macro) && \
 	  $(call expect_failure,$(CHECKS)/faults/floorplan.log,^FAIL  pins adc and clk_adc: .*adc_valid east,check-floorplan on a pin on the wrong side)
+
+# spare groups: kinds, fixed places, ties and reach
+check-spares: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	  $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/spares.log); \
+	  status=$$?; $(call judge,$(CHECKS)/spares.log,check-spares)
+
+# one group shifted 200 um east
+check-spares-fault: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(CHECKS)/faults
+	@python3 scripts/break_spares.py $(PLACED_DEF) $(CHECKS)/faults/spares.def
+	@CHECK_DEF=$(CHECKS)/faults/spares.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	  $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/faults/spares.log); \
+	  status=$$?; \
+	  $(call expect_failure,$(CHECKS)/faults/spares.log,^FAIL  spares unmoved: .*spare_g045,check-spares on a moved group) && \
+	  $(call expect_failure,$(CHECKS)/faults/spares.log,^FAIL  spare reach: ,check-spares on a group too far)
 
 # insertion delay and skew after the clock tree, at each corner
 check-clocks: $(CLOCK_STAGE)

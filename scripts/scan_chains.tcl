@@ -172,8 +172,13 @@ check_item "scan chains by clock" [expr {[lsort -stride 2 $counts] eq [lsort -st
 set unchained_scan {}
 set left_out {}
 set excluded 0
+set spares 0
 foreach inst $registers {
   if {[dict exists $chained $inst]} continue
+  if {[string match spare_g* [$inst getName]] && [lindex $clock($inst) 0] ni {clk_core clk_adc clk_reg clk_sleep}} {
+    incr spares
+    continue
+  }
   if {[cell_kind $inst] eq "scan"} {
     lappend unchained_scan [plain_name [$inst getName]]
     continue
@@ -188,4 +193,4 @@ foreach inst $registers {
 check_item "scan flops all on chains" [expr {[llength $unchained_scan] == 0}] \
   "[dict size $chained] chained[expr {[llength $unchained_scan] ? ", [llength $unchained_scan] not: [join [lrange $unchained_scan 0 3] {, }]" : ""}]"
 check_item "flops outside the chains" [expr {[llength $left_out] == 0}] \
-  "$excluded synchronizer or free-running flops[expr {[llength $left_out] ? ", [llength $left_out] others: [join [lrange $left_out 0 3] {, }]" : ""}]"
+  "$excluded synchronizer or free-running flops, $spares spare flops with their clock tied[expr {[llength $left_out] ? ", [llength $left_out] others: [join [lrange $left_out 0 3] {, }]" : ""}]"

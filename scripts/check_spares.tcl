@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] layout_common.tcl]
+
+source $::env(CHECK_SETTINGS)
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# spare cells by group
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} { dict lappend groups $group $inst }
+}
+set expected_cells 0
+set channels [expr {[llength $spare_west_offsets] + [llength [list $carrier_gap $clock_gap $state_gap]] + [llength $spare_east_offsets]}]
+set expected_groups [expr {3 * $spare_band_columns + 6 * $channels}]
+for {set group 0} {$group < $expected_groups} {incr group} {
+  incr expected_cells [expr {1 + [llength [expr {$group % 2 ? $spare_cells_odd : $spare_cells_even}]]}]
+}
+set count [llength [concat {*}[dict values $groups]]]
+check_item "spare groups" [expr {[dict size $groups] == $expected_groups && $count == $expected_cells}] \
+  "[dict size $groups] groups of $expected_groups, $count cells of $expected_cells"
+
+# each group's kinds as the settings give them
+set wrong {}
+dict for {group cells} $groups {
+  set kinds [lsort [lmap inst $cells { [$inst getMaster] getName }]]
+  set want [lsort [concat sky130_fd_sc_hd__conb_1 [expr {[scan $group %d] % 2 ? $spare_cells_odd : $spare_cells_even}]]]
+  if {$kinds ne $want} { lappend wrong "g$group" }
+}
+check_item "spare kinds" [expr {[llength $wrong] == 0}] \
+  "[expr {[dict size $groups] - [llength $wrong]}] groups as set[expr {[llength $wrong] ? ", not: [join [lrange $wrong 0 5] {, }]" : ""}]"
+
+# fixed where the floorplan put them
+set floorplan_place [dict create]
+set def [open $::env(CHECK_FLOORPLAN_DEF)]
+while {[gets $def line] >= 0} {
+  if {[regexp {^\s*- (spare_g\S+) (\S+) \+ (\w+) \( (-?\d+) (-?\d+) \) (\w+)} $line -> name master status x y orient]} {
+    dict set floorplan_place $name [list $master $x $y [string map {FN MY FS MX FW MXR90 FE MYR90 N R0 S R180 W R90 E R270} $orient]]
+  }
+}
+close $def
+set moved {}
+set loose 0
+dict for {group cells} $groups {
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    if {![dict exists $floorplan_place [$inst getName]] || [dict get $floorplan_place [$inst getName]] ne $now} {
+      lappend moved [$inst getName]
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { incr loose }
+  }
+}
+check_item "spares unmoved" [expr {[llength $moved] == 0 && $loose == 0 && [dict size $floorplan_place] == $count}] \
+  "$count cells at their floorplan place, master and orientation, $loose not fixed[expr {[llength $moved] ? ", moved: [join [lrange $moved 0 3] {, }]" : ""}]"
+
+# every input on the group's tie, every output open
+set untied {}
+set driven {}
+dict for {group cells} $groups {
+  set tie ""
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { set tie [[$inst findITerm LO] getNet] }
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        if {$tie eq "" || $tie eq "NULL" || $net ne $tie} { lappend untied $pin }
+      } elseif {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" && $net ne "NULL"} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { lappend driven $pin }
+      }
+    }
+  }
+}
+check_item "spare inputs tied" [expr {[llength $untied] == 0}] \
+  "[expr {[llength $untied] ? "[llength $untied] off their group's tie: [join [lrange $untied 0 3] {, }]" : "every input on its group's conb_1 LO"}]"
+check_item "spare outputs open" [expr {[llength $driven] == 0}] \
+  "[expr {[llength $driven] ? "[llength $driven] drive a load: [join [lrange $driven 0 3] {, }]" : "no spare output has a load"}]"
+
+# every placed cell of the design within reach of a group's centre
+set centres {}
+dict for {group cells} $groups {
+  set xs {}
+  set ys {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  lappend centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+}
+set farthest 0.0
+set far_cell ""
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_g* [$inst getName]]} continue
+  if {[regexp {__(tapvpwrvgnd|fill|decap|diode)_} [$master getName]]} continue
+  incr cells
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest 1e12
+  foreach {centre_x centre_y} $centres {
+    set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+    if {$distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set far_cell [$inst getName]
+  }
+}
+check_item "spare reach" [expr {$cells > 0 && [llength $centres] && $farthest <= $spare_reach * $dbu}] \
+  [format "%d cells, the farthest %.1f um from a group's centre (%s), %.0f um allowed" $cells [um $farthest] \
+    [plain_name $far_cell] $spare_reach]
+
+finish_checks
