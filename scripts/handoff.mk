@@ -70,3 +70,42 @@ handoff-check-fault:
 	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/top_shift_ss_100C_1v60.log,^FAIL  ss_100C_1v60 shift scan ports. max: slack at the top,handoff-check on a changed shift scan delay)
 	@$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v EQUIV_BREAK=1 > $(HANDOFF_CHECKS)/faults/equiv.log 2>&1; \
 	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/equiv.log,^not equivalent$$,handoff-check on a changed gate)
+
+# The hand-off parasitics beside the sign-off's and beside the router's own
+# extraction of the same layout, with the same rules and cut resistances,
+# at each corner. The timing view is then written from the router's, to
+# show what its heavier wires would do to the view's slacks.
+PARASITICS_CHECKS ?= build/checks/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+WORST_PATHS ?= runs/s12-worst-paths.txt
+
+.PHONY: handoff-parasitics handoff-parasitics-fault
+handoff-parasitics:
+	rm -rf $(PARASITICS_CHECKS) && mkdir -p $(PARASITICS_CHECKS)/router
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(PARASITICS_CHECKS)/router HANDOFF_CORNER=$$corner \
+	    $(call lay_out,scripts/extract_handoff.tcl,$(PARASITICS_CHECKS)/router/extract_$$corner.log) || exit 1; \
+	  HANDOFF_DIR=$(PARASITICS_CHECKS)/router HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/logs/timing_view.sdc \
+	    $(call lay_out,flow/timing_view.tcl,$(PARASITICS_CHECKS)/router/timing_view_$$corner.log) || exit 1; \
+	  python3 scripts/compare_spef.py --worst-paths $(WORST_PATHS) --nets 'clk_core_trunk_*' \
+	    signoff=$(SIGNOFF_PARASITICS)/$$corner.spef handoff=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+	    router=$(PARASITICS_CHECKS)/router/$(DESIGN)_$$corner.spef > $(PARASITICS_CHECKS)/$$corner.txt \
+	    || { cat $(PARASITICS_CHECKS)/$$corner.txt; exit 1; }; \
+	done
+	grep -H '^worst slack' $(HANDOFF)/logs/timing_view_*.log $(PARASITICS_CHECKS)/router/timing_view_*.log
+
+# The comparison on two bad inputs made from the hand-off SPEF at ff: a
+# *CAP keyword misspelt, and the net of a clk_core worst-path stage
+# (u_farrow._03698_) deleted.
+handoff-parasitics-fault: FAULT_SPEF = $(HANDOFF)/$(DESIGN)_ff_n40C_1v95.spef
+handoff-parasitics-fault: FAULTS = $(PARASITICS_CHECKS)/faults
+handoff-parasitics-fault:
+	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+	@sed '0,/^\*CAP$$/s//*CAPS/' $(FAULT_SPEF) > $(FAULTS)/keyword.spef
+	@python3 scripts/compare_spef.py handoff=$(FAULT_SPEF) bad=$(FAULTS)/keyword.spef > $(FAULTS)/keyword.txt 2>&1; \
+	  status=$$?; $(call expect_failure,$(FAULTS)/keyword.txt,^FAIL  .*line not read: \*CAPS,compare_spef on a misspelt keyword)
+	@net=$$(grep -m1 ' u_farrow\\\._03698_$$' $(FAULT_SPEF) | cut -d' ' -f1); \
+	  awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+	    $(FAULT_SPEF) > $(FAULTS)/net.spef
+	@python3 scripts/compare_spef.py --worst-paths $(WORST_PATHS) handoff=$(FAULT_SPEF) bad=$(FAULTS)/net.spef > $(FAULTS)/net.txt 2>&1; \
+	  status=$$?; $(call expect_failure,$(FAULTS)/net.txt,^FAIL  bad: no net u_farrow\._03698_$$,compare_spef on a missing worst-path net)
