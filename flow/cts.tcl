@@ -180,6 +180,38 @@ for {set level 2} {$level <= $levels} {incr level} {
   }
   set driving $next
 }
+# A first-level branch longer than the repeat length gets a repeater
+# halfway, in the row that level keeps. Unbuffered, the far east branch of
+# 1.2 mm reached 0.50 ns of slew at ss after routing, and the repeater
+# that the ECO stage then added made its taps 0.27 ns late.
+set repeaters {}
+foreach index {0 1 2 3} {
+  set source [lindex $trunk $index]
+  set net [[$source findITerm X] getNet]
+  lassign [$source getLocation] source_x
+  set far_x $source_x
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set x [lindex [[$iterm getInst] getLocation] 0]
+    if {abs($x - $source_x) > abs($far_x - $source_x)} { set far_x $x }
+  }
+  if {abs($far_x - $source_x) <= $trunk_repeat_length * $dbu} continue
+  set repeater [put_cell clk_core_trunk_1_$index $trunk_cell [expr {($source_x + $far_x) / 2}] \
+    [expr {$band_y + [lindex $trunk_rows 1] * $dbu}]]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  [$repeater findITerm A] connect $net
+  set output [odb::dbNet_create $block "[$repeater getName]_out"]
+  $output setSigType CLOCK
+  [$repeater findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend repeaters $repeater
+}
+set trunk [concat [lrange $trunk 0 3] $repeaters [lrange $trunk 4 end]]
+puts "trunk repeaters: [llength $repeaters] on first-level branches over $trunk_repeat_length um"
+
 set tap_nets {}
 foreach tap $driving {
   set net [odb::dbNet_create $block "[$tap getName]_out"]
@@ -274,6 +306,22 @@ foreach iterm $root_loads {
   if {[$iterm getInst] ne $gate} { put_cell [[$iterm getInst] getName] "" [expr {$root_x + 4 * $gate_width}] $band_y }
 }
 set root_pair [list $climb $feed]
+
+# Each memory's gate stands beside the macro's clock pin. Placed among the
+# logic that drives its enable, a top-row gate lay about 300 um from its
+# pin, and the ECO stage's repeaters on those nets made the macros the
+# latest sinks.
+set memory_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || $inst eq $gate} continue
+  set loads [gate_loads $inst]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  if {!$found} continue
+  put_cell [$inst getName] "" [expr {$x - round($memory_gate_offset * $dbu)}] $y
+  incr memory_gates
+}
+puts "memory gates: $memory_gates beside their macros' clock pins"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -55,6 +55,7 @@ set pin_channel_margin 2.0
 # of three keep every placed cell within about 100 um of a group. East of
 # the macros a second column reaches the demapper's port buffers.
 set spare_band_columns 30
+set spare_middle_offset 45.0
 set spare_west_offsets {60.0}
 set spare_east_offsets {60.0 180.0}
 # distance from any placed cell to the nearest group's centre
@@ -99,6 +100,10 @@ set trunk_taps 8
 # gcells apart
 set trunk_rows {0.0 0.0 20.7 -20.7}
 set trunk_layers met3-met4
+# first-level trunk branches longer than this get a repeater halfway
+set trunk_repeat_length 700.0
+# a memory's gate stands this far west of the macro's clock pin
+set memory_gate_offset 8.0
 set trunk_ndr_width 2
 set trunk_ndr_spacing 3
 set tap_max_slew 0.35

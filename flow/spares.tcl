@@ -9,13 +9,17 @@ set dbu [$block getDbUnitsPerMicron]
 set site [expr {round($site_width * $dbu)}]
 
 # grid points: three rows along the band over the whole core width, and
-# columns of three in every channel beside and between the macro columns
+# columns of three in every channel beside and between the macro columns.
+# The middle row steps off the band's centre line, where the core clock's
+# root, trunk and taps stand: groups on that line pushed the root's cells
+# aside and the trunk's far branch routed 230 um longer than in release 1.2.
 set spare_points {}
 set band_step [expr {($band_uy - $band_ly) / 3.0}]
 set column_step [expr {($core_ux - $core_lx) / double($spare_band_columns)}]
 for {set row 0} {$row < 3} {incr row} {
   for {set column 0} {$column < $spare_band_columns} {incr column} {
-    lappend spare_points [expr {$core_lx + ($column + 0.5) * $column_step}] [expr {$band_ly + ($row + 0.5) * $band_step}]
+    set shift [expr {$row == 1 ? ($column % 2 ? $spare_middle_offset : -$spare_middle_offset) : 0.0}]
+    lappend spare_points [expr {$core_lx + ($column + 0.5) * $column_step}] [expr {$band_ly + ($row + 0.5) * $band_step + $shift}]
   }
 }
 set channels [lmap offset $spare_west_offsets { expr {[lindex $column_x 0] - $macro_halo - $offset} }]
