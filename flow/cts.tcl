@@ -284,8 +284,10 @@ set_dont_touch [lmap inst [concat $root_pair $trunk] { get_cells [$inst getName]
 # spacing, so that its long branches stay fast and sharp.
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 create_ndr -name clock_trunk -width *$trunk_ndr_width -spacing *$trunk_ndr_spacing
+set trunk_nets {}
 foreach inst [concat [list $climb] [lrange $trunk 0 end-[expr {$trunk_taps + [llength $feeds]}]]] {
-  assign_ndr -ndr clock_trunk -net [[[output_of $inst] getNet] getName]
+  lappend trunk_nets [[[output_of $inst] getNet] getName]
+  assign_ndr -ndr clock_trunk -net [lindex $trunk_nets end]
 }
 
 # the gates' own trees, before the taps' trees are balanced to them
@@ -446,6 +448,34 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# Below the trunk, the core clock's nets route without a wide rule. The
+# tree builder gives one to the upper half of every tree, and insert_buffer
+# gives the trunk's to the nets it splits off ahead of the taps and feeds.
+# The gates' trees start beside the taps, so that 360 such nets crowded the
+# gcells there past the global router's capacity (record L22). The rules
+# are taken off here, because the other clocks' trees keep theirs and
+# building those trees apart changed the core clock's tree.
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[output_of [$iterm getInst]] getNet]
+    if {$output ne "NULL"} { lappend found {*}[tree_nets $output] }
+  }
+  return $found
+}
+set keep_rule $trunk_nets
+foreach clock {clk_adc clk_reg clk_sleep} {
+  lappend keep_rule {*}[lmap net [tree_nets [$block findNet $clock]] { $net getName }]
+}
+set plain 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [lsearch -exact $keep_rule [$net getName]] >= 0} continue
+  $net setNonDefaultRule NULL
+  incr plain
+}
+puts "wide rule taken off $plain clock nets below the trunk"
 
 file mkdir $build/cts
 write_db $build/cts/$design.odb
