@@ -18,7 +18,6 @@ WINDOW ?= 850 380 4050 880
 overflow-map:
 	mkdir -p $(OVERFLOW)
 	FLOW_BUILD=$(BUILD) $(call lay_out,scripts/global_route_overflow.tcl,$(OVERFLOW)/route.log)
-	grep 'gcell edges exceed' $(OVERFLOW)/route.log
 	python3 scripts/overflow_map.py $(OVERFLOW)/congestion.rpt $(OVERFLOW)/$(DESIGN).def \
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/views/$(SRAM).lef \
 	  --wide $(OVERFLOW)/wide_nets.txt --png $(OVERFLOW)/map.png --window $(WINDOW) \
