@@ -198,6 +198,10 @@ differ only in the 14 wide nets of the other clocks' trees, so counts that lie l
 apart do not rank variants. The spare cells and frozen pins of release 1.3 were not in these runs.
 The fix does not depend on them, but the 47 remaining edges will move with the new placement.
 
+The picture below is ``map.png`` of ``make -f scripts/overflow.mk BUILD=FOLDER
+BEFORE=S12_REPORT overflow-map`` on L22's tree database, with S12's congestion report as the
+earlier one.
+
 .. image:: l22-congestion.png
    :width: 800
    :alt: the core band between x 850 and 4050 um, with L21's overflowed edges in yellow and
