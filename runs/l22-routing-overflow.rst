@@ -11,12 +11,12 @@ Reproduction
 
 ``make -f scripts/overflow.mk BUILD=FOLDER overflow-map`` runs the route stage's global routing and
 its repair alone, with the stage's settings, and maps the overflowed edges. On S12's clock tree
-database it ends as the route stage did, with an identical congestion report. The first global
-route leaves 139 edges over by 150 tracks, and the route after repair, which the stage keeps, 113
-edges over by 117 tracks. The report lists 112 entries for the 113 edges: 88 horizontal and 24 vertical, 107 over by
-one track and 5 by two. The tree stage, rerun from S12's placed database with release 1.2's
-``flow/cts.tcl`` and the flow's tree options, gave S12's tree summary and the same report. Every
-trial below starts from that placed database.
+database it ends as the route stage did, with an identical congestion report. The first global route
+leaves 139 edges over by 150 tracks, and the route after repair, which the stage keeps, 113 edges
+over by 117 tracks. The report lists 112 entries for the 113 edges: 88 horizontal and 24 vertical,
+107 over by one track and 5 by two. The tree stage, rerun from S12's placed database with release
+1.2's ``flow/cts.tcl`` and the flow's tree options, gave S12's tree summary and the same report.
+Every trial below starts from that placed database.
 
 Where the edges lie
 -------------------
@@ -63,13 +63,13 @@ Cause
 -----
 
 The tree builder gives a non-default rule to the upper half of the levels of every tree that it
-builds, unless told otherwise. Its rule keeps the default width and widens the
-spacing to 0.705 um on met3 and 1.24 um on met4 against 0.3 um, so each such wire takes about two
-tracks. L20 had trees below the eight taps only. L21 builds one for each of the 159 gates, and each
-starts beside its tap, so 330 of the core clock's nets carried the rule, most of them leaving eight
-spots on the band. insert_buffer also gave the trunk's own rule (twice the width, three times the
-spacing) to the 30 short nets that it split off the trunk for the delay cells ahead of the taps and
-feeds. With the trunk's 9 nets and 14 of the other clocks, S12's tree database held 383 wide nets.
+builds, unless told otherwise. Its rule keeps the default width and widens the spacing to 0.705 um
+on met3 and 1.24 um on met4 against 0.3 um, so each such wire takes about two tracks. L20 had trees
+below the eight taps only. L21 builds one for each of the 159 gates, and each starts beside its tap,
+so 330 of the core clock's nets carried the rule, most of them leaving eight spots on the band.
+insert_buffer also gave the trunk's own rule (twice the width, three times the spacing) to the 30
+short nets that it split off the trunk for the delay cells ahead of the taps and feeds. With the
+trunk's 9 nets and 14 of the other clocks, S12's tree database held 383 wide nets.
 
 Fix
 ---
