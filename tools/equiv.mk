@@ -43,24 +43,63 @@ equiv-place: $(BUILD)/place/$(DESIGN).odb $(VIEWS)
 	$(call equiv_break,$(EQUIV)/place)
 	$(call equiv_run,$(EQUIV)/place)
 
-# The hand-off netlist against the rtl with scan_en and test_mode at 0,
-# without the scan outputs as in equiv-place, on two threads. The clock tree
-# stage's copies of the register gates are folded back into their gates
-# first: eqcheck found no partner for them and gave no answer in 2,400 s
-# (run S12), also with cloned_gates: allow. The last line
-# says "equivalent", "not equivalent" (exit 1) or "no answer" (exit 2 or
-# another failure), for the hand-off check.
+# The hand-off netlist against the rtl with scan_en and test_mode at 0, in
+# two proofs that must both pass: the rtl against the synthesis netlist that
+# the layout was built from, with free registers, then that netlist against
+# the hand-off netlist with the registers paired by name. One proof of the
+# rtl against the hand-off netlist spent 1,740 s of 2,416 searching for a
+# relation between the registers behind the clock tree (run S12). The first
+# proof takes the stages of the same synthesis run as hints, which eqcheck
+# checks rather than believes.
+#
+# The second proof leaves out the scan outputs as in equiv-place, and runs
+# after the clock tree stage's copies of each register gate are folded back
+# into their gate, because a fault in the enable of a gate makes its copies
+# unmatched registers (exit 2) instead of a difference. Only the spare flops
+# and clock gates may lack a partner, since nothing reads them.
+# EQUIV_BREAK=1 changes a nand2 of the hand-off netlist, EQUIV_BREAK=synth
+# the same nand2 in both netlists, which only the first proof can see, and
+# EQUIV_BREAK=copy the enable of a gate copy. EQUIV_SPARES=N adds N spare
+# groups to the hand-off netlist. The last line says "equivalent", "not
+# equivalent" or "no answer", for the hand-off check.
 HANDOFF_NETLIST ?= build/handoff/$(DESIGN).v
+HANDOFF_SYNTH ?= $(BUILD)/synth/$(DESIGN).v
+HANDOFF_STAGES ?= $(BUILD)/synth/stages
+HANDOFF_EQUIV := $(EQUIV)/handoff
+
+# one proof of the hand-off equivalence: folder, name
+equiv_step = cd "$$(readlink -f $(1))" || exit 1; start=$$(date +%s); \
+	eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	echo "$(2): eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
+	grep Verdict eqcheck.out || tail -n 20 eqcheck.out; \
+	echo $$status > status
 
 .PHONY: equiv-handoff
 equiv-handoff: $(VIEWS)
 	@test -f $(HANDOFF_NETLIST) || { echo "no hand-off netlist $(HANDOFF_NETLIST)"; echo "no answer"; exit 1; }
-	$(call equiv_prepare,$(EQUIV)/handoff,tools/equiv/handoff.yaml)
-	$(call equiv_reference,$(EQUIV)/handoff,--remove-port scan_out)
-	python3 tools/equiv/drop_scan_outputs.py $(HANDOFF_NETLIST) $(EQUIV)/handoff/in/without_scan.v
-	python3 tools/equiv/merge_gate_copies.py $(EQUIV)/handoff/in/without_scan.v $(EQUIV)/handoff/in/netlist.v
-	rm $(EQUIV)/handoff/in/without_scan.v
-	$(call equiv_break,$(EQUIV)/handoff)
-	@cd "$$(readlink -f $(EQUIV)/handoff)" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	  grep Verdict eqcheck.out || tail -n 20 eqcheck.out; \
-	  case $$status in 0) echo "equivalent";; 1) echo "not equivalent"; exit 1;; *) echo "no answer"; exit 1;; esac
+	@test -f $(HANDOFF_SYNTH) || { echo "no synthesis netlist $(HANDOFF_SYNTH)"; echo "no answer"; exit 1; }
+	@test -f $(HANDOFF_STAGES)/hints.lec || { echo "no synthesis stages $(HANDOFF_STAGES)"; echo "no answer"; exit 1; }
+	rm -rf $(HANDOFF_EQUIV)
+	$(call equiv_prepare,$(HANDOFF_EQUIV)/rtl,tools/equiv/handoff_rtl.yaml)
+	$(call equiv_prepare,$(HANDOFF_EQUIV)/layout,tools/equiv/handoff_layout.yaml)
+	$(call equiv_reference,$(HANDOFF_EQUIV)/rtl)
+	cp $(HANDOFF_EQUIV)/rtl/in/ref.v.boxes $(HANDOFF_EQUIV)/layout/in/
+	cp $(HANDOFF_SYNTH) $(HANDOFF_EQUIV)/rtl/in/netlist.v
+	cp -r $(HANDOFF_STAGES) $(HANDOFF_EQUIV)/rtl/in/stages
+	python3 tools/equiv/drop_scan_outputs.py $(HANDOFF_NETLIST) $(HANDOFF_EQUIV)/layout/without_scan.v
+	$(if $(EQUIV_SPARES),python3 tools/equiv/add_spare_cells.py $(HANDOFF_EQUIV)/layout/without_scan.v $(HANDOFF_EQUIV)/layout/without_scan.v $(EQUIV_SPARES))
+	$(if $(filter 1,$(EQUIV_BREAK)),python3 tools/equiv/break_gate.py $(HANDOFF_EQUIV)/layout/without_scan.v)
+	$(if $(filter synth,$(EQUIV_BREAK)),python3 tools/equiv/break_gate.py $(HANDOFF_EQUIV)/layout/without_scan.v $(HANDOFF_EQUIV)/rtl/in/netlist.v)
+	$(if $(filter copy,$(EQUIV_BREAK)),python3 tools/equiv/break_gate.py --copy $(HANDOFF_EQUIV)/layout/without_scan.v)
+	@python3 tools/equiv/merge_gate_copies.py $(HANDOFF_EQUIV)/layout/without_scan.v $(HANDOFF_EQUIV)/layout/in/netlist.v \
+	  || { echo "no answer"; exit 1; }
+	rm $(HANDOFF_EQUIV)/layout/without_scan.v
+	python3 tools/equiv/drop_scan_outputs.py $(HANDOFF_EQUIV)/rtl/in/netlist.v $(HANDOFF_EQUIV)/layout/in/synth.v
+	@$(call equiv_step,$(HANDOFF_EQUIV)/rtl,rtl against the synthesis netlist)
+	@$(call equiv_step,$(HANDOFF_EQUIV)/layout,synthesis netlist against the hand-off netlist)
+	@rtl=$$(cat $(HANDOFF_EQUIV)/rtl/status); layout=$$(cat $(HANDOFF_EQUIV)/layout/status); \
+	  if [ $$layout -eq 0 ]; then python3 tools/equiv/one_sided.py $(HANDOFF_EQUIV)/layout/out/report.json \
+	    $(HANDOFF_EQUIV)/layout/in/netlist.v || layout=3; fi; \
+	  if [ $$rtl -eq 0 ] && [ $$layout -eq 0 ]; then echo "equivalent"; \
+	  elif [ $$rtl -eq 1 ] || [ $$layout -eq 1 ]; then echo "not equivalent"; exit 1; \
+	  else echo "no answer"; exit 1; fi

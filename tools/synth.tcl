@@ -38,7 +38,8 @@ read_rtl -top baradero_sce {*}$rtl_files
 link_design baradero_sce
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+# the stages guide the hand-off equivalence and leave the netlist as it is
+synthesize -effort medium -stages $out_dir/stages
 
 file mkdir $out_dir
 write_netlist -flat -paths $out_dir/baradero_sce.v

@@ -64,13 +64,18 @@ def main(netlist, copy):
 
     for start, end in sorted(folded, reverse=True):
         text = text[:start] + text[end:]
-    for old, new in renames.items():
-        # the copy's clock net is declared once already, as the gate's
+    # the copy's clock net is declared once already, as the gate's
+    for old in renames:
         text, count = re.subn(r"^\s*wire\s+" + re.escape(old) + r"\s*;\n", "", text, flags=re.M)
         if count != 1:
             sys.exit(f"{count} declarations of {old}, not 1")
-        pattern = re.escape(old) + (r"(?=\s)" if old.startswith("\\") else r"\b")
-        text = re.sub(r"(?<![\w\\$.])" + pattern, lambda _: new, text)
+
+    # one pass over the text for all the copies' nets, longest names first
+    for escaped, end in ((True, r"(?=\s)"), (False, r"\b")):
+        names = sorted((old for old in renames if old.startswith("\\") == escaped), key=len, reverse=True)
+        if names:
+            pattern = r"(?<![\w\\$.])(" + "|".join(map(re.escape, names)) + ")" + end
+            text = re.sub(pattern, lambda match: renames[match.group(1)], text)
     open(copy, "w").write(text)
     print(f"{copy}: {netlist} with {len(folded)} gate copies folded into their gates")
 
