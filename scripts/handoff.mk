@@ -47,11 +47,13 @@ handoff-check:
 	echo "$$(grep -c '^pass  ' $$log) passed, $$(grep -c '^FAIL  ' $$log) failed" >> $$log; \
 	status=0; $(call judge,$$log,handoff-check)
 
-# The check on four bad inputs: a LEF with adc_valid 10 um off its DEF
+# The check on six bad inputs: a LEF with adc_valid 10 um off its DEF
 # place, a func SDC whose adc inputs arrive 0.1 ns early, a shift SDC whose
-# scan inputs arrive 0.1 ns early, and a netlist with one nand2 changed to
-# a nor2. The top reads the bad shift SDC against the flat slacks of the
-# intact one, because flat slacks of the bad SDC would move with it.
+# scan inputs arrive 0.1 ns early, a hand-off netlist with one nand2 changed
+# to a nor2, the same change in the synthesis netlist too, which only the
+# proof against the rtl can see, and a copy of a register gate with another
+# gate's enable. The top reads the bad shift SDC against the flat slacks of
+# the intact one, because flat slacks of the bad SDC would move with it.
 handoff-check-fault:
 	@rm -rf $(HANDOFF_CHECKS)/faults && mkdir -p $(HANDOFF_CHECKS)/faults/handoff $(HANDOFF_CHECKS)/reports
 	@python3 scripts/break_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECKS)/faults/moved_pin.lef
@@ -70,3 +72,7 @@ handoff-check-fault:
 	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/top_shift_ss_100C_1v60.log,^FAIL  ss_100C_1v60 shift scan ports. max: slack at the top,handoff-check on a changed shift scan delay)
 	@$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v EQUIV_BREAK=1 > $(HANDOFF_CHECKS)/faults/equiv.log 2>&1; \
 	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/equiv.log,^not equivalent$$,handoff-check on a changed gate)
+	@$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v EQUIV_BREAK=synth > $(HANDOFF_CHECKS)/faults/equiv_synth.log 2>&1; \
+	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/equiv_synth.log,^rtl against the synthesis netlist: .* exit 1 ,handoff-check on a gate changed in synthesis)
+	@$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v EQUIV_BREAK=copy > $(HANDOFF_CHECKS)/faults/equiv_copy.log 2>&1; \
+	  status=$$?; $(call expect_failure,$(HANDOFF_CHECKS)/faults/equiv_copy.log,^gate copy .*: GATE from,handoff-check on a gate copy with another enable)
