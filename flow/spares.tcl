@@ -104,7 +104,7 @@ foreach {point_x point_y} $spare_points {
       [$inst findITerm LO] connect $tie_net
     } else {
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           [$inst findITerm [$mterm getName]] connect $tie_net
         }
       }

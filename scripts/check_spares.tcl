@@ -68,7 +68,7 @@ dict for {group cells} $groups {
   }
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
       set net [$iterm getNet]
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$iterm isInputSignal]} {
