@@ -146,6 +146,49 @@ its latest pin after 3.280 ns with 0.387 ns of skew, against the 3.5 ns and 0.6 
 their balancing delays, and 0.5 to 1.0 ns below the taps). The figures of L21 are the final stage's
 at the clock tree's own corners; the release run's clock check gives those of the release.
 
+Spare cells
+-----------
+
+A change of function after tape-out should need new metal and via masks only. The floorplan
+therefore places 126 groups of spare cells (1,197 cells, 2.5% of the design's cells) and fixes
+them before the design's cells are placed. The contents follow what a late fix in this design
+needs: a register with its reset, as the units use them, the select of a 2:1 mux and the simple
+gates that most fixes are made of, an inverter, and for a new register group a clock gate of the
+units' kind. The buffer serves a net that a fix makes long.
+
+=================== =========================================================================
+Group               Cells
+=================== =========================================================================
+even (63)           dfrtp_1, mux2_1, nand2_1, nor2_1, a21oi_1, xor2_1, inv_2, buf_8, conb_1
+odd (63)            dfrtp_1, dfstp_1, mux2_1, nand2_1, nor2_1, o21ai_1, xor2_1, inv_2,
+                    sdlclkp_4, conb_1
+=================== =========================================================================
+
+Every input of a spare cell, the clock pins of the flops and of the clock gate included, is tied
+through routed metal to the LO output of its group's conb_1, and every output is left open. A spare
+flop therefore loads no clock and holds its reset value. The cells and their tie nets are marked
+do-not-touch, so repair, the tie fanout repair, the clock tree builder and the fillers leave them
+where the floorplan put them.
+
+The groups stand on a fixed grid (``flow/spares.tcl``, settings in ``flow/settings.tcl``). The band
+holds three rows of 30 groups across the whole core width, the middle row 45 um above or below the
+band's centre line in alternate columns, clear of the core clock's root, trunk and taps. Each
+channel beside or between the macro columns holds a column of three groups in each macro row, and
+east of the last column a second one reaches the demapper's port buffers. ``make check-spares``
+holds the layout to this plan: the count and kinds of every group, each cell at its floorplan place,
+master and orientation and fixed, every input on its group's tie, every output open, and every
+placed cell of the design within 110 um of a group's centre. Its fault run moves one group by
+200 um and sees both the place and the reach fail.
+
+The other checks take the spare cells as part of the design. The cell count, area and the
+workload's power include them. The sign-off's structure check sees no undriven pin, and its
+constraint check no unconstrained end point, because every spare input is tied. The scan check
+counts the spare flops as flops outside the chains, with their clock tied. The equivalence of the
+layout's netlist with the synthesis netlist and with the RTL passes with them in, since they drive
+nothing. The floorplan's utilization check holds the netlist's cells to the 46% starting figure
+and reports the figure with the spare cells beside it, because the spares were added after the
+outline was frozen.
+
 Scan
 ----
 
