@@ -279,6 +279,29 @@ with at least 64 core cycles between one window's last carrier and the next wind
 demapper takes ``dmp_*`` whenever ``dmp_valid`` is 1. ``tuner_pwr_req`` is a level from the sleep
 domain for the chip's power control, bounded only by a maximum delay.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the block carries 126 groups of spare cells (1,197 cells) in its base layers, fixed
+on a grid so that every placed cell lies within 110 um of a group (*Physical design*, Spare cells).
+Each group holds a reset flop, a 2:1 mux, NAND, NOR, an AOI or OAI gate, XOR and an inverter, and
+either a buf_8 or a set flop and an sdlclkp_4 clock gate. Every spare input, the flops' clock pins
+included, is tied through metal to its group's conb_1, and every output is open, so the spares load
+no clock and hold their reset values. They are part of the hand-off netlist and GDS and draw only
+leakage.
+
+A change of function after tape-out is made in the metal and via layers alone, by the project's
+metal-only ECO stage (``make metal-eco``). Such a change may touch the layers that the router draws,
+mcon, met1, via, met2, via2, met3, via3 and met4, and nothing else. The layers below mcon, li1
+included, hold the cells and macros, and met5 and via4 hold the block's supply straps and their
+connections, and a metal-only change leaves them as released. The stage maps the new logic onto
+spare cells without adding, removing, resizing or moving an instance, takes each used spare input
+off its tie in metal, and reroutes only the nets it touches. It then checks that the GDS's base
+layers XOR to nothing against the release's, that the LEF's pins and outline are unchanged, that the
+ECO netlist is equivalent to the changed RTL, and that the sign-off's layout and timing checks
+pass on the ECO layout. The pins and the outline of the block are therefore those of release 1.2
+after any such change.
+
 Test
 ----
 
