@@ -13,6 +13,7 @@ CORNERS := flow/settings.tcl flow/corners.tcl constraints/func.sdc constraints/l
 include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/eco.mk
 include scripts/restart.mk
 include scripts/calibration.mk
 include scripts/handoff.mk

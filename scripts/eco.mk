@@ -1,0 +1,68 @@
+# Metal-only ECO of a released layout. ECO_BASE is the release's build
+# folder (final/, views/), ECO_RTL a design file whose sources, relative to
+# its own folder, hold the changed RTL, and ECO_OUT the ECO's own folder,
+# laid out as a build folder so that the sign-off reads it with -D flow=.
+# The include needs judge and expect_failure from scripts/checks.mk.
+ECO_BASE ?= $(BUILD)
+ECO_RTL ?= design.json
+ECO_OUT ?= build/metal_eco
+ECO_FILES = $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
+  print(" ".join(os.path.join(os.path.dirname(path), name) for name in json.load(open(path))["files"]))' $(ECO_RTL))
+ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_SIGNOFF_GROUPS ?= layout,timing
+
+.PHONY: metal-eco metal-eco-checks eco-layers eco-layers-fault eco-frame eco-frame-fault eco-signoff
+
+# The change is synthesized as the release was, found against the base
+# layout's own netlist and mapped onto its free spare cells. The routed
+# database then gets only new connections, and the touched nets new wires.
+metal-eco: $(VIEWS)
+	rm -rf $(ECO_OUT)
+	mkdir -p $(ECO_OUT)/synth $(ECO_OUT)/base $(ECO_OUT)/patch $(ECO_OUT)/final $(ECO_OUT)/views
+	cp $(VIEWS) $(ECO_OUT)/views/
+	SRAM_LIB=$(BUILD)/views/$(SRAM).lib SRAM_LEF=$(BUILD)/views/$(SRAM).lef \
+	  $(call synthesize,$(ECO_OUT)/synth,constraints/func.sdc,$(ECO_FILES))
+	CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(ECO_BASE)/final/$(DESIGN).def CHECK_NETLIST=$(ECO_OUT)/base/$(DESIGN).v \
+	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/base/netlist.log)
+	python3 scripts/eco_patch.py $(ECO_OUT)/base/$(DESIGN).v $(ECO_BASE)/final/$(DESIGN).def \
+	  $(ECO_OUT)/synth/$(DESIGN).v $(ECO_OUT)/patch $(ECO_LIBERTY) $(BUILD)/views/$(SRAM).lib \
+	  | tee $(ECO_OUT)/patch/patch.log
+	ECO_OUT=$(ECO_OUT) ECO_BASE_DB=$(ECO_BASE)/final/$(DESIGN).odb ECO_PLAN=$(ECO_OUT)/patch/plan.txt \
+	  $(call lay_out,flow/metal_eco.tcl,$(ECO_OUT)/final/eco.log)
+	CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(ECO_OUT)/final/$(DESIGN).def CHECK_NETLIST=$(ECO_OUT)/final/$(DESIGN).v \
+	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/final/netlist.log)
+	python3 flow/stream.py $(ECO_OUT)/final/$(DESIGN).def $(BUILD)/views/$(SRAM).lef $(ECO_OUT)/final/$(DESIGN).gds \
+	  > $(ECO_OUT)/final/stream.log 2>&1
+	cat $(ECO_OUT)/reports/summary.txt
+
+metal-eco-checks: eco-layers eco-frame equiv-eco eco-signoff
+
+# Every layer below mcon is equal in the base and the ECO's GDS.
+eco-layers:
+	@mkdir -p $(ECO_OUT)/checks
+	@status=0; $(PYTHON_EXE) scripts/check_base_layers.py $(ECO_BASE)/final/$(DESIGN).gds $(ECO_OUT)/final/$(DESIGN).gds \
+	  $(ECO_OUT)/checks/base_layers.txt > $(ECO_OUT)/checks/base_layers.log 2>&1 || status=$$?; \
+	  $(call judge,$(ECO_OUT)/checks/base_layers.log,eco-layers)
+
+eco-layers-fault:
+	@mkdir -p $(ECO_OUT)/checks
+	@status=0; $(PYTHON_EXE) scripts/check_base_layers.py $(ECO_BASE)/final/$(DESIGN).gds $(ECO_OUT)/final/$(DESIGN).gds \
+	  $(ECO_OUT)/checks/base_layers_fault.txt --move-one > $(ECO_OUT)/checks/base_layers_fault.log 2>&1 || status=$$?; \
+	  $(call expect_failure,$(ECO_OUT)/checks/base_layers_fault.log,^FAIL  diff.drawing 65/20: XOR holds,eco-layers with one cell moved)
+
+# Outline, pins and every instance as in the base DEF.
+eco-frame:
+	@mkdir -p $(ECO_OUT)/checks
+	@status=0; python3 scripts/check_eco_frame.py $(ECO_BASE)/final/$(DESIGN).def $(ECO_OUT)/final/$(DESIGN).def \
+	  $(ECO_OUT)/checks/frame.txt > $(ECO_OUT)/checks/frame.log 2>&1 || status=$$?; \
+	  $(call judge,$(ECO_OUT)/checks/frame.log,eco-frame)
+
+eco-frame-fault:
+	@mkdir -p $(ECO_OUT)/checks
+	@status=0; python3 scripts/check_eco_frame.py $(ECO_BASE)/final/$(DESIGN).def $(ECO_OUT)/final/$(DESIGN).def \
+	  $(ECO_OUT)/checks/frame_fault.txt --move-pin > $(ECO_OUT)/checks/frame_fault.log 2>&1 || status=$$?; \
+	  $(call expect_failure,$(ECO_OUT)/checks/frame_fault.log,^FAIL  pins: [0-9]+ in the base, 1 changed,eco-frame with one pin moved)
+
+# the sign-off's layout and timing groups on the ECO's folder
+eco-signoff:
+	signoff run signoff/$(DESIGN).toml -D flow=$(ECO_OUT) --only $(ECO_SIGNOFF_GROUPS) -j 4 --out $(ECO_OUT)/signoff
