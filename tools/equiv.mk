@@ -64,3 +64,22 @@ equiv-handoff: $(VIEWS)
 	@cd "$$(readlink -f $(EQUIV)/handoff)" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep Verdict eqcheck.out || tail -n 20 eqcheck.out; \
 	  case $$status in 0) echo "equivalent";; 1) echo "not equivalent"; exit 1;; *) echo "no answer"; exit 1;; esac
+
+# The metal-only ECO's netlist against its changed rtl, as equiv-handoff
+# does, with the clock tree's gate copies folded first. The spare cells that
+# drive nothing are left out of the copy, since eqcheck takes unread
+# registers only with resets that this job does not set.
+.PHONY: equiv-eco
+equiv-eco: RTL = $(ECO_FILES)
+equiv-eco: $(VIEWS)
+	@test -f $(ECO_OUT)/final/$(DESIGN).v || { echo "no ECO netlist $(ECO_OUT)/final/$(DESIGN).v"; echo "no answer"; exit 1; }
+	$(call equiv_prepare,$(ECO_OUT)/equiv,tools/equiv/eco.yaml)
+	$(call equiv_reference,$(ECO_OUT)/equiv,--remove-port scan_out)
+	python3 tools/equiv/drop_scan_outputs.py $(ECO_OUT)/final/$(DESIGN).v $(ECO_OUT)/equiv/in/without_scan.v
+	python3 tools/equiv/drop_idle_spares.py $(ECO_OUT)/equiv/in/without_scan.v $(ECO_OUT)/equiv/in/in_use.v
+	python3 tools/equiv/merge_gate_copies.py $(ECO_OUT)/equiv/in/in_use.v $(ECO_OUT)/equiv/in/netlist.v
+	rm $(ECO_OUT)/equiv/in/without_scan.v $(ECO_OUT)/equiv/in/in_use.v
+	$(call equiv_break,$(ECO_OUT)/equiv)
+	@cd "$$(readlink -f $(ECO_OUT)/equiv)" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep Verdict eqcheck.out || tail -n 20 eqcheck.out; \
+	  case $$status in 0) echo "equivalent";; 1) echo "not equivalent"; exit 1;; *) echo "no answer"; exit 1;; esac
