@@ -10,14 +10,6 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports $out/final
 
-# timing of the base, on the same extraction as after the change
-extract_corners $out/parasitics_base
-set before {}
-foreach corner [list $slow_corner $fast_corner] {
-  lappend before [format "%s before: setup %.3f ns, hold %.3f ns" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-
 # The global routes of the base are held, so that only the nets that the
 # plan touches get new guides.
 foreach {layer share} $route_adjustments {
@@ -43,6 +35,15 @@ while {[gets $file line] >= 0} {
       if {$iterm eq "NULL"} { error "no pin $pin on $name" }
       set net [$block findNet $net_name]
       if {$net eq "NULL"} { error "no net $net_name" }
+      # The spares and the clock tree are dont_touch, against the resizer;
+      # the hold is lifted for the new connection alone.
+      set held [list]
+      foreach object [list $inst $net [$iterm getNet]] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+          $object setDoNotTouch 0
+          lappend held $object
+        }
+      }
       set old [$iterm getNet]
       if {$old ne "NULL"} {
         dict set touched [$old getName] $old
@@ -50,6 +51,7 @@ while {[gets $file line] >= 0} {
       }
       $iterm connect $net
       dict set touched $net_name $net
+      foreach object $held { $object setDoNotTouch 1 }
     }
     default {
       error "plan line not understood: $line"
@@ -67,47 +69,18 @@ dict for {name net} $touched {
 }
 close $out_list
 global_route -end_incremental
-detailed_route -output_drc $reports/drc.rpt -verbose 1
+set route_options {}
+if {[info exists ::env(ECO_ROUTE_OPTIONS)]} { set route_options $::env(ECO_ROUTE_OPTIONS) }
+detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$route_options
 set antennas [check_antennas]
 
 write_db $out/final/$design.odb
 write_def $out/final/$design.def
 
-# extracted timing of the changed paths at both corners
-extract_corners $out/parasitics
 set summary [open $reports/summary.txt w]
 puts $summary "touched nets: [dict size $touched]"
 puts $summary "antenna check: $antennas nets over the ratio"
 set file [open $reports/drc.rpt]
 puts $summary "router's rule check: [regexp -all -line {violation type} [read $file]] markers"
 close $file
-puts $summary [join $before "\n"]
-foreach corner [list $slow_corner $fast_corner] {
-  puts $summary [format "%s after: setup %.3f ns, hold %.3f ns" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-  report_checks -path_delay max -corner $corner -fields {slew capacitance} > $reports/worst_setup_$corner.txt
-  report_checks -path_delay min -corner $corner -fields {slew capacitance} > $reports/worst_hold_$corner.txt
-}
 close $summary
-
-# paths through the data pins that the plan joined, clocks and ties aside
-set pins {}
-dict for {name net} $touched {
-  if {[$net getSigType] eq "CLOCK"} continue
-  set tied 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { set tied 1 }
-  }
-  if {$tied} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend pins [get_pins [$iterm getName]] }
-  }
-}
-foreach check {max min} name {setup hold} {
-  foreach corner [list $slow_corner $fast_corner] {
-    report_checks -through $pins -path_delay $check -corner $corner -group_path_count 40 \
-      -endpoint_path_count 1 -format end > $reports/${name}_ends_$corner.txt
-    report_checks -through $pins -path_delay $check -corner $corner -group_path_count 3 \
-      -endpoint_path_count 1 -fields {slew capacitance} > $reports/${name}_paths_$corner.txt
-  }
-}

@@ -28,7 +28,12 @@ metal-eco: $(VIEWS)
 	  $(ECO_OUT)/synth/$(DESIGN).v $(ECO_OUT)/patch $(ECO_LIBERTY) $(BUILD)/views/$(SRAM).lib \
 	  | tee $(ECO_OUT)/patch/patch.log
 	ECO_OUT=$(ECO_OUT) ECO_BASE_DB=$(ECO_BASE)/final/$(DESIGN).odb ECO_PLAN=$(ECO_OUT)/patch/plan.txt \
-	  $(call lay_out,flow/metal_eco.tcl,$(ECO_OUT)/final/eco.log)
+	  ECO_ROUTE_OPTIONS="$(eco_route_options)" $(call lay_out,flow/metal_eco.tcl,$(ECO_OUT)/final/eco.log)
+	ECO_TIMING_DB=$(ECO_BASE)/final/$(DESIGN).odb ECO_TIMING_REPORTS=$(ECO_OUT)/reports ECO_TIMING_TAG=base \
+	  $(call lay_out,flow/metal_eco_timing.tcl,$(ECO_OUT)/reports/timing_base.log)
+	ECO_TIMING_DB=$(ECO_OUT)/final/$(DESIGN).odb ECO_TIMING_REPORTS=$(ECO_OUT)/reports ECO_TIMING_TAG=eco \
+	  ECO_TIMING_NETS=$(ECO_OUT)/reports/touched_nets.txt \
+	  $(call lay_out,flow/metal_eco_timing.tcl,$(ECO_OUT)/reports/timing_eco.log)
 	CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(ECO_OUT)/final/$(DESIGN).def CHECK_NETLIST=$(ECO_OUT)/final/$(DESIGN).v \
 	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/final/netlist.log)
 	python3 flow/stream.py $(ECO_OUT)/final/$(DESIGN).def $(BUILD)/views/$(SRAM).lef $(ECO_OUT)/final/$(DESIGN).gds \
@@ -61,7 +66,7 @@ eco-frame-fault:
 	@mkdir -p $(ECO_OUT)/checks
 	@status=0; python3 scripts/check_eco_frame.py $(ECO_BASE)/final/$(DESIGN).def $(ECO_OUT)/final/$(DESIGN).def \
 	  $(ECO_OUT)/checks/frame_fault.txt --move-pin > $(ECO_OUT)/checks/frame_fault.log 2>&1 || status=$$?; \
-	  $(call expect_failure,$(ECO_OUT)/checks/frame_fault.log,^FAIL  pins: [0-9]+ in the base, 1 changed,eco-frame with one pin moved)
+	  $(call expect_failure,$(ECO_OUT)/checks/frame_fault.log,^FAIL  pins: [0-9]+ in the base. 1 changed,eco-frame with one pin moved)
 
 # the sign-off's layout and timing groups on the ECO's folder
 eco-signoff:
