@@ -15,3 +15,8 @@ lay_out = TREE_OPTIONS="$(tree_options)" laypnr -threads 4 -no_splash -log $(2) 
 
 # layout picture, by the open OpenROAD
 draw = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit $(1) > $(2) 2>&1
+
+# Detailed routing of a metal-only ECO cures antennas with metal alone. By
+# default the router also inserts diodes, a new instance (run E1: "Inserted
+# 1 diodes" on 45 touched nets).
+eco_route_options = -bridge_antennas
