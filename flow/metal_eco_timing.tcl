@@ -50,3 +50,27 @@ if {[info exists ::env(ECO_TIMING_NETS)]} {
     }
   }
 }
+
+# slack at each end point of the change, both corners
+if {[info exists ::env(ECO_TIMING_ENDS)]} {
+  set file [open $::env(ECO_TIMING_ENDS)]
+  set ends [split [string trim [read $file]] "\n"]
+  close $file
+  set table [open $reports/endpoints.txt w]
+  puts $table [format "%-44s %10s %10s %10s %10s" "end point" "setup ss" "setup ff" "hold ss" "hold ff"]
+  foreach name $ends {
+    set row [list $name]
+    foreach check {max min} {
+      foreach corner [list $slow_corner $fast_corner] {
+        set paths [find_timing_paths -to [get_pins $name] -path_delay $check -corner $corner]
+        if {[llength $paths] == 0} {
+          lappend row "none"
+        } else {
+          lappend row [format "%.3f" [get_property [lindex $paths 0] slack]]
+        }
+      }
+    }
+    puts $table [format "%-44s %10s %10s %10s %10s" {*}$row]
+  }
+  close $table
+}

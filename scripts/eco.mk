@@ -32,7 +32,7 @@ metal-eco: $(VIEWS)
 	ECO_TIMING_DB=$(ECO_BASE)/final/$(DESIGN).odb ECO_TIMING_REPORTS=$(ECO_OUT)/reports ECO_TIMING_TAG=base \
 	  $(call lay_out,flow/metal_eco_timing.tcl,$(ECO_OUT)/reports/timing_base.log)
 	ECO_TIMING_DB=$(ECO_OUT)/final/$(DESIGN).odb ECO_TIMING_REPORTS=$(ECO_OUT)/reports ECO_TIMING_TAG=eco \
-	  ECO_TIMING_NETS=$(ECO_OUT)/reports/touched_nets.txt \
+	  ECO_TIMING_NETS=$(ECO_OUT)/reports/touched_nets.txt ECO_TIMING_ENDS=$(ECO_OUT)/patch/endpoints.txt \
 	  $(call lay_out,flow/metal_eco_timing.tcl,$(ECO_OUT)/reports/timing_eco.log)
 	CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(ECO_OUT)/final/$(DESIGN).def CHECK_NETLIST=$(ECO_OUT)/final/$(DESIGN).v \
 	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/final/netlist.log)

@@ -676,6 +676,9 @@ def main(base_path, def_path, new_path, out, *liberty):
         if kind == "new register":
             record["endpoints"].append({"instance": flops[register_name(instance)], "pin": pin, "kind": kind})
 
+    with open(f"{out}/endpoints.txt", "w") as file:
+        for entry in record["endpoints"]:
+            file.write(f"{entry['instance']}/{entry['pin']}\n")
     with open(f"{out}/plan.txt", "w") as file:
         for net in new_nets:
             file.write(f"net {net}\n")
