@@ -23,6 +23,9 @@ with_output_to_variable text { report_check_types -max_slew -max_capacitance -ma
 set file [open $reports/electrical_$tag.txt w]
 puts $file $text
 close $file
+set summary [open $reports/summary.txt a]
+puts $summary "$tag: [regexp -all {VIOLATED} $text] slew, capacitance or fanout misses"
+close $summary
 
 # paths through the data pins of the touched nets, clocks and ties aside
 if {[info exists ::env(ECO_TIMING_NETS)]} {

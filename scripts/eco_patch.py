@@ -32,6 +32,12 @@ SPARE_GATES = {
     "$_OAI3_": ("sky130_fd_sc_hd__o21ai_1", {"A": "A1", "B": "A2", "C": "B1", "Y": "Y"}),
 }
 GATE_TYPES = "NAND,NOR,XOR,MUX,AOI3,OAI3"
+# A spare's weak output reaches about this far (um, half perimeter) at
+# ss_100C_1v60 within the 0.5 ns slew limit; in run E1 a nand2_1 broke it
+# at 268 um and an a21oi_1 at 254 um. Placement pays ten times for every
+# micron beyond the reach, and a net still longer gets a buf_8.
+BUFFER_REACH = 120.0
+BUFFER_CELL = "sky130_fd_sc_hd__buf_8"
 BUFFER_CELLS = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|clkdlybuf\w*)_\d+$")
 INVERTER_CELLS = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 
@@ -675,6 +681,119 @@ def main(base_path, def_path, new_path, out, *liberty):
             record["endpoints"].append({"instance": base_instance, "pin": pin, "kind": kind, "net": net})
         if kind == "new register":
             record["endpoints"].append({"instance": flops[register_name(instance)], "pin": pin, "kind": kind})
+
+    # Each spare in use then moves to a free spare of its kind where that
+    # shortens its nets, until no move gains: the first choice goes by end
+    # point, and one gate of each kind per group spreads a cone.
+    base_pins = {}
+
+    def spot(instance):
+        if instance in spares:
+            return (spares[instance][1], spares[instance][2])
+        return place_of(instance)
+
+    def net_cost(net):
+        members = [spot(step[1]) for step in plan if step[3] == net]
+        if net.startswith("eco_net_"):
+            span = (max(p[0] for p in members) - min(p[0] for p in members)
+                    + max(p[1] for p in members) - min(p[1] for p in members))
+            return span + 10 * max(0.0, span - BUFFER_REACH)
+        if net not in base_pins:
+            base_pins[net] = net_places(base, net)
+        return sum(min([distance(pin, member) for pin in base_pins[net]] or [0.0]) for member in members)
+
+    for round_number in range(6):
+        moved = 0
+        for name in sorted(used):
+            nets = sorted({step[3] for step in plan if step[1] == name and step[2] != "CLK"})
+            if not nets:
+                continue
+            before = sum(net_cost(net) for net in nets)
+            here = spot(name)
+            best = None
+            for other, (master, x, y) in spares.items():
+                if other in used or master != spares[name][0] or distance((x, y), here) > 400:
+                    continue
+                plan[:] = [(step[0], other if step[1] == name else step[1], step[2], step[3]) for step in plan]
+                after = sum(net_cost(net) for net in nets)
+                plan[:] = [(step[0], name if step[1] == other else step[1], step[2], step[3]) for step in plan]
+                if after < before - 1.0 and (best is None or after < best[0]):
+                    best = (after, other)
+            if best:
+                other = best[1]
+                plan[:] = [(step[0], other if step[1] == name else step[1], step[2], step[3]) for step in plan]
+                used[other] = used.pop(name)
+                for entry in record["spares"] + record["endpoints"]:
+                    if entry.get("spare") == name:
+                        entry["spare"] = other
+                    if entry.get("instance") == name:
+                        entry["instance"] = other
+                for flop_name, flop in list(flops.items()):
+                    if flop == name:
+                        flops[flop_name] = other
+                moved += 1
+        if not moved:
+            break
+
+    # A net that the change stretches beyond the reach of a spare's weak
+    # output, or a base net that gets a far new load, is driven through the
+    # nearest free buf_8, so that slew and load stay within their limits.
+    outputs = {step[3]: step for step in plan if step[2] in ("Y", "X", "Q")}
+    index = eco_index
+    stretched = []
+    for net in sorted({step[3] for step in plan}):
+        loads = [step for step in plan if step[3] == net and step[2] not in ("Y", "X", "Q", "CLK")]
+        if not loads or any(step[2] == "CLK" for step in plan if step[3] == net):
+            continue
+        load_places = [spot(step[1]) for step in loads]
+        if net in outputs:
+            near = spot(outputs[net][1])
+            points = [near] + load_places
+            span = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+        else:
+            pins = net_places(base, net)
+            if not pins:
+                continue
+            span = max(min(distance(pin, load) for pin in pins) for load in load_places)
+            middle = centre(load_places)
+            near = min(pins, key=lambda pin: distance(pin, middle))
+        if span > BUFFER_REACH:
+            stretched.append((span, net, loads, load_places, near))
+    # the longest first; the buffer stands where the weak wire to it and its
+    # own wire to the loads are shortest together
+    for span, net, loads, load_places, near in sorted(stretched, reverse=True):
+        best = None
+        for name, (master, x, y) in spares.items():
+            if master != BUFFER_CELL or name in used:
+                continue
+            weak = distance((x, y), near)
+            if weak > BUFFER_REACH:
+                continue
+            points = [(x, y)] + load_places
+            strong = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+            if best is None or weak + strong < best[0]:
+                best = (weak + strong, name)
+        if best is None:
+            print(f"{net}: spans {span:.0f} um, over {BUFFER_REACH:.0f}, and no free buf_8 within {BUFFER_REACH:.0f} um of its driver")
+            continue
+        chain = [(best[1], "A", "X", BUFFER_CELL)]
+        source = net
+        for buffer, pin_in, pin_out, cell in chain:
+            used[buffer] = f"buffer of {net}"
+            driven = f"eco_net_{index}"
+            index += 1
+            new_nets.append(driven)
+            plan.append(("connect", buffer, pin_in, source))
+            plan.append(("connect", buffer, pin_out, driven))
+            record["spares"].append({"spare": buffer, "as": f"buffer of {net}", "cell": cell})
+            source = driven
+        for at, step in enumerate(plan):
+            if step in loads:
+                plan[at] = (step[0], step[1], step[2], source)
+        for entry in record["endpoints"]:
+            if entry.get("net") == net:
+                entry["net"] = source
+        print(f"{net}: spans {span:.0f} um, driven through {' and '.join(link[0] for link in chain)}")
 
     with open(f"{out}/endpoints.txt", "w") as file:
         for entry in record["endpoints"]:
