@@ -548,17 +548,14 @@ def main(base_path, def_path, new_path, out, *liberty):
         if place_of(name):
             leaves_by_root.setdefault(root, []).append((pins["CLK"], place_of(name)))
 
+    clock_leaves = {}
     for name, spare in flops.items():
         instance = [i for (k, i, p, b), n in targets if k == "new register" and register_name(i) == name][0]
         root = clock_root(new, new.instances[instance][1]["CLK"])
         leaves = leaves_by_root.get(root)
         if not leaves:
             raise SystemExit(f"register {name}: no clock leaf of {root} in the base")
-        spot = spares[spare][1:]
-        net, sink = min(leaves, key=lambda entry: distance(entry[1], spot))
-        plan.append(("connect", spare, "CLK", net))
-        record["nets"].append({"net": net, "why": f"clock of {name}, from {root[0]}"})
-        record["taps"][f"{spare}/CLK"] = {"net": net, "distance_um": round(distance(sink, spot), 1)}
+        clock_leaves[name] = leaves
 
     inputs, outputs = write_patch(change, [(t, net) for t, net in targets], f"{out}/patch.v")
     mapped = map_patch(out)
@@ -683,8 +680,9 @@ def main(base_path, def_path, new_path, out, *liberty):
             record["endpoints"].append({"instance": flops[register_name(instance)], "pin": pin, "kind": kind})
 
     # Each spare in use then moves to a free spare of its kind where that
-    # shortens its nets, until no move gains: the first choice goes by end
-    # point, and one gate of each kind per group spreads a cone.
+    # shortens its nets (and a flop's way to its clock leaf), until no move
+    # gains: the first choice goes by end point, and one gate of each kind
+    # per group spreads a cone.
     base_pins = {}
 
     def spot(instance):
@@ -708,14 +706,21 @@ def main(base_path, def_path, new_path, out, *liberty):
             nets = sorted({step[3] for step in plan if step[1] == name and step[2] != "CLK"})
             if not nets:
                 continue
-            before = sum(net_cost(net) for net in nets)
+            register = [flop_name for flop_name, flop in flops.items() if flop == name]
+
+            def clock_cost(instance):
+                if not register:
+                    return 0.0
+                return min(distance(sink, spot(instance)) for net, sink in clock_leaves[register[0]])
+
+            before = sum(net_cost(net) for net in nets) + clock_cost(name)
             here = spot(name)
             best = None
             for other, (master, x, y) in spares.items():
                 if other in used or master != spares[name][0] or distance((x, y), here) > 400:
                     continue
                 plan[:] = [(step[0], other if step[1] == name else step[1], step[2], step[3]) for step in plan]
-                after = sum(net_cost(net) for net in nets)
+                after = sum(net_cost(net) for net in nets) + clock_cost(other)
                 plan[:] = [(step[0], name if step[1] == other else step[1], step[2], step[3]) for step in plan]
                 if after < before - 1.0 and (best is None or after < best[0]):
                     best = (after, other)
@@ -734,6 +739,12 @@ def main(base_path, def_path, new_path, out, *liberty):
                 moved += 1
         if not moved:
             break
+
+    # each new register's clock: the nearest leaf of its own root and sense
+    for name, spare in flops.items():
+        net, sink = min(clock_leaves[name], key=lambda entry: distance(entry[1], spot(spare)))
+        plan.append(("connect", spare, "CLK", net))
+        record["taps"][f"{spare}/CLK"] = {"net": net, "distance_um": round(distance(sink, spot(spare)), 1)}
 
     # A net that the change stretches beyond the reach of a spare's weak
     # output, or a base net that gets a far new load, is driven through the
