@@ -246,3 +246,8 @@ Sign-off runs
      - S12's hand-off netlist, commit 9760cd4 (``make equiv-handoff``)
      - equivalent with ``scan_en`` and ``test_mode`` at 0, 55 gate copies folded, about 2,300 s of 3,600
      - none
+   * - E1
+     - trial change of branch ``h15-trial`` on the preliminary release 1.3 layout (commit 02aa232),
+       ``make metal-eco`` at 7846e2c (record E1)
+     - layers below mcon 33 of 33 equal, pins, outline and instances as in the base, equivalent to the changed RTL; ``--only layout,timing`` SIGNOFF FAIL, 13 checks passed
+     - electrical: 10 slew pins of four spare-driven nets at ss (worst 1.234 ns); constrained: 185 tied spare flops without a clock
