@@ -282,10 +282,10 @@ domain for the chip's power control, bounded only by a maximum delay.
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.3 the block carries 126 groups of spare cells (1,197 cells) in its base layers, fixed
+From release 1.3 the block carries 126 groups of spare cells (1,260 cells) in its base layers, fixed
 on a grid so that every placed cell lies within 110 um of a group (*Physical design*, Spare cells).
-Each group holds a reset flop, a 2:1 mux, NAND, NOR, an AOI or OAI gate, XOR and an inverter, and
-either a buf_8 or a set flop and an sdlclkp_4 clock gate. Every spare input, the flops' clock pins
+Each group holds a reset flop, a 2:1 mux, NAND, NOR, an AOI or OAI gate, XOR, an inverter and a
+buf_8, and every other group also a set flop and an sdlclkp_4 clock gate. Every spare input, the flops' clock pins
 included, is tied through metal to its group's conb_1, and every output is open, so the spares load
 no clock and hold their reset values. They are part of the hand-off netlist and GDS and draw only
 leakage.

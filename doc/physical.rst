@@ -150,17 +150,20 @@ Spare cells
 -----------
 
 A change of function after tape-out should need new metal and via masks only. The floorplan
-therefore places 126 groups of spare cells (1,197 cells, 2.5% of the design's cells) and fixes
+therefore places 126 groups of spare cells (1,260 cells, 2.6% of the design's cells) and fixes
 them before the design's cells are placed. The contents follow what a late fix in this design
 needs: a register with its reset, as the units use them, the select of a 2:1 mux and the simple
 gates that most fixes are made of, an inverter, and for a new register group a clock gate of the
-units' kind. The buffer serves a net that a fix makes long.
+units' kind. Every group has a buf_8, because a spare's x1 output reaches only about 120 um at ss
+within the 0.5 ns slew limit, less than the distance between groups (record E1). The count lies
+above the 1 to 2% aimed at: the 110 um reach sets the number of groups and the list of kinds the
+size of each.
 
 =================== =========================================================================
 Group               Cells
 =================== =========================================================================
 even (63)           dfrtp_1, mux2_1, nand2_1, nor2_1, a21oi_1, xor2_1, inv_2, buf_8, conb_1
-odd (63)            dfrtp_1, dfstp_1, mux2_1, nand2_1, nor2_1, o21ai_1, xor2_1, inv_2,
+odd (63)            dfrtp_1, dfstp_1, mux2_1, nand2_1, nor2_1, o21ai_1, xor2_1, inv_2, buf_8,
                     sdlclkp_4, conb_1
 =================== =========================================================================
 
@@ -172,7 +175,8 @@ where the floorplan put them.
 
 The groups stand on a fixed grid (``flow/spares.tcl``, settings in ``flow/settings.tcl``). The band
 holds three rows of 30 groups across the whole core width, the middle row 45 um above or below the
-band's centre line in alternate columns, clear of the core clock's root, trunk and taps. Each
+band's centre line in alternate inner columns, clear of the core clock's root, trunk and taps, and
+the two kinds alternate along and across the band. Each
 channel beside or between the macro columns holds a column of three groups in each macro row, and
 east of the last column a second one reaches the demapper's port buffers. ``make check-spares``
 holds the layout to this plan: the count and kinds of every group, each cell at its floorplan place,

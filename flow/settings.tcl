@@ -67,7 +67,7 @@ set spare_cells_even {
 set spare_cells_odd {
   sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__nand2_1
   sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__inv_2
-  sky130_fd_sc_hd__sdlclkp_4
+  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__sdlclkp_4
 }
 
 # power grid; met5 straps are the block's supply pins and lie on the chip

@@ -10,16 +10,18 @@ set site [expr {round($site_width * $dbu)}]
 
 # grid points: three rows along the band over the whole core width, and
 # columns of three in every channel beside and between the macro columns.
-# The middle row steps off the band's centre line, where the core clock's
-# root, trunk and taps stand: groups on that line pushed the root's cells
-# aside and the trunk's far branch routed 230 um longer than in release 1.2.
-# The end columns stay on the line: stepped, they left the port buffers at
-# the east edge 117 um from a group.
+# The middle row runs back west, so that the two kinds of group alternate
+# in both directions. Its groups step off the band's centre line, where
+# the core clock's root, trunk and taps stand: groups on that line pushed
+# the root's cells aside and the trunk's far branch routed 230 um longer
+# than in release 1.2. The end columns stay on the line: stepped, they
+# left the port buffers at the east edge 117 um from a group.
 set spare_points {}
 set band_step [expr {($band_uy - $band_ly) / 3.0}]
 set column_step [expr {($core_ux - $core_lx) / double($spare_band_columns)}]
 for {set row 0} {$row < 3} {incr row} {
-  for {set column 0} {$column < $spare_band_columns} {incr column} {
+  for {set step 0} {$step < $spare_band_columns} {incr step} {
+    set column [expr {$row % 2 ? $spare_band_columns - 1 - $step : $step}]
     set inner [expr {$column > 0 && $column < $spare_band_columns - 1}]
     set shift [expr {$row == 1 && $inner ? ($column % 2 ? $spare_middle_offset : -$spare_middle_offset) : 0.0}]
     lappend spare_points [expr {$core_lx + ($column + 0.5) * $column_step}] [expr {$band_ly + ($row + 0.5) * $band_step + $shift}]
