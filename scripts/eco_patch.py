@@ -772,20 +772,29 @@ def main(base_path, def_path, new_path, out, *liberty):
             stretched.append((span, net, loads, load_places, near))
     # the longest first; the buffer stands where the weak wire to it and its
     # own wire to the loads are shortest together
+    # Where the buffers within the reach are taken, a base net takes the
+    # nearest free one within twice the reach: its driver already drives the
+    # base's own wire, and in run E1 on the release 1.3 layout two tapped base
+    # nets left unbuffered reached 0.66 and 0.70 ns. A spare's weak output
+    # does not: sent so far, one reached 1.18 ns.
     for span, net, loads, load_places, near in sorted(stretched, reverse=True):
         best = None
-        for name, (master, x, y) in spares.items():
-            if master != BUFFER_CELL or name in used:
-                continue
-            weak = distance((x, y), near)
-            if weak > BUFFER_REACH:
-                continue
-            points = [(x, y)] + load_places
-            strong = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
-            if best is None or weak + strong < best[0]:
-                best = (weak + strong, name)
+        for limit in (BUFFER_REACH,) if net in outputs else (BUFFER_REACH, 2 * BUFFER_REACH):
+            for name, (master, x, y) in spares.items():
+                if master != BUFFER_CELL or name in used:
+                    continue
+                weak = distance((x, y), near)
+                if weak > limit:
+                    continue
+                points = [(x, y)] + load_places
+                strong = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+                cost = weak + strong if limit == BUFFER_REACH else weak
+                if best is None or cost < best[0]:
+                    best = (cost, name)
+            if best is not None:
+                break
         if best is None:
-            print(f"{net}: spans {span:.0f} um, over {BUFFER_REACH:.0f}, and no free buf_8 within {BUFFER_REACH:.0f} um of its driver")
+            print(f"{net}: spans {span:.0f} um, over {BUFFER_REACH:.0f}, and no free buf_8 within {2 * BUFFER_REACH:.0f} um of its driver")
             continue
         chain = [(best[1], "A", "X", BUFFER_CELL)]
         source = net
