@@ -12,13 +12,19 @@ file mkdir $reports
 extract_corners $build/eco/parasitics
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+# Slew and capacitance are judged against limits with the repair's margin
+# taken off, because the sign-off's extraction can read a single net above
+# this one: it read 0.509 ns on u_time_filter._12988_, which read under the
+# 0.5 ns limit here (run S14 on commit 9b860d2).
+set_max_transition [expr {$max_transition * (1 - $eco_limit_margin / 100.0)}] [current_design]
 with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+set_max_transition $max_transition [current_design]
 set limits [regexp -all {VIOLATED} $text]
 set file [open $reports/electrical_before.txt w]
 puts $file $text
 close $file
 set out [open $reports/summary.txt w]
-puts $out [format "before: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup $hold $limits]
+puts $out [format "before: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses within the margin" $setup $hold $limits]
 
 # clock nets over the slew bound, with the worst pin of each
 proc slow_clock_nets {} {
@@ -235,7 +241,7 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] >
   puts $out [format "free-running flops: %d delay buffers added, arrival %.3f ns, gated mean %.3f ns" \
     $added $free_arrival $gated_mean]
 
-  repair_design
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -283,9 +289,11 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] >
   puts $out "changed: [dict size $touched] nets routed anew"
 
   extract_corners $build/eco/parasitics
+  set_max_transition [expr {$max_transition * (1 - $eco_limit_margin / 100.0)}] [current_design]
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set_max_transition $max_transition [current_design]
   set limits [regexp -all {VIOLATED} $text]
-  puts $out [format "after: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
+  puts $out [format "after: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses within the margin" \
     [worst_slack -max] [worst_slack -min] $limits]
   lassign [free_clock_figures] chain_end free_pins free_arrival gated_mean free_step
   puts $out [format "free-running flops routed: arrival %.3f ns, gated mean %.3f ns" $free_arrival $gated_mean]

@@ -138,3 +138,7 @@ set eco_hold_margin 0.05
 # keeps 50 ps under the 0.5 ns limit and leaves the leaves alone.
 set eco_clock_slew 0.45
 set eco_repeater_cell sky130_fd_sc_hd__clkbuf_16
+# the constraints' slew limit, and the share of it in percent that the ECO's
+# repair keeps free
+set max_transition 0.5
+set eco_limit_margin 10

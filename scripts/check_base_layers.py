@@ -12,10 +12,11 @@ import sys
 
 import klayout.db as db
 
-# The router places vias from mcon up, so mcon and the layers above it are
-# the ones that a metal-only change may touch. Every layer below mcon,
-# li1 included, is drawn only inside the cells and the macros.
-ROUTING = {67: {44, 48}, 68: None, 69: None, 70: None, 71: None, 72: None}
+# The router places vias from mcon up to via3, so mcon and the layers up to
+# met4 are the ones that a metal-only change may touch. Every layer below
+# mcon, li1 included, is drawn only inside the cells and the macros, and
+# via4 and met5 hold the supply straps, which no signal uses.
+ROUTING = {67: {44, 48}, 68: None, 69: None, 70: None, 71: {5, 16, 20}}
 TILE = 200.0
 THREADS = 4
 
