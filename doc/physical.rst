@@ -118,19 +118,22 @@ The core clock enters at the south edge in the 100 um channel. An inverter pair 
 to the root gate (``u_core_gate``, sky130_fd_sc_hd__sdlclkp_4) on the band's centre line, with the
 five free-running flops ahead of the gate standing beside it. The gate drives four clkbuf_16 side by
 side at the root, one for each branch of the trunk's second level, and each branch node stands at
-its child tap nearer the root. No trunk net then drives more than about 0.25 pF, and every trunk slew
-stays under 0.45 ns at ss after extraction without a repeater. The taps split the core clock's sinks
+its child tap nearer the root. A first-level branch longer than 700 um, which the two far ones are,
+gets a clkbuf_16 halfway in the row of its level, so that no trunk slew comes near the 0.5 ns limit
+after routing (record L23). The taps split the core clock's sinks
 into equal spans along the band, and the tree builder builds the leaves below each tap alone, with
 a sink slew aim of 0.22 ns. Taps that come out early get a weaker tap buffer or clkbuf_2 delay cells
 ahead of them. The trunk nets run on met3 and met4 at twice the width and three times the spacing,
-and each trunk level keeps a row of gcells of its own. The free-running flops take their clock
+and each trunk level keeps a row of gcells of its own. Below the trunk the core clock's nets route
+with the default rule, which the tree builder would otherwise give to the upper half of every gate's
+tree (record L22). The free-running flops take their clock
 through a chain of delay buffers sized to the gated sinks' mean arrival, so that they stay near the
 rest of the domain. The core reset synchronizer ``u_rst_core`` is a sink of the gated tree. The adc,
 reg and sleep clocks get trees of their own from the tree builder.
 
 Release 1.2 adds 104 register gates inside the units and one gate in front of each macro's clock.
-A memory gate drives its macro's clock pin alone and is a sink of its tap's tree, which reaches it
-early by the gate's own delay. A register gate is copied once for each further tap under which its
+A memory gate drives its macro's clock pin alone, stands 8 um west of that pin and is a sink of
+its tap's tree, which reaches it early by the gate's own delay. A register gate is copied once for each further tap under which its
 registers lie (159 gates and copies), and every copy stands beside its tap on the band, where its
 own tree to its registers starts. The gates of each tap hang on a feed buffer of their
 own beside the tap's second-level trunk node, driven from the first level as the node is, so that a
