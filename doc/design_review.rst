@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 through it. A second review of the plan added the cases R2.1 to R2.6, and a review of layout L16 and its
 sign-off run S4 the findings R3.1 to R3.5. The restart runs found R3.6 and the hand-off check of
 release 1.0 found R3.7. The power job of release 1.2 and its review of release 1.1 gave R4.1 to
-R4.10. Each row gives the failing case,
+R4.10, and the job of release 1.3 with its review of release 1.2 R5.1 to R5.10. Each row gives the
+failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
 item or the project's own script.
@@ -315,3 +316,77 @@ item or the project's own script.
      - Unit benches of the correlator's angle and the pilot unit's offset search kill 23 and 94; a
        proof with the gate modelled shows 103 harmless with ``test_mode`` at 0.
      - ``make unit-tests``, ``python3 tests/mutants/prove.py``; record M4
+   * - R5.1
+     - The pins moved with every layout, by up to 86 um between releases 1.1 and 1.2, because the pin
+       placer put them anywhere inside each edge's window.
+     - serious
+     - The pin file of release 1.2's hand-off LEF places and fixes every pin; the hand-off check
+       compares the LEF with the file and fails on one pin moved by one met3 track.
+     - ``make handoff-check`` and ``make handoff-check-fault`` on run S14
+   * - R5.2
+     - The block had no spare cells, so any change of function after tape-out needed every mask
+       again.
+     - serious
+     - 126 spare groups (1,260 cells) on a fixed grid before placement, inputs tied, outputs open,
+       every placed cell within 110 um of a group; ``make check-spares`` holds them, and its fault
+       run fails on one group moved by 200 um.
+     - ``make check-spares`` and ``check-spares-fault`` on run S14
+   * - R5.3
+     - The spare flops' and clock gate's clock pins were left open, because the tie script took only
+       signal pins; the sign-off's structure check found 252 undriven pins.
+     - moderate
+     - Every input pin, clock pins included, is tied to its group's conb_1, and the spare check
+       checks clock pins too.
+     - sign-off structure and constrained checks on run S14
+   * - R5.4
+     - With the spare groups in, the trunk's far east branch and two memory gates reached 0.50 ns of
+       slew after routing, and the ECO stage's repeaters on them broke the core clock's skew (0.673
+       ns against 0.6).
+     - serious
+     - Repeaters on the long first-level trunk branches at the tree stage, each memory gate beside
+       its macro's clock pin, and the middle row of spare groups off the band's centre line.
+     - record L23; the project's clock check on run S14
+   * - R5.5
+     - No path existed for a change of function in the metal and via layers alone.
+     - serious
+     - A scripted metal-only ECO stage maps a changed RTL's new logic onto spare cells, reroutes the
+       touched nets, repairs their slew with spare buffers and checks the base layers, the pins and
+       outline, equivalence with the changed RTL and the sign-off's layout and timing groups.
+     - record E1 (``make metal-eco`` and ``make metal-eco-checks`` with the trial change)
+   * - R5.6
+     - A clean checkout of release 1.2's commit did not pass its own ``make signoff``: the hand-off
+       equivalence gave no answer in time, and took about 2,300 s of its 3,600 s once the gate copies
+       were folded, nearly all in matching the free registers behind the clock tree.
+     - serious
+     - The hand-off equivalence runs as two proofs, the RTL against the synthesis netlist with the
+       synthesis run's hints and that netlist against the hand-off netlist, in about 25 s; release
+       1.3 is the commit whose clean checkout passed all of ``make signoff``.
+     - ``make equiv-handoff`` and its two added faults; run S14
+   * - R5.7
+     - The hand-off SPEF came from the open extractor, which gave about 10% less capacitance than the
+       router's own extraction at ss, and the chip's owner times the block with it.
+     - moderate
+     - Compared with the sign-off's own parasitics: the hand-off SPEF equals them line for line at
+       every corner, and the router's reads 5.7% to 9.8% more. The hand-off keeps the sign-off's
+       extraction, so the Liberty views and the chip's timing use the wires that were signed off.
+     - record H1 (``make handoff-parasitics``)
+   * - R5.8
+     - Global routing of release 1.2 left 113 gcell edges over the adjusted capacity.
+     - moderate
+     - The wide routing rule, which the tree builder gave to the upper half of every gate's tree, is
+       taken off the core clock's nets below the trunk. The edges that remain are one track over in
+       dense logic beside macro pins, and the spare cells add none that the runs can tell.
+     - records L22 and L23
+   * - R5.9
+     - The README's open item on the Liberty arcs said that the full hand-off check had not run on a
+       release 1.2 layout, against its own release section.
+     - minor
+     - Every open item was read against the release's runs and brought up to date.
+     - README, Open items
+   * - R5.10
+     - An ECO net driven by an x1 spare over 150 um or more breaks the 0.5 ns slew limit at ss, and
+       the spare buffers stood only in every other column.
+     - moderate
+     - A buf_8 in every group, and the ECO stage's slew repair with spare buffers on the routed
+       change.
+     - record E1

@@ -66,16 +66,16 @@ output, ``-min``   the SDC's delay less the early reference latency
 This follows the timer, which takes the late arrival at a reference pin for maximum delays and the
 early one for minimum delays, for inputs and outputs alike.
 
-The reference latencies of the release layout L21 (run S12, commit 4cd8000), identical in both
+The reference latencies of the release layout L23 (run S14, commit 48f8138), identical in both
 modes, are:
 
 ========= ============================ ============================ ============================
 Clock     ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
 ========= ============================ ============================ ============================
-clk_core  2.903 / 3.208                1.581 / 1.747                1.049 / 1.160
-clk_adc   0.894 / 0.988                0.525 / 0.580                0.366 / 0.404
-clk_reg   1.398 / 1.545                0.823 / 0.910                0.568 / 0.628
-clk_sleep 1.836 / 2.030                1.035 / 1.144                0.697 / 0.770
+clk_core  2.938 / 3.247                1.603 / 1.771                1.065 / 1.177
+clk_adc   0.768 / 0.849                0.457 / 0.505                0.322 / 0.356
+clk_reg   1.808 / 1.998                1.047 / 1.157                0.718 / 0.794
+clk_sleep 1.491 / 1.648                0.847 / 0.936                0.574 / 0.634
 ========= ============================ ============================ ============================
 
 The Liberty views carry the block's own insertion delay as minimum and maximum clock tree paths on
@@ -101,9 +101,15 @@ timer, as the chip's owner would, and fails on any failed or unread item:
   arc. Each port's worst slack at the top may lie below the flat timing's with the netlist and
   SPEF, and at most 10 ps above it.
 - The netlist is equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0, the scan outputs
-  left out of both.
+  left out of both. From release 1.3 this is proved in two steps that must both pass: the RTL
+  against the synthesis netlist that the layout was built from, with the synthesis run's own hints,
+  and that netlist against the hand-off netlist with registers paired by name, after the clock tree's
+  copies of each register gate are folded into their gate. The spare flops and clock gates are the
+  only registers without a partner, and their count must equal the netlist's.
 
-On the views of the release run S12 (layout L21, commit 4cd8000) the check gave 165 lines passed
+On the views of the release run S14 (layout L23, commit 48f8138) the check gave 169 lines
+passed, its equivalence in about 25 s (15 s and 1 s for the two proofs). On the views of the release run S12 (layout L21, commit
+4cd8000) the check gave 165 lines passed
 with the top read in both modes: the LEF matches the DEF and every SDC gives the project's
 constraints. Every port slack at the top lies at most 3.2 ps above the flat timing's
 (``reg_wdata[20]``) and at most 31 ps below it (``fft_car_valid``, hold at ss_100C_1v60). The
@@ -117,9 +123,11 @@ gate. Every input pin whose net reaches a gate more than 100 um away now has a b
 0.019 pF on the FFT carrier port.
 
 ``make handoff-check-fault`` runs the check on a LEF with ``adc_valid`` moved north by one met3
-track (0.68 um), which must fail against both the DEF and the pin file, a ``func``
-SDC at ss_100C_1v60 with the ADC inputs' maximum delay changed from 12.3 to 12.2 ns, and a netlist
-with one nand2 changed to a nor2, and passes only when each of these fails.
+track (0.68 um), which must fail against both the DEF and the pin file, a ``func`` SDC at
+ss_100C_1v60 with the ADC inputs' maximum delay changed from 12.3 to 12.2 ns, a ``shift`` SDC whose
+scan inputs arrive 0.1 ns early, a hand-off netlist with one nand2 changed to a nor2, the same change
+in the synthesis netlist as well, which only the proof against the RTL can see, and a copy of a
+register gate given another gate's enable, and passes only when each of these fails.
 
 The views are written under the ``func`` constraints, so the top is checked in that mode alone. The
 Liberty views leave out path exceptions, so the resets and ``tuner_pwr_req``, which are bounded by
@@ -171,8 +179,8 @@ front of each macro and by the register gates of the datapath units, all behind 
 ``clk_adc``, ``clk_reg`` and ``clk_sleep`` are buffered inside. The insertion delay of each clock,
 from its pin to its registers and macro clock pins, gated ones included, is as follows. The latest
 arrival and the skew over every pin come from the project's clock check on the extracted layout at
-ss and ff, without derates; the mean arrival at tt is the sign-off's (run S12 on layout L21, commit
-4cd8000).
+ss and ff, without derates; the mean arrival at tt is the sign-off's (run S14 on layout L23, commit
+48f8138).
 
 .. list-table::
    :header-rows: 1
@@ -182,24 +190,25 @@ ss and ff, without derates; the mean arrival at tt is the sign-off's (run S12 on
      - tt_025C_1v80, mean (ns)
      - ff_n40C_1v95, latest / skew (ns)
    * - ``clk_core``
-     - 3.274 / 0.321
-     - 1.664
-     - 1.165 / 0.144
+     - 3.354 / 0.407
+     - 1.687
+     - 1.187 / 0.144
    * - ``clk_adc``
-     - 0.955 / 0.016
-     - 0.553
-     - 0.388 / 0.012
+     - 0.816 / 0.027
+     - 0.481
+     - 0.342 / 0.021
    * - ``clk_reg``
-     - 1.451 / 0.214
-     - 0.867
-     - 0.574 / 0.123
+     - 1.894 / 0.145
+     - 1.104
+     - 0.737 / 0.069
    * - ``clk_sleep``
-     - 1.970 / 0.023
-     - 1.092
-     - 0.733 / 0.036
+     - 1.580 / 0.033
+     - 0.892
+     - 0.593 / 0.026
 
-Release 1.1 (layout L20) reached its latest ``clk_core`` pin after 3.115 ns at ss; the gates of
-release 1.2 add 0.159 ns, within the 3.3 ns that release 1.1 gave and the 3.5 ns limit.
+Release 1.1 (layout L20) reached its latest ``clk_core`` pin after 3.115 ns at ss and release 1.2
+(L21) after 3.274 ns. Release 1.3 reaches it after 3.354 ns, because the trunk's two long first-level
+branches now have a repeater each (record L23); the limit is 3.5 ns.
 
 The chip balances its clock tree to these figures, or to the minimum and maximum clock tree paths of
 the Liberty views, which carry the same insertion.

@@ -137,6 +137,24 @@ records of the runs that decided something are in the files beside this one.
      - GR 41, the route stage of L19
      - 0 router
      - L19 with buffers at 29 far input pins (record L20); release 1.1
+   * - L22
+     - 0580a8e
+     - global route on S12's placement
+     - +0.646
+     - 0
+     - +0.125
+     - GR 47 edges, one track over (113 in L21)
+     - not run
+     - L21's tree with the wide rule off below the trunk (record L22)
+   * - L23
+     - 48f8138
+     - final, GDS, hand-off
+     - +0.989
+     - 0
+     - +0.150
+     - GR 75 edges, one track over
+     - 0 router
+     - 49.2%; clk_core 3.354 / 0.407 ns; frozen pins, 1,260 spare cells (record L23); release 1.3
 
 ¹ Runs L1 to L11 used the layout scripts while they were being written, and ebd06e0 commits them as
 run L11 used them. Each run took the RTL of the newest commit before it. Between L1 and L11 the RTL
@@ -246,8 +264,16 @@ Sign-off runs
      - S12's hand-off netlist, commit 9760cd4 (``make equiv-handoff``)
      - equivalent with ``scan_en`` and ``test_mode`` at 0, 55 gate copies folded, about 2,300 s of 3,600
      - none
+   * - H1
+     - S12's hand-off, sign-off and router extractions (``make handoff-parasitics``)
+     - hand-off SPEF equal to the sign-off's at every corner; the router's 5.7% to 9.8% heavier
+     - none (record H1)
+   * - S14
+     - L23, clean checkout of 48f8138 beside the locked limits (``make signoff SIGNOFF_FLAGS=--record``)
+     - SIGNOFF PASS, 29 checks passed
+     - none; the project's checks passed and the hand-off check gave 169 passed, 0 failed
    * - E1
-     - trial change of branch ``h15-trial`` on the preliminary release 1.3 layout (commit 02aa232),
-       ``make metal-eco`` at 7846e2c (record E1)
-     - layers below mcon 33 of 33 equal, pins, outline and instances as in the base, equivalent to the changed RTL; ``--only layout,timing`` SIGNOFF FAIL, 13 checks passed
-     - electrical: 10 slew pins of four spare-driven nets at ss (worst 1.234 ns); constrained: 185 tied spare flops without a clock
+     - trial change of branch ``h15-trial`` on L23, ``make metal-eco`` at fe1b3b8 (record E1)
+     - layers outside the router's 37 of 37 equal, pins, outline and instances as in the base,
+       equivalent to the changed RTL; ``--only layout,timing`` SIGNOFF FAIL, 14 checks passed
+     - electrical: 20 slew pins of seven ECO nets at ss (worst 0.929 ns)
