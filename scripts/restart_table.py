@@ -51,8 +51,9 @@ def read_log(path):
                     run[key] = value
         elif line.startswith("ERROR") or line.startswith("%Error"):
             run["errors"].append(line)
-    # the simulator's own report lines after $finish start with '- '
-    last = [line for line in lines if not line.startswith("- ") and not line.startswith("poppy:")]
+    # the simulator's own report lines after $finish start with '- ', and its
+    # warnings with its name and a colon
+    last = [line for line in lines if not line.startswith("- ") and not re.match(r"[a-z]+: warning: ", line)]
     passed = bool(last) and last[-1] == "BENCH PASS" and not any(line == "BENCH FAIL" for line in lines)
     if passed and not run["errors"] and "cycles" in run:
         run["verdict"] = "pass"
