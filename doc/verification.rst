@@ -219,6 +219,11 @@ Own scripts
      - holds the placed design and the flow's settings to the floorplan and scan targets: outline
        4:1, utilization, macro places and orientations, channels, keep-outs, pin sides, routing
        layers, scan chains
+   * - spare cells
+     - ``make check-spares``, ``make check-spares-fault``
+     - holds the spare groups to their plan: count and kinds, each cell fixed at its floorplan place,
+       every input on its group's tie, every output open, every placed cell within 110 um of a
+       group's centre; the fault run shifts one group by 200 um (*Physical design*, Spare cells)
    * - clocks
      - ``make check-clocks``
      - insertion delay and skew of every clock at the slow and fast corners after the clock tree,
@@ -242,13 +247,22 @@ Own scripts
    * - hand-off views
      - ``make handoff-check``, ``make handoff-check-fault``
      - reads the hand-off views back as the chip's owner would (*Integration notes*, Reading the
-       views back), the top in both modes. On the release views of run S12 (layout L21) it gave 165
+       views back), the top in both modes, the pins against the frozen pin file and the
+       equivalence in two proofs. On the release views of run S14 (layout L23) it gave 169 lines
+       passed, and its fault run failed on each of its seven bad inputs, one pin moved by one met3
+       track among them. On the release views of run S12 (layout L21) it gave 165
        lines passed and the equivalence no answer in 2,400 s with the clock tree's gate copies;
        folded into their gates, the equivalence gave equivalent (commit 9760cd4). On run S10
        (layout L20) it gave 94 passed and 0 failed with the top read in ``func`` only.
        On release 1.0 (run S6, layout L19) it had failed the hold arc at ``fft_car_i[14]``, 18.2 ps
        above the flat timing at ss_100C_1v60, which the buffers at the far input pins removed
        (record L20).
+   * - metal-only ECO
+     - ``make metal-eco-checks``, ``make eco-layers-fault``, ``make eco-frame-fault``
+     - on an ECO of a released layout: every layer outside the router's metal and vias XORs to
+       nothing, pins, outline and instances equal the base's, the ECO netlist is equivalent to the
+       changed RTL, and the sign-off's layout and timing groups run on it; the faults move one cell
+       by one site and one pin by 0.46 um (record E1)
    * - clock gates
      - ``make check-gating``, ``make check-gating-fault``
      - counts the clock edges of every macro and register group in the ``workload`` run against the
