@@ -27,9 +27,9 @@ SDC                 ``baradero_sce_MODE_CORNER.sdc``, the ``func`` and ``shift``
 =================== ==========================================================================
 
 The SPEF comes from the open extractor that the sign-off runs, with the same rules and cut
-resistances. On release 1.2 (run S12) it equals the sign-off's own SPEF at every corner apart from
-its date line, and the Liberty views are timed on it, so both carry the wires that the sign-off
-timed. The router's own extraction of that layout has 5.7% (ff) to 9.8% (ss) more capacitance and
+resistances. On release 1.2 (run S12) and release 1.3 (run S14) it equals the sign-off's own SPEF
+at every corner apart from its date line, and the Liberty views are timed on it, so both carry the wires that the sign-off
+timed. The router's own extraction of release 1.2's layout has 5.7% (ff) to 9.8% (ss) more capacitance and
 is not handed over (record H1).
 
 Every timing figure that involves the SRAM macros rests on their typical-only timing view with a 10%
