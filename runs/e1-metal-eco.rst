@@ -9,7 +9,7 @@ domain when ``locked`` falls and cleared when the host reads STATUS. It lives on
 the changed RTL and fails two of them on release 1.2's ``sce_regs.sv``.
 
 The stage ran as ``make metal-eco ECO_BASE=<release build>/flow ECO_RTL=<trial checkout>/design.json
-ECO_OUT=<folder>`` with the scripts of commit fe1b3b8 and took 3 min 12 s. Its base is a scratch
+ECO_OUT=<folder>`` with the scripts of commit 48f8138 and took 3 min 12 s. Its base is a scratch
 build of commit 48f8138, whose final DEF equals that of the release run S14.
 
 Change found and spares used

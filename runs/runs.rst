@@ -273,7 +273,7 @@ Sign-off runs
      - SIGNOFF PASS, 29 checks passed
      - none; the project's checks passed and the hand-off check gave 169 passed, 0 failed
    * - E1
-     - trial change of branch ``h15-trial`` on L23, ``make metal-eco`` at fe1b3b8 (record E1)
+     - trial change of branch ``h15-trial`` on L23, ``make metal-eco`` at 48f8138 (record E1)
      - layers outside the router's 37 of 37 equal, pins, outline and instances as in the base,
        equivalent to the changed RTL; ``--only layout,timing`` SIGNOFF FAIL, 14 checks passed
      - electrical: 20 slew pins of seven ECO nets at ss (worst 0.929 ns)
