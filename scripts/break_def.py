@@ -25,7 +25,7 @@ def main(source, target):
         if re.match(r"\s*- " + re.escape(PIN) + r" \+ NET ", line):
             in_pin = True
         elif in_pin:
-            match = re.match(r"(\s*\+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;.*)", line)
+            match = re.match(r"(\s*\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \w+ ;.*)", line)
             if match:
                 # the pin shape is centred, so half its width inside the die
                 x = die_ux - int(match.group(2))
