@@ -272,6 +272,10 @@ Sign-off runs
      - L23, clean checkout of 48f8138 beside the locked limits (``make signoff SIGNOFF_FLAGS=--record``)
      - SIGNOFF PASS, 29 checks passed
      - none; the project's checks passed and the hand-off check gave 169 passed, 0 failed
+   * - S15
+     - L23, checkout of 6136e1e beside the locked limits, ``--release``
+     - SIGNOFF PASS, 30 checks passed
+     - none
    * - E1
      - trial change of branch ``h15-trial`` on L23, ``make metal-eco`` at 48f8138 (record E1)
      - layers outside the router's 37 of 37 equal, pins, outline and instances as in the base,

@@ -1,10 +1,12 @@
-S14: the release run of release 1.3
-==================================
+S14 and S15: the release runs of release 1.3
+============================================
 
 S14 is a clean checkout of commit 48f8138 beside the locked limits, with ``build/`` linked to an
 empty folder, that ran ``make signoff SIGNOFF_FLAGS=--record`` once. It rebuilt every stage from
 committed files (layout L23), wrote the hand-off views, ran the whole sign-off and then the project's
-own checks and the hand-off check.
+own checks and the hand-off check. S15 applied the release bars to S14's build from commit 6136e1e
+of the same checkout, which holds S14's figures and differs from 48f8138 only in documents and run
+records.
 
 Two earlier clean checkouts did not become the release. Commit 101f245 gave SIGNOFF PASS with 29
 checks, and its spare check failed on the reach (117.6 um at the east edge); commit 9b860d2 failed
@@ -87,3 +89,14 @@ them, and the unknown-output check 1 passed. The hand-off check gave 169 lines p
 0 failed, with the pins against the frozen pin file and the equivalence in two proofs
 (about 25 s (15 s and 1 s for the two proofs)).
 
+S15
+---
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS baradero_sce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as in S14, in 31 minutes. The bench took 62 s beside a run of continuous
+integration on the same machine.
