@@ -5,8 +5,9 @@ Run E1 made a functional change to the release 1.3 layout (L23, the layout of co
 metal and via layers alone. The change is a sticky lost-lock bit, STATUS[7], which is set in the core
 domain when ``locked`` falls and cleared when the host reads STATUS. It lives on branch
 ``h15-trial`` (commit 2f842f1, the change itself in 6e86c82) and is not part of any release;
-``runs/e1-trial-change.patch`` holds it as ``git diff 552cbd5 h15-trial`` wrote it, so that the
-rehearsal can be repeated from this repository by applying it to a scratch checkout. Its own bench,
+``runs/e1-trial-change.patch`` holds its RTL and bench as ``git diff 552cbd5 h15-trial -- rtl tests``
+wrote it, so that the rehearsal can be repeated from this repository by applying it to a scratch
+checkout (the branch's make target that runs the bench in the simulator is left out). Its own bench,
 ``tests/eco/lost_lock_tb.sv`` (``make lost-lock-test`` on that branch), passes seven STATUS reads on
 the changed RTL and fails two of them on release 1.2's ``sce_regs.sv``.
 
