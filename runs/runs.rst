@@ -276,6 +276,11 @@ Sign-off runs
      - L23, checkout of 6136e1e beside the locked limits, ``--release``
      - SIGNOFF PASS, 30 checks passed
      - none
+   * - ci_13
+     - fresh clones of 1fe7a8f and 69f01d3, ``.ci/run`` with an empty HOME
+     - 1fe7a8f: stopped at ``check-floorplan-fault`` (its bad-DEF maker found no placed pin);
+       69f01d3: passed in 24 min beside run S15
+     - none after 69f01d3
    * - E1
      - trial change of branch ``h15-trial`` on L23, ``make metal-eco`` at 48f8138 (record E1)
      - layers outside the router's 37 of 37 equal, pins, outline and instances as in the base,
