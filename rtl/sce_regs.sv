@@ -40,6 +40,7 @@ module sce_regs (
   input  logic        st_context_valid,
   input  logic [23:0] st_cal_samples,
   input  logic        st_overflow,
+  input  logic        st_lost,
   input  logic        st_sleeping
 );
 
@@ -111,6 +112,7 @@ module sce_regs (
   logic        status_context_valid;
   logic        status_sleeping;
   logic        status_overflow;
+  logic        status_lost;
   logic [1:0]  status_doppler;
   logic [1:0]  status_sp_phase;
   logic [7:0]  status_int_offset;
@@ -153,7 +155,7 @@ module sce_regs (
   logic        transfer_ack;
   logic        reload_request;
   logic        snapshot_toggle;
-  logic [95:0] snapshot_hold;
+  logic [96:0] snapshot_hold;
 
   // register port
   assign take  = reg_req & ~reg_ack;
@@ -173,7 +175,7 @@ module sce_regs (
       ADDR_SLEEP_LENGTH:   read_value = {8'd0, sleep_length_q};
       ADDR_WAKE_LEAD:      read_value = {16'd0, wake_lead_q};
       ADDR_STATUS:         read_value = {8'd0, status_int_offset, 4'd0, status_sp_phase, status_doppler,
-                                         1'b0, status_overflow, status_sleeping, status_context_valid,
+                                         status_lost, status_overflow, status_sleeping, status_context_valid,
                                          status_lock_state, status_locked};
       ADDR_TIMING:         read_value = {19'd0, status_timing};
       ADDR_CFO:            read_value = {8'd0, status_cfo};
@@ -427,6 +429,19 @@ module sce_regs (
     end
   end
 
+  // lost lock, sticky like the overflow: a snapshot that reports a loss
+  // sets it, a write of STATUS with bit 7 set clears it, and a report in
+  // the cycle of that write wins
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      status_lost <= 1'b0;
+    end else if (snapshot_new && snapshot_hold[96]) begin
+      status_lost <= 1'b1;
+    end else if (write && (reg_addr == ADDR_STATUS) && reg_wdata[7]) begin
+      status_lost <= 1'b0;
+    end
+  end
+
   // core domain
 
   logic        transfer_sync;
@@ -437,6 +452,7 @@ module sce_regs (
   logic        snapshot_ack_sync;
   logic        snapshot_take;
   logic        overflow_seen;
+  logic        lost_seen;
 
   sce_sync u_transfer_sync (
     .clk   (clk),
@@ -568,15 +584,18 @@ module sce_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_toggle <= 1'b0;
-      snapshot_hold   <= 96'd0;
+      snapshot_hold   <= 97'd0;
       overflow_seen   <= 1'b0;
+      lost_seen       <= 1'b0;
     end else if (snapshot_take) begin
       snapshot_toggle <= ~snapshot_toggle;
-      snapshot_hold   <= {st_cal_samples, st_symbols, st_cfo, st_timing, st_int_offset, st_sp_phase, st_doppler,
+      snapshot_hold   <= {lost_seen | st_lost, st_cal_samples, st_symbols, st_cfo, st_timing, st_int_offset, st_sp_phase, st_doppler,
                           overflow_seen | st_overflow, st_sleeping, st_context_valid, st_lock_state, st_locked};
       overflow_seen   <= 1'b0;
+      lost_seen       <= 1'b0;
     end else begin
       overflow_seen <= overflow_seen | st_overflow;
+      lost_seen     <= lost_seen | st_lost;
     end
   end
 
