@@ -104,17 +104,20 @@ equiv-handoff: $(VIEWS)
 	  elif [ $$rtl -eq 1 ] || [ $$layout -eq 1 ]; then echo "not equivalent"; exit 1; \
 	  else echo "no answer"; exit 1; fi
 
-# The metal-only ECO's netlist against its changed rtl, as equiv-handoff
+# The metal-only ECO's netlist (by default the stage's, for the hand-off
+# check the hand-off netlist) against its changed rtl, as equiv-handoff
 # does, with the clock tree's gate copies folded first. The spare cells that
 # drive nothing are left out of the copy, since eqcheck takes unread
 # registers only with resets that this job does not set.
+ECO_NETLIST ?= $(ECO_OUT)/final/$(DESIGN).v
+
 .PHONY: equiv-eco
 equiv-eco: RTL = $(ECO_FILES)
 equiv-eco: $(VIEWS)
-	@test -f $(ECO_OUT)/final/$(DESIGN).v || { echo "no ECO netlist $(ECO_OUT)/final/$(DESIGN).v"; echo "no answer"; exit 1; }
+	@test -f $(ECO_NETLIST) || { echo "no ECO netlist $(ECO_NETLIST)"; echo "no answer"; exit 1; }
 	$(call equiv_prepare,$(ECO_OUT)/equiv,tools/equiv/eco.yaml)
 	$(call equiv_reference,$(ECO_OUT)/equiv,--remove-port scan_out)
-	python3 tools/equiv/drop_scan_outputs.py $(ECO_OUT)/final/$(DESIGN).v $(ECO_OUT)/equiv/in/without_scan.v
+	python3 tools/equiv/drop_scan_outputs.py $(ECO_NETLIST) $(ECO_OUT)/equiv/in/without_scan.v
 	python3 tools/equiv/drop_idle_spares.py $(ECO_OUT)/equiv/in/without_scan.v $(ECO_OUT)/equiv/in/in_use.v
 	python3 tools/equiv/merge_gate_copies.py $(ECO_OUT)/equiv/in/in_use.v $(ECO_OUT)/equiv/in/netlist.v
 	rm $(ECO_OUT)/equiv/in/without_scan.v $(ECO_OUT)/equiv/in/in_use.v
