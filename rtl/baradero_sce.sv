@@ -169,7 +169,6 @@ module baradero_sce #(
   logic        search_restrict;
   logic [15:0] search_center;
   logic        locked;
-  logic        lock_lost;
   logic [2:0]  lock_state;
   logic [12:0] timing_pos;
   logic [15:0] symbols_sent;
@@ -347,7 +346,6 @@ module baradero_sce #(
     .sym_boundary    (sym_boundary),
     .locked          (locked),
     .lock_state      (lock_state),
-    .lock_lost       (lock_lost),
     .timing_pos      (timing_pos),
     .symbols_sent    (symbols_sent),
     .win_move_valid  (win_move_valid),
@@ -579,7 +577,7 @@ module baradero_sce #(
     .st_context_valid (context_valid),
     .st_cal_samples   (cal_samples),
     .st_overflow      (fifo_overflow),
-    .st_lost          (lock_lost),
+    .st_drop          (context_drop),
     .st_sleeping      (sleeping)
   );
 

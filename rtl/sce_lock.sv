@@ -22,7 +22,6 @@ module sce_lock (
   output logic        sym_boundary,
   output logic        locked,
   output logic [2:0]  lock_state,
-  output logic        lock_lost,
   output logic [12:0] timing_pos,
   output logic [15:0] symbols_sent,
   output logic        win_move_valid,
@@ -235,7 +234,6 @@ module sce_lock (
   logic               context_loaded_next;
   logic               settling_next;
   logic               marking_next;
-  logic               lost_next;
 
   always_comb begin
     state_next            = state;
@@ -249,7 +247,6 @@ module sce_lock (
     move_outstanding_next = move_outstanding;
     win_move_next         = win_move;
     settling_next         = settling;
-    lost_next             = 1'b0;
 
     if (shift_apply) begin
       position_next      = 13'(shifted);
@@ -329,7 +326,6 @@ module sce_lock (
             last_offset_next = 8'sd0;
             if (miss_count == 2'd2) begin
               state_next = SEARCH;
-              lost_next  = 1'b1;
             end else begin
               miss_count_next = miss_count + 2'd1;
             end
@@ -367,11 +363,6 @@ module sce_lock (
       settling_next         = 1'b0;
     end
   end
-
-  // a loss of lock by the miss rule, in the cycle that decides it; the
-  // other ways out of LOCKED (run low, context drop, context load, resume)
-  // are not losses of lock
-  assign lock_lost = lost_next;
 
   assign context_loaded_next = (state_next == IDLE) & ~context_drop & (context_loaded | ctx_load);
   assign marking_next        = (state_next == LOCKED) | (state_next == RESUME);

@@ -40,7 +40,7 @@ module sce_regs (
   input  logic        st_context_valid,
   input  logic [23:0] st_cal_samples,
   input  logic        st_overflow,
-  input  logic        st_lost,
+  input  logic        st_drop,
   input  logic        st_sleeping
 );
 
@@ -452,6 +452,9 @@ module sce_regs (
   logic        snapshot_ack_sync;
   logic        snapshot_take;
   logic        overflow_seen;
+  logic        locked_before;
+  logic        drop_before;
+  logic        lost_now;
   logic        lost_seen;
 
   sce_sync u_transfer_sync (
@@ -578,6 +581,22 @@ module sce_regs (
     end
   end
 
+  // Loss of lock by the miss rule: the detector went from LOCKED to SEARCH
+  // without a context drop, the only other way between those states. It is
+  // taken one cycle late from the lock state that the snapshot reads anyway,
+  // so that the detector itself is left as it was.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_before <= 1'b0;
+      drop_before   <= 1'b0;
+    end else begin
+      locked_before <= st_locked;
+      drop_before   <= st_drop;
+    end
+  end
+
+  assign lost_now = locked_before & ~drop_before & (st_lock_state == 3'd1);
+
   // status snapshot
   assign snapshot_take = ~(snapshot_ack_sync ^ snapshot_toggle);
 
@@ -589,13 +608,13 @@ module sce_regs (
       lost_seen       <= 1'b0;
     end else if (snapshot_take) begin
       snapshot_toggle <= ~snapshot_toggle;
-      snapshot_hold   <= {lost_seen | st_lost, st_cal_samples, st_symbols, st_cfo, st_timing, st_int_offset, st_sp_phase, st_doppler,
+      snapshot_hold   <= {lost_seen | lost_now, st_cal_samples, st_symbols, st_cfo, st_timing, st_int_offset, st_sp_phase, st_doppler,
                           overflow_seen | st_overflow, st_sleeping, st_context_valid, st_lock_state, st_locked};
       overflow_seen   <= 1'b0;
       lost_seen       <= 1'b0;
     end else begin
       overflow_seen <= overflow_seen | st_overflow;
-      lost_seen     <= lost_seen | st_lost;
+      lost_seen     <= lost_seen | lost_now;
     end
   end
 
