@@ -13,6 +13,7 @@ CORNERS := flow/settings.tcl flow/corners.tcl constraints/func.sdc constraints/l
 include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/release_base.mk
 include scripts/eco.mk
 include scripts/restart.mk
 include scripts/calibration.mk
@@ -108,20 +109,26 @@ $(FINAL).gds: $(BUILD)/stream.inputs
 $(FINAL).png: $(BUILD)/final_picture.inputs
 	$(call draw,flow/final_picture.tcl,$(@D)/picture.log)
 
-# Hand-off views of the final layout. The parasitics are extracted by the
-# open tools as in the sign-off. Each timing view is written in a session
-# of its own corner, from the functional constraints without the input
-# driving cell. Each mode's constraints are then resolved at every corner
-# on the hand-off netlist and parasitics, by the open timer as in the
-# sign-off, so that they no longer source the sign-off's helper.
+# Hand-off views of a final layout, by default the flow's own. The
+# parasitics are extracted by the open tools as in the sign-off. Each timing
+# view is written in a session of its own corner, from the functional
+# constraints without the input driving cell. Each mode's constraints are
+# then resolved at every corner on the hand-off netlist and parasitics, by
+# the open timer as in the sign-off, so that they no longer source the
+# sign-off's helper. HANDOFF_FROM is a build folder with final/ and views/.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_FROM ?= $(BUILD)
 
-.PHONY: handoff ci signoff
+.PHONY: handoff handoff-views ci signoff
 handoff: $(FINAL).gds $(FINAL).def
+	$(MAKE) handoff-views HANDOFF_FROM=$(BUILD)
+
+handoff-views: export FLOW_BUILD = $(HANDOFF_FROM)
+handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
-	cp $(FINAL).gds $(HANDOFF)/$(DESIGN).gds
+	cp $(HANDOFF_FROM)/final/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
 	grep -v '^ *set_driving_cell' constraints/func.sdc > $(HANDOFF)/logs/timing_view.sdc
 	HANDOFF_DIR=$(HANDOFF) $(call lay_out,flow/abstract.tcl,$(HANDOFF)/logs/abstract.log)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -147,15 +154,34 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv-place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
+	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
 	$(MAKE) check-floorplan check-floorplan-fault
 
-# Sign-off of the final layout, then the project's own checks on it and
-# the hand-off check. A verdict of OPEN exits 0 and the checks still run;
-# FAIL stops here. SIGNOFF_FLAGS=--record writes the run's figures.
+# Sign-off of release 1.3.1: release 1.3 rebuilt from its commit, the
+# metal-only change made on it, hand-off views of the ECO layout, the
+# sign-off, then the project's own checks on the ECO layout, the hand-off
+# check and the mask comparison with the base. A verdict of OPEN exits 0
+# and the checks still run; FAIL stops here. SIGNOFF_FLAGS=--record writes
+# the run's figures.
+ECO_FINAL = $(ECO_OUT)/final/$(DESIGN)
+
+.PHONY: eco-checks
 signoff:
-	$(MAKE) finish handoff
+	$(MAKE) release-base
+	$(MAKE) metal-eco
+	$(MAKE) handoff-views HANDOFF_FROM=$(ECO_OUT)
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) checks PLACED_DEF=$(FINAL).def CLOCK_STAGE=$(FINAL).def CLOCK_DEF=$(FINAL).def \
-	  CLOCK_SPEF_DIR=$(BUILD)/final/parasitics XPROP_NETLIST=$(HANDOFF)/$(DESIGN).v
-	$(MAKE) handoff-check
+	$(MAKE) eco-checks
+	$(MAKE) handoff-check HANDOFF_DEF=$(ECO_FINAL).def HANDOFF_PROOF=equiv-eco
+	$(MAKE) metal-eco-checks
+
+# the project's own checks on the ECO layout, with the base's floorplan and
+# scan chains, and the checks of the ECO's lists on bad lists
+ECO_CHECK_VARIABLES = PLACED_STAGE= PLACED_DEF=$(ECO_FINAL).def FLOORPLAN_DEF=$(BASE_FLOW)/floorplan/$(DESIGN).def \
+  CLOCK_STAGE= CLOCK_DEF=$(ECO_FINAL).def CLOCK_SPEF_DIR=$(ECO_OUT)/reports/parasitics_eco \
+  SCAN_DEF=$(ECO_FINAL).def SCAN_REPORT=$(BASE_FLOW)/place/reports/scan_chains.txt \
+  XPROP_NETLIST=$(HANDOFF)/$(DESIGN).v \
+  CHECK_SPARES_USED=$(ECO_OUT)/patch/spares_used.txt CHECK_ECO_REGISTERS=$(ECO_OUT)/patch/registers.txt
+
+eco-checks:
+	$(MAKE) checks check-eco-lists-fault $(ECO_CHECK_VARIABLES)

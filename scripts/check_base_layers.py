@@ -60,7 +60,7 @@ def main(base_path, eco_path, report_path, *options):
         for info in layout.layer_infos():
             layers.add((info.layer, info.datatype))
     checked = sorted(key for key in layers if not is_routing(*key))
-    skipped = sorted(key for key in layers if is_routing(*key))
+    routing = sorted(key for key in layers if is_routing(*key))
 
     processor = db.TilingProcessor()
     processor.tile_size(TILE, TILE)
@@ -68,7 +68,7 @@ def main(base_path, eco_path, report_path, *options):
     processor.dbu = base.dbu
     results = {}
     script = []
-    for index, (layer, datatype) in enumerate(checked):
+    for index, (layer, datatype) in enumerate(checked + routing):
         base_index = base.find_layer(layer, datatype)
         eco_index = eco.find_layer(layer, datatype)
         if base_index is None:
@@ -97,8 +97,12 @@ def main(base_path, eco_path, report_path, *options):
             lines.append(f"FAIL  {name} {key[0]}/{key[1]}: XOR holds {region.count()} polygons, "
                          f"{region.area() * base.dbu ** 2:.3f} um2, within ({box.left:.2f}, {box.bottom:.2f}) "
                          f"to ({box.right:.2f}, {box.top:.2f}) um")
-    lines.append("info  not compared, metal and via layers: " + ", ".join(
-        f"{names.get(key, 'unnamed')} {key[0]}/{key[1]}" for key in skipped))
+    # the router's masks may differ; which ones do is reported, not judged
+    changed = [key for key in routing if not results[key].is_empty()]
+    lines.append("info  router's layers that differ: " + (", ".join(
+        f"{names.get(key, 'unnamed')} {key[0]}/{key[1]}" for key in changed) or "none"))
+    lines.append("info  router's layers equal: " + (", ".join(
+        f"{names.get(key, 'unnamed')} {key[0]}/{key[1]}" for key in routing if key not in changed) or "none"))
     lines.append(f"{len(checked) - failed} passed, {failed} failed")
     text = "\n".join(lines) + "\n"
     open(report_path, "w").write(text)

@@ -58,15 +58,38 @@ dict for {group cells} $groups {
 check_item "spares unmoved" [expr {[llength $moved] == 0 && $loose == 0 && [dict size $floorplan_place] == $count}] \
   "$count cells at their floorplan place, master and orientation, $loose not fixed[expr {[llength $moved] ? ", moved: [join [lrange $moved 0 3] {, }]" : ""}]"
 
-# every input on the group's tie, every output open
+# Every input on the group's tie, every output open, but for the spares
+# that a metal-only change put to use, which must be exactly those listed.
+set used [dict create]
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  set file [open $::env(CHECK_SPARES_USED)]
+  foreach line [split [string trim [read $file]] "\n"] { dict set used [lindex $line 0] [lrange $line 1 end] }
+  close $file
+}
 set untied {}
 set driven {}
+set in_use {}
+set idle_listed {}
 dict for {group cells} $groups {
   set tie ""
   foreach inst $cells {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { set tie [[$inst findITerm LO] getNet] }
   }
   foreach inst $cells {
+    if {[dict exists $used [$inst getName]]} {
+      set joined 1
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          if {$net eq "NULL" || $net eq $tie} { set joined 0 }
+        } elseif {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          set joined 0
+        }
+      }
+      if {$joined} { lappend in_use [$inst getName] } else { lappend idle_listed [$inst getName] }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
       set net [$iterm getNet]
@@ -78,6 +101,13 @@ dict for {group cells} $groups {
       }
     }
   }
+}
+if {[dict size $used]} {
+  set kinds [dict create]
+  foreach name $in_use { dict incr kinds [regsub {^spare_g\d+_(.*)_\d+$} $name {\1}] }
+  set free [expr {$count - [dict size $groups] - [llength $in_use]}]
+  check_item "spares in use" [expr {[llength $in_use] == [dict size $used]}] \
+    "[llength $in_use] of [dict size $used] listed spares off their tie and driving a load ([join [lmap {kind number} [lsort -stride 2 $kinds] { format "%d %s" $number $kind }] {, }]), $free free, ties aside[expr {[llength $idle_listed] ? ", not in use: [join [lrange $idle_listed 0 3] {, }]" : ""}]"
 }
 check_item "spare inputs tied" [expr {[llength $untied] == 0}] \
   "[expr {[llength $untied] ? "[llength $untied] off their group's tie: [join [lrange $untied 0 3] {, }]" : "every input on its group's conb_1 LO"}]"

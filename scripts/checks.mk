@@ -12,6 +12,12 @@ CLOCK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 SCAN_DEF ?= $(BUILD)/final/$(DESIGN).def
 SCAN_REPORT ?= $(BUILD)/place/reports/scan_chains.txt
 XPROP_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+PLACED_STAGE ?= $(BUILD)/place/$(DESIGN).odb
+
+# on a metal-only ECO: the spares that it uses, and the registers among them
+CHECK_SPARES_USED ?=
+CHECK_ECO_REGISTERS ?=
+export CHECK_SPARES_USED CHECK_ECO_REGISTERS
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -30,20 +36,21 @@ expect_failure = if [ $$status -ne 0 ] && grep -Eq '$(2)' $(1); then echo "pass 
   else echo "FAIL  $(3): no failure matching '$(2)', see $(1)"; false; fi
 
 .PHONY: checks check-faults check-floorplan check-spares check-clocks check-scan check-xprop \
-  check-floorplan-fault check-spares-fault check-clocks-fault check-scan-fault check-xprop-fault
+  check-floorplan-fault check-spares-fault check-clocks-fault check-scan-fault check-xprop-fault \
+  check-eco-lists-fault
 
 checks: check-floorplan check-spares check-clocks check-scan check-xprop
 
 check-faults: check-floorplan-fault check-spares-fault check-clocks-fault check-scan-fault check-xprop-fault
 
 # floorplan and scan chains on the placed layout
-check-floorplan: $(BUILD)/place/$(DESIGN).odb
+check-floorplan: $(PLACED_STAGE)
 	@mkdir -p $(CHECKS)
 	@CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
 	  $(call check_layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log); \
 	  status=$$?; $(call judge,$(CHECKS)/floorplan.log,check-floorplan)
 
-check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
+check-floorplan-fault: $(PLACED_STAGE)
 	@mkdir -p $(CHECKS)/faults
 	@python3 scripts/break_def.py $(PLACED_DEF) $(CHECKS)/faults/broken.def
 	@CHECK_DEF=$(CHECKS)/faults/broken.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
@@ -53,14 +60,14 @@ check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
 	  $(call expect_failure,$(CHECKS)/faults/floorplan.log,^FAIL  pins adc and clk_adc: .*adc_valid east,check-floorplan on a pin on the wrong side)
 
 # spare groups: kinds, fixed places, ties and reach
-check-spares: $(BUILD)/place/$(DESIGN).odb
+check-spares: $(PLACED_STAGE)
 	@mkdir -p $(CHECKS)
 	@CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
 	  $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/spares.log); \
 	  status=$$?; $(call judge,$(CHECKS)/spares.log,check-spares)
 
 # one group shifted 200 um east
-check-spares-fault: $(BUILD)/place/$(DESIGN).odb
+check-spares-fault: $(PLACED_STAGE)
 	@mkdir -p $(CHECKS)/faults
 	@python3 scripts/break_spares.py $(PLACED_DEF) $(CHECKS)/faults/spares.def
 	@CHECK_DEF=$(CHECKS)/faults/spares.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
@@ -68,6 +75,20 @@ check-spares-fault: $(BUILD)/place/$(DESIGN).odb
 	  status=$$?; \
 	  $(call expect_failure,$(CHECKS)/faults/spares.log,^FAIL  spares unmoved: .*spare_g045,check-spares on a moved group) && \
 	  $(call expect_failure,$(CHECKS)/faults/spares.log,^FAIL  spare reach: ,check-spares on a group too far)
+
+# The ECO's lists with their first line dropped: the spare flop then in use
+# reads as a spare off its tie, and the new register as a flop outside the
+# chains that nothing names.
+check-eco-lists-fault:
+	@mkdir -p $(CHECKS)/faults
+	@tail -n +2 $(CHECK_SPARES_USED) > $(CHECKS)/faults/spares_used.txt
+	@tail -n +2 $(CHECK_ECO_REGISTERS) > $(CHECKS)/faults/registers.txt
+	@CHECK_SPARES_USED=$(CHECKS)/faults/spares_used.txt CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/faults/spares_eco.log); \
+	  status=$$?; $(call expect_failure,$(CHECKS)/faults/spares_eco.log,^FAIL  spare inputs tied: [0-9]+ off.*spare_g,check-spares on a spare in use left off the list)
+	@CHECK_ECO_REGISTERS=$(CHECKS)/faults/registers.txt CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) $(call check_layout,scripts/check_floorplan.tcl,$(CHECKS)/faults/floorplan_eco.log); \
+	  status=$$?; $(call expect_failure,$(CHECKS)/faults/floorplan_eco.log,^FAIL  flops outside the chains: .* 1 others,check-floorplan on a new register left off the list)
 
 # insertion delay and skew after the clock tree, at each corner
 check-clocks: $(CLOCK_STAGE)
@@ -79,7 +100,7 @@ check-clocks: $(CLOCK_STAGE)
 	done; exit $$result
 
 # the placed layout has no clock tree yet
-check-clocks-fault: $(BUILD)/place/$(DESIGN).odb
+check-clocks-fault: $(PLACED_STAGE)
 	@mkdir -p $(CHECKS)/faults
 	@CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_SDC=$(CHECK_SDC) \
 	  CHECK_CORNER=$(firstword $(CLOCK_CORNERS)) \

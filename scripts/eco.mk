@@ -1,9 +1,11 @@
 # Metal-only ECO of a released layout. ECO_BASE is the release's build
-# folder (final/, views/), ECO_RTL a design file whose sources, relative to
-# its own folder, hold the changed RTL, and ECO_OUT the ECO's own folder,
-# laid out as a build folder so that the sign-off reads it with -D flow=.
-# The include needs judge and expect_failure from scripts/checks.mk.
-ECO_BASE ?= $(BUILD)
+# folder (final/, views/), by default release 1.3 rebuilt from its commit,
+# ECO_RTL a design file whose sources, relative to its own folder, hold the
+# changed RTL, and ECO_OUT the ECO's own folder, laid out as a build folder
+# so that the sign-off reads it as its flow folder. The include needs judge
+# and expect_failure from scripts/checks.mk, and BASE_FLOW from
+# scripts/release_base.mk.
+ECO_BASE ?= $(BASE_FLOW)
 ECO_RTL ?= design.json
 ECO_OUT ?= build/metal_eco
 ECO_FILES = $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
@@ -11,7 +13,7 @@ ECO_FILES = $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_SIGNOFF_GROUPS ?= layout,timing
 
-.PHONY: metal-eco metal-eco-checks eco-layers eco-layers-fault eco-frame eco-frame-fault eco-signoff
+.PHONY: metal-eco metal-eco-checks eco-layers eco-layers-fault eco-equiv-fault eco-signoff
 
 # The change is synthesized as the release was, found against the base
 # layout's own netlist and mapped onto its free spare cells. The routed
@@ -38,11 +40,15 @@ metal-eco: $(VIEWS)
 	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/final/netlist.log)
 	python3 flow/stream.py $(ECO_OUT)/final/$(DESIGN).def $(BUILD)/views/$(SRAM).lef $(ECO_OUT)/final/$(DESIGN).gds \
 	  > $(ECO_OUT)/final/stream.log 2>&1
+	python3 scripts/eco_used.py $(ECO_OUT)/patch/patch.json $(ECO_OUT)/patch
 	cat $(ECO_OUT)/reports/summary.txt
 
-metal-eco-checks: eco-layers eco-frame equiv-eco eco-signoff
+# The sign-off's frozen check compares ports, pins, outline, cells and
+# their places with the base database; the masks are compared here.
+metal-eco-checks: eco-layers eco-layers-fault eco-equiv-fault
 
-# Every layer below mcon is equal in the base and the ECO's GDS.
+# Every layer below mcon, and via4 and met5, is equal in the base and the
+# ECO's GDS; the report names the router's masks that differ.
 eco-layers:
 	@mkdir -p $(ECO_OUT)/checks
 	@status=0; $(PYTHON_EXE) scripts/check_base_layers.py $(ECO_BASE)/final/$(DESIGN).gds $(ECO_OUT)/final/$(DESIGN).gds \
@@ -55,18 +61,11 @@ eco-layers-fault:
 	  $(ECO_OUT)/checks/base_layers_fault.txt --move-one > $(ECO_OUT)/checks/base_layers_fault.log 2>&1 || status=$$?; \
 	  $(call expect_failure,$(ECO_OUT)/checks/base_layers_fault.log,^FAIL  diff.drawing 65/20: XOR holds,eco-layers with one cell moved)
 
-# Outline, pins and every instance as in the base DEF.
-eco-frame:
+# the proof of the ECO netlist against the rtl on one nand2 changed to a nor2
+eco-equiv-fault:
 	@mkdir -p $(ECO_OUT)/checks
-	@status=0; python3 scripts/check_eco_frame.py $(ECO_BASE)/final/$(DESIGN).def $(ECO_OUT)/final/$(DESIGN).def \
-	  $(ECO_OUT)/checks/frame.txt > $(ECO_OUT)/checks/frame.log 2>&1 || status=$$?; \
-	  $(call judge,$(ECO_OUT)/checks/frame.log,eco-frame)
-
-eco-frame-fault:
-	@mkdir -p $(ECO_OUT)/checks
-	@status=0; python3 scripts/check_eco_frame.py $(ECO_BASE)/final/$(DESIGN).def $(ECO_OUT)/final/$(DESIGN).def \
-	  $(ECO_OUT)/checks/frame_fault.txt --move-pin > $(ECO_OUT)/checks/frame_fault.log 2>&1 || status=$$?; \
-	  $(call expect_failure,$(ECO_OUT)/checks/frame_fault.log,^FAIL  pins: [0-9]+ in the base. 1 changed,eco-frame with one pin moved)
+	@status=0; $(MAKE) --no-print-directory equiv-eco EQUIV_BREAK=1 > $(ECO_OUT)/checks/equiv_fault.log 2>&1 || status=$$?; \
+	  $(call expect_failure,$(ECO_OUT)/checks/equiv_fault.log,^not equivalent$$,equiv-eco on a changed gate)
 
 # the sign-off's layout and timing groups on the ECO's folder
 eco-signoff:

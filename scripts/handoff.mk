@@ -1,5 +1,7 @@
 HANDOFF_CHECKS ?= build/checks/handoff
 HANDOFF_DEF ?= $(BUILD)/final/$(DESIGN).def
+# the proof of the netlist against the rtl: equiv-eco for a metal-only ECO
+HANDOFF_PROOF ?= equiv-handoff
 HANDOFF_TIMER = openroad -threads 1 -no_splash -exit
 PIN_FILE := flow/pins.txt
 TRACKS ?= $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
@@ -42,7 +44,8 @@ handoff-check:
 	  grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(HANDOFF_CHECKS)/top_$${mode}_$$corner.log && [ $$status -eq 0 ] \
 	    || echo "FAIL  $$mode top at $$corner: exit $$status, see $(HANDOFF_CHECKS)/top_$${mode}_$$corner.log" >> $$log; \
 	done; done; \
-	$(MAKE) --no-print-directory equiv-handoff HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v > $(HANDOFF_CHECKS)/equiv.log 2>&1; \
+	$(MAKE) --no-print-directory $(HANDOFF_PROOF) HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v ECO_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	  > $(HANDOFF_CHECKS)/equiv.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx 'equivalent' $(HANDOFF_CHECKS)/equiv.log; then \
 	    echo "pass  netlist against the rtl with scan_en and test_mode at 0: equivalent" >> $$log; \

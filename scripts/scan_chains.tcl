@@ -168,15 +168,27 @@ set expected [dict create clk_core 5 clk_adc 1 clk_reg 1 clk_sleep 1]
 check_item "scan chains by clock" [expr {[lsort -stride 2 $counts] eq [lsort -stride 2 $expected]}] \
   [join [lmap {name count} [lsort -stride 2 $counts] { format "%s %d" $name $count }] ", "]
 
-# what stays out of the chains
+# what stays out of the chains; a spare flop that a metal-only change made
+# a register has no scan pins, so it is named here
+set eco_registers [dict create]
+if {[info exists ::env(CHECK_ECO_REGISTERS)] && $::env(CHECK_ECO_REGISTERS) ne ""} {
+  set file [open $::env(CHECK_ECO_REGISTERS)]
+  foreach {spare register} [read $file] { dict set eco_registers $spare $register }
+  close $file
+}
 set unchained_scan {}
 set left_out {}
 set excluded 0
 set spares 0
+set eco_outside {}
 foreach inst $registers {
   if {[dict exists $chained $inst]} continue
   if {[string match spare_g* [$inst getName]] && [lindex $clock($inst) 0] ni {clk_core clk_adc clk_reg clk_sleep}} {
     incr spares
+    continue
+  }
+  if {[dict exists $eco_registers [$inst getName]]} {
+    lappend eco_outside "[$inst getName] ([dict get $eco_registers [$inst getName]])"
     continue
   }
   if {[cell_kind $inst] eq "scan"} {
@@ -192,5 +204,5 @@ foreach inst $registers {
 }
 check_item "scan flops all on chains" [expr {[llength $unchained_scan] == 0}] \
   "[dict size $chained] chained[expr {[llength $unchained_scan] ? ", [llength $unchained_scan] not: [join [lrange $unchained_scan 0 3] {, }]" : ""}]"
-check_item "flops outside the chains" [expr {[llength $left_out] == 0}] \
-  "$excluded synchronizer or free-running flops, $spares spare flops with their clock tied[expr {[llength $left_out] ? ", [llength $left_out] others: [join [lrange $left_out 0 3] {, }]" : ""}]"
+check_item "flops outside the chains" [expr {[llength $left_out] == 0 && [llength $eco_outside] == [dict size $eco_registers]}] \
+  "$excluded synchronizer or free-running flops, $spares spare flops with their clock tied[expr {[dict size $eco_registers] ? ", [llength $eco_outside] of [dict size $eco_registers] ECO registers on spare flops: [join $eco_outside {, }]" : ""}][expr {[llength $left_out] ? ", [llength $left_out] others: [join [lrange $left_out 0 3] {, }]" : ""}]"

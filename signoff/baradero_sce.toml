@@ -2,13 +2,25 @@ include = "signoff/baradero_sce.limits.toml"
 design = "design.json"
 patience = 3
 
+# Release 1.3.1 is a metal-only change of release 1.3: its layout is the
+# ECO's folder, and its start the base rebuilt from release 1.3's commit.
 [vars]
-flow = "build/flow"
+flow = "build/metal_eco"
+base = "build/release-1.3/build/flow"
 
 [files]
 synth = "$flow/synth/baradero_sce.v"
 def = "$flow/final/baradero_sce.def"
 gds = "$flow/final/baradero_sce.gds"
+
+# Ports, pins, outline, every cell and its place, and the supply straps on
+# via4 and met5 stay as in release 1.3; only the router's layers below
+# them may change.
+[frozen]
+start = "$base/final/baradero_sce.def"
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline"]
+layers = ["via4", "met5"]
+reason = "release 1.3.1 changes release 1.3 in metal and vias alone, on its spare cells"
 
 [[mode]]
 name = "func"
