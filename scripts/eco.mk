@@ -16,6 +16,8 @@ ECO_SIGNOFF_GROUPS ?= layout,timing
 # The change is synthesized as the release was, found against the base
 # layout's own netlist and mapped onto its free spare cells. The routed
 # database then gets only new connections, and the touched nets new wires.
+# The mapping fails before routing where a net's slew estimate passes its
+# bound, and the stage fails at the end where a routed slew passes the limit.
 metal-eco: $(VIEWS)
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)/synth $(ECO_OUT)/base $(ECO_OUT)/patch $(ECO_OUT)/final $(ECO_OUT)/views
@@ -26,7 +28,8 @@ metal-eco: $(VIEWS)
 	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/base/netlist.log)
 	python3 scripts/eco_patch.py $(ECO_OUT)/base/$(DESIGN).v $(ECO_BASE)/final/$(DESIGN).def \
 	  $(ECO_OUT)/synth/$(DESIGN).v $(ECO_OUT)/patch $(ECO_LIBERTY) $(BUILD)/views/$(SRAM).lib \
-	  | tee $(ECO_OUT)/patch/patch.log
+	  > $(ECO_OUT)/patch/patch.log 2>&1 || { cat $(ECO_OUT)/patch/patch.log; exit 1; }
+	cat $(ECO_OUT)/patch/patch.log
 	ECO_OUT=$(ECO_OUT) ECO_BASE_DB=$(ECO_BASE)/final/$(DESIGN).odb ECO_PLAN=$(ECO_OUT)/patch/plan.txt \
 	  ECO_ROUTE_OPTIONS="$(eco_route_options)" $(call lay_out,flow/metal_eco.tcl,$(ECO_OUT)/final/eco.log)
 	ECO_TIMING_DB=$(ECO_BASE)/final/$(DESIGN).odb ECO_TIMING_REPORTS=$(ECO_OUT)/reports ECO_TIMING_TAG=base \
@@ -38,7 +41,12 @@ metal-eco: $(VIEWS)
 	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/final/netlist.log)
 	python3 flow/stream.py $(ECO_OUT)/final/$(DESIGN).def $(BUILD)/views/$(SRAM).lef $(ECO_OUT)/final/$(DESIGN).gds \
 	  > $(ECO_OUT)/final/stream.log 2>&1
+	ECO_SLEW_DB=$(ECO_OUT)/final/$(DESIGN).odb ECO_SLEW_PARASITICS=$(ECO_OUT)/reports/parasitics_eco \
+	  ECO_SLEW_ESTIMATE=$(ECO_OUT)/patch/slew_estimate.txt ECO_SLEW_OUT=$(ECO_OUT)/reports/slew_routed.txt \
+	  $(call lay_out,scripts/eco_routed_slew.tcl,$(ECO_OUT)/reports/slew_routed.log)
 	cat $(ECO_OUT)/reports/summary.txt
+	python3 scripts/eco_slew.py compare $(ECO_OUT)/patch/slew_estimate.txt $(ECO_OUT)/reports/slew_routed.txt \
+	  $(ECO_OUT)/reports/slew_compare.txt
 
 metal-eco-checks: eco-layers eco-frame equiv-eco eco-signoff
 

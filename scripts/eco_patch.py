@@ -2,11 +2,14 @@
 """Finds the change between a released layout's netlist and a new synthesis
 netlist, and maps it onto the layout's free spare cells.
 
-usage: eco_patch.py BASE.v BASE.def NEW.v OUT_DIR LIBERTY...
+usage: eco_patch.py [--no-buffers] BASE.v BASE.def NEW.v OUT_DIR SS_LIBERTY LIBERTY...
 
 OUT_DIR gets patch.v (the new logic over the taps), plan.txt (the
-connections that the layout step makes) and patch.json (what was found,
-for the run record).
+connections that the layout step makes), slew_estimate.txt and patch.json
+(what was found, for the run record). The first Liberty file must be the
+slow corner's, for the slew estimate. The run fails when an estimate
+passes the bound. --no-buffers maps without buffers, a bad input for that
+check.
 """
 import hashlib
 import json
@@ -16,6 +19,7 @@ import subprocess
 import sys
 
 from eco_netlist import Netlist, Simulator, read_liberty, register_name
+from eco_slew import BOUND, LIMIT, UNKNOWN_INPUT_SLEW, WIRE_CAPACITANCE, Library, wire_length
 
 WIDTH = 16384
 SEED = 15
@@ -32,14 +36,22 @@ SPARE_GATES = {
     "$_OAI3_": ("sky130_fd_sc_hd__o21ai_1", {"A": "A1", "B": "A2", "C": "B1", "Y": "Y"}),
 }
 GATE_TYPES = "NAND,NOR,XOR,MUX,AOI3,OAI3"
-# A spare's weak output reaches about this far (um, half perimeter) at
-# ss_100C_1v60 within the 0.5 ns slew limit; in run E1 a nand2_1 broke it
-# at 268 um and an a21oi_1 at 254 um. Placement pays ten times for every
-# micron beyond the reach, and a net still longer gets a buf_8.
-BUFFER_REACH = 120.0
+# A driver whose estimated slew at ss passes the trigger is buffered; the
+# placement aims below the target, and the stage fails over the bound. The
+# x1 spares' reach differs widely at ss: about 120 um for a nand2_1 but
+# only 40 um for an a21oi_1 or o21ai_1, whose rising output goes through
+# two pull-ups in series.
+BUFFER_TRIGGER = 0.35
+TARGET_SLEW = 0.40
+# a buffer within this distance of its driver, and a move of a spare
+# within this distance of its place (um)
+BUFFER_SEARCH = 240.0
+MOVE_RANGE = 350.0
+BUFFER_COST = 20.0
 BUFFER_CELL = "sky130_fd_sc_hd__buf_8"
 BUFFER_CELLS = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|clkdlybuf\w*)_\d+$")
 INVERTER_CELLS = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+no_buffers = False
 
 
 def read_def(path):
@@ -85,6 +97,7 @@ class Change:
         self.mask = simulator.mask
         self.base_by_value = {}
         self.kept = {}
+        self.avoid = set()
         clocks = self.clock_nets(base)
         for net, value in self.base_values.items():
             if net in clocks or value in (0, self.mask) or self.spare_output(net):
@@ -173,6 +186,17 @@ class Change:
         if best is None or best[0] >= len([cell for cell in cells if cell[0] == "cell"]):
             return None
         return (operator, old, best[1])
+
+    def deeper(self, net):
+        """Whether a net with a base partner is built anew from its fan-in,
+        because the partners' drivers are too weak for the new load."""
+        if self.new_values.get(net) not in self.avoid:
+            return False
+        source = self.new.driver.get(net)
+        if source is None or source[0] in ("port", "assign"):
+            return False
+        view = self.library.get(self.new.instances[source[0]][0])
+        return view is not None and not view.sequential
 
     def spare_output(self, net):
         source = self.base.driver.get(net)
@@ -272,10 +296,10 @@ class Change:
             if net in ("1'b0", "1'b1") or self.tied(self.new, net):
                 leaves[net] = ("constant", 1 if value == self.mask else 0)
                 continue
-            if value in self.base_by_value:
+            if value in self.base_by_value and not self.deeper(net):
                 leaves[net] = ("tap", value)
                 continue
-            if (~value & self.mask) in self.base_by_value:
+            if (~value & self.mask) in self.base_by_value and not self.deeper(net):
                 leaves[net] = ("inverted tap", ~value & self.mask)
                 continue
             source = self.new.driver.get(net)
@@ -449,24 +473,6 @@ def main(base_path, def_path, new_path, out, *liberty):
             return None
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    used = {}
-    plan = []
-    new_nets = []
-    record = {"endpoints": [], "spares": [], "taps": {}, "nets": []}
-
-    def take_spare(cell, anchor, role):
-        best = None
-        for name, (master, x, y) in spares.items():
-            if master != cell or name in used:
-                continue
-            gap = distance((x, y), anchor)
-            if best is None or gap < best[0]:
-                best = (gap, name)
-        if best is None:
-            raise SystemExit(f"no free spare {cell} left for {role}")
-        used[best[1]] = role
-        return best[1]
-
     def pick_tap(value, anchor):
         candidates = change.base_by_value[value]
         return min(candidates, key=lambda net: min([distance(p, anchor) for p in net_places(base, net)] or [1e9]))
@@ -505,19 +511,17 @@ def main(base_path, def_path, new_path, out, *liberty):
                 change.kept[targets[-1][0]] = kept
                 print(f"{instance}/{pin}: the old function kept, {kept[0]} {len(kept[2])} nets of the new cone")
 
-    # new registers take spare flops first, at their logic's centre
-    flops = {}
+    # new registers: a spare flop of each one's kind
+    flop_master = {}
+    register_instance = {}
     for name in change.new_registers:
         instance = [i for (k, i, p, b), n in targets if k == "new register" and register_name(i) == name][0]
-        cell = new.instances[instance][0]
-        anchor = anchors[(instance, "D")] or centre([anchors.get((instance, pin)) for pin in ("RESET_B", "SET_B")])
-        family = re.sub(r"_\d+$", "", cell)
+        register_instance[name] = instance
+        family = re.sub(r"_\d+$", "", new.instances[instance][0])
         masters = sorted({master for master, x, y in spares.values() if re.sub(r"_\d+$", "", master) == family})
         if not masters:
             raise SystemExit(f"register {name}: no spare of the {family} kind")
-        spare = take_spare(masters[0], anchor, f"register {name}")
-        flops[name] = spare
-        record["spares"].append({"spare": spare, "as": f"register {name}", "cell": spares[spare][0]})
+        flop_master[name] = masters[0]
 
     # clock of each new register: the nearest leaf of the same root and sense
     def clock_root(netlist, net):
@@ -549,271 +553,440 @@ def main(base_path, def_path, new_path, out, *liberty):
             leaves_by_root.setdefault(root, []).append((pins["CLK"], place_of(name)))
 
     clock_leaves = {}
-    for name, spare in flops.items():
-        instance = [i for (k, i, p, b), n in targets if k == "new register" and register_name(i) == name][0]
-        root = clock_root(new, new.instances[instance][1]["CLK"])
+    for name in change.new_registers:
+        root = clock_root(new, new.instances[register_instance[name]][1]["CLK"])
         leaves = leaves_by_root.get(root)
         if not leaves:
             raise SystemExit(f"register {name}: no clock leaf of {root} in the base")
         clock_leaves[name] = leaves
 
-    inputs, outputs = write_patch(change, [(t, net) for t, net in targets], f"{out}/patch.v")
-    mapped = map_patch(out)
+    def map_and_place():
+        inputs, outputs = write_patch(change, [(t, net) for t, net in targets], f"{out}/patch.v")
+        mapped = map_patch(out)
 
-    # bits of the mapped patch: its ports, then the gates' outputs
-    bit_net = {}
-    output_targets = {f"e{index}": target for index, (target, net) in enumerate(targets)}
-    for port, entry in mapped["ports"].items():
-        if entry["direction"] == "input":
-            bit_net[entry["bits"][0]] = inputs[port]
+        # bits of the mapped patch: its ports, then the gates' outputs
+        bit_net = {}
+        output_targets = {f"e{index}": target for index, (target, net) in enumerate(targets)}
+        for port, entry in mapped["ports"].items():
+            if entry["direction"] == "input":
+                bit_net[entry["bits"][0]] = inputs[port]
 
-    gates = [(name, entry) for name, entry in mapped["cells"].items()]
-    unknown = [entry["type"] for name, entry in gates if entry["type"] not in SPARE_GATES and entry["type"] != "$_BUF_"]
-    if unknown:
-        raise SystemExit(f"gate types without a spare: {sorted(set(unknown))}")
+        gates = [(name, entry) for name, entry in mapped["cells"].items()]
+        unknown = [entry["type"] for name, entry in gates if entry["type"] not in SPARE_GATES and entry["type"] != "$_BUF_"]
+        if unknown:
+            raise SystemExit(f"gate types without a spare: {sorted(set(unknown))}")
+        timing = Library(liberty[0])
 
-    # Gates take spares from the end points back, each at the centre of
-    # what it drives and of the base nets it reads, so that a chain of
-    # gates stays together.
-    driven_by = {}
-    readers = {}
-    for name, entry in gates:
-        driven_by[entry["connections"]["Y"][0]] = name
-        for pin, bits in entry["connections"].items():
-            if pin != "Y":
-                readers.setdefault(bits[0], []).append(name)
-    output_anchor = {}
-    for port, target in output_targets.items():
-        kind, instance, pin, base_instance = target
-        if kind == "new register":
-            spare = flops[register_name(instance)]
-            output_anchor[mapped["ports"][port]["bits"][0]] = (spares[spare][1], spares[spare][2])
-        else:
-            output_anchor[mapped["ports"][port]["bits"][0]] = anchors[(instance, pin)]
+        # the patch as nodes, its gates and new registers, each with the bits
+        # it reads; every bit's source is a node or a base function
+        driven_by = {entry["connections"]["Y"][0]: name for name, entry in gates}
 
-    spare_of_gate = {}
-    eco_index = 0
-    gate_net = {}
-    placed = {}
-    pending = [name for name, entry in gates if entry["type"] != "$_BUF_"]
-    while pending:
-        ready = [name for name in pending
-                 if all(reader in placed or reader not in pending
-                        for reader in readers.get(mapped["cells"][name]["connections"]["Y"][0], []))]
-        if not ready:
-            raise SystemExit("loop in the mapped patch")
-        name = sorted(ready)[0]
-        pending.remove(name)
-        entry = mapped["cells"][name]
-        out_bit = entry["connections"]["Y"][0]
-        points = [placed[reader] for reader in readers.get(out_bit, []) if reader in placed]
-        if out_bit in output_anchor and output_anchor[out_bit]:
-            points.append(output_anchor[out_bit])
-        target = centre(points) or (0, 0)
-        for pin, bits in entry["connections"].items():
-            source = bit_net.get(bits[0]) if pin != "Y" else None
-            if source and source[0] == "base":
-                net = pick_tap(source[1], target)
-                points.extend(net_places(base, net)[-1:])
-            elif source and source[0] == "register":
-                spare = flops[source[1]]
-                points.append((spares[spare][1], spares[spare][2]))
-        cell, pin_map = SPARE_GATES[entry["type"]]
-        spare = take_spare(cell, centre(points) or (0, 0), f"gate {entry['type']}")
-        placed[name] = (spares[spare][1], spares[spare][2])
-        spare_of_gate[name] = spare
-        net = f"eco_net_{eco_index}"
-        eco_index += 1
-        gate_net[out_bit] = net
-        new_nets.append(net)
-        plan.append(("connect", spare, pin_map["Y"], net))
-        record["spares"].append({"spare": spare, "as": entry["type"].strip("$_"), "cell": cell})
+        def source_of(bit):
+            if bit in ("0", "1"):
+                raise SystemExit("constant inside the mapped patch")
+            while driven_by.get(bit) and mapped["cells"][driven_by[bit]]["type"] == "$_BUF_":
+                bit = mapped["cells"][driven_by[bit]]["connections"]["A"][0]
+            if bit in driven_by:
+                return ("gate", driven_by[bit])
+            source = bit_net.get(bit)
+            if source is None:
+                raise SystemExit(f"patch bit {bit} has no source")
+            if source[0] == "register":
+                return ("flop", source[1])
+            return ("value", source[1])
 
-    register_nets = {}
-    for name, spare in flops.items():
-        net = f"eco_net_{eco_index}"
-        eco_index += 1
-        register_nets[name] = net
-        new_nets.append(net)
-        plan.append(("connect", spare, "Q", net))
-
-    def resolve(bit, anchor):
-        """Net for one bit of the patch: a base net, a new gate's or register's."""
-        if bit in ("0", "1"):
-            raise SystemExit("constant inside the mapped patch")
-        while driven_by.get(bit) and mapped["cells"][driven_by[bit]]["type"] == "$_BUF_":
-            bit = mapped["cells"][driven_by[bit]]["connections"]["A"][0]
-        if bit in gate_net:
-            return gate_net[bit]
-        source = bit_net.get(bit)
-        if source is None:
-            raise SystemExit(f"patch bit {bit} has no source")
-        if source[0] == "base":
-            net = pick_tap(source[1], anchor)
-            record["taps"].setdefault(net, {"net": net})
-            return net
-        return register_nets[source[1]]
-
-    for name, spare in spare_of_gate.items():
-        entry = mapped["cells"][name]
-        cell, pin_map = SPARE_GATES[entry["type"]]
-        anchor = (spares[spare][1], spares[spare][2])
-        for pin, bits in entry["connections"].items():
-            if pin == "Y":
+        nodes = {}
+        for name, entry in sorted(gates):
+            if entry["type"] == "$_BUF_":
                 continue
-            plan.append(("connect", spare, pin_map[pin], resolve(bits[0], anchor)))
+            cell, pin_map = SPARE_GATES[entry["type"]]
+            reads = [(pin_map[pin], source_of(bits[0])) for pin, bits in sorted(entry["connections"].items()) if pin != "Y"]
+            nodes[("gate", name)] = {"master": cell, "out": pin_map["Y"], "reads": reads, "as": entry["type"].strip("$_")}
+        for name in change.new_registers:
+            nodes[("flop", name)] = {"master": flop_master[name], "out": "Q", "reads": [], "as": f"register {name}"}
+        fixed_loads = []
+        for port, target in sorted(output_targets.items()):
+            kind, instance, pin, base_instance = target
+            source = source_of(mapped["ports"][port]["bits"][0])
+            if kind == "new register":
+                nodes[("flop", register_name(instance))]["reads"].append((pin, source))
+            else:
+                fixed_loads.append((base_instance, pin, source, kind))
+        loads_of = {}
+        for key, node in nodes.items():
+            for pin, source in node["reads"]:
+                loads_of.setdefault(source, []).append((key, pin))
+        for base_instance, pin, source, kind in fixed_loads:
+            loads_of.setdefault(source, []).append((("base", base_instance), pin))
 
-    # end points: a new register's pin on its spare, a changed pin reconnected
-    for port, target in output_targets.items():
-        kind, instance, pin, base_instance = target
-        bit = mapped["ports"][port]["bits"][0]
-        if kind == "new register":
-            spare = flops[register_name(instance)]
-            anchor = (spares[spare][1], spares[spare][2])
-            plan.append(("connect", spare, pin, resolve(bit, anchor)))
-        else:
-            anchor = place_of(base_instance)
-            net = resolve(bit, anchor)
-            plan.append(("connect", base_instance, pin, net))
-            record["endpoints"].append({"instance": base_instance, "pin": pin, "kind": kind, "net": net})
-        if kind == "new register":
-            record["endpoints"].append({"instance": flops[register_name(instance)], "pin": pin, "kind": kind})
+        groups = {}
+        for name, (master, x, y) in spares.items():
+            found = re.match(r"(spare_g\d+)_", name)
+            if found:
+                groups.setdefault(found.group(1), []).append(name)
+        group_centre = {group: centre([(spares[name][1], spares[name][2]) for name in members])
+                        for group, members in groups.items()}
 
-    # Each spare in use then moves to a free spare of its kind where that
-    # shortens its nets (and a flop's way to its clock leaf), until no move
-    # gains: the first choice goes by end point, and one gate of each kind
-    # per group spreads a cone.
-    base_pins = {}
+        base_places = {}
+        base_caps = {}
 
-    def spot(instance):
-        if instance in spares:
-            return (spares[instance][1], spares[instance][2])
-        return place_of(instance)
+        def base_net(net):
+            """Places of a base net's pins, its pins' capacitance and its driver."""
+            if net not in base_places:
+                source = base.driver.get(net)
+                if source is None or source[0] in ("port", "assign"):
+                    raise SystemExit(f"base net {net}: driven by {source}, no driver model for the slew estimate")
+                driver = (source[0], source[1], base.instances[source[0]][0])
+                base_places[net] = (driver, net_places(base, net))
+                base_caps[net] = sum(timing.capacitance(base.instances[instance][0], pin)
+                                     for instance, pin in base.loads.get(net, []) if instance != source[0])
+            return base_places[net], base_caps[net]
 
-    def net_cost(net):
-        members = [spot(step[1]) for step in plan if step[3] == net]
-        if net.startswith("eco_net_"):
-            span = (max(p[0] for p in members) - min(p[0] for p in members)
-                    + max(p[1] for p in members) - min(p[1] for p in members))
-            return span + 10 * max(0.0, span - BUFFER_REACH)
-        if net not in base_pins:
-            base_pins[net] = net_places(base, net)
-        return sum(min([distance(pin, member) for pin in base_pins[net]] or [0.0]) for member in members)
+        tap_choice = {}
 
-    for round_number in range(6):
-        moved = 0
-        for name in sorted(used):
-            nets = sorted({step[3] for step in plan if step[1] == name and step[2] != "CLK"})
-            if not nets:
+        def choose_tap(value, place):
+            """Of several base nets of one function, the one that takes a load
+            at the place with the lowest slew over the target, then the nearest."""
+            key = (value, place)
+            if key not in tap_choice:
+                scores = []
+                for net in change.base_by_value[value]:
+                    source = base.driver.get(net)
+                    if source is None or source[0] in ("port", "assign"):
+                        continue
+                    (instance, pin, master), points = base_net(net)[0]
+                    load = ("", "A", BUFFER_CELL, place, None)
+                    slew = estimate((instance, pin, master, place_of(instance), None), points, base_net(net)[1],
+                                    [load], UNKNOWN_INPUT_SLEW)[2]
+                    near = min([distance(point, place) for point in points] or [1e9])
+                    scores.append((1000 * max(0.0, slew - TARGET_SLEW) + near, net))
+                tap_choice[key] = min(scores)[1] if scores else pick_tap(value, place)
+            return tap_choice[key]
+
+        def leaf_of(name, place):
+            return min(clock_leaves[name], key=lambda entry: distance(entry[1], place))
+
+        def estimate(driver, fixed_points, fixed_cap, loads, in_slew):
+            """Wire, load and slew of one driver over its pins (see eco_slew)."""
+            points = [driver[3]] + fixed_points + [load[3] for load in loads]
+            wire = wire_length(points)
+            load = wire * WIRE_CAPACITANCE + fixed_cap + sum(timing.capacitance(load[2], load[1]) for load in loads)
+            return wire, load, timing.transition(driver[2], driver[1], in_slew, load)
+
+        def evaluate(assign, final=False):
+            """The nets of one assignment of nodes to spares, their buffers and
+            slews. Buffers go first to the nets whose slew is worst."""
+            def owner(key):
+                if key[0] == "base":
+                    return (key[1], place_of(key[1]))
+                return (assign[key], (spares[assign[key]][1], spares[assign[key]][2]))
+
+            def load_entry(key, pin):
+                instance, place = owner(key)
+                master = base.instances[key[1]][0] if key[0] == "base" else nodes[key]["master"]
+                return (instance, pin, master, place, key)
+
+            nets = []
+            for source, readers in sorted(loads_of.items()):
+                entries = [load_entry(key, pin) for key, pin in readers]
+                if source[0] in ("gate", "flop"):
+                    instance, place = owner(source)
+                    nets.append({"kind": "new", "source": source, "base": None,
+                                 "driver": (instance, nodes[source]["out"], nodes[source]["master"], place, source),
+                                 "fixed": [], "fixed_cap": 0.0, "loads": entries})
+                    continue
+                by_net = {}
+                for entry in entries:
+                    by_net.setdefault(choose_tap(source[1], entry[3]), []).append(entry)
+                for net, members in sorted(by_net.items()):
+                    (instance, pin, master), points = base_net(net)[0]
+                    nets.append({"kind": "base", "source": source, "base": net,
+                                 "driver": (instance, pin, master, place_of(instance), ("base", instance)),
+                                 "fixed": [p for p in points], "fixed_cap": base_net(net)[1], "loads": members})
+            clock = {}
+            for name in change.new_registers:
+                key = ("flop", name)
+                entry = load_entry(key, "CLK")
+                net, sink = leaf_of(name, entry[3])
+                clock.setdefault(net, []).append(entry)
+            for net, members in sorted(clock.items()):
+                (instance, pin, master), points = base_net(net)[0]
+                nets.append({"kind": "clock", "source": None, "base": net,
+                             "driver": (instance, pin, master, place_of(instance), ("base", instance)),
+                             "fixed": points, "fixed_cap": base_net(net)[1], "loads": members})
+
+            # A net whose driver cannot carry its new load within the trigger
+            # gets the free buf_8 that leaves the worse of its two slews lowest.
+            taken = set(assign.values())
+            order = []
+            for index, net in enumerate(nets):
+                net["buffer"] = None
+                if net["kind"] == "clock" or no_buffers:
+                    continue
+                wire, load, slew = estimate(net["driver"], net["fixed"], net["fixed_cap"], net["loads"], UNKNOWN_INPUT_SLEW)
+                if slew > BUFFER_TRIGGER:
+                    order.append((-slew, index))
+            # A net with fewer buffers that serve it chooses first, so that a
+            # weak spare's only buffer, its own group's, is not taken by a net
+            # that has others; a net that none serves takes what is left.
+            options = {}
+            for slew, index in order:
+                net = nets[index]
+                scored = []
+                for name, (master, x, y) in spares.items():
+                    if master != BUFFER_CELL or name in taken or distance((x, y), net["driver"][3]) > BUFFER_SEARCH:
+                        continue
+                    stub = ("", "A", BUFFER_CELL, (x, y), None)
+                    wire_in, load_in, slew_in = estimate(net["driver"], net["fixed"], net["fixed_cap"], [stub], UNKNOWN_INPUT_SLEW)
+                    wire_out, load_out, slew_out = estimate((name, "X", BUFFER_CELL, (x, y), None), [], 0.0, net["loads"], slew_in)
+                    scored.append((1000 * max(0.0, max(slew_in, slew_out) - TARGET_SLEW) + wire_in + wire_out,
+                                   max(slew_in, slew_out) <= TARGET_SLEW, name))
+                options[index] = sorted(scored)
+            def serving(entry):
+                count = sum(1 for option in options[entry[1]] if option[1])
+                return (count == 0, count, entry)
+
+            for slew, index in sorted(order, key=serving):
+                free = [option for option in options[index] if option[2] not in taken]
+                if free:
+                    nets[index]["buffer"] = free[0][2]
+                    taken.add(free[0][2])
+
+            # slews in order of the nets' sources, each part of a net apart
+            parts = []
+            for index, net in enumerate(nets):
+                if net["buffer"]:
+                    place = (spares[net["buffer"]][1], spares[net["buffer"]][2])
+                    parts.append({"net": index, "part": "in", "driver": net["driver"], "fixed": net["fixed"],
+                                  "fixed_cap": net["fixed_cap"], "loads": [(net["buffer"], "A", BUFFER_CELL, place, None)]})
+                    parts.append({"net": index, "part": "out", "driver": (net["buffer"], "X", BUFFER_CELL, place, None),
+                                  "fixed": [], "fixed_cap": 0.0, "loads": net["loads"]})
+                else:
+                    parts.append({"net": index, "part": "whole", "driver": net["driver"], "fixed": net["fixed"],
+                                  "fixed_cap": net["fixed_cap"], "loads": net["loads"]})
+            arriving = {}
+            done = 0
+            for sweep in range(len(parts) + 1):
+                for part in parts:
+                    if "slew" in part:
+                        continue
+                    key = part["driver"][4]
+                    if part["part"] == "out":
+                        feed = [other for other in parts if other["net"] == part["net"] and other["part"] == "in"][0]
+                        if "slew" not in feed:
+                            continue
+                        in_slew = feed["slew"]
+                    elif key is not None and key[0] == "gate":
+                        pins = [(key, pin) for pin, source in nodes[key]["reads"]]
+                        if not all(pin in arriving for pin in pins):
+                            continue
+                        in_slew = max(arriving[pin] for pin in pins)
+                    else:
+                        in_slew = UNKNOWN_INPUT_SLEW
+                    part["input"] = in_slew
+                    part["wire"], part["load"], part["slew"] = estimate(part["driver"], part["fixed"], part["fixed_cap"],
+                                                                        part["loads"], in_slew)
+                    for load in part["loads"]:
+                        if load[4] is not None:
+                            arriving[(load[4], load[1])] = part["slew"]
+                    done += 1
+                if done == len(parts):
+                    break
+            if done != len(parts):
+                raise SystemExit("slew estimate: a loop among the patch's gates")
+            cost = 0.0
+            for part in parts:
+                limit = timing.cell(part["driver"][2])[part["driver"][1]].max_capacitance
+                part["over_capacitance"] = limit is not None and part["load"] > limit
+                cost += 1000 * max(0.0, part["slew"] - TARGET_SLEW) + (1000 if part["over_capacitance"] else 0)
+                cost += part["wire"] if nets[part["net"]]["kind"] != "base" or part["part"] == "out" else 0.0
+            for name in change.new_registers:
+                cost += distance(leaf_of(name, owner(("flop", name))[1])[1], owner(("flop", name))[1])
+            cost += BUFFER_COST * sum(1 for net in nets if net["buffer"])
+            return cost, nets, parts
+
+        # First choice: each end point's cone, in order of size, takes the group
+        # nearest to the centre of what it joins; the kinds that group lacks
+        # come from the groups nearest to it.
+        assign = {}
+
+        def cone_of(source, found):
+            if source[0] == "gate" and source not in found:
+                found.append(source)
+                for pin, read in nodes[source]["reads"]:
+                    cone_of(read, found)
+            return found
+
+        def fixed_point(source):
+            if source[0] == "value":
+                return driver_place(change.base_by_value[source[1]][0])
+            return None
+
+        cones = []
+        for port, target in sorted(output_targets.items()):
+            kind, instance, pin, base_instance = target
+            source = source_of(mapped["ports"][port]["bits"][0])
+            members = cone_of(source, [])
+            if kind == "new register" and pin == "D":
+                members.append(("flop", register_name(instance)))
+            if not members:
                 continue
-            register = [flop_name for flop_name, flop in flops.items() if flop == name]
+            points = [anchors.get((instance, pin))]
+            if kind != "new register":
+                points.append(place_of(base_instance))
+            for member in members:
+                points.extend(fixed_point(read) for pin_name, read in nodes[member]["reads"])
+            cones.append((-len(members), port, members, centre(points)))
+        for name in change.new_registers:
+            if ("flop", name) not in [member for cone in cones for member in cone[2]]:
+                points = [anchors.get((register_instance[name], pin)) for pin in ("D", "RESET_B", "SET_B")]
+                cones.append((0, name, [("flop", name)], centre(points)))
 
-            def clock_cost(instance):
-                if not register:
-                    return 0.0
-                return min(distance(sink, spot(instance)) for net, sink in clock_leaves[register[0]])
+        def free_in(group, master):
+            for name in groups[group]:
+                if spares[name][0] == master and name not in assign.values():
+                    return name
+            return None
 
-            before = sum(net_cost(net) for net in nets) + clock_cost(name)
-            here = spot(name)
+        for size, label, members, point in sorted(cones):
+            members = [member for member in members if member not in assign]
+            if not members:
+                continue
+            point = point or centre([(spares[name][1], spares[name][2]) for name in assign.values()]) or (0, 0)
             best = None
-            for other, (master, x, y) in spares.items():
-                if other in used or master != spares[name][0] or distance((x, y), here) > 400:
-                    continue
-                plan[:] = [(step[0], other if step[1] == name else step[1], step[2], step[3]) for step in plan]
-                after = sum(net_cost(net) for net in nets) + clock_cost(other)
-                plan[:] = [(step[0], name if step[1] == other else step[1], step[2], step[3]) for step in plan]
-                if after < before - 1.0 and (best is None or after < best[0]):
-                    best = (after, other)
-            if best:
-                other = best[1]
-                plan[:] = [(step[0], other if step[1] == name else step[1], step[2], step[3]) for step in plan]
-                used[other] = used.pop(name)
-                for entry in record["spares"] + record["endpoints"]:
-                    if entry.get("spare") == name:
-                        entry["spare"] = other
-                    if entry.get("instance") == name:
-                        entry["instance"] = other
-                for flop_name, flop in list(flops.items()):
-                    if flop == name:
-                        flops[flop_name] = other
-                moved += 1
-        if not moved:
-            break
-
-    # each new register's clock: the nearest leaf of its own root and sense
-    for name, spare in flops.items():
-        net, sink = min(clock_leaves[name], key=lambda entry: distance(entry[1], spot(spare)))
-        plan.append(("connect", spare, "CLK", net))
-        record["taps"][f"{spare}/CLK"] = {"net": net, "distance_um": round(distance(sink, spot(spare)), 1)}
-
-    # A net that the change stretches beyond the reach of a spare's weak
-    # output, or a base net that gets a far new load, is driven through the
-    # nearest free buf_8, so that slew and load stay within their limits.
-    outputs = {step[3]: step for step in plan if step[2] in ("Y", "X", "Q")}
-    index = eco_index
-    stretched = []
-    for net in sorted({step[3] for step in plan}):
-        loads = [step for step in plan if step[3] == net and step[2] not in ("Y", "X", "Q", "CLK")]
-        if not loads or any(step[2] == "CLK" for step in plan if step[3] == net):
-            continue
-        load_places = [spot(step[1]) for step in loads]
-        if net in outputs:
-            near = spot(outputs[net][1])
-            points = [near] + load_places
-            span = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
-        else:
-            pins = net_places(base, net)
-            if not pins:
-                continue
-            span = max(min(distance(pin, load) for pin in pins) for load in load_places)
-            middle = centre(load_places)
-            near = min(pins, key=lambda pin: distance(pin, middle))
-        if span > BUFFER_REACH:
-            stretched.append((span, net, loads, load_places, near))
-    # the longest first; the buffer stands where the weak wire to it and its
-    # own wire to the loads are shortest together
-    # Where the buffers within the reach are taken, a base net takes the
-    # nearest free one within twice the reach: its driver already drives the
-    # base's own wire, and in run E1 on the release 1.3 layout two tapped base
-    # nets left unbuffered reached 0.66 and 0.70 ns. A spare's weak output
-    # does not: sent so far, one reached 1.18 ns.
-    for span, net, loads, load_places, near in sorted(stretched, reverse=True):
-        best = None
-        for limit in (BUFFER_REACH,) if net in outputs else (BUFFER_REACH, 2 * BUFFER_REACH):
-            for name, (master, x, y) in spares.items():
-                if master != BUFFER_CELL or name in used:
-                    continue
-                weak = distance((x, y), near)
-                if weak > limit:
-                    continue
-                points = [(x, y)] + load_places
-                strong = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
-                cost = weak + strong if limit == BUFFER_REACH else weak
+            for group, middle in group_centre.items():
+                cost = distance(middle, point) * len(members)
+                for member in members:
+                    if free_in(group, nodes[member]["master"]) is None:
+                        others = [distance(group_centre[other], middle) for other in groups
+                                  if free_in(other, nodes[member]["master"])]
+                        cost += min(others) if others else 1e9
                 if best is None or cost < best[0]:
-                    best = (cost, name)
-            if best is not None:
+                    best = (cost, group)
+            home = group_centre[best[1]]
+            for member in members:
+                choices = sorted((distance(group_centre[group], home), group) for group in groups
+                                 if free_in(group, nodes[member]["master"]))
+                if not choices:
+                    raise SystemExit(f"no free spare {nodes[member]['master']} left for {member[1]}")
+                assign[member] = free_in(choices[0][1], nodes[member]["master"])
+
+        # Then every node moves to the free spare of its kind that lowers the
+        # cost most, slew over the target first and wire length second, until
+        # no move gains.
+        cost = evaluate(assign)[0]
+        print(f"first choice: cost {cost:.0f}")
+        for round_number in range(12):
+            moved = 0
+            for key in sorted(nodes):
+                here = (spares[assign[key]][1], spares[assign[key]][2])
+                best = None
+                for name, (master, x, y) in sorted(spares.items()):
+                    if master != nodes[key]["master"] or name in assign.values() or distance((x, y), here) > MOVE_RANGE:
+                        continue
+                    trial = dict(assign)
+                    trial[key] = name
+                    trial_cost = evaluate(trial)[0]
+                    if trial_cost < cost - 1.0 and (best is None or trial_cost < best[0]):
+                        best = (trial_cost, name)
+                if best:
+                    assign[key] = best[1]
+                    cost = best[0]
+                    moved += 1
+            print(f"round {round_number + 1}: {moved} moved, cost {cost:.0f}")
+            if not moved:
                 break
-        if best is None:
-            print(f"{net}: spans {span:.0f} um, over {BUFFER_REACH:.0f}, and no free buf_8 within {2 * BUFFER_REACH:.0f} um of its driver")
-            continue
-        chain = [(best[1], "A", "X", BUFFER_CELL)]
-        source = net
-        for buffer, pin_in, pin_out, cell in chain:
-            used[buffer] = f"buffer of {net}"
-            driven = f"eco_net_{index}"
-            index += 1
-            new_nets.append(driven)
-            plan.append(("connect", buffer, pin_in, source))
-            plan.append(("connect", buffer, pin_out, driven))
-            record["spares"].append({"spare": buffer, "as": f"buffer of {net}", "cell": cell})
-            source = driven
-        for at, step in enumerate(plan):
-            if step in loads:
-                plan[at] = (step[0], step[1], step[2], source)
-        for entry in record["endpoints"]:
-            if entry.get("net") == net:
-                entry["net"] = source
-        print(f"{net}: spans {span:.0f} um, driven through {' and '.join(link[0] for link in chain)}")
+        cost, nets, parts = evaluate(assign)
+        over = sum(1 for part in parts if part["slew"] > BOUND)
+        return {"nodes": nodes, "assign": assign, "nets": nets, "parts": parts, "fixed_loads": fixed_loads,
+                "leaf_of": leaf_of, "score": (over, cost)}
+
+    # A base function whose driver cannot reach the patch within the bound
+    # is tried once built anew from its fan-in, whose drivers may be
+    # stronger or nearer, and kept so where fewer nets pass the bound.
+    print("mapping with every base function tapped")
+    result = map_and_place()
+    accepted = set()
+    trials = []
+    for part in sorted(result["parts"], key=lambda part: -part["slew"]):
+        net = result["nets"][part["net"]]
+        if part["slew"] > BOUND and net["kind"] == "base" and part["part"] != "out" and net["source"][0] == "value":
+            if net["source"][1] not in trials:
+                trials.append(net["source"][1])
+    for value in trials:
+        change.avoid = accepted | {value, ~value & change.mask}
+        print(f"mapping with {len(change.avoid) // 2} base functions built from their fan-in")
+        trial = map_and_place()
+        if trial["score"] < result["score"]:
+            result = trial
+            accepted = set(change.avoid)
+        print(f"  {trial['score'][0]} nets over the bound, cost {trial['score'][1]:.0f}: "
+              + ("kept" if result is trial else "taken back"))
+    change.avoid = accepted
+    if result["score"] != map_and_place()["score"]:
+        raise SystemExit("the mapping does not repeat")
+    result = map_and_place()
+    nodes, assign, nets, parts = result["nodes"], result["assign"], result["nets"], result["parts"]
+    fixed_loads, leaf_of = result["fixed_loads"], result["leaf_of"]
+
+    # the plan: a new net for every node's output and buffer, then the pins
+    used = {}
+    plan = []
+    new_nets = []
+    record = {"endpoints": [], "spares": [], "taps": {}, "nets": []}
+    output_net = {}
+    for key in sorted(nodes):
+        output_net[key] = f"eco_net_{len(new_nets)}"
+        new_nets.append(output_net[key])
+        used[assign[key]] = nodes[key]["as"]
+        plan.append(("connect", assign[key], nodes[key]["out"], output_net[key]))
+        record["spares"].append({"spare": assign[key], "as": nodes[key]["as"], "cell": nodes[key]["master"]})
+    part_name = {}
+    for index, net in enumerate(nets):
+        driven = net["base"] if net["base"] else output_net[net["source"]]
+        part_name[(index, "whole")] = part_name[(index, "in")] = driven
+        if net["buffer"]:
+            buffered = f"eco_net_{len(new_nets)}"
+            new_nets.append(buffered)
+            part_name[(index, "out")] = buffered
+            used[net["buffer"]] = f"buffer of {driven}"
+            plan.append(("connect", net["buffer"], "A", driven))
+            plan.append(("connect", net["buffer"], "X", buffered))
+            record["spares"].append({"spare": net["buffer"], "as": f"buffer of {driven}", "cell": BUFFER_CELL})
+            print(f"{driven}: driven on through {net['buffer']}")
+        if net["base"]:
+            record["taps"].setdefault(net["base"], {"net": net["base"]})
+    for part in parts:
+        for instance, pin, master, place, key in part["loads"]:
+            if key is None:
+                continue
+            plan.append(("connect", instance, pin, part_name[(part["net"], part["part"])]))
+            if key[0] == "base":
+                kind = [entry[3] for entry in fixed_loads if entry[0] == key[1] and entry[1] == pin][0]
+                record["endpoints"].append({"instance": instance, "pin": pin, "kind": kind,
+                                            "net": part_name[(part["net"], part["part"])]})
+            elif key[0] == "flop" and pin != "CLK":
+                record["endpoints"].append({"instance": instance, "pin": pin, "kind": "new register"})
+    for name in change.new_registers:
+        spare = assign[("flop", name)]
+        net, sink = leaf_of(name, (spares[spare][1], spares[spare][2]))
+        record["taps"][f"{spare}/CLK"] = {"net": net, "distance_um": round(distance(sink, (spares[spare][1], spares[spare][2])), 1)}
+
+    # the estimate of every new or changed net, worst first
+    rows = []
+    for part in parts:
+        driver = part["driver"]
+        rows.append((part["slew"], part_name[(part["net"], part["part"])], f"{driver[0]}/{driver[1]}",
+                     re.sub(r"^sky130_fd_sc_hd__", "", driver[2]), part["wire"], part["load"], part["input"],
+                     part["over_capacitance"]))
+    rows.sort(key=lambda row: (-row[0], row[1]))
+    with open(f"{out}/slew_estimate.txt", "w") as file:
+        file.write(f"# slew at ss_100C_1v60 from placement, before routing; bound {BOUND} ns, limit {LIMIT} ns\n")
+        file.write(f"{'net':34} {'driver':34} {'cell':10} {'wire um':>8} {'load pF':>8} {'input ns':>8} {'estimate':>9}\n")
+        for slew, net, driver, cell, wire, load, in_slew, over in rows:
+            file.write(f"{net:34} {driver:34} {cell:10} {wire:8.1f} {load:8.4f} {in_slew:8.3f} {slew:9.3f}\n")
+    record["slew_estimate"] = [{"net": row[1], "driver": row[2], "wire_um": round(row[4], 1), "estimate_ns": round(row[0], 3)}
+                               for row in rows]
 
     with open(f"{out}/endpoints.txt", "w") as file:
         for entry in record["endpoints"]:
@@ -854,9 +1027,20 @@ def main(base_path, def_path, new_path, out, *liberty):
     record["tapped_nets"] = sorted({step[3] for step in plan if not step[3].startswith("eco_net_")})
     json.dump(record, open(f"{out}/patch.json", "w"), indent=1)
     print(f"{len(used)} spare cells used, {len(new_nets)} new nets, {len(record['tapped_nets'])} base nets tapped")
+    print(f"worst slew estimate {rows[0][0]:.3f} ns at ss on {rows[0][1]} ({rows[0][2]}), {len(rows)} nets")
+
+    over = [row for row in rows if row[0] > BOUND or row[7]]
+    if over:
+        for row in over:
+            print(f"FAIL  {row[1]}: slew estimate {row[0]:.3f} ns from {row[2]}"
+                  + (", load over the driver's maximum capacitance" if row[7] else ""))
+        raise SystemExit(f"slew estimate over the {BOUND} ns bound on {len(over)} nets: the patch is not routed")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 6:
+    arguments = sys.argv[1:]
+    no_buffers = "--no-buffers" in arguments
+    arguments = [argument for argument in arguments if argument != "--no-buffers"]
+    if len(arguments) < 5:
         sys.exit(__doc__)
-    main(*sys.argv[1:])
+    main(*arguments)
