@@ -799,9 +799,7 @@ def main(base_path, def_path, new_path, out, *liberty):
                 limit = timing.cell(part["driver"][2])[part["driver"][1]].max_capacitance
                 part["over_capacitance"] = limit is not None and part["load"] > limit
                 cost += 1000 * max(0.0, part["slew"] - TARGET_SLEW) + (1000 if part["over_capacitance"] else 0)
-                cost += part["wire"] if nets[part["net"]]["kind"] != "base" or part["part"] == "out" else 0.0
-            for name in change.new_registers:
-                cost += distance(leaf_of(name, owner(("flop", name))[1])[1], owner(("flop", name))[1])
+                cost += part["wire"]
             cost += BUFFER_COST * sum(1 for net in nets if net["buffer"])
             return cost, nets, parts
 
