@@ -584,7 +584,8 @@ module sce_regs (
   // Loss of lock by the miss rule: the detector went from LOCKED to SEARCH
   // without a context drop, the only other way between those states. It is
   // taken one cycle late from the lock state that the snapshot reads anyway,
-  // so that the detector itself is left as it was.
+  // so that the detector itself is left as it was. Out of LOCKED the state
+  // is SEARCH, RESUME or IDLE, of which only SEARCH has bit 0 set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked_before <= 1'b0;
@@ -595,7 +596,7 @@ module sce_regs (
     end
   end
 
-  assign lost_now = locked_before & ~drop_before & (st_lock_state == 3'd1);
+  assign lost_now = locked_before & ~st_locked & st_lock_state[0] & ~drop_before;
 
   // status snapshot
   assign snapshot_take = ~(snapshot_ack_sync ^ snapshot_toggle);
