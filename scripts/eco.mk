@@ -28,7 +28,8 @@ metal-eco: $(VIEWS)
 	  $(call synthesize,$(ECO_OUT)/synth,constraints/func.sdc,$(ECO_FILES))
 	CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(ECO_BASE)/final/$(DESIGN).def CHECK_NETLIST=$(ECO_OUT)/base/$(DESIGN).v \
 	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/base/netlist.log)
-	python3 scripts/eco_patch.py $(ECO_OUT)/base/$(DESIGN).v $(ECO_BASE)/final/$(DESIGN).def \
+	python3 scripts/eco_patch.py --spef=$(ECO_BASE)/final/parasitics/ss_100C_1v60.spef \
+	  $(ECO_OUT)/base/$(DESIGN).v $(ECO_BASE)/final/$(DESIGN).def \
 	  $(ECO_OUT)/synth/$(DESIGN).v $(ECO_OUT)/patch $(ECO_LIBERTY) $(BUILD)/views/$(SRAM).lib \
 	  > $(ECO_OUT)/patch/patch.log 2>&1 || { cat $(ECO_OUT)/patch/patch.log; exit 1; }
 	cat $(ECO_OUT)/patch/patch.log

@@ -2,14 +2,15 @@
 """Finds the change between a released layout's netlist and a new synthesis
 netlist, and maps it onto the layout's free spare cells.
 
-usage: eco_patch.py [--no-buffers] BASE.v BASE.def NEW.v OUT_DIR SS_LIBERTY LIBERTY...
+usage: eco_patch.py [--no-buffers] --spef=BASE_SS.spef BASE.v BASE.def NEW.v OUT_DIR SS_LIBERTY LIBERTY...
 
 OUT_DIR gets patch.v (the new logic over the taps), plan.txt (the
 connections that the layout step makes), slew_estimate.txt and patch.json
 (what was found, for the run record). The first Liberty file must be the
 slow corner's, for the slew estimate. The run fails when an estimate
 passes the bound. --no-buffers maps without buffers, a bad input for that
-check.
+check. The base layout's parasitics at ss give each tapped base net its
+routed wire capacitance.
 """
 import hashlib
 import json
@@ -20,6 +21,8 @@ import sys
 
 from eco_netlist import Netlist, Simulator, read_liberty, register_name
 from eco_slew import BOUND, LIMIT, UNKNOWN_INPUT_SLEW, WIRE_CAPACITANCE, Library, wire_length
+
+CLOCK_INPUT_SLEW = 0.3
 
 WIDTH = 16384
 SEED = 15
@@ -81,6 +84,34 @@ def read_def(path):
     return where
 
 
+def read_wire_caps(path):
+    """Total wire capacitance (pF) of every net of a SPEF written without
+    pin capacitance."""
+    names = {}
+    caps = {}
+    section = None
+    with open(path) as file:
+        for line in file:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if line.startswith("*D_NET"):
+                words = line.split()
+                caps[names.get(words[1], words[1]).replace("\\", "")] = float(words[2])
+                continue
+            if section == "map":
+                words = line.split()
+                if len(words) == 2 and words[0].startswith("*"):
+                    names[words[0]] = words[1]
+                elif line.strip() and not line.startswith("*"):
+                    section = None
+                elif line.startswith("*") and len(words) != 2:
+                    section = None
+    if not caps:
+        raise SystemExit(f"{path}: no net with parasitics")
+    return caps
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -97,7 +128,9 @@ class Change:
         self.mask = simulator.mask
         self.base_by_value = {}
         self.kept = {}
+        self.base_parts = {}
         self.avoid = set()
+        self.flip = set()
         clocks = self.clock_nets(base)
         for net, value in self.base_values.items():
             if net in clocks or value in (0, self.mask) or self.spare_output(net):
@@ -183,9 +216,91 @@ class Change:
                     size = len(parts[first][3] | parts[second][3]) + 1
                     if best is None or size < best[0]:
                         best = (size, [parts[first][:2], parts[second][:2]])
+        # A term of one new register and one or two functions that the base
+        # already has (a register's read select and the read strobe, say)
+        # takes a single gate and taps the base where it stands, rather than
+        # rebuilding a read path that synthesis merged with the new bit. One
+        # function comes from the old end point's own cone, the other from
+        # anywhere; of several, the one whose driver lies nearest the end
+        # point is taken.
+        registers = [(part, inverted, value) for part, inverted, value, size in parts
+                     if leaves.get(part, ("",))[0] == "new register"]
+        if registers and (best is None or best[0] > 1):
+            if operator == "or":
+                useful = lambda value: (new & ~old & mask) & ~value == 0
+            else:
+                useful = lambda value: (old & ~new & mask) & value == 0
+            everywhere = [tapped for value in self.base_by_value for tapped in (value, ~value & mask)
+                          if tapped in self.base_by_value and useful(tapped)]
+            own = []
+            for value in self.base_cone_values(base_net):
+                for tapped in (value, ~value & mask):
+                    if tapped in self.base_by_value and useful(tapped) and tapped not in own:
+                        own.append(tapped)
+            anchor = self.places.get(endpoint[3])
+            anchor = (anchor[1], anchor[2]) if anchor else None
+
+            def remote(value):
+                if anchor is None:
+                    return 0.0
+                spots = [self.places[source[0]] for net in self.base_by_value[value]
+                         for source in [self.base.driver.get(net)]
+                         if source and source[0] not in ("port", "assign") and source[0] in self.places]
+                return min([abs(spot[1] - anchor[0]) + abs(spot[2] - anchor[1]) for spot in spots] or [1e9])
+
+            found = None
+            for part, part_inverted, part_value in registers:
+                singles = [value for value in everywhere if fits(join(part_value, value))]
+                if singles:
+                    found = (0.0, [(part, part_inverted), self.base_part(min(singles, key=remote))])
+                    break
+                for one in own:
+                    joined = join(part_value, one)
+                    pairs = [two for two in everywhere if two != one and fits(join(joined, two))]
+                    if pairs:
+                        two = min(pairs, key=remote)
+                        if found is None or remote(one) + remote(two) < found[0]:
+                            found = (remote(one) + remote(two), [(part, part_inverted), (one, two)])
+            if found:
+                terms = found[1]
+                if isinstance(terms[1], tuple) and not isinstance(terms[1][0], str):
+                    terms = [terms[0], self.base_part(terms[1][0]), self.base_part(terms[1][1])]
+                best = (1, terms)
         if best is None or best[0] >= len([cell for cell in cells if cell[0] == "cell"]):
             return None
         return (operator, old, best[1])
+
+    def base_cone_values(self, net, depth=6):
+        """Functions of the nets in a base net's fan-in, registers and ports
+        being where it stops."""
+        values = []
+        seen = set()
+        layer = [net]
+        for level in range(depth):
+            following = []
+            for item in layer:
+                if item in seen:
+                    continue
+                seen.add(item)
+                value = self.base_values.get(item)
+                if value is not None and value not in (0, self.mask):
+                    values.append(value)
+                source = self.base.driver.get(item)
+                if source is None or source[0] in ("port", "assign"):
+                    continue
+                cell, pins = self.base.instances[source[0]]
+                view = self.library.get(cell)
+                if view is None or view.sequential:
+                    continue
+                following.extend(pins[name] for name in view.inputs if pins.get(name) is not None)
+            layer = following
+        return values
+
+    def base_part(self, value):
+        """A part of a kept term that is a function of the base alone."""
+        name = f"base_function_{len(self.base_parts)}"
+        self.base_parts[name] = value
+        return (name, False)
 
     def deeper(self, net):
         """Whether a net with a base partner is built anew from its fan-in,
@@ -296,6 +411,9 @@ class Change:
             if net in ("1'b0", "1'b1") or self.tied(self.new, net):
                 leaves[net] = ("constant", 1 if value == self.mask else 0)
                 continue
+            if value in self.flip and (~value & self.mask) in self.base_by_value:
+                leaves[net] = ("inverted tap", ~value & self.mask)
+                continue
             if value in self.base_by_value and not self.deeper(net):
                 leaves[net] = ("tap", value)
                 continue
@@ -373,6 +491,9 @@ def write_patch(change, targets, path):
             body.append(f"  assign e{index} = {old_port}{outer}({term});")
             starts = [part for part, inverted in parts]
         for start in starts:
+            if start in change.base_parts:
+                leaves[start] = ("tap", change.base_parts[start])
+                continue
             cells, cone_leaves = change.cone(start)
             leaves.update(cone_leaves)
             for entry in cells:
@@ -439,7 +560,7 @@ def free_spares(base, places):
     return spares, ties
 
 
-def main(base_path, def_path, new_path, out, *liberty):
+def main(spef_path, base_path, def_path, new_path, out, *liberty):
     os.makedirs(out, exist_ok=True)
     library = read_liberty(liberty)
     base = Netlist(base_path)
@@ -447,6 +568,7 @@ def main(base_path, def_path, new_path, out, *liberty):
     new = Netlist(new_path)
     new.bind(library)
     places = read_def(def_path)
+    wire_caps = read_wire_caps(spef_path)
     change = Change(base, new, library, places)
     endpoints = change.endpoints()
     spares, ties = free_spares(base, places)
@@ -642,6 +764,39 @@ def main(base_path, def_path, new_path, out, *liberty):
                                      for instance, pin in base.loads.get(net, []) if instance != source[0])
             return base_places[net], base_caps[net]
 
+        # The input slew of a base driver is estimated one stage back, from
+        # the net that feeds it, with the limit as that net's own input; a
+        # register's input is its clock, which the tree holds to 0.22 ns at
+        # its repair corner (0.3 taken here).
+        input_slews = {}
+
+        def base_in_slew(instance):
+            if instance not in input_slews:
+                cell, pins = base.instances[instance]
+                view = library.get(cell)
+                if view is None:
+                    worst = UNKNOWN_INPUT_SLEW
+                elif view.sequential:
+                    worst = CLOCK_INPUT_SLEW
+                else:
+                    worst = 0.0
+                    for name in view.inputs:
+                        net = pins.get(name)
+                        source = base.driver.get(net) if net is not None else None
+                        if source is None or source[0] in ("port", "assign") or place_of(source[0]) is None:
+                            worst = UNKNOWN_INPUT_SLEW
+                            break
+                        cap = sum(timing.capacitance(base.instances[load][0], load_pin)
+                                  for load, load_pin in base.loads.get(net, []) if load != source[0])
+                        wire = wire_caps.get(net)
+                        if wire is None:
+                            wire = wire_length(net_places(base, net)) * WIRE_CAPACITANCE
+                        load = wire + cap
+                        worst = max(worst, timing.transition(base.instances[source[0]][0], source[1],
+                                                             UNKNOWN_INPUT_SLEW, load))
+                input_slews[instance] = min(worst, UNKNOWN_INPUT_SLEW)
+            return input_slews[instance]
+
         tap_choice = {}
 
         def choose_tap(value, place):
@@ -657,20 +812,34 @@ def main(base_path, def_path, new_path, out, *liberty):
                     (instance, pin, master), points = base_net(net)[0]
                     load = ("", "A", BUFFER_CELL, place, None)
                     slew = estimate((instance, pin, master, place_of(instance), None), points, base_net(net)[1],
-                                    [load], UNKNOWN_INPUT_SLEW)[2]
+                                    [load], base_in_slew(instance), wire_caps.get(net))[2]
                     near = min([distance(point, place) for point in points] or [1e9])
                     scores.append((1000 * max(0.0, slew - TARGET_SLEW) + near, net))
                 tap_choice[key] = min(scores)[1] if scores else pick_tap(value, place)
             return tap_choice[key]
 
+        def driver_in_slew(driver):
+            key = driver[4]
+            if key is not None and key[0] == "base":
+                return base_in_slew(key[1])
+            return UNKNOWN_INPUT_SLEW
+
         def leaf_of(name, place):
             return min(clock_leaves[name], key=lambda entry: distance(entry[1], place))
 
-        def estimate(driver, fixed_points, fixed_cap, loads, in_slew):
-            """Wire, load and slew of one driver over its pins (see eco_slew)."""
-            points = [driver[3]] + fixed_points + [load[3] for load in loads]
-            wire = wire_length(points)
-            load = wire * WIRE_CAPACITANCE + fixed_cap + sum(timing.capacitance(load[2], load[1]) for load in loads)
+        def estimate(driver, fixed_points, fixed_cap, loads, in_slew, routed=None):
+            """Wire, load and slew of one driver over its pins (see eco_slew).
+            A base net keeps its routed wire, and each new load adds a branch
+            from the nearest of its pins."""
+            if routed is None:
+                points = [driver[3]] + fixed_points + [load[3] for load in loads]
+                wire = wire_length(points)
+                load = wire * WIRE_CAPACITANCE + fixed_cap
+            else:
+                pins = [driver[3]] + fixed_points
+                wire = sum(min(distance(load[3], pin) for pin in pins) for load in loads)
+                load = routed + wire * WIRE_CAPACITANCE + fixed_cap
+            load += sum(timing.capacitance(load_pin[2], load_pin[1]) for load_pin in loads)
             return wire, load, timing.transition(driver[2], driver[1], in_slew, load)
 
         def evaluate(assign, final=False):
@@ -702,7 +871,8 @@ def main(base_path, def_path, new_path, out, *liberty):
                     (instance, pin, master), points = base_net(net)[0]
                     nets.append({"kind": "base", "source": source, "base": net,
                                  "driver": (instance, pin, master, place_of(instance), ("base", instance)),
-                                 "fixed": [p for p in points], "fixed_cap": base_net(net)[1], "loads": members})
+                                 "fixed": [p for p in points], "fixed_cap": base_net(net)[1], "loads": members,
+                                 "routed": wire_caps.get(net)})
             clock = {}
             for name in change.new_registers:
                 key = ("flop", name)
@@ -713,7 +883,8 @@ def main(base_path, def_path, new_path, out, *liberty):
                 (instance, pin, master), points = base_net(net)[0]
                 nets.append({"kind": "clock", "source": None, "base": net,
                              "driver": (instance, pin, master, place_of(instance), ("base", instance)),
-                             "fixed": points, "fixed_cap": base_net(net)[1], "loads": members})
+                             "fixed": points, "fixed_cap": base_net(net)[1], "loads": members,
+                             "routed": wire_caps.get(net)})
 
             # A net whose driver cannot carry its new load within the trigger
             # gets the free buf_8 that leaves the worse of its two slews lowest.
@@ -723,7 +894,8 @@ def main(base_path, def_path, new_path, out, *liberty):
                 net["buffer"] = None
                 if net["kind"] == "clock" or no_buffers:
                     continue
-                wire, load, slew = estimate(net["driver"], net["fixed"], net["fixed_cap"], net["loads"], UNKNOWN_INPUT_SLEW)
+                wire, load, slew = estimate(net["driver"], net["fixed"], net["fixed_cap"], net["loads"], driver_in_slew(net["driver"]),
+                                            net.get("routed"))
                 if slew > BUFFER_TRIGGER:
                     order.append((-slew, index))
             # A net with fewer buffers that serve it chooses first, so that a
@@ -737,7 +909,8 @@ def main(base_path, def_path, new_path, out, *liberty):
                     if master != BUFFER_CELL or name in taken or distance((x, y), net["driver"][3]) > BUFFER_SEARCH:
                         continue
                     stub = ("", "A", BUFFER_CELL, (x, y), None)
-                    wire_in, load_in, slew_in = estimate(net["driver"], net["fixed"], net["fixed_cap"], [stub], UNKNOWN_INPUT_SLEW)
+                    wire_in, load_in, slew_in = estimate(net["driver"], net["fixed"], net["fixed_cap"], [stub], driver_in_slew(net["driver"]),
+                                                         net.get("routed"))
                     wire_out, load_out, slew_out = estimate((name, "X", BUFFER_CELL, (x, y), None), [], 0.0, net["loads"], slew_in)
                     scored.append((1000 * max(0.0, max(slew_in, slew_out) - TARGET_SLEW) + wire_in + wire_out,
                                    max(slew_in, slew_out) <= TARGET_SLEW, name))
@@ -758,12 +931,13 @@ def main(base_path, def_path, new_path, out, *liberty):
                 if net["buffer"]:
                     place = (spares[net["buffer"]][1], spares[net["buffer"]][2])
                     parts.append({"net": index, "part": "in", "driver": net["driver"], "fixed": net["fixed"],
-                                  "fixed_cap": net["fixed_cap"], "loads": [(net["buffer"], "A", BUFFER_CELL, place, None)]})
+                                  "fixed_cap": net["fixed_cap"], "loads": [(net["buffer"], "A", BUFFER_CELL, place, None)],
+                                  "routed": net.get("routed")})
                     parts.append({"net": index, "part": "out", "driver": (net["buffer"], "X", BUFFER_CELL, place, None),
                                   "fixed": [], "fixed_cap": 0.0, "loads": net["loads"]})
                 else:
                     parts.append({"net": index, "part": "whole", "driver": net["driver"], "fixed": net["fixed"],
-                                  "fixed_cap": net["fixed_cap"], "loads": net["loads"]})
+                                  "fixed_cap": net["fixed_cap"], "loads": net["loads"], "routed": net.get("routed")})
             arriving = {}
             done = 0
             for sweep in range(len(parts) + 1):
@@ -782,10 +956,10 @@ def main(base_path, def_path, new_path, out, *liberty):
                             continue
                         in_slew = max(arriving[pin] for pin in pins)
                     else:
-                        in_slew = UNKNOWN_INPUT_SLEW
+                        in_slew = driver_in_slew(part["driver"])
                     part["input"] = in_slew
                     part["wire"], part["load"], part["slew"] = estimate(part["driver"], part["fixed"], part["fixed_cap"],
-                                                                        part["loads"], in_slew)
+                                                                        part["loads"], in_slew, part.get("routed"))
                     for load in part["loads"]:
                         if load[4] is not None:
                             arriving[(load[4], load[1])] = part["slew"]
@@ -901,10 +1075,13 @@ def main(base_path, def_path, new_path, out, *liberty):
 
     # A base function whose driver cannot reach the patch within the bound
     # is tried once built anew from its fan-in, whose drivers may be
-    # stronger or nearer, and kept so where fewer nets pass the bound.
+    # stronger or nearer, and once taken from a net of the opposite sense
+    # through a spare inverter (a register's output has no fan-in to use);
+    # each is kept where fewer nets pass the bound.
     print("mapping with every base function tapped")
     result = map_and_place()
     accepted = set()
+    flipped = set()
     trials = []
     for part in sorted(result["parts"], key=lambda part: -part["slew"]):
         net = result["nets"][part["net"]]
@@ -912,15 +1089,20 @@ def main(base_path, def_path, new_path, out, *liberty):
             if net["source"][1] not in trials:
                 trials.append(net["source"][1])
     for value in trials:
-        change.avoid = accepted | {value, ~value & change.mask}
-        print(f"mapping with {len(change.avoid) // 2} base functions built from their fan-in")
-        trial = map_and_place()
-        if trial["score"] < result["score"]:
-            result = trial
-            accepted = set(change.avoid)
-        print(f"  {trial['score'][0]} nets over the bound, cost {trial['score'][1]:.0f}: "
-              + ("kept" if result is trial else "taken back"))
-    change.avoid = accepted
+        for way in ("fan-in", "opposite sense"):
+            if way == "fan-in":
+                change.avoid, change.flip = accepted | {value, ~value & change.mask}, set(flipped)
+            else:
+                change.avoid, change.flip = set(accepted), flipped | {value}
+            print(f"mapping with {len(change.avoid) // 2} base functions built from their fan-in, "
+                  f"{len(change.flip)} taken in the opposite sense")
+            trial = map_and_place()
+            if trial["score"] < result["score"]:
+                result = trial
+                accepted, flipped = set(change.avoid), set(change.flip)
+            print(f"  {trial['score'][0]} nets over the bound, cost {trial['score'][1]:.0f}: "
+                  + ("kept" if result is trial else "taken back"))
+    change.avoid, change.flip = accepted, flipped
     if result["score"] != map_and_place()["score"]:
         raise SystemExit("the mapping does not repeat")
     result = map_and_place()
@@ -933,8 +1115,13 @@ def main(base_path, def_path, new_path, out, *liberty):
     new_nets = []
     record = {"endpoints": [], "spares": [], "taps": {}, "nets": []}
     output_net = {}
+    # A new register's output net takes the register's name, so that the
+    # sign-off's names (crossings, equivalence) find it as in the RTL.
     for key in sorted(nodes):
-        output_net[key] = f"eco_net_{len(new_nets)}"
+        if nodes[key]["as"].startswith("register "):
+            output_net[key] = nodes[key]["as"].split(" ", 1)[1]
+        else:
+            output_net[key] = f"eco_net_{len(new_nets)}"
         new_nets.append(output_net[key])
         used[assign[key]] = nodes[key]["as"]
         plan.append(("connect", assign[key], nodes[key]["out"], output_net[key]))
@@ -1022,7 +1209,7 @@ def main(base_path, def_path, new_path, out, *liberty):
     record["gone_registers"] = change.gone_registers
     record["changed"] = [list(map(str, t)) for t, net in targets]
     record["new_nets"] = new_nets
-    record["tapped_nets"] = sorted({step[3] for step in plan if not step[3].startswith("eco_net_")})
+    record["tapped_nets"] = sorted({step[3] for step in plan if step[3] not in new_nets})
     json.dump(record, open(f"{out}/patch.json", "w"), indent=1)
     print(f"{len(used)} spare cells used, {len(new_nets)} new nets, {len(record['tapped_nets'])} base nets tapped")
     print(f"worst slew estimate {rows[0][0]:.3f} ns at ss on {rows[0][1]} ({rows[0][2]}), {len(rows)} nets")
@@ -1038,7 +1225,8 @@ def main(base_path, def_path, new_path, out, *liberty):
 if __name__ == "__main__":
     arguments = sys.argv[1:]
     no_buffers = "--no-buffers" in arguments
-    arguments = [argument for argument in arguments if argument != "--no-buffers"]
-    if len(arguments) < 5:
+    spef = [argument.split("=", 1)[1] for argument in arguments if argument.startswith("--spef=")]
+    arguments = [argument for argument in arguments if argument != "--no-buffers" and not argument.startswith("--spef=")]
+    if len(arguments) < 5 or len(spef) != 1:
         sys.exit(__doc__)
-    main(*arguments)
+    main(spef[0], *arguments)

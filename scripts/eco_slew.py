@@ -8,22 +8,28 @@ import bisect
 import re
 import sys
 
-# Each net is one lumped load on its driver: the wire's length is the half
+# Each net is one lumped load on its driver. A new net's wire is the half
 # perimeter of its pins times the mean ratio of a rectilinear Steiner tree
-# to it for that many pins, its capacitance the platform's per-um figure
-# for met2 and met3 (the flow's signal wire layers), and the slew at every
-# pin that of the driver's output from the ss_100C_1v60 transition table,
+# to it for that many pins; a base net keeps the wire capacitance of the
+# base's extraction at ss, and each new load adds a branch from the
+# nearest of its pins. Wire is taken at the platform's per-um figure for
+# met2 and met3 (the flow's signal wire layers), and the slew at every pin
+# is that of the driver's output from the ss_100C_1v60 transition table,
 # the worse of rise and fall over its arcs. The wire's resistance is left
 # out: 300 um of met2 adds about 15 ps.
 WIRE_CAPACITANCE = (1.36233e-4 + 2.14962e-4) / 2
 STEINER_RATIO = [(1, 1.0), (3, 1.0), (4, 1.08), (5, 1.15), (6, 1.22), (7, 1.28), (8, 1.34), (9, 1.40),
                  (10, 1.45), (15, 1.69), (20, 1.89), (30, 2.20), (50, 2.70), (100, 3.50)]
-# Input slew where the estimate does not carry one: a base driver's input
-# and a flop's clock. The base meets the 0.5 ns limit on every pin, so the
-# limit bounds both.
+# Input slew where the estimate does not carry one. The base meets the
+# 0.5 ns limit on every pin, so the limit bounds it.
 UNKNOWN_INPUT_SLEW = 0.5
 LIMIT = 0.5
-BOUND = 0.45
+# With base nets on their routed capacitance and base drivers' input slew
+# taken one stage back, the estimates of the release 1.3.1 change lay
+# within -0.069 and +0.046 ns of the routed figures over 52 nets, so the
+# mapping is held to the limit itself; the routed comparison at the end of
+# the stage and the sign-off judge the limit again.
+BOUND = LIMIT
 
 
 def steiner_ratio(pins):
