@@ -204,3 +204,25 @@ chains are stitched by location after the first global placement: five on the co
 east, then one each on the adc, reg and sleep clocks. Every chain stays inside one clock domain, so no
 lockup latch is needed. Synchronizer flops, reset synchronizers and the free-running flops ahead of
 the root gate stay out of the chains. ``scan_en`` is buffered as a tree.
+
+Scan after a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are plain dfrtp_1 cells outside the chains, so a register that a metal-only change
+builds from one cannot be shifted. In release 1.3.1 these are the five registers of the lost-lock
+flag (``drop_before``, ``locked_before``, ``lost_seen`` and ``snapshot_hold[96]`` on the core clock,
+``status_lost`` on the register clock), beside 7,461 chained flops. The test patterns then neither
+load nor observe them. The stuck-at faults of the 16 spare gates and 10 spare buffers between them
+can be seen only where they reach a chained flop, which for this change is the one term into
+``reg_rdata[7]``, and that term is controllable only through ``status_lost``, which no scan pattern
+loads. The change's logic is therefore to be counted as untested by scan, 31 of the layout's 48,349
+cells, and the tapped base nets keep their coverage, since a new load changes no fault on them.
+
+A later base can let a change join a chain. Each group would then hold a spare scan flop of the
+chains' cell (sdfrtp_1) in the chain of its clock domain from the start, stitched by location with
+the other flops, its D and reset tied inactive and its clock taken through the group's sdlclkp with
+``GATE`` tied low and ``SCE`` on ``test_mode``, so that it shifts in test and stays idle in function.
+A change that uses it rewires D, the reset and ``GATE`` (to the group tie's high output) in metal,
+and the chain, its length and its order stay as the scan check and the tester expect. Groups near
+the register interface would need one such flop for each clock that reaches them. The base of
+releases 1.3 and 1.3.1 is not changed for this.
