@@ -184,9 +184,10 @@ Address Name             Access Reset        Fields
                                              ``tuner_pwr_req`` rises
 0x09    SLEEP_COMMAND    WO     0            a write of any value issues a sleep command; reads 0
 0x10    STATUS           RO     0            [0] locked, [3:1] lock_state, [4] context_valid,
-                                             [5] sleeping, [6] overflow, [9:8] Doppler class,
-                                             [11:10] scattered-pilot phase, [23:16] integer offset;
-                                             a write with [6] = 1 clears overflow
+                                             [5] sleeping, [6] overflow, [7] lost_lock, [9:8] Doppler
+                                             class, [11:10] scattered-pilot phase, [23:16] integer
+                                             offset; a write with [6] = 1 clears overflow and a write
+                                             with [7] = 1 clears lost_lock
 0x11    TIMING           RO     0            [12:0] timing_pos, position of the next sample in the symbol
 0x12    CFO              RO     0            [23:0] carrier frequency word
 0x13    SYMBOLS          RO     0            [15:0] FFT windows started
@@ -198,7 +199,8 @@ A read of a RW register returns the register file's value, which is the last val
 
 STATUS[6] is set when a snapshot reports an elastic-buffer overflow and stays set until the host writes
 STATUS with bit 6 = 1. A snapshot that reports an overflow in the same cycle as that write leaves the
-bit set.
+bit set. STATUS[7] follows the same rules for a loss of lock, as described in *Lost-lock flag* below.
+The two bits are independent, and a write clears only the bits that it has set to 1.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +249,93 @@ captures the values into a held word and flips a toggle; the reg side loads its 
 it sees the synchronized toggle and returns an acknowledge toggle, after which the core takes the next
 snapshot. While the core clock runs a snapshot is at most eight ``clk_reg`` cycles old. While it is
 stopped the registers keep the last snapshot, which was taken after ``sleeping`` rose. The overflow
-bit of a snapshot reports any ``overflow`` pulse since the previous snapshot.
+bit of a snapshot reports any ``overflow`` pulse since the previous snapshot, and its lost-lock bit
+any ``lock_lost`` pulse since the previous snapshot. A pulse in the cycle in which a snapshot is taken
+goes into that snapshot.
+
+The core side takes the next snapshot two or three core cycles after the reg side has loaded one,
+and with the specified clocks that is less than one ``clk_reg`` cycle. While the core clock runs a
+snapshot therefore arrives in every third ``clk_reg`` cycle. After a reset of the reg domain alone,
+with the core clock running, the word that the core side held during the reset arrives in the third
+cycle out of reset and the next snapshot in the sixth.
+
+Lost-lock flag
+~~~~~~~~~~~~~~
+
+STATUS[7] (``lost_lock``) lets a host that polls STATUS see a loss of lock that has recovered before
+its next read. A loss of lock is the one transition of *Timing recovery* (Transitions) from locked to
+search by the miss rule, a peak in the locked state that is the third miss in a row. The lock
+detector marks it with a one-cycle pulse ``lock_lost`` in the cycle that decides it. The snapshot
+that carries the pulse reaches the reg side at most eight ``clk_reg`` cycles later, and STATUS[7] is
+set when it arrives. The bit then stays set until the host writes STATUS with bit 7 = 1. A read does
+not clear it, and a write with bit 7 = 0 leaves it unchanged. When a snapshot that reports a loss
+arrives in the cycle in which a write with bit 7 = 1 is taken, the bit stays set, so a clearing write
+never hides a loss whose snapshot has not yet been loaded. The bit records that at least one loss has
+happened since it was last cleared. It does not count them.
+
+STATUS[7] is set no later than the snapshot that first shows ``lock_state`` = search after the loss.
+A snapshot taken in the cycle of the decision reports the loss while its ``lock_state`` still shows
+locked, so the bit can rise one snapshot before the state changes. Only this transition sets the
+bit. The table gives every change of the lock state and its effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Event
+     - Lock state
+     - STATUS[7]
+   * - Third missed peak in the locked state
+     - locked to search
+     - set by the snapshot that reports the loss
+   * - First or second missed peak in the locked state
+     - stays locked
+     - unchanged
+   * - CONTROL written with run = 0, or a stop ahead of a change of mode, guard, THRESHOLD or SCO
+       (*Configuration copies*)
+     - any to idle
+     - unchanged, because the stop is not a loss
+   * - ``context_drop`` (adc reset, ADC gap, a time-out of the sleep entry, an invalid off count or
+       too large a quotient, *Sleep and resume*, Context)
+     - any but idle to search
+     - unchanged
+   * - Context load (CONTEXT_MISC written with bit 16 = 1)
+     - any to resume
+     - unchanged
+   * - Wake-up with a valid context (``resume_valid``)
+     - locked or resume to resume
+     - unchanged
+   * - Resume peak missed, or a peak in verify below the upper threshold
+     - resume or verify to search
+     - unchanged, because the detector was not locked
+   * - Sleep
+     - kept while the core clock is stopped
+     - unchanged
+   * - ``rst_core_n``
+     - idle
+     - unchanged
+   * - ``rst_reg_n``
+     - unchanged
+     - 0
+
+A peak that arrives in the cycle of ``run = 0``, ``context_drop``, ``ctx_load`` or ``resume_valid`` is
+not judged, so it can never make a loss. A burst whose resume peak is missed falls back to full
+search without setting STATUS[7]. The host sees that burst only through ``lock_state`` and
+``context_valid`` while it lasts.
+
+No loss can happen while the core clock is stopped in a sleep, because the lock detector receives no
+sample and judges no peak. The core side keeps a loss decided before the clock stops, and the last
+snapshot before the stop or the first one after the wake-up reports it. A host that finds STATUS[7]
+set after a sleep therefore knows that the loss happened in a burst and not during the off time. A
+wake-up enters resume, which is not a loss, and the miss count starts from 0 when the burst locks.
+
+A core reset drops a loss that the core side has not yet handed to the reg side, both the one it
+collects between snapshots and the one in a held word that the reg side has not loaded. STATUS[7]
+itself is kept. A reset of the reg domain alone clears STATUS[7]. The core side keeps collecting
+during that reset, and a loss decided while it lasts is reported by a snapshot after the release.
+The first snapshot after the release carries the word that the core side held during the reset, and
+that word can be the last one loaded before it, so a loss reported just before the reset can set the
+bit again.
 
 Requests that meet
 ------------------
@@ -275,6 +363,8 @@ Requests that meet
      - The read returns the values before the snapshot.
    * - A STATUS write with bit 6 = 1 in the cycle in which a snapshot reports an overflow
      - STATUS[6] stays set.
+   * - A STATUS write with bit 7 = 1 in the cycle in which a snapshot reports a loss of lock
+     - STATUS[7] stays set.
    * - ``reg_req`` held in the cycle of ``reg_ack``
      - No access is taken in that cycle; the next one is taken in the following cycle.
    * - ``adc_valid`` while the write side discards (reset, tuner off, before a burst is accepted)
@@ -298,9 +388,10 @@ what the host sees after its release.
      - Effect
      - After the release
    * - ``rst_reg_n``
-     - The register file, the pending items, the status registers and the overflow bit go to their
-       reset values, so writes and events not yet carried into the core are lost. The core copies, the
-       datapath and any sleep in progress are unchanged. The port takes no access.
+     - The register file, the pending items, the status registers and the overflow and lost-lock
+       bits go to their reset values, so writes and events not yet carried into the core are lost.
+       The core copies, the datapath and any sleep in progress are unchanged. The port takes no
+       access.
      - Reads of RW registers return reset values until the host writes them again. The status
        registers read 0 until the next snapshot arrives, within eight ``clk_reg`` cycles while the core
        clock runs, or after it next starts. The reg side no longer knows whether the core runs, so the
@@ -317,7 +408,8 @@ what the host sees after its release.
        the clock stops again after the release and the core becomes awake at the end of the count,
        without an advance. Until the first snapshot after the release the status registers hold
        either the last snapshot or the core's reset values, because the snapshot handshake restarts
-       with the reset.
+       with the reset. A loss of lock not yet loaded by the reg side is dropped, and STATUS[7] keeps
+       its value.
    * - ``rst_sleep_n``
      - The sleep part of the sequencer resets with ``tuner_pwr_req``, ``adc_enable`` and
        ``core_clk_request`` at 1. An off count in progress is lost, and a sleeping core clock starts.

@@ -130,7 +130,10 @@ estimate, so ``INTERP_TAPS`` is 2, the count that comes nearest (47,350 cells in
 The lock detector follows the dual-threshold scheme of *Design exploration and verification
 platform, based on high-level modeling and FPGA prototyping, for fast and flexible digital
 communication in physics experiments* (section 3.1), with a lock count of four agreeing peaks and a
-loss count of three misses, and one agreeing peak after a resume.
+loss count of three misses, and one agreeing peak after a resume. A loss of lock by the miss count
+sets the sticky bit STATUS[7], which the host clears by writing it with 1, so a host that polls
+STATUS a few times a second sees a loss that recovers between two reads (*Baradero-SCE interface*,
+Lost-lock flag).
 
 The sample path brings an elastic-buffer read to the FFT port in a fixed 10 core cycles, two inside
 the specification's limit of 12. The FFT places its window at an offset from the marker

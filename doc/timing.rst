@@ -340,6 +340,11 @@ Entering locked clears the miss count and the last offset. Leaving locked
 clears a pending shift, an outstanding move report and the settling flag.
 ``resume_valid`` in idle is ignored.
 
+The miss that sends the detector from locked to search is a loss of lock,
+and ``lock_lost`` is 1 in the cycle that decides it. It is taken from the
+next-state logic, not from a register, so it comes one cycle before
+``lock_state`` changes. No other event in the table is a loss.
+
 ``ctx_load`` sets ``timing_pos`` to ``ctx_timing`` (0 when ``ctx_timing`` is
 ``L`` or more) whatever else happens in the cycle, and overrides a sample in
 the same cycle. ``ctx_timing`` thus has the meaning of ``timing_pos``. The
@@ -397,6 +402,8 @@ Output              Rule
                     ``timing_pos < 3G/4``: the index of the guard end whose
                     correlation peak is current
 ``timing_pos``      position of the next sample
+``lock_lost``       pulse in the cycle that decides a loss of lock (see
+                    Transitions)
 =================== ===========================================================
 
 Outputs that ``sce_gi_corr`` uses (``search_restrict``, ``search_center``) are
@@ -493,6 +500,7 @@ Port                Dir   Width  Use
 ``sym_boundary``    out   1      window end (pulse)
 ``locked``          out   1      state 3
 ``lock_state``      out   3      state code
+``lock_lost``       out   1      loss of lock by the miss rule (pulse)
 ``timing_pos``      out   13     position of the next sample
 ``symbols_sent``    out   16     marked window starts
 ``win_move_valid``  out   1      window move (pulse)
