@@ -1434,6 +1434,7 @@ module baradero_sce_tb;
     real symbols;
 
     u_adc.noise_amplitude = 900;
+    reg_check(REG_STATUS, 32'h0, 32'h0000_0080, "STATUS lost_lock after the acquisition and the block move");
     reg_write(REG_THRESHOLD, 32'h0000_C040);
     reg_write(REG_CONTROL, {28'd0, 2'(case_guard), case_mode, 1'b1});
     poll_state(STATE_SEARCH, 20.0 * reg_period, reached, rise);
@@ -1441,12 +1442,14 @@ module baradero_sce_tb;
       fail("lower threshold: no search after a new THRESHOLD and CONTROL");
       return;
     end
+    reg_check(REG_STATUS, 32'h0, 32'h0000_0080, "STATUS lost_lock after the stop from locked ahead of a new THRESHOLD");
     clear_states();
     poll_state(STATE_LOCKED, 12.0 * case_symbol * SAMPLE_NS, reached, rise);
     if (!reached) begin
       fail("lower threshold: no lock at 0 dB SNR with an upper threshold of 0.25");
       return;
     end
+    lost_lock_in_reg_reset(rise);
     fall = 0;
     state = STATE_LOCKED;
     while (state == STATE_LOCKED && $realtime - rise < 5.0 * case_symbol * SAMPLE_NS) begin
@@ -1462,6 +1465,69 @@ module baradero_sce_tb;
     note($sformatf("lower threshold: locked for %0.3f symbols, then state %0d", symbols, state));
     if (state != STATE_SEARCH) fail($sformatf("lower threshold: lock fell to state %0d, not search", state));
     if (symbols < 2.75 || symbols > 3.25) fail($sformatf("lower threshold: lock fell %0.3f symbols after it rose, not at the third missed peak", symbols));
+  endtask
+
+  // The third missed peak falls inside a clk_reg reset from 2.7 to 3.15 symbols after the lock. The
+  // core side takes one snapshot as the reset begins and holds it, and keeps the loss until the next.
+  // After the release the held word arrives in the third cycle out of reset and the loss in the sixth,
+  // because three core cycles are shorter than one clk_reg cycle. Back-to-back accesses from the second
+  // cycle on place a STATUS write with bit 7 = 1 in exactly that sixth cycle.
+  task automatic lost_lock_in_reg_reset(input realtime rise);
+    int state;
+    int j;
+    logic [31:0] status;
+    logic [31:0] first_read;
+    logic [31:0] held;
+    logic [31:0] after;
+
+    state = STATE_LOCKED;
+    while (state == STATE_LOCKED && $realtime - rise < 2.7 * case_symbol * SAMPLE_NS) begin
+      read_state(state, status);
+      if (status[7] !== 1'b0) begin
+        fail($sformatf("lost lock: STATUS %08h while locked, before the third missed peak", status));
+        return;
+      end
+    end
+    if (state != STATE_LOCKED) return;
+
+    @(posedge clk_reg);
+    #(0.3 * reg_period);
+    rst_reg_n = 1'b0;
+    #(rise + 3.15 * case_symbol * SAMPLE_NS - $realtime);
+    @(posedge clk_reg);
+    #(0.3 * reg_period);
+    rst_reg_n = 1'b1;
+    repeat (2) @(posedge clk_reg);
+    #(1.0);
+
+    // accesses taken in cycles 2, 4, 6 and 8 out of reset
+    reg_read(REG_STATUS, first_read);
+    reg_read(REG_STATUS, held);
+    reg_write(REG_STATUS, 32'h0000_0080);
+    reg_read(REG_STATUS, after);
+    if (first_read !== 32'h0) fail($sformatf("lost lock: STATUS %08h in the second cycle after the clk_reg reset, before any snapshot", first_read));
+    if (held[3:1] != 3'(STATE_LOCKED) || held[7] !== 1'b0) begin
+      fail($sformatf("lost lock: STATUS %08h from the word held across the clk_reg reset, expected locked and no loss", held));
+    end
+    if (after[3:1] != 3'(STATE_SEARCH)) begin
+      fail($sformatf("lost lock: STATUS %08h in the eighth cycle after the clk_reg reset, so the loss did not fall inside it", after));
+    end else if (after[7] !== 1'b1) begin
+      fail($sformatf("lost lock: STATUS %08h, so a loss reported in the cycle of a write with bit 7 = 1 was cleared", after));
+    end
+    if (after[7] !== 1'b1) return;
+
+    // clear only by a write with bit 7 = 1
+    reg_read(REG_STATUS, status);
+    if (status[7] !== 1'b1) fail($sformatf("lost lock: STATUS %08h, cleared by a read", status));
+    reg_write(REG_STATUS, 32'hFFFF_FF7F);
+    reg_read(REG_STATUS, status);
+    if (status[7] !== 1'b1) fail($sformatf("lost lock: STATUS %08h, cleared by a write with bit 7 = 0", status));
+    reg_write(REG_STATUS, 32'h0000_0080);
+    for (j = 0; j < 4; j++) begin
+      reg_read(REG_STATUS, status);
+      if (status[7] !== 1'b0) fail($sformatf("lost lock: STATUS %08h after a write with bit 7 = 1", status));
+    end
+    note($sformatf("lost lock: held word %08h, report with the clearing write %08h", held, after));
   endtask
 
   // Traffic comes from a carrier case, whose symbols give no integer offset and so leave the
@@ -1755,6 +1821,7 @@ module baradero_sce_tb;
       return;
     end
     if (!seen_states[STATE_RESUME]) fail("the 2K burst after the sleep did not start in resume");
+    reg_check(REG_STATUS, 32'h0, 32'h0000_0080, "STATUS lost_lock after the 2K sleep and wake-up");
 
     // adc reset, then a sleep command
     carriers = u_fft.carriers_sent;
@@ -1773,6 +1840,7 @@ module baradero_sce_tb;
     for (n = 0; n < 40; n++) read_state(state, status);
     if (seen_states[STATE_RESUME]) fail("resume after a burst whose context the adc reset dropped");
     if (!seen_states[STATE_SEARCH] && !seen_states[STATE_VERIFY]) fail("no new acquisition after the adc reset");
+    reg_check(REG_STATUS, 32'h0, 32'h0000_0080, "STATUS lost_lock after the adc reset dropped the context in lock");
     u_fft.allow_incomplete = 1'b0;
 
     // 4K entry
@@ -1810,6 +1878,7 @@ module baradero_sce_tb;
                    (at - u_smp.log_time[first]) / SAMPLE_NS, bound));
     if (!seen_states[STATE_RESUME]) fail("the 4K burst after the sleep did not start in resume");
     if (seen_states[STATE_SEARCH] || seen_states[STATE_VERIFY]) fail("the 4K burst after the sleep fell back to acquisition");
+    reg_check(REG_STATUS, 32'h0, 32'h0000_0080, "STATUS lost_lock after the 4K sleep and wake-up");
     if (at - u_smp.log_time[first] > bound * SAMPLE_NS) begin
       fail($sformatf("4K wake-up: lock %0.0f samples after burst start, bound %0d", (at - u_smp.log_time[first]) / SAMPLE_NS, bound));
     end
@@ -2099,7 +2168,7 @@ module baradero_sce_tb;
     reg_write(REG_SYMBOLS, 32'hFFFF_FFFF);
     reg_check(REG_SYMBOLS, 32'h0, 32'hFFFF_FFFF, "SYMBOLS after a write");
     reg_write(REG_STATUS, 32'hFFFF_FFBF);
-    reg_check(REG_STATUS, 32'h0, 32'h0000_007F, "STATUS after a write");
+    reg_check(REG_STATUS, 32'h0, 32'h0000_00FF, "STATUS after a write");
     addresses[0] = 8'h0A;
     addresses[1] = 8'h0B;
     addresses[2] = 8'h0C;
@@ -2169,6 +2238,7 @@ module baradero_sce_tb;
     clear_states();
     for (j = 0; j < 4; j++) read_state(state, status);
     if (seen_states != (1 << STATE_LOCKED)) fail($sformatf("STATUS %08h after the clk_reg reset, lock held before", status));
+    if (status[7] !== 1'b0) fail($sformatf("STATUS %08h shows a loss of lock after the clk_reg reset, lock held", status));
     #(1.2 * case_symbol * SAMPLE_NS);
     for (j = 0; j < 4; j++) read_state(state, status);
     if (seen_states != (1 << STATE_LOCKED)) fail("lock state changed after the clk_reg reset");
@@ -2231,6 +2301,7 @@ module baradero_sce_tb;
     if (!awake) return;
     for (j = 0; j < 6; j++) read_state(state, status);
     if (state != STATE_IDLE) fail($sformatf("run = 0 written while the clock was stopped has not reached the core (STATUS %08h)", status));
+    if (status[7] !== 1'b0) fail($sformatf("STATUS %08h shows a loss of lock after run = 0 from the resume", status));
   endtask
 
   // window moves
