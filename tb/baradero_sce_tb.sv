@@ -1528,6 +1528,27 @@ module baradero_sce_tb;
       if (status[7] !== 1'b0) fail($sformatf("lost lock: STATUS %08h after a write with bit 7 = 1", status));
     end
     note($sformatf("lost lock: held word %08h, report with the clearing write %08h", held, after));
+
+    // A second clk_reg reset checks the cycles that the first relied on. With reads in the odd cycles
+    // the held word comes after cycle 2 and the next snapshot by cycle 6. The even reads above put the
+    // held word by cycle 3, and two snapshots are at least three cycles apart, so they are cycles 3 and 6.
+    @(posedge clk_reg);
+    #(0.3 * reg_period);
+    rst_reg_n = 1'b0;
+    #(6.0 * reg_period);
+    @(posedge clk_reg);
+    #(0.3 * reg_period);
+    rst_reg_n = 1'b1;
+    @(posedge clk_reg);
+    #(1.0);
+    reg_read(REG_STATUS, first_read);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_TIMING, held);
+    reg_read(REG_TIMING, after);
+    if (first_read !== 32'h0 || status !== 32'h0) begin
+      fail($sformatf("snapshot cycles: STATUS %08h and %08h in cycles 1 and 3 after a clk_reg reset, before any snapshot", first_read, status));
+    end
+    if (held === after) fail($sformatf("snapshot cycles: TIMING %08h in cycles 5 and 7 after a clk_reg reset, so no snapshot by cycle 6", held));
   endtask
 
   // Traffic comes from a carrier case, whose symbols give no integer offset and so leave the
