@@ -250,8 +250,8 @@ it sees the synchronized toggle and returns an acknowledge toggle, after which t
 snapshot. While the core clock runs a snapshot is at most eight ``clk_reg`` cycles old. While it is
 stopped the registers keep the last snapshot, which was taken after ``sleeping`` rose. The overflow
 bit of a snapshot reports any ``overflow`` pulse since the previous snapshot, and its lost-lock bit
-any ``lock_lost`` pulse since the previous snapshot. A pulse in the cycle in which a snapshot is taken
-goes into that snapshot.
+any loss of lock found since the previous snapshot (Lost-lock flag). A pulse or a loss in the cycle
+in which a snapshot is taken goes into that snapshot.
 
 The core side takes the next snapshot two or three core cycles after the reg side has loaded one,
 and with the specified clocks that is less than one ``clk_reg`` cycle. While the core clock runs a
@@ -264,19 +264,20 @@ Lost-lock flag
 
 STATUS[7] (``lost_lock``) lets a host that polls STATUS see a loss of lock that has recovered before
 its next read. A loss of lock is the one transition of *Timing recovery* (Transitions) from locked to
-search by the miss rule, a peak in the locked state that is the third miss in a row. The lock
-detector marks it with a one-cycle pulse ``lock_lost`` in the cycle that decides it. The snapshot
-that carries the pulse reaches the reg side at most eight ``clk_reg`` cycles later, and STATUS[7] is
-set when it arrives. The bit then stays set until the host writes STATUS with bit 7 = 1. A read does
+search by the miss rule, a peak in the locked state that is the third miss in a row. The core side
+of the register block finds it one core cycle after the detector decides it: ``locked`` was 1 in
+the previous cycle, is 0 now, ``lock_state`` bit 0 is 1 (out of locked only search has it) and
+``context_drop``, the only other way from locked to search, was 0 in the previous cycle. The
+snapshot that carries the loss reaches the reg side at most eight ``clk_reg`` cycles later, and
+STATUS[7] is set when it arrives. The bit then stays set until the host writes STATUS with bit 7 = 1. A read does
 not clear it, and a write with bit 7 = 0 leaves it unchanged. When a snapshot that reports a loss
 arrives in the cycle in which a write with bit 7 = 1 is taken, the bit stays set, so a clearing write
 never hides a loss whose snapshot has not yet been loaded. The bit records that at least one loss has
 happened since it was last cleared. It does not count them.
 
-STATUS[7] is set no later than the snapshot that first shows ``lock_state`` = search after the loss.
-A snapshot taken in the cycle of the decision reports the loss while its ``lock_state`` still shows
-locked, so the bit can rise one snapshot before the state changes. Only this transition sets the
-bit. The table gives every change of the lock state and its effect.
+The loss is found in the first cycle in which ``lock_state`` shows search, so the snapshot that
+first shows search after the loss also reports it, and STATUS[7] rises with that snapshot. Only this
+transition sets the bit. The table gives every change of the lock state and its effect.
 
 .. list-table::
    :header-rows: 1

@@ -340,10 +340,12 @@ Entering locked clears the miss count and the last offset. Leaving locked
 clears a pending shift, an outstanding move report and the settling flag.
 ``resume_valid`` in idle is ignored.
 
-The miss that sends the detector from locked to search is a loss of lock,
-and ``lock_lost`` is 1 in the cycle that decides it. It is taken from the
-next-state logic, not from a register, so it comes one cycle before
-``lock_state`` changes. No other event in the table is a loss.
+The miss that sends the detector from locked to search is a loss of lock.
+No other event in the table is a loss, and the only other way from locked
+to search is a context drop. The register block finds a loss one cycle
+after the detector decides it, from ``locked``, ``lock_state`` and
+``context_drop`` (*Baradero-SCE interface*, Lost-lock flag), so the
+detector has no output for it.
 
 ``ctx_load`` sets ``timing_pos`` to ``ctx_timing`` (0 when ``ctx_timing`` is
 ``L`` or more) whatever else happens in the cycle, and overrides a sample in
@@ -402,8 +404,6 @@ Output              Rule
                     ``timing_pos < 3G/4``: the index of the guard end whose
                     correlation peak is current
 ``timing_pos``      position of the next sample
-``lock_lost``       pulse in the cycle that decides a loss of lock (see
-                    Transitions)
 =================== ===========================================================
 
 Outputs that ``sce_gi_corr`` uses (``search_restrict``, ``search_center``) are
@@ -500,7 +500,6 @@ Port                Dir   Width  Use
 ``sym_boundary``    out   1      window end (pulse)
 ``locked``          out   1      state 3
 ``lock_state``      out   3      state code
-``lock_lost``       out   1      loss of lock by the miss rule (pulse)
 ``timing_pos``      out   13     position of the next sample
 ``symbols_sent``    out   16     marked window starts
 ``win_move_valid``  out   1      window move (pulse)

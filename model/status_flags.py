@@ -100,6 +100,26 @@ class LockStates:
         return SEARCH, False
 
 
+class LossFinder:
+    """The register block's view of a loss: one cycle after the decision, from locked, the
+    lock state and the context drop of the cycle before."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.locked_before = False
+        self.drop_before = False
+
+    def cycle(self, state, context_drop):
+        """One core cycle with the detector's registered state; returns whether a loss is found."""
+        locked = state == LOCKED
+        found = self.locked_before and not locked and state & 1 == 1 and not self.drop_before
+        self.locked_before = locked
+        self.drop_before = context_drop
+        return found
+
+
 class CoreReports:
     """Core side of the snapshot: pulses collected between two snapshots."""
 

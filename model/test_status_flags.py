@@ -1,7 +1,9 @@
 import pytest
 
+import random
+
 from .status_flags import (IDLE, LOCKED, LOST_BIT, OVERFLOW_BIT, RESUME, SEARCH, VERIFY, CoreReports,
-                           LockStates, Peak, StickyStatus)
+                           LockStates, LossFinder, Peak, StickyStatus)
 
 HIT = Peak(hi=True, lo=True, agree=True, near=True)
 MISS = Peak(hi=True, lo=False, agree=True, near=True)
@@ -172,3 +174,37 @@ def test_loss_that_recovers_between_two_polls_is_seen():
     assert detector.state == LOCKED
     status.cycle(report=core.cycle(take=True))
     assert status.read() == LOST
+
+
+
+# the register block's finder against the detector's decision
+def random_steps(seed, count):
+    chooser = random.Random(seed)
+    peaks = [HIT, HIT, MISS, FAR, WEAK, None, None, None]
+    for _ in range(count):
+        yield dict(run=chooser.random() > 0.01, context_drop=chooser.random() < 0.01,
+                   ctx_load=chooser.random() < 0.005, resume_valid=chooser.random() < 0.005,
+                   peak=chooser.choice(peaks))
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_finder_sees_each_decided_loss_one_cycle_later(seed):
+    detector = LockStates()
+    finder = LossFinder()
+    decided = False
+    losses = 0
+    for step in random_steps(seed, 20000):
+        assert finder.cycle(detector.state, step["context_drop"]) == decided
+        decided = detector.step(**step)
+        losses += decided
+    assert losses > 10
+
+
+def test_finder_ignores_a_context_drop_from_locked():
+    detector = locked_detector()
+    finder = LossFinder()
+    finder.cycle(detector.state, True)
+    assert not detector.step(context_drop=True)
+    assert detector.state == SEARCH
+    assert finder.locked_before and detector.state & 1
+    assert not finder.cycle(detector.state, False)
