@@ -49,8 +49,13 @@ S11, against the sign-off's budget of 40 s, which it notes but does not fail.
    * - ``acq_2k``, ``acq_4k``
      - closed-loop acquisition: lock time, window position against the true timing, frequency word;
        in 2K a repeated block of samples after lock must move the window by exactly one block, and
-       a signal at 0 dB SNR with raised thresholds must lose lock exactly at the third missed peak
-     - DR5
+       a signal at 0 dB SNR with raised thresholds must lose lock exactly at the third missed peak;
+       in 2K STATUS[7] stays clear through acquisition, the block move, a stop and the locked
+       reads, is set by that loss, survives a read and a write of bit 7 = 0, clears on a write of
+       bit 7 = 1, and stays set when its report lands in the cycle of a clearing write (a
+       ``clk_reg`` reset around the third miss places the report in the sixth cycle after the
+       release, and a second reset confirms that cycle)
+     - DR5, R6.1
    * - ``window_move``
      - closed loop with window moves; the equalized carriers against the transmitted points (MER
        above 20 dB) after each move; then a second acquisition from reset with the model's carriers
@@ -65,8 +70,10 @@ S11, against the sign-off's budget of 40 s, which it notes but does not fail.
      - sleep entry in 2K and 4K counting carriers in and out, both valids low while the gate is
        closed; an adc reset then a sleep command, with ``tuner_pwr_req`` falling within the bound; a
        4K sleep longer than a symbol whose resume must lock without a search; then, from reset, a
-       sleep in full search that cuts the correlator's first window after its guard peak (below)
-     - DR7, DR8, R2.3, R3.5
+       sleep in full search that cuts the correlator's first window after its guard peak (below);
+       STATUS[7] stays clear after each sleep and wake-up and after the adc reset that drops the
+       context while locked
+     - DR7, DR8, R2.3, R3.5, R6.1
    * - ``restart``
      - three runs of the restart set (``g32_worst``, ``g16_late``, ``g4_worst``), each from
        power-on, described under *Restart runs*
@@ -78,8 +85,9 @@ S11, against the sign-off's budget of 40 s, which it notes but does not fail.
    * - ``regs``
      - every register, a reg reset alone in 4K with lock held and a read in the first cycle after its
        release, two configuration writes while the core clock is stopped with the status registers
-       held, and CALIBRATION against its exact value from the bench's clock periods
-     - DR14, R2.6
+       held, and CALIBRATION against its exact value from the bench's clock periods; STATUS reads
+       0 in bit 7 after reset, after the reg reset with lock held and after run = 0
+     - DR14, R2.6, R6.1
 
 Sleep in full search
 ~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +231,11 @@ Own scripts
      - ``make check-spares``, ``make check-spares-fault``
      - holds the spare groups to their plan: count and kinds, each cell fixed at its floorplan place,
        every input on its group's tie, every output open, every placed cell within 110 um of a
-       group's centre; the fault run shifts one group by 200 um (*Physical design*, Spare cells)
+       group's centre; the fault run shifts one group by 200 um (*Physical design*, Spare cells).
+       On a metal-only ECO (``make eco-checks``) the spares that the stage lists as used must each
+       be off its tie and drive a load, and the others are counted free; the floorplan check's scan
+       items name the ECO's registers as outside the chains. ``make check-eco-lists-fault`` drops
+       one line of each list and sees both fail
    * - clocks
      - ``make check-clocks``
      - insertion delay and skew of every clock at the slow and fast corners after the clock tree,
@@ -258,11 +270,14 @@ Own scripts
        above the flat timing at ss_100C_1v60, which the buffers at the far input pins removed
        (record L20).
    * - metal-only ECO
-     - ``make metal-eco-checks``, ``make eco-layers-fault``, ``make eco-frame-fault``
-     - on an ECO of a released layout: every layer outside the router's metal and vias XORs to
-       nothing, pins, outline and instances equal the base's, the ECO netlist is equivalent to the
-       changed RTL, and the sign-off's layout and timing groups run on it; the faults move one cell
-       by one site and one pin by 0.46 um (record E1)
+     - ``make metal-eco``, ``make metal-eco-checks``
+     - the stage estimates every touched net's slew at ss before routing and stops over the limit,
+       and compares the estimates with the routed slews after it (record E2). The checks: every
+       layer outside the router's metal and vias, via4 and met5 included, XORs to nothing against
+       the base, with the router's layers that differ listed (``eco-layers``; its fault moves one
+       cell by one site), and the ECO netlist's proof against the changed RTL fails with one gate
+       changed (``eco-equiv-fault``). Ports, pins, outline, cells and places are the sign-off's own
+       frozen check, which replaced the stage's frame check in release 1.3.1
    * - clock gates
      - ``make check-gating``, ``make check-gating-fault``
      - counts the clock edges of every macro and register group in the ``workload`` run against the
