@@ -13,7 +13,7 @@ ECO_FILES = $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_SIGNOFF_GROUPS ?= layout,timing
 
-.PHONY: metal-eco metal-eco-checks eco-layers eco-layers-fault eco-equiv-fault eco-signoff
+.PHONY: metal-eco metal-eco-checks eco-layers eco-layers-fault eco-equiv-fault eco-signoff eco-picture
 
 # The change is synthesized as the release was, found against the base
 # layout's own netlist and mapped onto its free spare cells. The routed
@@ -75,6 +75,13 @@ eco-equiv-fault:
 	@mkdir -p $(ECO_OUT)/checks
 	@status=0; $(MAKE) --no-print-directory equiv-eco EQUIV_BREAK=1 > $(ECO_OUT)/checks/equiv_fault.log 2>&1 || status=$$?; \
 	  $(call expect_failure,$(ECO_OUT)/checks/equiv_fault.log,^not equivalent$$,equiv-eco on a changed gate)
+
+# the change's region, its touched nets and spares in use highlighted
+eco-picture:
+	PICTURE_DEF=$(ECO_OUT)/final/$(DESIGN).def PICTURE_NETS=$(ECO_OUT)/reports/touched_nets.txt \
+	  PICTURE_CELLS=$(ECO_OUT)/patch/spares_used.txt PICTURE_OUT=$(ECO_OUT)/final/eco.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -no_splash flow/eco_picture.tcl > $(ECO_OUT)/final/eco_picture.log 2>&1
+	test -s $(ECO_OUT)/final/eco.png
 
 # the sign-off's layout and timing groups on the ECO's folder
 eco-signoff:
