@@ -1116,10 +1116,12 @@ def main(spef_path, base_path, def_path, new_path, out, *liberty):
     record = {"endpoints": [], "spares": [], "taps": {}, "nets": []}
     output_net = {}
     # A new register's output net takes the register's name, so that the
-    # sign-off's names (crossings, equivalence) find it as in the RTL.
+    # sign-off's names (crossings, equivalence) find it as in the RTL. Its
+    # brackets are escaped as the base's own nets have them, or the netlist
+    # writer takes the name for a bit of an undeclared bus.
     for key in sorted(nodes):
         if nodes[key]["as"].startswith("register "):
-            output_net[key] = nodes[key]["as"].split(" ", 1)[1]
+            output_net[key] = re.sub(r"([\[\]])", r"\\\1", nodes[key]["as"].split(" ", 1)[1])
         else:
             output_net[key] = f"eco_net_{len(new_nets)}"
         new_nets.append(output_net[key])

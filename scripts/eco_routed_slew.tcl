@@ -16,7 +16,9 @@ set file [open $::env(ECO_SLEW_ESTIMATE)]
 set names {}
 foreach line [split [read $file] "\n"] {
   if {[regexp {^(#|net\s)} $line] || [string trim $line] eq ""} continue
-  lappend names [lindex $line 0]
+  # the name as written, since a list read would drop its escapes
+  regexp {^(\S+)} $line -> name
+  lappend names $name
 }
 close $file
 
