@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 through it. A second review of the plan added the cases R2.1 to R2.6, and a review of layout L16 and its
 sign-off run S4 the findings R3.1 to R3.5. The restart runs found R3.6 and the hand-off check of
 release 1.0 found R3.7. The power job of release 1.2 and its review of release 1.1 gave R4.1 to
-R4.10, and the job of release 1.3 with its review of release 1.2 R5.1 to R5.10. Each row gives the
+R4.10, the job of release 1.3 with its review of release 1.2 R5.1 to R5.10, and the job of release
+1.3.1 with its review of release 1.3 R6.1 to R6.11. Each row gives the
 failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
@@ -390,3 +391,91 @@ item or the project's own script.
      - A buf_8 in every group, and the ECO stage's slew repair with spare buffers on the routed
        change.
      - record E1
+   * - R6.1
+     - The chip's software polls STATUS a few times a second and misses a loss of lock that recovers
+       between two polls.
+     - serious
+     - STATUS[7], a sticky lost-lock flag on the pattern of the overflow flag, cleared by writing it
+       with 1, set by a snapshot that reports a loss by the miss rule, with the report winning over a
+       clearing write in the same cycle.
+     - ``test=acq_2k``, ``test=sleep``, ``test=regs``; the model's tests; sign-off bench and gatesim
+       of run S17
+   * - R6.2
+     - The first form of the flag took the loss from the detector's next-state logic, whose nets lie
+       in the core clock trunk's column 105 to 125 um from the nearest spare group, so no spare
+       could buffer them and a nand3_1 there reached 0.739 ns.
+     - serious
+     - The register block finds the loss one core cycle later from ``locked``, lock-state bit 0 and
+       the context drop, which are strong or already routed to it; the detector is that of
+       release 1.3. The model proves the finder equal to the decision one cycle later.
+     - record E2 (attempts 2 to 4); ``python3 -m pytest model``
+   * - R6.3
+     - In record E1 the metal-only ECO broke the slew limit at ss on 20 pins, and the stage found it
+       only after routing.
+     - serious
+     - The mapper places each cone in a group first, buffers nets near their drivers, builds a kept
+       read term from base functions, estimates every touched net's slew from placement and the
+       base's extracted wires before routing and stops over the limit, and compares estimate and
+       routed slew after it.
+     - record E2; sign-off electrical of run S17
+   * - R6.4
+     - Release commit 48f8138 failed ``make ci`` on a clean checkout: the floorplan fault's bad-DEF
+       maker looked for a placed pin (fixed in 69f01d3).
+     - moderate
+     - A release commit passes both ``make ci`` and ``make signoff`` from clean checkouts; both are
+       recorded for release 1.3.1, and the README says what 48f8138's CI does.
+     - runs ci_131b and S17
+   * - R6.5
+     - The integration notes said that the ECO stage checks that the sign-off's layout and timing
+       checks pass on the ECO layout, which read as a result, while E1 failed the electrical check.
+     - moderate
+     - Each note on the stage says what it checks and what its last run gave.
+     - *Integration notes*, Spare cells and metal-only changes
+   * - R6.6
+     - The ECO's new registers stay outside the scan chains, because the spare flops are not scan
+       flops, and the coverage this loses was not stated.
+     - moderate
+     - The physical document states it for release 1.3.1 (five registers, 16 gates and 10 buffers
+       untested by scan) and what a later base's spare group needs to join a chain; the base is
+       unchanged.
+     - *Physical design*, Scan after a metal-only change; floorplan check on run S17
+   * - R6.7
+     - E1's ECO netlist was never simulated.
+     - moderate
+     - The sign-off's gate simulation runs the bench on the ECO netlist, and its equivalence and RTL
+       checks compare that netlist with the new RTL.
+     - sign-off gatesim, equiv and rtl of run S17
+   * - R6.8
+     - The stage's own frame check (pins, outline, instances against the base DEF) repeated the
+       sign-off's frozen check.
+     - minor
+     - The frame check is retired; the frozen check starts from release 1.3's final DEF and keeps
+       ports, base layers, placement, pins, pin order, outline and the via4 and met5 wires. The GDS
+       XOR of every base layer stays, as the mask comparison that the frozen check does not make.
+     - sign-off frozen and ``make metal-eco-checks`` of run S17
+   * - R6.9
+     - The stage's checks on the ECO had no count of the spares in use, and the scan and spare
+       checks would have failed on an ECO layout.
+     - minor
+     - ``make eco-checks`` gives the spare check the stage's list of spares in use and the floorplan
+       check its list of new registers; both fail when a line is dropped.
+     - ``make eco-checks`` and ``check-eco-lists-fault`` of run S17
+   * - R6.10
+     - A loss decided in the cycle in which the core takes a snapshot goes into that snapshot, a path
+       that the bench cannot place from the ports; a snapshot that repeats the word held during a
+       reg reset can set STATUS[7] again.
+     - minor
+     - Both are written into the interface document. The first is tested in the model alone: the
+       bench does not reach it, and the equivalence shows only that the layout does what the RTL
+       does there.
+     - listed in the README's open items
+   * - R6.11
+     - The first release run of release 1.3.1 (S16) gave SIGNOFF PASS, but its hand-off check's
+       equivalence was rejected: the new register ``snapshot_hold[96]``'s output net had been
+       created with plain brackets, which the netlist writer took for a bit of an undeclared bus
+       (``\u_regs.snapshot_hold [96]``), so the hand-off netlist held a net without a source.
+     - serious
+     - The mapper escapes the brackets of a new register's net name as the base's own nets have
+       them, and the stage's routed-slew step reads names without dropping the escapes. The release
+       runs again from a clean checkout of the fixed commit.
+     - runs S16 (the failure) and S17

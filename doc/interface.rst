@@ -263,17 +263,17 @@ Lost-lock flag
 ~~~~~~~~~~~~~~
 
 STATUS[7] (``lost_lock``) lets a host that polls STATUS see a loss of lock that has recovered before
-its next read. A loss of lock is the one transition of *Timing recovery* (Transitions) from locked to
-search by the miss rule, a peak in the locked state that is the third miss in a row. The core side
-of the register block finds it one core cycle after the detector decides it: ``locked`` was 1 in
-the previous cycle, is 0 now, ``lock_state`` bit 0 is 1 (out of locked only search has it) and
+its next read. A loss of lock is the one transition of *Timing recovery* (Transitions) from locked
+to search by the miss rule, a peak in the locked state that is the third miss in a row. The core
+side of the register block finds it one core cycle after the detector decides it: ``locked`` was 1
+in the previous cycle, is 0 now, ``lock_state`` bit 0 is 1 (out of locked only search has it) and
 ``context_drop``, the only other way from locked to search, was 0 in the previous cycle. The
 snapshot that carries the loss reaches the reg side at most eight ``clk_reg`` cycles later, and
-STATUS[7] is set when it arrives. The bit then stays set until the host writes STATUS with bit 7 = 1. A read does
-not clear it, and a write with bit 7 = 0 leaves it unchanged. When a snapshot that reports a loss
-arrives in the cycle in which a write with bit 7 = 1 is taken, the bit stays set, so a clearing write
-never hides a loss whose snapshot has not yet been loaded. The bit records that at least one loss has
-happened since it was last cleared. It does not count them.
+STATUS[7] is set when it arrives. The bit then stays set until the host writes STATUS with
+bit 7 = 1. A read does not clear it, and a write with bit 7 = 0 leaves it unchanged. When a snapshot that
+reports a loss arrives in the cycle in which a write with bit 7 = 1 is taken, the bit stays set, so
+a clearing write never hides a loss whose snapshot has not yet been loaded. The bit records that at
+least one loss has happened since it was last cleared. It does not count them.
 
 The loss is found in the first cycle in which ``lock_state`` shows search, so the snapshot that
 first shows search after the loss also reports it, and STATUS[7] rises with that snapshot. Only this

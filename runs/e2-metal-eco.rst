@@ -137,4 +137,4 @@ stage's own electrical report lists no slew, capacitance or fanout miss.
      - 0.333
      - 0.333
 
-The sign-off's view of the same change is record S16.
+The sign-off's view of the same change is record S17 (runs S16 and S17).
