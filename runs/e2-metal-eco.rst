@@ -137,4 +137,11 @@ stage's own electrical report lists no slew, capacitance or fanout miss.
      - 0.333
      - 0.333
 
+.. image:: e2-eco-region.png
+   :width: 640
+   :alt: the change's region of the layout, its touched nets highlighted
+
+The picture (``make eco-picture`` on run S17's build) shows the change's region between the first
+two pairs of state memories, with the touched nets and the spares in use highlighted.
+
 The sign-off's view of the same change is record S17 (runs S16 and S17).
