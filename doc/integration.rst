@@ -66,17 +66,20 @@ output, ``-min``   the SDC's delay less the early reference latency
 This follows the timer, which takes the late arrival at a reference pin for maximum delays and the
 early one for minimum delays, for inputs and outputs alike.
 
-The reference latencies of the release layout L23 (run S14, commit 48f8138), identical in both
-modes, are:
+The reference latencies of release 1.3.1 (run S17, commit dd0ee8b, the ECO layout), identical in
+both modes, are:
 
 ========= ============================ ============================ ============================
 Clock     ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
 ========= ============================ ============================ ============================
-clk_core  2.938 / 3.247                1.603 / 1.771                1.065 / 1.177
+clk_core  2.939 / 3.248                1.603 / 1.772                1.065 / 1.177
 clk_adc   0.768 / 0.849                0.457 / 0.505                0.322 / 0.356
-clk_reg   1.808 / 1.998                1.047 / 1.157                0.718 / 0.794
-clk_sleep 1.491 / 1.648                0.847 / 0.936                0.574 / 0.634
+clk_reg   1.810 / 2.000                1.047 / 1.158                0.718 / 0.794
+clk_sleep 1.491 / 1.648                0.848 / 0.937                0.574 / 0.634
 ========= ============================ ============================ ============================
+
+Release 1.3's (run S14) differ from these by at most 2 ps; the largest change is in ``clk_reg``,
+whose new register joined an existing leaf.
 
 The Liberty views carry the block's own insertion delay as minimum and maximum clock tree paths on
 each clock pin, so the chip's clock tree can be balanced to the block's registers.
@@ -105,10 +108,15 @@ timer, as the chip's owner would, and fails on any failed or unread item:
   against the synthesis netlist that the layout was built from, with the synthesis run's own hints,
   and that netlist against the hand-off netlist with registers paired by name, after the clock tree's
   copies of each register gate are folded into their gate. The spare flops and clock gates are the
-  only registers without a partner, and their count must equal the netlist's.
+  only registers without a partner, and their count must equal the netlist's. For release 1.3.1,
+  whose layout was not built from the new RTL's synthesis, it is one proof of the hand-off netlist
+  against the new RTL with free registers, after the gate copies are folded and the idle spares left
+  out (the ECO stage's own equivalence).
 
-On the views of the release run S14 (layout L23, commit 48f8138) the check gave 169 lines
-passed, its equivalence in about 25 s (15 s and 1 s for the two proofs). On the views of the release run S12 (layout L21, commit
+On the views of release 1.3.1 (run S17, commit dd0ee8b) the check gave 169 lines passed and none failed, its equivalence of the hand-off netlist with
+the new RTL in about 9 min. On the
+views of the release run S14 (layout L23, commit 48f8138) it gave 169 lines passed, its equivalence
+in about 25 s (15 s and 1 s for the two proofs). On the views of the release run S12 (layout L21, commit
 4cd8000) the check gave 165 lines passed
 with the top read in both modes: the LEF matches the DEF and every SDC gives the project's
 constraints. Every port slack at the top lies at most 3.2 ps above the flat timing's
@@ -179,8 +187,8 @@ front of each macro and by the register gates of the datapath units, all behind 
 ``clk_adc``, ``clk_reg`` and ``clk_sleep`` are buffered inside. The insertion delay of each clock,
 from its pin to its registers and macro clock pins, gated ones included, is as follows. The latest
 arrival and the skew over every pin come from the project's clock check on the extracted layout at
-ss and ff, without derates; the mean arrival at tt is the sign-off's (run S14 on layout L23, commit
-48f8138).
+ss and ff, without derates; the mean arrival at tt is the sign-off's (run S17, the ECO layout of
+release 1.3.1, commit dd0ee8b).
 
 .. list-table::
    :header-rows: 1
@@ -190,25 +198,26 @@ ss and ff, without derates; the mean arrival at tt is the sign-off's (run S14 on
      - tt_025C_1v80, mean (ns)
      - ff_n40C_1v95, latest / skew (ns)
    * - ``clk_core``
-     - 3.354 / 0.407
-     - 1.687
+     - 3.355 / 0.408
+     - 1.688
      - 1.187 / 0.144
    * - ``clk_adc``
      - 0.816 / 0.027
      - 0.481
      - 0.342 / 0.021
    * - ``clk_reg``
-     - 1.894 / 0.145
-     - 1.104
-     - 0.737 / 0.069
+     - 1.899 / 0.149
+     - 1.105
+     - 0.739 / 0.071
    * - ``clk_sleep``
-     - 1.580 / 0.033
+     - 1.581 / 0.033
      - 0.892
-     - 0.593 / 0.026
+     - 0.594 / 0.026
 
 Release 1.1 (layout L20) reached its latest ``clk_core`` pin after 3.115 ns at ss and release 1.2
 (L21) after 3.274 ns. Release 1.3 reaches it after 3.354 ns, because the trunk's two long first-level
-branches now have a repeater each (record L23); the limit is 3.5 ns.
+branches now have a repeater each (record L23), and release 1.3.1 after 3.355 ns, with four new
+registers on existing leaves; the limit is 3.5 ns.
 
 The chip balances its clock tree to these figures, or to the minimum and maximum clock tree paths of
 the Liberty views, which carry the same insertion.
@@ -305,11 +314,71 @@ mcon, met1, via, met2, via2, met3, via3 and met4, and nothing else. The layers b
 included, hold the cells and macros, and met5 and via4 hold the block's supply straps and their
 connections, and a metal-only change leaves them as released. The stage maps the new logic onto
 spare cells without adding, removing, resizing or moving an instance, takes each used spare input
-off its tie in metal, and reroutes only the nets it touches. It then checks that the GDS's base
-layers XOR to nothing against the release's, that the LEF's pins and outline are unchanged, that the
-ECO netlist is equivalent to the changed RTL, and that the sign-off's layout and timing checks
-pass on the ECO layout. The pins and the outline of the block are therefore those of release 1.2
+off its tie in metal, and reroutes only the nets it touches. Before routing it estimates the slew of
+every touched net at ss from the placement and the base's extracted wires and stops where an
+estimate passes the 0.5 ns limit; after routing it compares the estimates with the routed slews.
+What the stage and the project's checks on its result check, and what their last run gave, is
+listed under Release 1.3.1 below. The pins and the outline of the block are those of release 1.2
 after any such change.
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 is the first such change: the sticky lost-lock flag STATUS[7] (*Baradero-SCE
+interface*, Lost-lock flag). The core side of the register block finds a loss of lock by the
+detector's miss rule one core cycle after the detector decides it, and the next status snapshot
+carries it to the register side, which sets STATUS[7] and keeps it until the host writes STATUS with
+bit 7 = 1; a snapshot that reports a loss in the cycle of that write leaves the bit set. It reads 0
+after ``rst_reg_n``. A software that polls STATUS a few times a second thus sees a loss of lock that
+has recovered between two polls. A context drop, a stop, a context load, a wake-up or a failed resume
+does not set it. The block's ID register is unchanged (``0x5CE00100``), so software cannot tell
+release 1.3 from 1.3.1 by reading it; on release 1.3 STATUS[7] always reads 0.
+
+The chip's owner orders eight masks anew for release 1.3.1: mcon, met1, via, met2, via2, met3, via3
+and met4, the drawing layers that the router uses. Their pin and label layers are unchanged, and
+every other layer of the GDS, the wells, diffusion, poly, licon, li1, the implants, via4 and met5
+among them, is that of release 1.3: the XOR of each of the 37 layers against release 1.3's GDS is
+empty (run S17).
+
+The pins, their order and shapes, the outline, every cell and its place, and the met5 and via4
+wires are those of release 1.3, which the sign-off's own frozen check compares with release 1.3's
+final database. The hand-off views of release 1.3.1 are written from the ECO layout; the LEF's pins
+and outline equal release 1.3's, while the netlist, SPEF, Liberty views and SDC follow the change.
+
+The stage and the checks on its result, with what run S17 gave on release 1.3.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Run S17
+   * - the stage's slew estimate at ss before routing, stopping over 0.5 ns
+     - worst 0.499 ns over 52 nets
+   * - the stage's routed slew at ss beside each estimate
+     - worst 0.453 ns; estimate minus routed -0.069 to +0.046 ns
+   * - router's rule check and antenna check on the touched nets
+     - 0 markers, 0 nets
+   * - sign-off frozen: ports, base layers, placement, pins, pin order, outline, via4 and met5
+       against release 1.3's final DEF
+     - 8 of 8 passed; 0 cells added, removed, resized or moved, 72 nets rerouted (62 touched by
+       the change, ten neighbours moved by the router)
+   * - sign-off equivalence with the new RTL's synthesis, RTL check, gate simulation of the bench on
+       the ECO netlist, electrical, clocks, timing and the decks
+     - SIGNOFF PASS, 30 checks passed
+   * - spare check: spares in use off their tie and driving a load, the rest free
+     - 31 in use, 1,103 free, every other spare input on its tie
+   * - floorplan check's scan items: the new registers named outside the chains
+     - 8 chains, 7,461 flops chained, 5 ECO registers named outside
+   * - clock check with the new registers on their leaves
+     - ``clk_core`` 3.355 / 0.408 ns at ss over 6,737 sinks, ``clk_reg`` 1.899 / 0.149 ns
+   * - hand-off check: pins and outline of the LEF, SDC, the top in both modes, equivalence of the
+       hand-off netlist with the new RTL
+     - 169 passed, 0 failed; the LEF's outline (5004.8 x 1251.2 um) and 241 pins (311 shapes) equal
+       to the frozen pin file of releases 1.2 and 1.3; the equivalence in about 9 min
+   * - GDS XOR of every layer outside the router's against release 1.3
+     - 37 of 37 equal; the router's layers that differ are the eight above
+
 
 Test
 ----
@@ -359,3 +428,8 @@ The block's open items are listed in the README with their figures. Those that c
   maximum delays itself. The Liberty views are written from the ``func`` constraints and serve the
   top's ``shift`` reading as well.
 - The sample-clock offset is corrected from the host's SCO register only.
+- Release 1.3.1's five new registers are outside the scan chains, so its 31 spare cells in use are
+  untested by scan (*Physical design*, Scan after a metal-only change), and its function is proved
+  with ``scan_en`` and ``test_mode`` at 0 only.
+- STATUS[7] does not report a context drop, a stop or a missed resume peak, and the ID register
+  does not tell release 1.3.1 from 1.3.

@@ -286,3 +286,33 @@ Sign-off runs
      - layers outside the router's 37 of 37 equal, pins, outline and instances as in the base,
        equivalent to the changed RTL; ``--only layout,timing`` SIGNOFF FAIL, 14 checks passed
      - electrical: 20 slew pins of seven ECO nets at ss (worst 0.929 ns)
+   * - E2
+     - release 1.3.1's change on release 1.3 rebuilt from 48f8138, ``make metal-eco`` (record E2)
+     - seven mapping attempts; the last: 31 spares, 62 nets, worst routed slew 0.453 ns at ss,
+       estimates within -0.069 and +0.046 ns of the routed slews
+     - attempts 0 to 6: estimates or routed slews over 0.5 ns (record E2)
+   * - S16
+     - release 1.3.1's ECO, clean checkout of f702bbf beside the locked limits (``make signoff
+       SIGNOFF_FLAGS=--record``)
+     - SIGNOFF PASS, 30 checks passed; the project's checks passed
+     - hand-off check 168 passed, 1 failed: the equivalence refused the hand-off netlist (a new
+       register's net written as a bit of an undeclared bus, R6.11)
+   * - ci_131
+     - fresh clone of f702bbf, ``.ci/run`` with an empty environment and HOME
+     - passed in 20.7 min
+     - none
+   * - ci_131b
+     - fresh clone of dd0ee8b, ``.ci/run`` with an empty environment and HOME
+     - passed in 23.6 min
+     - none
+   * - S17
+     - release 1.3.1's ECO, clean checkout of dd0ee8b beside the locked limits (``make signoff
+       SIGNOFF_FLAGS=--record``)
+     - SIGNOFF PASS, 30 checks passed
+     - none; the project's checks passed, the hand-off check gave 169 passed, 0 failed, and the
+       mask comparison 37 of 37 layers equal
+   * - S18
+     - S17's build, checkout of dd0ee8b beside the locked limits, ``--release``
+     - SIGNOFF PASS, 31 checks passed
+     - none
+
