@@ -407,7 +407,8 @@ item or the project's own script.
      - serious
      - The register block finds the loss one core cycle later from ``locked``, lock-state bit 0 and
        the context drop, which are strong or already routed to it; the detector is that of
-       release 1.3. The model proves the finder equal to the decision one cycle later.
+       release 1.3. The model's tests check over 160,000 random detector steps that the finder sees
+       every decided loss exactly one cycle later and nothing else.
      - record E2 (attempts 2 to 4); ``python3 -m pytest model``
    * - R6.3
      - In record E1 the metal-only ECO broke the slew limit at ss on 20 pins, and the stage found it
