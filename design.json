@@ -84,7 +84,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +period_ns=11.111",
       "+test=samples_2k",
       "+test=carriers_2k",
       "+test=carriers_4k",

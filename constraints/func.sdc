@@ -1,5 +1,8 @@
-# clocks
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
+# clocks; the core runs at 90 MHz, or at the period that CORE_PERIOD gives
+# in a timing run of another speed grade
+set core_period 11.111
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_adc -period 27.34375 [get_ports clk_adc]
 create_clock -name clk_reg -period 41.666 [get_ports clk_reg]
 create_clock -name clk_sleep -period 30517.578 [get_ports clk_sleep]
@@ -70,28 +73,28 @@ set_false_path -hold -to [get_ports tuner_pwr_req]
 
 # Scan ports: five chains on the core clock, then adc, reg and sleep. The
 # tester uses them only in shift, where it takes a quarter of the period;
-# here they keep the same 3.3 ns, a quarter of the core period.
+# here they keep a quarter of the core period.
 foreach index {0 1 2 3 4 5 6 7} clock {clk_core clk_core clk_core clk_core clk_core clk_adc clk_reg clk_sleep} {
-  set_input_delay {*}[at_mean_arrival $clock] -max 3.3 [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}[at_mean_arrival $clock] -max [expr {$core_period / 4}] [get_ports "scan_in\[$index\]"]
   set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_in\[$index\]"]
-  set_output_delay {*}[at_mean_arrival $clock] -max 3.3 [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}[at_mean_arrival $clock] -max [expr {$core_period / 4}] [get_ports "scan_out\[$index\]"]
   set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_out\[$index\]"]
 }
 
 # Clock domain crossings. Each passes a synchronizer or a gray-coded
 # pointer, so it is bounded by the faster clock's period and has no hold
 # check.
-set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_adc] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_core] -to [get_clocks clk_adc]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
-set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_sleep] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_sleep] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_sleep] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_core] -to [get_clocks clk_sleep]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_sleep]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sleep]
 set_max_delay -ignore_clock_latency 27.344 -from [get_clocks clk_sleep] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_sleep] -to [get_clocks clk_adc]

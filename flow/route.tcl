@@ -45,7 +45,7 @@ write_db $build/route/global.odb
 # timing that is nearly met: a setup miss over 1.5 % of the core period
 # stops the stage here, with the global routes saved above.
 set worst [worst_slack -max]
-if {$worst < -0.2} {
+if {$worst < -0.015 * [get_property [get_clocks clk_core] period]} {
   error [format "setup misses by %.3f ns at global route: read %s" $worst $reports/global_route.txt]
 }
 

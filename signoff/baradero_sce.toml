@@ -2,29 +2,34 @@ include = "signoff/baradero_sce.limits.toml"
 design = "design.json"
 patience = 3
 
-# Release 1.3.1 is a metal-only change of release 1.3: its layout is the
-# ECO's folder, and its start the base rebuilt from release 1.3's commit.
+# Release 1.4 is laid out anew on every layer, on release 1.3's outline and
+# pins; release 1.3 is rebuilt from its commit as the frozen start.
 [vars]
-flow = "build/metal_eco"
+flow = "build/flow"
 base = "build/release-1.3/build/flow"
+# the core clock's period in ns; 13.333 in the timing run that shows the
+# block also serving 75 MHz
+core_period = "11.111"
 
 [files]
 synth = "$flow/synth/baradero_sce.v"
 def = "$flow/final/baradero_sce.def"
 gds = "$flow/final/baradero_sce.gds"
 
-# Ports, pins, outline, every cell and its place, and the supply straps on
-# via4 and met5 stay as in release 1.3; only the router's layers below
-# them may change.
 [frozen]
 start = "$base/final/baradero_sce.def"
-keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["via4", "met5"]
-reason = "release 1.3.1 changes release 1.3 in metal and vias alone, on its spare cells"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 drops into the chip's top level in place of release 1.3, so its ports, pins, pin order and outline stay"
+
+# the 90 MHz speed grade
+[[goal]]
+figure = "period_ns"
+max = 11.111
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -39,8 +44,8 @@ lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
+input_ns = [0.0, 2.778]
+output_ns = [0.0, 2.778]
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/wmask0*", "*u_sram/addr1*"]
