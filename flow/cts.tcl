@@ -256,7 +256,10 @@ puts [format "trunk: %d sinks from x %.0f to %.0f um, %d taps" [llength $sinks] 
   [expr {$west / double($dbu)}] [expr {($west + $span) / double($dbu)}] $trunk_taps]
 
 # The adc domain's synchronizers, with the one cell behind each, stand
-# among the adc logic, so that the adc tree stays in the west.
+# among the adc logic, so that the adc tree stays in the west. A flop whose
+# reset is driven from as far away stays where placement put it: moved
+# alone, the reset synchronizers split the shift-mode path from rst_adc_n
+# into three crossings of the die (-3.2 ns in run L24).
 set adc_sinks {}
 foreach iterm [[$block findNet clk_adc] getITerms] { lappend adc_sinks [list [pin_x $iterm] $iterm] }
 set adc_sinks [lsort -integer -index 0 $adc_sinks]
@@ -266,6 +269,15 @@ foreach sink $adc_sinks {
   lassign $sink x iterm
   if {abs($x - $adc_x) < 1000 * $dbu} continue
   set flop [$iterm getInst]
+  set reset_far 0
+  foreach pin {RESET_B SET_B} {
+    set reset [$flop findITerm $pin]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+    foreach driver [[$reset getNet] getITerms] {
+      if {[$driver isOutputSignal] && abs([pin_x $driver] - $adc_x) >= 1000 * $dbu} { set reset_far 1 }
+    }
+  }
+  if {$reset_far} continue
   set cells [list $flop]
   set output [[$flop findITerm Q] getNet]
   if {$output ne "NULL" && [llength [$output getITerms]] == 2} {
