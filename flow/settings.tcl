@@ -60,6 +60,14 @@ set spare_west_offsets {60.0}
 set spare_east_offsets {60.0 180.0}
 # distance from any placed cell to the nearest group's centre
 set spare_reach 110.0
+# Two more groups that record E2 asked of a new base: one beside the
+# register port's read flops, and one in the core clock trunk's column
+# among the lock detector's cells, north of the trunk's rows and clear of
+# its wiring. The read flops' middle must lie within the reach below of
+# the first, which stands just south of them so as not to push them aside.
+set spare_register_point {2745.0 570.0}
+set spare_trunk_point {2496.0 715.0}
+set spare_register_reach 40.0
 set spare_cells_even {
   sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1
   sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_8

@@ -42,6 +42,8 @@ foreach x $channels {
   }
 }
 
+lappend spare_points {*}$spare_register_point {*}$spare_trunk_point
+
 # cells already in each row (taps), as site intervals
 set rows {}
 foreach row [$block getRows] {

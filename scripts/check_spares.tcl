@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 }
 set expected_cells 0
 set channels [expr {[llength $spare_west_offsets] + [llength [list $carrier_gap $clock_gap $state_gap]] + [llength $spare_east_offsets]}]
-set expected_groups [expr {3 * $spare_band_columns + 6 * $channels}]
+set expected_groups [expr {3 * $spare_band_columns + 6 * $channels + 2}]
 for {set group 0} {$group < $expected_groups} {incr group} {
   incr expected_cells [expr {1 + [llength [expr {$group % 2 ? $spare_cells_odd : $spare_cells_even}]]}]
 }
@@ -151,5 +151,40 @@ foreach inst [$block getInsts] {
 check_item "spare reach" [expr {$cells > 0 && [llength $centres] && $farthest <= $spare_reach * $dbu}] \
   [format "%d cells, the farthest %.1f um from a group's centre (%s), %.0f um allowed" $cells [um $farthest] \
     [plain_name $far_cell] $spare_reach]
+
+# the middle of the register port's read flops beside the last group but
+# one, which the floorplan puts at the register point; bits 24 to 31 are
+# tied low and stand at the port
+set register_group [format %03d [expr {$expected_groups - 2}]]
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_regs\.reg_rdata\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
+  if {$bit > 23 || ![[$inst getMaster] isSequential]} continue
+  set box [$inst getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  return [expr {$count % 2 ? [lindex $values [expr {$count / 2}]] : ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
+}
+set register_distance 1e12
+if {[llength $xs] && [dict exists $groups $register_group]} {
+  set gxs {}
+  set gys {}
+  foreach spare [dict get $groups $register_group] {
+    set box [$spare getBBox]
+    lappend gxs [$box xMin] [$box xMax]
+    lappend gys [$box yMin] [$box yMax]
+  }
+  set register_distance [expr {hypot([median $xs] - ([tcl::mathfunc::min {*}$gxs] + [tcl::mathfunc::max {*}$gxs]) / 2.0, \
+    [median $ys] - ([tcl::mathfunc::min {*}$gys] + [tcl::mathfunc::max {*}$gys]) / 2.0)}]
+}
+check_item "register group" [expr {[llength $xs] == 24 && $register_distance <= $spare_register_reach * $dbu}] \
+  [format "group g%s %.1f um from the middle of %d read flops of the register port (%.0f, %.0f um), %.0f um allowed" \
+    $register_group [um $register_distance] [llength $xs] [expr {[llength $xs] ? [um [median $xs]] : 0}] \
+    [expr {[llength $ys] ? [um [median $ys]] : 0}] $spare_register_reach]
 
 finish_checks

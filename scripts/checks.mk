@@ -17,7 +17,10 @@ PLACED_STAGE ?= $(BUILD)/place/$(DESIGN).odb
 # on a metal-only ECO: the spares that it uses, and the registers among them
 CHECK_SPARES_USED ?=
 CHECK_ECO_REGISTERS ?=
-export CHECK_SPARES_USED CHECK_ECO_REGISTERS
+# the lost-lock flag's registers, added by release 1.3.1 on spare flops and
+# synthesized into the chains since release 1.4
+CHECK_SCAN_NAMED ?= u_regs.drop_before u_regs.locked_before u_regs.lost_seen u_regs.snapshot_hold[96] u_regs.status_lost
+export CHECK_SPARES_USED CHECK_ECO_REGISTERS CHECK_SCAN_NAMED
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -58,6 +61,10 @@ check-floorplan-fault: $(PLACED_STAGE)
 	  status=$$?; \
 	  $(call expect_failure,$(CHECKS)/faults/floorplan.log,^FAIL  macro u_state_mem1: .*not flush with the north,check-floorplan on a lifted macro) && \
 	  $(call expect_failure,$(CHECKS)/faults/floorplan.log,^FAIL  pins adc and clk_adc: .*adc_valid east,check-floorplan on a pin on the wrong side)
+	@CHECK_SCAN_NAMED="$(CHECK_SCAN_NAMED) u_adc_fifo.u_wr_rst.meta" CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) $(call check_layout,scripts/check_floorplan.tcl,$(CHECKS)/faults/floorplan_named.log); \
+	  status=$$?; \
+	  $(call expect_failure,$(CHECKS)/faults/floorplan_named.log,^FAIL  named registers on chains: .*outside: u_adc_fifo.u_wr_rst.meta,check-floorplan on a synchronizer named as a chained register)
 
 # spare groups: kinds, fixed places, ties and reach
 check-spares: $(PLACED_STAGE)
@@ -66,7 +73,7 @@ check-spares: $(PLACED_STAGE)
 	  $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/spares.log); \
 	  status=$$?; $(call judge,$(CHECKS)/spares.log,check-spares)
 
-# one group shifted 200 um east
+# one group shifted 200 um east, then the register port's group
 check-spares-fault: $(PLACED_STAGE)
 	@mkdir -p $(CHECKS)/faults
 	@python3 scripts/break_spares.py $(PLACED_DEF) $(CHECKS)/faults/spares.def
@@ -75,6 +82,11 @@ check-spares-fault: $(PLACED_STAGE)
 	  status=$$?; \
 	  $(call expect_failure,$(CHECKS)/faults/spares.log,^FAIL  spares unmoved: .*spare_g045,check-spares on a moved group) && \
 	  $(call expect_failure,$(CHECKS)/faults/spares.log,^FAIL  spare reach: ,check-spares on a group too far)
+	@python3 scripts/break_spares.py $(PLACED_DEF) $(CHECKS)/faults/spares_register.def spare_g126_
+	@CHECK_DEF=$(CHECKS)/faults/spares_register.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	  $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/faults/spares_register.log); \
+	  status=$$?; \
+	  $(call expect_failure,$(CHECKS)/faults/spares_register.log,^FAIL  register group: ,check-spares on the register group moved away)
 
 # The ECO's lists with their first line dropped: the spare flop then in use
 # reads as a spare off its tie, and the new register as a flop outside the

@@ -202,6 +202,27 @@ foreach inst $registers {
     lappend left_out [plain_name [$inst getName]]
   }
 }
+
+# registers named by the caller, each of whose flops must be on a chain
+if {[info exists ::env(CHECK_SCAN_NAMED)] && $::env(CHECK_SCAN_NAMED) ne ""} {
+  set named_found {}
+  set named_outside {}
+  foreach register $::env(CHECK_SCAN_NAMED) {
+    set flops {}
+    foreach inst $registers {
+      set plain [string map {\\ {}} [$inst getName]]
+      if {$plain eq $register || [string first "$register\$" $plain] == 0 || [string first "$register\[" $plain] == 0} {
+        lappend flops $inst
+      }
+    }
+    if {![llength $flops]} { lappend named_outside "$register (no flop)" }
+    foreach inst $flops {
+      if {[dict exists $chained $inst]} { lappend named_found $register } else { lappend named_outside [plain_name [$inst getName]] }
+    }
+  }
+  check_item "named registers on chains" [expr {[llength $named_outside] == 0}] \
+    "[llength [lsort -unique $named_found]] of [llength $::env(CHECK_SCAN_NAMED)] on a chain ([join $::env(CHECK_SCAN_NAMED) {, }])[expr {[llength $named_outside] ? ", outside: [join $named_outside {, }]" : ""}]"
+}
 check_item "scan flops all on chains" [expr {[llength $unchained_scan] == 0}] \
   "[dict size $chained] chained[expr {[llength $unchained_scan] ? ", [llength $unchained_scan] not: [join [lrange $unchained_scan 0 3] {, }]" : ""}]"
 check_item "flops outside the chains" [expr {[llength $left_out] == 0 && [llength $eco_outside] == [dict size $eco_registers]}] \
