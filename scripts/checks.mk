@@ -232,3 +232,21 @@ gating-mutants: $(GATING)/design/model/bench
 	    echo "caught  $$number $$where $$kind: $$(grep -E '^FAIL  ' $(GATING)/mutants/$$number/check.log | head -1)"; \
 	  else echo "missed  $$number $$where $$kind"; fi; \
 	done < $(GATING)/mutants/rtl_copy/mutants.txt | tee $(GATING)/mutants/results.txt
+
+# Path classes of a stage at ss, worst slack and count of endpoints within
+# CLASSES_SLACK ns of failing, in each mode (item 4 of release 1.4):
+#   make path-classes CLASSES_STAGE=place
+CLASSES_STAGE ?= place
+CLASSES_SLACK ?= 1.5
+CLASSES := $(BUILD)/classes/$(CLASSES_STAGE)
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASSES)
+	@for mode in $(MODES); do \
+	  CLASSES_DB=$(BUILD)/$(CLASSES_STAGE)/$(DESIGN).odb CLASSES_SDC=constraints/$$mode.sdc CLASSES_SLACK=$(CLASSES_SLACK) \
+	    CLASSES_PROPAGATED=$(if $(filter place floorplan,$(CLASSES_STAGE)),0,1) CLASSES_OUT=$(CLASSES)/$$mode.txt \
+	    $(call lay_out,scripts/path_classes.tcl,$(CLASSES)/$$mode.log) || exit 1; \
+	  python3 scripts/path_classes.py $(CLASSES)/$$mode.txt > $(CLASSES)/$${mode}_classes.txt || exit 1; \
+	  echo "$$mode, $(CLASSES_STAGE):"; cat $(CLASSES)/$${mode}_classes.txt; \
+	done
