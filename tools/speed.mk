@@ -1,0 +1,25 @@
+# Command lines of the 90 MHz benches, as in sim.mk and calibration.mk with their own tops. The
+# core period and the other plusargs come from scripts/speed.mk. Needs BENCH_KIT from sim.mk.
+
+# two-state model: output folder, sources
+speed_bench_build = verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	-Itests/speed -Itb -DFUNCTIONAL -DUNIT_DELAY= --top-module baradero_sce_tb_90 --Mdir $(1) -o bench $(2) \
+	$(BENCH_KIT) > $(1)/build.log 2>&1
+
+# one run of the two-state model: model folder, plusargs
+speed_bench_run = $(1)/bench $(2)
+
+# one four-state run, one thread and a fixed seed: sources, plusargs
+speed_bench_four_state = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads 1 --build-threads 1 --seed 1 \
+	--timescale 1ns/1ps -Itests/speed -Itb --top baradero_sce_tb_90 $(1) $(BENCH_KIT) $(2)
+
+# calibration bench, two-state build: object folder, file list
+speed_calibration_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module sce_sequencer_calibration_90_tb -O3 -j 3 --build-jobs 3 -Mdir $(1) -f $(2) > $(1)/build.log 2>&1
+
+# calibration bench, two-state run: object folder, plusargs
+speed_calibration_run = $(1)/Vsce_sequencer_calibration_90_tb +verilator+seed+1 $(2)
+
+# calibration bench, four-state run: file list, plusargs
+speed_calibration_simulate = poppy sim -f $(1) --timescale 1ns/1ps --top sce_sequencer_calibration_90_tb --threads 1 \
+  --seed 1 $(2)
