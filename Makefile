@@ -19,6 +19,7 @@ include scripts/restart.mk
 include scripts/calibration.mk
 include scripts/handoff.mk
 include scripts/unit_tests.mk
+include scripts/speed.mk
 
 .DELETE_ON_ERROR:
 

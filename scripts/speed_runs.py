@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+"""Runs the bench's twelve runs with a given command and judges their logs.
+
+python3 scripts/speed_runs.py --out DIR [--jobs N] [--expect-fail RUNS] -- COMMAND...
+
+Each run is COMMAND followed by its plusarg from design.json. A run passes when its log ends with
+BENCH PASS and holds no BENCH FAIL. With --expect-fail, the runs named there must fail and the
+others are shown as information.
+"""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# the memory model reports every access, which the logs leave out
+MEMORY = re.compile(rb"^ *[0-9]+ (Reading|Writing) ")
+
+
+def plusargs():
+    return json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
+
+
+def name_of(plusarg):
+    return plusarg.split("=", 1)[1]
+
+
+def run_one(command, plusarg, out):
+    log = out / (name_of(plusarg) + ".log")
+    start = time.monotonic()
+    process = subprocess.run(command + [plusarg], stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+    seconds = time.monotonic() - start
+    kept = [line for line in process.stdout.splitlines(keepends=True) if not MEMORY.match(line)]
+    log.write_bytes(b"".join(kept))
+    (out / (name_of(plusarg) + ".seconds")).write_text(f"{seconds:.1f}\n")
+    return process.returncode
+
+
+def verdict(out, name):
+    log = out / (name + ".log")
+    if not log.exists():
+        return False, "no log"
+    lines = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
+    closing = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
+    errors = [line for line in lines if line.startswith("ERROR") or line.startswith("%Error")]
+    if closing == ["BENCH PASS"] and not errors:
+        return True, "BENCH PASS"
+    if errors:
+        return False, errors[0]
+    return False, closing[-1] if closing else "no closing line"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run and judge the bench's twelve runs")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--expect-fail", default=None, help="comma-separated runs that must fail")
+    parser.add_argument("--judge-only", action="store_true")
+    parser.add_argument("command", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+    command = [word for word in args.command if word != "--"]
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    runs = plusargs()
+
+    if not args.judge_only:
+        if not command:
+            parser.error("a command is needed")
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            list(pool.map(lambda plusarg: run_one(command, plusarg, out), runs))
+
+    expected = set(args.expect_fail.split(",")) if args.expect_fail is not None else None
+    unknown = (expected or set()) - {name_of(plusarg) for plusarg in runs}
+    passed = 0
+    failed = 0
+    for name in sorted(unknown):
+        print(f"FAIL  {name}: not a run of the bench")
+        failed += 1
+    for plusarg in runs:
+        name = name_of(plusarg)
+        ok, text = verdict(out, name)
+        timing = out / (name + ".seconds")
+        seconds = timing.read_text().strip() + " s" if timing.exists() else "time not taken"
+        if expected is None:
+            good = ok
+            line = f"{name:<14} {seconds:>8}  {text}"
+        elif name in expected:
+            good = not ok
+            line = f"{name:<14} {seconds:>8}  {'fails: ' + text if not ok else 'passes, a failure was expected'}"
+        else:
+            print(f"info  {name:<14} {seconds:>8}  {'passes' if ok else 'fails: ' + text}")
+            continue
+        print(("pass  " if good else "FAIL  ") + line)
+        if good:
+            passed += 1
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
