@@ -38,3 +38,41 @@ bench-90-fault: speed-generated $(SPEED_MODEL)
 	  $(call speed_bench_run,$(dir $(SPEED_MODEL)),+period_ns=$(SPEED_PERIOD_NS) +core_rate=525) \
 	  > $(SPEED)/fault.log 2>&1 || status=$$?; \
 	  $(call judge,$(SPEED)/fault.log,bench-90-fault)
+
+# The restart set at 90 MHz, with runs let past the 50,000-cycle limit so that lock and cycles are
+# reported apart. A run that fails passes the target only when signoff/pending lists its miss.
+SPEED_RESTART := $(SPEED)/restart
+SPEED_RESTART_RUNS = $(shell sed -n 's/^ *"\([a-z0-9_]*\)": restart_set.*/\1/p' tests/speed/sce_tb_restart_90.svh)
+SPEED_RESTART_RUN = +period_ns=$(SPEED_PERIOD_NS) +test=restart +restart={}
+
+.PHONY: restart-set-90 restart-four-state-90 restart-table-90 restart-search-90
+
+restart-set-90: speed-generated $(SPEED_MODEL)
+	rm -rf $(SPEED_RESTART)/two_state
+	mkdir -p $(SPEED_RESTART)/two_state
+	printf '%s\n' $(SPEED_RESTART_RUNS) | xargs -P 3 -I{} sh -c \
+	  '$(call speed_bench_run,$(dir $(SPEED_MODEL)),$(SPEED_RESTART_RUN)) | $(quiet_memory) > $(SPEED_RESTART)/two_state/{}.log'
+	python3 scripts/restart_table.py --speed 90 $(SPEED_RESTART)/two_state
+
+# one run at a time, as at 75 MHz
+restart-four-state-90: speed-generated
+	rm -rf $(SPEED_RESTART)/four_state
+	mkdir -p $(SPEED_RESTART)/four_state
+	printf '%s\n' $(SPEED_RESTART_RUNS) | xargs -P 1 -I{} sh -c \
+	  '$(call speed_bench_four_state,$(SPEED_SOURCES),$(SPEED_RESTART_RUN)) 2>&1 | $(quiet_memory) > $(SPEED_RESTART)/four_state/{}.log'
+	python3 scripts/restart_table.py --speed 90 $(SPEED_RESTART)/four_state
+
+restart-table-90:
+	python3 scripts/restart_table.py --speed 90 $(SPEED_RESTART)/two_state --four-state $(SPEED_RESTART)/four_state \
+	  --write doc/restart_runs_90.rst
+
+# Burst start swept around the position at which the resume peak moves to the next symbol, for the
+# worst run of each guard and mode. The generator takes the worst positions into the 90 MHz set.
+SPEED_SWEEPS := g32_worst:41-57 g32_band_end:40-56 g16_worst:89-105 g8_worst:169-185 g4_worst:345-361 \
+  k32_worst:89-105 k4_worst:700-716
+
+restart-search-90: speed-generated $(SPEED_MODEL)
+	rm -rf $(SPEED_RESTART)/search
+	@status=0; python3 scripts/restart_search.py --out $(SPEED_RESTART)/search --jobs 3 $(addprefix --sweep ,$(SPEED_SWEEPS)) -- \
+	  $(call speed_bench_run,$(dir $(SPEED_MODEL)),+period_ns=$(SPEED_PERIOD_NS)) > $(SPEED_RESTART)/search.log 2>&1 || status=$$?; \
+	  $(call judge,$(SPEED_RESTART)/search.log,restart-search-90)
