@@ -137,6 +137,10 @@ module baradero_sce #(
   logic        sleep_cmd_toggle;
   logic [23:0] sleep_len;
   logic [15:0] wake_lead;
+  logic [9:0]  cfg_core_rate;
+  logic [6:0]  cfg_rate_weight;
+  logic [12:0] cfg_rate_phase;
+  logic [7:0]  cfg_gap_limit;
 
   // sample path
   logic        accept;
@@ -244,6 +248,7 @@ module baradero_sce #(
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .accept         (accept),
+    .gap_limit      (cfg_gap_limit),
     .smp_valid      (smp_valid),
     .smp_i          (smp_i),
     .smp_q          (smp_q),
@@ -502,6 +507,9 @@ module baradero_sce #(
     .guard            (cfg_guard),
     .cfg_run          (cfg_run),
     .cfg_loaded       (cfg_loaded),
+    .core_rate        (cfg_core_rate),
+    .rate_weight      (cfg_rate_weight),
+    .rate_phase       (cfg_rate_phase),
     .locked           (locked),
     .sym_boundary     (sym_boundary),
     .smp_valid        (smp_valid),
@@ -566,6 +574,10 @@ module baradero_sce #(
     .sleep_cmd_toggle (sleep_cmd_toggle),
     .sleep_len        (sleep_len),
     .wake_lead        (wake_lead),
+    .cfg_core_rate    (cfg_core_rate),
+    .cfg_rate_weight  (cfg_rate_weight),
+    .cfg_rate_phase   (cfg_rate_phase),
+    .cfg_gap_limit    (cfg_gap_limit),
     .st_locked        (locked),
     .st_lock_state    (lock_state),
     .st_timing        (timing_pos),

@@ -8,6 +8,8 @@ module sce_adc_fifo (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        accept,
+  // the locked calibration bench leaves it open, so it defaults to 75 MHz
+  input  logic [7:0]  gap_limit = 8'd136,
   output logic        smp_valid,
   output logic [11:0] smp_i,
   output logic [11:0] smp_q,
@@ -17,7 +19,6 @@ module sce_adc_fifo (
 );
 
   localparam int DEPTH = 16;
-  localparam logic [7:0] GAP_LIMIT = 8'd136;
 
   // side resets
   logic both_rst_n;
@@ -161,7 +162,7 @@ module sce_adc_fifo (
     gap_next = gap_count;
     if (!accept_core || read) begin
       gap_next = '0;
-    end else if (gap_count != GAP_LIMIT) begin
+    end else if (gap_count != gap_limit) begin
       gap_next = gap_count + 8'd1;
     end
   end
@@ -172,7 +173,7 @@ module sce_adc_fifo (
       adc_gap   <= 1'b0;
     end else begin
       gap_count <= gap_next;
-      adc_gap   <= gap_next == GAP_LIMIT;
+      adc_gap   <= gap_next == gap_limit;
     end
   end
 

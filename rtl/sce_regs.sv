@@ -28,6 +28,10 @@ module sce_regs (
   output logic        sleep_cmd_toggle,
   output logic [23:0] sleep_len,
   output logic [15:0] wake_lead,
+  output logic [9:0]  cfg_core_rate,
+  output logic [6:0]  cfg_rate_weight,
+  output logic [12:0] cfg_rate_phase,
+  output logic [7:0]  cfg_gap_limit,
 
   input  logic        st_locked,
   input  logic [2:0]  st_lock_state,
@@ -60,6 +64,7 @@ module sce_regs (
   localparam logic [7:0] ADDR_CFO            = 8'h12;
   localparam logic [7:0] ADDR_SYMBOLS        = 8'h13;
   localparam logic [7:0] ADDR_CALIBRATION    = 8'h14;
+  localparam logic [7:0] ADDR_CORE_RATE      = 8'h17;
 
   localparam logic [31:0] BLOCK_ID = 32'h5CE0_0100;
 
@@ -74,7 +79,10 @@ module sce_regs (
   localparam int PEND_WAKE_LEAD     = 7;
   localparam int PEND_CTX_LOAD      = 8;
   localparam int PEND_SLEEP_COMMAND = 9;
+  localparam int PEND_CORE_RATE     = 10;
   localparam int COPIES             = 8;
+
+  localparam logic [9:0] RATE_RESET = 10'd525;
 
   // transfer kinds
   localparam logic [3:0] KIND_NONE           = 4'd0;
@@ -90,6 +98,7 @@ module sce_regs (
   localparam logic [3:0] KIND_WAKE_LEAD      = 4'd10;
   localparam logic [3:0] KIND_CTX_LOAD       = 4'd11;
   localparam logic [3:0] KIND_SLEEP_COMMAND  = 4'd12;
+  localparam logic [3:0] KIND_CORE_RATE      = 4'd13;
 
   // reg domain
 
@@ -106,6 +115,7 @@ module sce_regs (
   logic [9:0]  ctx_misc_q;
   logic [23:0] sleep_length_q;
   logic [15:0] wake_lead_q;
+  logic [9:0]  core_rate_q;
 
   logic        status_locked;
   logic [2:0]  status_lock_state;
@@ -121,9 +131,9 @@ module sce_regs (
   logic [15:0] status_symbols;
   logic [23:0] status_cal_samples;
 
-  logic [9:0]  pending;
-  logic [9:0]  write_set;
-  logic [9:0]  serve_clear;
+  logic [10:0] pending;
+  logic [10:0] write_set;
+  logic [10:0] serve_clear;
   logic [3:0]  serve_kind;
   logic [23:0] serve_data;
   logic        launch;
@@ -181,6 +191,7 @@ module sce_regs (
       ADDR_CFO:            read_value = {8'd0, status_cfo};
       ADDR_SYMBOLS:        read_value = {16'd0, status_symbols};
       ADDR_CALIBRATION:    read_value = {8'd0, status_cal_samples};
+      ADDR_CORE_RATE:      read_value = {22'd0, core_rate_q};
       default:             read_value = 32'd0;
     endcase
   end
@@ -206,6 +217,7 @@ module sce_regs (
       ctx_misc_q     <= 10'd0;
       sleep_length_q <= 24'd0;
       wake_lead_q    <= 16'd0;
+      core_rate_q    <= RATE_RESET;
     end else if (write) begin
       case (reg_addr)
         ADDR_CONTROL:      control_q      <= reg_wdata[3:0];
@@ -216,13 +228,14 @@ module sce_regs (
         ADDR_CTX_MISC:     ctx_misc_q     <= reg_wdata[9:0];
         ADDR_SLEEP_LENGTH: sleep_length_q <= reg_wdata[23:0];
         ADDR_WAKE_LEAD:    wake_lead_q    <= reg_wdata[15:0];
+        ADDR_CORE_RATE:    core_rate_q    <= reg_wdata[9:0];
         default:           ;
       endcase
     end
   end
 
   always_comb begin
-    write_set = 10'd0;
+    write_set = 11'd0;
     write_set[PEND_CONTROL]       = write & (reg_addr == ADDR_CONTROL);
     write_set[PEND_THRESHOLD]     = write & (reg_addr == ADDR_THRESHOLD);
     write_set[PEND_SCO]           = write & (reg_addr == ADDR_SCO);
@@ -233,6 +246,7 @@ module sce_regs (
     write_set[PEND_WAKE_LEAD]     = write & (reg_addr == ADDR_WAKE_LEAD);
     write_set[PEND_CTX_LOAD]      = write & (reg_addr == ADDR_CTX_MISC) & reg_wdata[16];
     write_set[PEND_SLEEP_COMMAND] = write & (reg_addr == ADDR_SLEEP_COMMAND);
+    write_set[PEND_CORE_RATE]     = write & (reg_addr == ADDR_CORE_RATE);
   end
 
   // transfer order
@@ -244,7 +258,7 @@ module sce_regs (
   always_comb begin
     serve_kind  = KIND_NONE;
     serve_data  = 24'd0;
-    serve_clear = 10'd0;
+    serve_clear = 11'd0;
     if (config_pending && run_on) begin
       serve_kind = KIND_STOP;
     end else if (pending[PEND_THRESHOLD]) begin
@@ -278,6 +292,10 @@ module sce_regs (
       serve_kind                  = KIND_WAKE_LEAD;
       serve_data                  = {8'd0, wake_lead_q};
       serve_clear[PEND_WAKE_LEAD] = 1'b1;
+    end else if (pending[PEND_CORE_RATE]) begin
+      serve_kind                  = KIND_CORE_RATE;
+      serve_data                  = {14'd0, core_rate_q};
+      serve_clear[PEND_CORE_RATE] = 1'b1;
     end else if (pending[PEND_CONTROL]) begin
       serve_kind                = KIND_CONTROL;
       serve_data                = {20'd0, control_q};
@@ -296,15 +314,18 @@ module sce_regs (
 
   // reload after a core reset
   assign reload_start = reload_sync & ~round_active & (holdoff == 2'd0);
-  assign round_done   = round_active & ~transfer_busy & ~(|pending[COPIES-1:0]);
+  assign round_done   = round_active & ~transfer_busy & ~(|pending[COPIES-1:0]) & ~pending[PEND_CORE_RATE];
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      pending      <= 10'd0;
+      pending      <= 11'd0;
       round_active <= 1'b0;
       holdoff      <= 2'd0;
     end else begin
-      pending <= (pending & ~(launch ? serve_clear : 10'd0)) | write_set | (reload_start ? {2'b00, {COPIES{1'b1}}} : 10'd0);
+      // a core rate at its reset value matches the core's reset copy, so the
+      // reload leaves it out and takes exactly as long as before the field
+      pending <= (pending & ~(launch ? serve_clear : 11'd0)) | write_set
+               | (reload_start ? {core_rate_q != RATE_RESET, 2'b00, {COPIES{1'b1}}} : 11'd0);
       if (reload_start) begin
         round_active <= 1'b1;
       end else if (round_done) begin
@@ -471,7 +492,14 @@ module sce_regs (
     .q     (snapshot_ack_sync)
   );
 
-  assign transfer_take = transfer_sync ^ transfer_ack;
+  // the acknowledge of a core rate waits for its derivation, so a transfer
+  // that follows it finds the derived values in place
+  logic        rate_busy;
+  logic        rate_start;
+  logic        rate_last;
+
+  assign transfer_take = (transfer_sync ^ transfer_ack) & ~rate_busy;
+  assign rate_start    = transfer_take & (transfer_kind == KIND_CORE_RATE);
 
   // control counts only after every other copy, so that a stale control
   // transfer taken just after a reset cannot raise cfg_loaded ahead of
@@ -502,7 +530,9 @@ module sce_regs (
       cfg_loaded     <= 1'b0;
       reload_request <= 1'b1;
     end else begin
-      transfer_ack   <= transfer_sync;
+      if (rate_last || !(rate_start || rate_busy)) begin
+        transfer_ack <= transfer_sync;
+      end
       received       <= received_next;
       cfg_loaded     <= loaded_next;
       reload_request <= ~loaded_next;
@@ -565,6 +595,69 @@ module sce_regs (
         end
         default: ;
       endcase
+    end
+  end
+
+  // core rate and the values derived from it
+  // The weight is round(33600 / rate) rather than round(2^15 / rate), so
+  // that 525 gives the 2^6 of release 1.3.1 and the resume words stay
+  // exactly as they were at the reset value.
+  localparam int RATE_STEPS = 23;
+
+  logic [4:0]  rate_step;
+  logic [22:0] phase_dividend;
+  logic [10:0] phase_remainder;
+  logic [10:0] phase_shift;
+  logic        phase_fits;
+  logic [22:0] weight_dividend;
+  logic [10:0] weight_remainder;
+  logic [10:0] weight_shift;
+  logic        weight_fits;
+  logic [22:0] phase_quotient;
+  logic [22:0] weight_quotient;
+
+  assign rate_last    = rate_busy & (rate_step == 5'(RATE_STEPS - 1));
+  assign phase_shift  = {phase_remainder[9:0], phase_dividend[22]};
+  assign phase_fits   = phase_shift >= {1'b0, cfg_core_rate};
+  assign weight_shift = {weight_remainder[9:0], weight_dividend[22]};
+  assign weight_fits  = weight_shift >= {1'b0, cfg_core_rate};
+
+  // the last quotient bits join in the cycle that rounds them
+  assign phase_quotient  = {phase_dividend[21:0], phase_fits};
+  assign weight_quotient = {weight_dividend[21:0], weight_fits};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_core_rate    <= RATE_RESET;
+      cfg_rate_weight  <= 7'd64;
+      cfg_rate_phase   <= 13'd3995;
+      cfg_gap_limit    <= 8'd136;
+      rate_busy        <= 1'b0;
+      rate_step        <= 5'd0;
+      phase_dividend   <= 23'd0;
+      phase_remainder  <= 11'd0;
+      weight_dividend  <= 23'd0;
+      weight_remainder <= 11'd0;
+    end else if (rate_start) begin
+      cfg_core_rate    <= transfer_data[9:0];
+      rate_busy        <= 1'b1;
+      rate_step        <= 5'd0;
+      phase_dividend   <= 23'h400000;
+      phase_remainder  <= 11'd0;
+      weight_dividend  <= 23'd67200;
+      weight_remainder <= 11'd0;
+    end else if (rate_busy) begin
+      rate_step        <= rate_step + 5'd1;
+      phase_dividend   <= phase_quotient;
+      phase_remainder  <= phase_fits ? phase_shift - {1'b0, cfg_core_rate} : phase_shift;
+      weight_dividend  <= weight_quotient;
+      weight_remainder <= weight_fits ? weight_shift - {1'b0, cfg_core_rate} : weight_shift;
+      if (rate_last) begin
+        rate_busy       <= 1'b0;
+        cfg_rate_phase  <= 13'((phase_quotient + 23'd1) >> 1);
+        cfg_rate_weight <= 7'((weight_quotient + 23'd1) >> 1);
+        cfg_gap_limit   <= 8'((cfg_core_rate + 10'd3) >> 2) + 8'd4;
+      end
     end
   end
 

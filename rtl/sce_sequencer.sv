@@ -13,6 +13,11 @@ module sce_sequencer (
   input  logic        cfg_run,
   input  logic        cfg_loaded,
 
+  // the locked calibration bench leaves these open, so they default to 75 MHz
+  input  logic [9:0]  core_rate = 10'd525,
+  input  logic [6:0]  rate_weight = 7'd64,
+  input  logic [12:0] rate_phase = 13'd3995,
+
   input  logic        locked,
   input  logic        sym_boundary,
   input  logic        smp_valid,
@@ -234,14 +239,14 @@ module sce_sequencer (
   logic        window_ready;
   logic [23:0] window_result;
   logic signed [5:0]  phase_delta;
-  logic signed [6:0]  phase_term;
+  logic signed [7:0]  phase_term;
   logic signed [24:0] window_value;
   logic signed [24:0] cal_diff;
   logic        cal_measured;
 
   // low bits dropped by rounding, high bits by modulo arithmetic
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [17:0] phase_product;
+  logic signed [19:0] phase_product;
   logic signed [24:0] cal_step;
   logic [48:0] total;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -250,6 +255,7 @@ module sce_sequencer (
   logic [23:0] product_high;
   logic [23:0] product_low;
   logic [24:0] partial;
+  logic [16:0] gap_weighted;
   logic [33:0] missed;
   logic [23:0] cfo_held;
   logic [33:0] dividend;
@@ -500,7 +506,7 @@ module sce_sequencer (
     end
   end
 
-  // gap cycles in units of 64/525 sample
+  // gap cycles in units of 64/core_rate sample
   assign gap_on        = (state != STATE_ASLEEP) & (state != STATE_MULTIPLY) & (state != STATE_ADD) & (state != STATE_DIVIDE);
   assign gap_clear     = smp_valid & gap_on & (state != STATE_WAKE);
   assign remainder_sum = gap_remainder + 10'd64;
@@ -512,8 +518,8 @@ module sce_sequencer (
       gap_samples_next   = 17'd0;
       gap_remainder_next = 10'd0;
     end else if (gap_on) begin
-      if (remainder_sum >= 10'd525) begin
-        gap_remainder_next = remainder_sum - 10'd525;
+      if (remainder_sum >= core_rate) begin
+        gap_remainder_next = remainder_sum - core_rate;
         if (gap_samples != 17'h1FFFF) begin
           gap_samples_next = gap_samples + 17'd1;
         end
@@ -540,8 +546,8 @@ module sce_sequencer (
   assign window_ok     = accept & ~adc_gap & ~adc_reset_seen & alive_sync & ((state == STATE_RUN) | (state == STATE_BOUNDARY));
   assign window_end    = tick & window_active & (tick_count == 10'd1023);
   assign phase_delta   = $signed({1'b0, phase}) - $signed({1'b0, phase_start});
-  assign phase_product = phase_delta * $signed(18'sd3995) + $signed(18'sd512);
-  assign phase_term    = phase_product[16:10];
+  assign phase_product = phase_delta * $signed({1'b0, rate_phase}) + $signed(20'sd512);
+  assign phase_term    = phase_product[17:10];
   assign window_value  = $signed({1'b0, window_count, 5'd0}) + 25'(phase_term);
   assign window_good   = window_ok & window_end & ~phase[4] & ~window_full & ~window_value[24];
   assign window_full   = &window_count;
@@ -642,7 +648,7 @@ module sce_sequencer (
   // one period less than the rounded count, as 2^14 - 2^15 in the sum
   assign total  = {1'b0, product_high, product_low}
                 + {17'd0, gap_samples, 15'd0}
-                + {33'd0, gap_remainder, 6'd0}
+                + {32'd0, gap_weighted}
                 - 49'h4000;
   assign missed = total[48] ? 34'd0 : {1'b0, total[47:15]};
 
@@ -697,16 +703,22 @@ module sce_sequencer (
       product_high <= 24'd0;
       product_low  <= 24'd0;
       cfo_held     <= 24'd0;
+      gap_weighted <= 17'd0;
     end else begin
       case (state)
         STATE_WAKE: begin
           product_high <= 24'd0;
           product_low  <= off_count;
           cfo_held     <= cfo_word;
+          gap_weighted <= 17'd0;
         end
         STATE_MULTIPLY: begin
           product_high <= partial[24:1];
           product_low  <= {partial[0], product_low[23:1]};
+          // R times the weight, weight bits most significant first
+          if (step < 6'd7) begin
+            gap_weighted <= {gap_weighted[15:0], 1'b0} + (rate_weight[3'd6 - step[2:0]] ? {7'd0, gap_remainder} : 17'd0);
+          end
         end
         default: ;
       endcase
