@@ -5,18 +5,64 @@ from dataclasses import dataclass
 # Sleep and resume: sleep-clock calibration and resume arithmetic
 
 CAL_NOMINAL = 9142857
+RATE_RESET = 525
+RATE_MIN = 480
+RATE_MAX = 840
 MASK24 = (1 << 24) - 1
 CORE_NS = 40.0 / 3.0
 SAMPLE_NS = 109.375
 
 
-def window_value(count, phase_start, phase_end):
-    """V = 32 N + (((c_end - c_start) * 3995 + 512) >>> 10), in 1/32 sample."""
-    return 32 * count + (((phase_end - phase_start) * 3995 + 512) >> 10)
+# values derived from CORE_RATE, the core cycles per 64 nominal samples
+
+def rate_weight(rate):
+    """Weight of the gap remainder, round(33600 / K): 64 at 525, as in release 1.3.1."""
+    return (2 * 33600 // rate + 1) >> 1
 
 
-def window_valid(count, phase_start, phase_end):
-    value = window_value(count, phase_start, phase_end)
+def rate_phase(rate):
+    """Phase coefficient, round(2^21 / K): the 1/32 samples in a core cycle, scaled by 2^10."""
+    return ((1 << 22) // rate + 1) >> 1
+
+
+def gap_limit(rate):
+    """Gap limit in core cycles, ceil(K / 4) + 4."""
+    return (rate + 3) // 4 + 4
+
+
+def derive_bitwise(rate):
+    """The register block's two restoring dividers, one quotient bit of each a cycle."""
+    dividends = [1 << 22, 67200]
+    remainders = [0, 0]
+    for _ in range(23):
+        for index in range(2):
+            shifted = ((remainders[index] & 0x3FF) << 1) | (dividends[index] >> 22)
+            fits = shifted >= rate
+            remainders[index] = shifted - rate if fits else shifted
+            dividends[index] = ((dividends[index] << 1) & ((1 << 23) - 1)) | int(fits)
+    phase = ((dividends[0] + 1) >> 1) & 0x1FFF
+    weight = ((dividends[1] + 1) >> 1) & 0x7F
+    return weight, phase, gap_limit(rate) & 0xFF
+
+
+def gap_count(cycles, rate):
+    """Gap counters (Q, R) after a number of counted cycles, R in units of 1/K sample."""
+    return divmod(64 * cycles, rate)
+
+
+def remainder_error(rate, weight=None):
+    """Worst error in samples of R x weight / 2^15 standing for R / K, over R = 0 to K - 1."""
+    weight = rate_weight(rate) if weight is None else weight
+    return max(abs(remainder * weight / 32768.0 - remainder / rate) for remainder in range(rate))
+
+
+def window_value(count, phase_start, phase_end, rate=RATE_RESET):
+    """V = 32 N + (((c_end - c_start) * phase + 512) >>> 10), in 1/32 sample; phase is 3995 at 525."""
+    return 32 * count + (((phase_end - phase_start) * rate_phase(rate) + 512) >> 10)
+
+
+def window_valid(count, phase_start, phase_end, rate=RATE_RESET):
+    value = window_value(count, phase_start, phase_end, rate)
     return phase_start < 16 and phase_end < 16 and count < (1 << 19) - 1 and 0 <= value <= MASK24
 
 
@@ -36,9 +82,9 @@ class Resume:
     quotient_bad: bool
 
 
-def resume(off_count, cal, gap_q, gap_r, symbol_length, cfo):
+def resume(off_count, cal, gap_q, gap_r, symbol_length, cfo, rate=RATE_RESET):
     """Resume words from the off count D, C = cal_samples and the gap counters (Q, R)."""
-    total = (off_count * cal + (gap_q << 15) + (gap_r << 6) - (1 << 14)) & ((1 << 49) - 1)
+    total = (off_count * cal + (gap_q << 15) + gap_r * rate_weight(rate) - (1 << 14)) & ((1 << 49) - 1)
     missed = 0 if total >> 48 else total >> 15
     symbols, offset = divmod(missed, symbol_length)
     return Resume(missed, symbols & 0xFFFF, offset, (cfo * missed) & MASK24, symbols > 0xFFFF)
@@ -64,9 +110,14 @@ def divide_bitwise(missed, symbol_length, cfo):
 WINDOW_BOUND_CYCLES = 4
 
 
-def window_bound():
+def window_bound(rate=RATE_RESET):
     """Error bound of one window in 1/32 sample: 4 core cycles and the rounding of the phase term."""
-    return WINDOW_BOUND_CYCLES * 32 * 64 / 525 + 0.5
+    return WINDOW_BOUND_CYCLES * 32 * 64 / rate + 0.5
+
+
+def run_rate(run):
+    """CORE_RATE of a run from its header; a header without it is a run at the reset value."""
+    return int(run.get("core_rate", RATE_RESET)) if run else RATE_RESET
 
 
 def parse(line):
@@ -108,25 +159,25 @@ class Checker:
             self.result(False, f"{path}: no run header")
             return
         self.result(done, f"{path}: bench ran to its end without errors")
-        self.check_windows(path, windows)
+        self.check_windows(path, windows, run_rate(run))
 
-    def check_windows(self, path, windows):
+    def check_windows(self, path, windows, rate):
         exact = True
         worst = 0.0
         for window in windows:
             count = int(window["count"])
             start = int(window["phase_start"])
             end = int(window["phase_end"])
-            value = window_value(count, start, end)
+            value = window_value(count, start, end, rate)
             expected = average(int(window["cal_before"]), value, window["first"] == "0")
-            if not window_valid(count, start, end) or expected != int(window["cal_after"]):
+            if not window_valid(count, start, end, rate) or expected != int(window["cal_after"]):
                 exact = False
                 print(f"info  {path}: window {window['index']}: cal_samples {window['cal_after']}, model {expected}")
             true_value = 32.0 * (float(window["t_end"]) - float(window["t_start"])) / SAMPLE_NS
             worst = max(worst, abs(value - true_value))
         self.result(exact and len(windows) > 0, f"{path}: {len(windows)} windows, cal_samples bit for bit with the model")
-        self.result(len(windows) > 0 and worst <= window_bound(),
-                    f"{path}: worst window error {worst:.2f} of 1/32 sample against the bound {window_bound():.2f}")
+        self.result(len(windows) > 0 and worst <= window_bound(rate),
+                    f"{path}: worst window error {worst:.2f} of 1/32 sample against the bound {window_bound(rate):.2f}")
 
     def check_sleep(self, path, run, sleep):
         number = {key: int(value) for key, value in sleep.items() if not key.startswith("t_")}
@@ -135,7 +186,8 @@ class Checker:
         off_count = number["off_count"]
         if self.fault == "off-count":
             off_count += 1
-        model = resume(off_count, number["cal"], number["gap_q"], number["gap_r"], number["symbol_length"], number["cfo"])
+        model = resume(off_count, number["cal"], number["gap_q"], number["gap_r"], number["symbol_length"], number["cfo"],
+                       run_rate(run))
         rtl_missed = number["symbols"] * number["symbol_length"] + number["offset"]
         label = f"{path}: off {length} sleep cycles, G = {guard}"
 

@@ -51,3 +51,63 @@ def test_divider_matches_division():
         quotient, remainder, phase = calibration.divide_bitwise(missed, length, cfo)
         assert (quotient, remainder) == divmod(missed, length)
         assert phase == (cfo * missed) & calibration.MASK24
+
+
+def test_rate_values():
+    # release 1.3.1's constants at the reset value, and 90 MHz
+    assert (calibration.rate_weight(525), calibration.rate_phase(525), calibration.gap_limit(525)) == (64, 3995, 136)
+    assert (calibration.rate_weight(630), calibration.rate_phase(630), calibration.gap_limit(630)) == (53, 3329, 162)
+    assert (calibration.rate_weight(480), calibration.rate_phase(480), calibration.gap_limit(480)) == (70, 4369, 124)
+    assert (calibration.rate_weight(840), calibration.rate_phase(840), calibration.gap_limit(840)) == (40, 2497, 214)
+
+
+def test_rate_derivation_bitwise():
+    for rate in range(calibration.RATE_MIN, calibration.RATE_MAX + 1):
+        assert calibration.derive_bitwise(rate) == (calibration.rate_weight(rate), calibration.rate_phase(rate),
+                                                    calibration.gap_limit(rate))
+
+
+def test_gap_limit_covers_sixteen_samples():
+    for rate in range(calibration.RATE_MIN, calibration.RATE_MAX + 1):
+        assert calibration.gap_limit(rate) >= 16 * rate / 64 + 3
+        assert calibration.gap_limit(rate) <= 255
+
+
+def test_phase_term_fits():
+    # |c_end - c_start| <= 15 and the term is 8 bits signed
+    for rate in range(calibration.RATE_MIN, calibration.RATE_MAX + 1):
+        assert (15 * calibration.rate_phase(rate) + 512) >> 10 <= 127
+        assert abs(calibration.rate_phase(rate) / 1024 - 2048 / rate) <= 0.5 / 1024
+
+
+def test_gap_counters():
+    for rate in (480, 525, 630, 840):
+        quotient, remainder = calibration.gap_count(1000, rate)
+        assert abs(quotient + remainder / rate - 1000 * 64 / rate) < 1e-9
+        assert remainder < rate
+
+
+def test_remainder_error_across_range():
+    worst = max(calibration.remainder_error(rate) for rate in range(calibration.RATE_MIN, calibration.RATE_MAX + 1))
+    assert worst < 0.04
+    assert calibration.remainder_error(525) < 0.026
+
+
+def test_remainder_error_catches_the_fixed_weight():
+    # release 1.3.1's 2^6 left in place at 90 MHz: about 0.23 samples
+    assert calibration.remainder_error(630, 64) > 0.2
+
+
+def test_resume_at_rates():
+    # 100 gap cycles and no off time: the advance is 100 x 64 / K samples, less one
+    for rate in (480, 525, 630, 840):
+        quotient, remainder = calibration.gap_count(100, rate)
+        words = calibration.resume(0, calibration.CAL_NOMINAL, quotient, remainder, 2112, 1, rate)
+        assert words.missed == round(100 * 64 / rate) - 1
+
+
+def test_window_value_at_90_mhz():
+    # one core cycle is 2048/630 of 1/32 sample
+    assert calibration.window_value(1000, 3, 4, 630) == 32000 + 3
+    assert calibration.window_value(1000, 0, 15, 630) == 32000 + 49
+    assert calibration.window_value(1000, 0, 15, 525) == 32000 + 59
