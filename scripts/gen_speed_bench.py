@@ -12,6 +12,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 OUT = ROOT / "tests" / "speed"
+sys.path.insert(0, str(ROOT))
+
+from model.calibration import rate_phase  # noqa: E402
 
 CORE_RATE = 630
 CORE_RATE_RESET = 525
@@ -67,6 +70,7 @@ def top_bench():
          "    reg_check(REG_CORE_RATE, CORE_RATE_RESET, 32'hFFFF_FFFF, \"core rate field after a clk_reg reset\");\n"
          "    set_core_rate();\n  endtask\n"),
         ("    lost_lock_in_reg_reset(rise);\n", "    lost_lock_in_reg_reset(rise);\n    set_core_rate();\n"),
+        ("((delta * 3995 + 512) >>> 10)", f"((delta * {rate_phase(CORE_RATE)} + 512) >>> 10)"),
         ("`include \"sce_tb_restart.svh\"", "`include \"sce_tb_restart_90.svh\""),
     ]
     for old, new in edits:
@@ -96,6 +100,31 @@ def calibration_bench():
     edits = [
         ("module sce_sequencer_calibration_tb;", "module sce_sequencer_calibration_90_tb;"),
         ("  localparam real CORE_PERIOD_NS  = 40.0 / 3.0;\n", "  localparam real CORE_PERIOD_NS  = 100.0 / 9.0;\n"),
+        ("  int  errors;\n",
+         "  int  errors;\n"
+         "  int  rate;\n"
+         "\n"
+         "  // core rate field and what the register block derives from it\n"
+         "  logic [9:0]  core_rate;\n"
+         "  logic [6:0]  rate_weight;\n"
+         "  logic [12:0] rate_phase;\n"
+         "  logic [7:0]  gap_limit;\n"),
+        ("    .accept         (accept),\n", "    .accept         (accept),\n    .gap_limit      (gap_limit),\n"),
+        ("    .cfg_loaded       (cfg_loaded),\n",
+         "    .cfg_loaded       (cfg_loaded),\n"
+         "    .core_rate        (core_rate),\n"
+         "    .rate_weight      (rate_weight),\n"
+         "    .rate_phase       (rate_phase),\n"),
+        ("    void'($value$plusargs(\"cases=%d\", case_count));\n",
+         "    void'($value$plusargs(\"cases=%d\", case_count));\n"
+         f"    rate = {CORE_RATE};\n"
+         "    void'($value$plusargs(\"core_rate=%d\", rate));\n"
+         "    core_rate = 10'(rate);\n"
+         "    rate_weight = 7'((2 * 33600 / rate + 1) / 2);\n"
+         "    rate_phase = 13'(((1 << 22) / rate + 1) / 2);\n"
+         "    gap_limit = 8'((rate + 3) / 4 + 4);\n"),
+        ("core_ns=%.9f\",\n", "core_ns=%.9f core_rate=%0d\",\n"),
+        ("ppm, off_ppm, jitter_ns, seed, SAMPLE_NS, CORE_PERIOD_NS);", "ppm, off_ppm, jitter_ns, seed, SAMPLE_NS, CORE_PERIOD_NS, rate);"),
     ]
     for old, new in edits:
         text = edit(text, old, new, source)

@@ -76,3 +76,48 @@ restart-search-90: speed-generated $(SPEED_MODEL)
 	@status=0; python3 scripts/restart_search.py --out $(SPEED_RESTART)/search --jobs 3 $(addprefix --sweep ,$(SPEED_SWEEPS)) -- \
 	  $(call speed_bench_run,$(dir $(SPEED_MODEL)),+period_ns=$(SPEED_PERIOD_NS)) > $(SPEED_RESTART)/search.log 2>&1 || status=$$?; \
 	  $(call judge,$(SPEED_RESTART)/search.log,restart-search-90)
+
+# Sleep-clock calibration at 90 MHz in both simulators, the runs of make calibration with the field at
+# 630. The model's check reads the field from each log's header.
+SPEED_CALIBRATION := $(SPEED)/calibration
+SPEED_CALIBRATION_FILES := $(SPEED_CALIBRATION)/sources.f
+SPEED_CALIBRATION_TOP := tests/speed/sce_sequencer_calibration_90_tb.sv
+SPEED_CALIBRATION_MODEL := $(SPEED_CALIBRATION)/model/Vsce_sequencer_calibration_90_tb
+SPEED_CALIBRATION_LOGS := $(foreach run,$(CALIBRATION_RUNS),$(SPEED_CALIBRATION)/two_state/$(run).log \
+  $(SPEED_CALIBRATION)/four_state/$(run).log)
+
+.PHONY: calibration-90 calibration-90-fault
+
+calibration-90: speed-generated $(SPEED_CALIBRATION_LOGS)
+	@status=0; python3 -m model.calibration $(SPEED_CALIBRATION_LOGS) > $(SPEED_CALIBRATION)/check.log 2>&1 || status=$$?; \
+	  $(call judge,$(SPEED_CALIBRATION)/check.log,calibration-90)
+
+$(SPEED_CALIBRATION_FILES): $(CALIBRATION_LIST)
+	@mkdir -p $(@D)
+	@{ grep -v '^tb/unit/sce_sequencer_calibration_tb.sv$$' $<; echo $(SPEED_CALIBRATION_TOP); echo rtl/sce_clock_gate.sv; \
+	  echo -DFUNCTIONAL; echo -DUNIT_DELAY=; echo -v $(BENCH_CELLS)/primitives.v; echo -v $(BENCH_CELLS)/sky130_fd_sc_hd.v; } > $@
+
+$(SPEED_CALIBRATION_MODEL): $(SPEED_CALIBRATION_FILES) $(CALIBRATION_SOURCES) $(SPEED_CALIBRATION_TOP)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@$(call speed_calibration_build,$(@D),$(SPEED_CALIBRATION_FILES)) || { tail -20 $(@D)/build.log; false; }
+
+# A bench that stops early leaves a log without its closing line, which the model's check fails.
+$(SPEED_CALIBRATION)/two_state/%.log: $(SPEED_CALIBRATION_MODEL)
+	@mkdir -p $(@D)
+	@echo "two-state calibration run $* at 90 MHz"
+	@$(call speed_calibration_run,$(dir $<),$(calibration_$*)) > $@ 2>&1 || true
+
+$(SPEED_CALIBRATION)/four_state/%.log: $(SPEED_CALIBRATION_FILES) $(CALIBRATION_SOURCES) $(SPEED_CALIBRATION_TOP)
+	@mkdir -p $(@D)
+	@echo "four-state calibration run $* at 90 MHz"
+	@$(call speed_calibration_simulate,$(SPEED_CALIBRATION_FILES),$(calibration_$*)) > $@ 2>&1 || true
+
+# The nominal run with the field left at 525: the gap cycles of each wake-up count 20% long, so the
+# advance misses the elapsed samples by more than G/8.
+calibration-90-fault: $(SPEED_CALIBRATION_MODEL)
+	@mkdir -p $(SPEED_CALIBRATION)/faults
+	@$(call speed_calibration_run,$(dir $<),$(calibration_nominal) +core_rate=525) > $(SPEED_CALIBRATION)/faults/rate.log 2>&1 || true
+	@status=0; python3 -m model.calibration $(SPEED_CALIBRATION)/faults/rate.log > $(SPEED_CALIBRATION)/faults/rate_check.log 2>&1 \
+	  || status=$$?; \
+	  $(call expect_failure,$(SPEED_CALIBRATION)/faults/rate_check.log,^FAIL  .*error .* against G/8,calibration at 90 MHz with the field at 525)

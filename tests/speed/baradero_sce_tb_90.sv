@@ -1006,7 +1006,7 @@ module baradero_sce_tb_90;
     start_samples = samples_before(start_cycle, 0);
     end_samples = samples_before(end_cycle, start_samples);
     delta = tick_phase(end_cycle, end_samples) - tick_phase(start_cycle, start_samples);
-    return 32 * (end_samples - start_samples) + ((delta * 3995 + 512) >>> 10);
+    return 32 * (end_samples - start_samples) + ((delta * 3329 + 512) >>> 10);
   endfunction
 
   // Two calibration windows from an even sample stream. The sleep clock runs a little slower than

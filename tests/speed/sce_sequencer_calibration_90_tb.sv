@@ -76,6 +76,13 @@ module sce_sequencer_calibration_90_tb;
   int  later_windows;
   int  case_count;
   int  errors;
+  int  rate;
+
+  // core rate field and what the register block derives from it
+  logic [9:0]  core_rate;
+  logic [6:0]  rate_weight;
+  logic [12:0] rate_phase;
+  logic [7:0]  gap_limit;
 
   // clock and reset structure as at the top
   sce_reset_sync u_rst_free (
@@ -133,6 +140,7 @@ module sce_sequencer_calibration_90_tb;
     .rst_n          (rst_n),
     .test_mode      (1'b0),
     .accept         (accept),
+    .gap_limit      (gap_limit),
     .smp_valid      (smp_valid),
     .smp_i          (smp_i),
     .smp_q          (smp_q),
@@ -165,6 +173,9 @@ module sce_sequencer_calibration_90_tb;
     .guard            (guard),
     .cfg_run          (1'b1),
     .cfg_loaded       (cfg_loaded),
+    .core_rate        (core_rate),
+    .rate_weight      (rate_weight),
+    .rate_phase       (rate_phase),
     .locked           (locked),
     .sym_boundary     (sym_boundary),
     .smp_valid        (smp_valid),
@@ -580,11 +591,17 @@ module sce_sequencer_calibration_90_tb;
     void'($value$plusargs("first_windows=%d", first_windows));
     void'($value$plusargs("later_windows=%d", later_windows));
     void'($value$plusargs("cases=%d", case_count));
+    rate = 630;
+    void'($value$plusargs("core_rate=%d", rate));
+    core_rate = 10'(rate);
+    rate_weight = 7'((2 * 33600 / rate + 1) / 2);
+    rate_phase = 13'(((1 << 22) / rate + 1) / 2);
+    gap_limit = 8'((rate + 3) / 4 + 4);
     errors = 0;
     sleep_period = SLEEP_PERIOD_NS / (1.0 + 1.0e-6 * ppm);
     random_state = 32'h9E3779B9 ^ 32'(seed);
-    $display("CALIBRATION ppm=%.3f off_ppm=%.3f jitter_ns=%.3f seed=%0d sample_ns=%.6f core_ns=%.9f",
-             ppm, off_ppm, jitter_ns, seed, SAMPLE_NS, CORE_PERIOD_NS);
+    $display("CALIBRATION ppm=%.3f off_ppm=%.3f jitter_ns=%.3f seed=%0d sample_ns=%.6f core_ns=%.9f core_rate=%0d",
+             ppm, off_ppm, jitter_ns, seed, SAMPLE_NS, CORE_PERIOD_NS, rate);
     $fflush;
 
     rst_core_n = 1'b1;
