@@ -20,8 +20,29 @@ CORE_RATE = 630
 CORE_RATE_RESET = 525
 CORE_PERIOD = "11.111"
 
-# 90 MHz positions of the restart set that differ from the locked set, from make restart-search-90
-POSITIONS = {}
+# Burst start positions of the restart set at 90 MHz where they differ from the locked set. The move
+# to the next symbol comes one sample later than at 75 MHz, so each edge and worst run moves with it
+# (make restart-search-90). g32_worst takes the sweep's worst, 46.
+POSITIONS = {
+    "g32_worst": 46,
+    "g16_edge": 97,
+    "g16_worst": 98,
+    "g8_edge": 177,
+    "g8_worst": 178,
+    "g4_edge": 353,
+    "g4_worst": 354,
+    "k32_edge": 97,
+    "k32_worst": 98,
+    "k4_edge": 705,
+    "k4_worst": 706,
+}
+
+# points of the same sweeps that lost the resume at 90 MHz, kept as runs of the set: name, run, position
+LOST = [
+    ("g8_no_resume", "g8_worst", 170),
+    ("g4_no_resume", "g4_worst", 355),
+    ("k4_no_resume", "k4_worst", 709),
+]
 
 
 def header(source):
@@ -78,17 +99,35 @@ def top_bench():
     return header(source) + text
 
 
+def setting_line(text, name):
+    lines = [line for line in text.splitlines(keepends=True) if line.lstrip().startswith(f'"{name}": restart_set(')]
+    if len(lines) != 1:
+        raise SystemExit(f"restart set: expected one setting of {name}, found {len(lines)}")
+    return lines[0]
+
+
+def with_position(line, name, position):
+    head, _, tail = line.partition("restart_set(")
+    arguments = tail.rstrip().removesuffix(");").split(", ")
+    arguments[8] = str(position)
+    return head.replace(head.strip(), f'"{name}":') + "restart_set(" + ", ".join(arguments) + ");\n"
+
+
 def restart_set():
     source = "tb/sce_tb_restart.svh"
     text = (ROOT / source).read_text()
+    for name, base, position in LOST:
+        line = setting_line(text, base)
+        text = edit(text, line, line + with_position(line, name, position), source)
     edits = [
         ("    while (u_dmp.symbols == k && cycle - cycle_wake < RESTART_CYCLE_LIMIT) @(posedge clk_core);\n",
          "    while (u_dmp.symbols == k && cycle - cycle_wake < 3 * RESTART_CYCLE_LIMIT) @(posedge clk_core);\n"),
         ("cycles=%0d errors=%0d\",", "cycles=%0d errors=%0d rate=%0d\","),
         ("               all_errors() - errors_before);\n", "               all_errors() - errors_before, core_rate);\n"),
     ]
-    for name, (old, new) in POSITIONS.items():
-        edits.append((f'"{name}": restart_set({old}', f'"{name}": restart_set({new}'))
+    for name, position in POSITIONS.items():
+        line = setting_line(text, name)
+        edits.append((line, with_position(line, name, position)))
     for old, new in edits:
         text = edit(text, old, new, source)
     return header(source) + text

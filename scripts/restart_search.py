@@ -31,7 +31,8 @@ def read_point(log):
         if line.startswith("RESTART "):
             for field in line.split()[2:]:
                 key, _, value = field.partition("=")
-                point[key] = value
+                if key != "errors":
+                    point[key] = value
         elif line.startswith("ERROR"):
             point["errors"].append(line.split(": ", 1)[-1])
     return point
@@ -42,6 +43,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--sweep", action="append", required=True, help="RUN:FIRST-LAST")
+    parser.add_argument("--judge-only", action="store_true", help="read the logs of an earlier sweep")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = [word for word in args.command if word != "--"]
@@ -53,8 +55,11 @@ def main():
         name, _, span = sweep.partition(":")
         first, _, last = span.partition("-")
         points += [(name, position) for position in range(int(first), int(last) + 1)]
-    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda point: run_point(command, out, *point), points))
+    if args.judge_only:
+        results = [read_point(out / f"{name}_{position}.log") for name, position in points]
+    else:
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            results = list(pool.map(lambda point: run_point(command, out, *point), points))
 
     failed = 0
     worst = {}

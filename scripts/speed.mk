@@ -73,6 +73,7 @@ SPEED_SWEEPS := g32_worst:41-57 g32_band_end:40-56 g16_worst:89-105 g8_worst:169
 
 restart-search-90: speed-generated $(SPEED_MODEL)
 	rm -rf $(SPEED_RESTART)/search
+	mkdir -p $(SPEED_RESTART)
 	@status=0; python3 scripts/restart_search.py --out $(SPEED_RESTART)/search --jobs 3 $(addprefix --sweep ,$(SPEED_SWEEPS)) -- \
 	  $(call speed_bench_run,$(dir $(SPEED_MODEL)),+period_ns=$(SPEED_PERIOD_NS)) > $(SPEED_RESTART)/search.log 2>&1 || status=$$?; \
 	  $(call judge,$(SPEED_RESTART)/search.log,restart-search-90)
