@@ -209,6 +209,49 @@ In 4K one agreeing peak needs at least N + G/4 samples and in the worst case 2N 
 exceeds two 2K symbols (5,120 samples at G = N/4 in 2K terms). The 4K restart runs therefore report
 their lock time against the bound, and a miss stays listed with this derivation.
 
+Restart budget at 90 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a 90 MHz core clock a nominal sample takes 630/64 = 9.844 core cycles, against 525/64 = 8.203 at
+75 MHz. The lock bound stays two 2K symbols, 2(N + G) samples, so in core cycles it grows by
+630/525 = 1.2, while a restart run must still end within 50,000 core cycles of the count end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guard
+     - Lock bound (samples)
+     - Core cycles at 75 MHz
+     - Core cycles at 90 MHz
+   * - N/32
+     - 4,224
+     - 34,650
+     - 41,580
+   * - N/16
+     - 4,352
+     - 35,700
+     - 42,840
+   * - N/8
+     - 4,608
+     - 37,800
+     - 45,360
+   * - N/4
+     - 5,120
+     - 42,000
+     - 50,400
+
+At G = N/4 the cycle limit therefore binds first. 50,000 core cycles are 50,000 x 64/630 = 5,079
+samples after the count end, and burst start follows the count end by about three samples (the
+opening of the write side and the first sample through the buffer), so a lock later than about 5,076
+samples after burst start meets the lock bound and misses the cycle limit. At 75 MHz the limit
+stands for 6,095 samples, and the lock bound binds first at every guard. At G = N/8 and the shorter
+guards the whole bound fits in 45,360 core cycles, so the lock bound still binds first at 90 MHz.
+Release 1.3.1's worst 2K lock at G = N/4, 5,029 samples after burst start (41,277 core cycles at
+75 MHz), comes to 5,029 x 630/64 = 49,504 core cycles after burst start at 90 MHz, so about 470
+cycles remain for the time from the count end to burst start and the status read. A 2K miss of the
+cycle limit that this ratio causes is listed with this derivation. The 4K runs, whose lock already
+misses the bound, take 1.2 times their core cycles at 75 MHz.
+
 Floorplan
 ---------
 
