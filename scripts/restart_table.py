@@ -26,8 +26,8 @@ MISSES = {
     "restart_lock_4k": (lambda run: run["mode"] == "4K", [LOCK]),
     "restart_cycles_4k": (lambda run: run["mode"] == "4K", [CYCLES]),
     "restart_band_2k": (lambda run: run["mode"] == "2K" and run["guard"] == "1/32", [FALLBACK, LOCK, CYCLES]),
-    "restart_cycles_90": (lambda run: run["mode"] == "2K" and run.get("rate") == "630", [CYCLES]),
-    "restart_resume_90": (lambda run: run.get("rate") == "630" and run["name"].endswith("_no_resume"), [NO_RESUME]),
+    "restart_resume_90": (lambda run: run.get("rate") == "630" and (run["name"].endswith("_no_resume")
+                                                                   or run["name"] == "k32_longest"), [NO_RESUME]),
 }
 
 

@@ -11,8 +11,9 @@ SPEED_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.jso
 SPEED_GENERATED := $(SPEED_TOP) tests/speed/sce_tb_restart_90.svh tests/speed/sce_sequencer_calibration_90_tb.sv
 SPEED_MODEL := $(SPEED)/model/bench
 
-# runs that resume from a sleep or check a calibration window, which follow the field
-SPEED_FAULT_RUNS := sleep,restart,resume_offset,regs
+# Runs that must fail with the field at 525. resume_offset passes even so, because its resume error
+# at G = N/4 stays inside the resume search.
+SPEED_FAULT_RUNS := sleep,restart,regs
 
 .PHONY: speed-generated bench-90 bench-90-fault
 
