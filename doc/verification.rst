@@ -413,6 +413,147 @@ no jitter, a sleep edge can fall on the same 1 ps step as a core edge, and the s
 two differently. Their words then differ in the first three sleeps, by up to 1.0 sample of error,
 and agree from the fourth on. Either order is a legal outcome of the synchronizer.
 
+Benches at 90 MHz
+-----------------
+
+The benches of release 1.3.1 in ``tb/`` and the cases in ``tests/cases/`` are locked and keep
+running at 75 MHz. The 90 MHz speed grade is tested by copies in ``tests/speed/`` that
+``scripts/gen_speed_bench.py`` writes from the locked files. Each edit must match its locked text
+exactly once, so a change there stops the generator, and ``python3 scripts/gen_speed_bench.py
+--check`` fails when a committed copy differs from what it writes. The copies take the cases and
+the unit benches' monitors of the locked bench unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Locked source
+     - Changes
+   * - ``baradero_sce_tb_90``
+     - ``baradero_sce_tb``
+     - core clock 11.111 ns, 630/64 core cycles per sample, CORE_RATE written to 630 and read back
+       after every power-on, expected at 525 and written again after a ``clk_reg`` reset alone and
+       after the two resets of the lost-lock check, calibration phase coefficient 3,329 in place of
+       3,995, restart runs at 90 MHz
+   * - ``sce_tb_restart_90.svh``
+     - ``sce_tb_restart.svh``
+     - positions from the sweeps below, three runs added, the wait for a whole symbol extended to
+       150,000 cycles, ``rate=`` in each run's result line
+   * - ``sce_sequencer_calibration_90_tb``
+     - ``sce_sequencer_calibration_tb``
+     - core period 100/9 ns, the sequencer's and buffer's rate inputs driven with what the register
+       block derives from 630 (weight 53, phase coefficient 3,329, gap limit 162), ``core_rate=`` in
+       the header that the model's check reads
+
+Every run of the 90 MHz bench passes ``+period_ns=11.111``. ``+core_rate=525`` leaves the field at
+its reset value, and the bench then expects 525 on its read-back.
+
+Bench runs
+~~~~~~~~~~
+
+``make bench-90`` builds the two-state model and runs the twelve runs of the locked bench, three at a
+time, and fails when a run fails whose miss is not listed in ``signoff/pending``. On commit e830e37's
+sources the runs took 38 s (the build 2.6 minutes), with the figures of release 1.3.1
+(``cycles_per_sample`` 4.000, ``sample_latency_cycles`` 10, ``cycles_per_carrier`` 4.000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time (s)
+   * - ``workload``, ``samples_2k``, ``carriers_2k``, ``carriers_4k``
+     - pass
+     - 5.2, 1.7, 2.1, 4.3
+   * - ``acq_2k``
+     - pass
+     - 12.0
+   * - ``acq_4k``
+     - miss ``bench_90_acq_4k``
+     - 9.9
+   * - ``window_move``, ``resets``, ``sleep``
+     - pass
+     - 23.4, 2.8, 15.6
+   * - ``restart``, ``resume_offset``, ``regs``
+     - pass
+     - 14.1, 7.4, 5.7
+
+The times are wall times with three runs sharing the machine. ``acq_4k`` ends with a frequency word
+280 above the true one, against the case's tolerance of 256. The error follows the core period on
+the same signal: -59 at 13.333 ns, +66 at 12.5, +145 at 12.0, +192 at 11.5, +280 at 11.111 and +328
+at 10.8 ns (single runs of the model with ``+period_ns``). It does not depend on the field, which
+gives the same word when left at 525. Its cause was not found.
+
+``make bench-90-fault`` runs the twelve runs with the field left at 525, and passes only when
+``sleep``, ``restart`` and ``regs`` fail. They fail with no lock after the 2K wake-up, a fall-back
+to acquisition after the restart, and CALIBRATION 85,211 against the expected 85,207. The other
+runs pass, apart from the listed ``acq_4k``. ``resume_offset`` also passes, because its resume error
+at G = N/4 stays inside the resume search, so it does not detect a field left at 525.
+
+Calibration
+~~~~~~~~~~~
+
+``make calibration-90`` runs the four crystals of ``make calibration`` in both simulators at 90 MHz,
+and ``python3 -m model.calibration`` checks the logs at the field of their header. On commit
+3054fcb's sources all 168 items passed in 4.5 minutes (three jobs). Every window was within 4.6 units
+of 1/32 sample, against the bound of 13.5 at 630. The worst advance error of either simulator, in
+samples:
+
+==========  =====  ======  ======  ========  ======
+Off count   G/8    slow    fast    nominal   rough
+==========  =====  ======  ======  ========  ======
+2,048       8      0.56    0.76    0.15      0.57
+16,384      8      0.96    0.88    0.66      0.58
+32,768      16     0.76    0.29    0.36      0.55
+65,536      32     2.78    1.27    0.22      0.54
+131,072     64     4.29    1.78    0.45      2.16
+262,144     128    7.85    2.84    1.65      21.52
+==========  =====  ======  ======  ========  ======
+
+In every run the two simulators start the first window two core cycles apart in the sample period,
+and their gap counts of the first sleep differ by up to one sample. From the second sleep on they
+give the same words.
+``make calibration-90-fault`` runs the nominal crystal with the field at 525, and the model's check
+must fail on the advance. The first sleep advanced 223 samples more than elapsed, against G/8 = 8.
+
+Restart set
+~~~~~~~~~~~
+
+At 90 MHz the move of the resume peak to the next symbol comes one sample later than at 75 MHz.
+``make restart-search-90`` sweeps burst start over 17 positions around that move for the worst run of
+each guard and mode (119 runs, 2.4 minutes), and the generator takes the new edge and worst positions
+into the set. The worst 2K locks of the sweeps were 4,221 samples at G = N/32 (41,581 core cycles),
+4,333 at N/16, 4,565 at N/8 and 5,029 at N/4 (49,533 core cycles), the same samples as at 75 MHz.
+Three points of the sweeps lost the resume (``g8_worst`` at 170, ``g4_worst`` at 355, ``k4_worst`` at
+709), and stay in the set as the runs ``*_no_resume``.
+
+``make restart-set-90`` runs the 31 runs in the two-state model, three at a time (44 s), and ``make
+restart-four-state-90`` in the four-state simulator, one at a time (1.7 minutes). Both go on past
+50,000 core cycles and report the lock in samples and the core cycles apart, and both fail when a
+run fails and its miss is not listed. ``make restart-table-90`` writes the table below from their
+logs. Both simulators gave the same figures.
+
+.. include:: restart_runs_90.rst
+
+No 2K run misses the cycle limit at 90 MHz. The closest is ``g4_worst`` at 49,533 core cycles,
+where the specification's derivation (Throughput and restart budget, Restart budget at 90 MHz)
+expects about 49,500. The 4K rows are listed as at 75 MHz, in ``restart_lock_4k`` and
+``restart_cycles_4k``. Their locks in samples are those of 75 MHz except at the moved positions, and
+their core cycles are 1.2 times larger, so ``k4_quarter`` (5,381 samples, 52,998 core cycles) now
+misses the cycle limit too, a miss that the clock ratio causes. The misses new at 90 MHz are:
+
+* ``restart_resume_90``. ``k32_longest`` and the three ``*_no_resume`` runs report lock from the first
+  status read after the wake-up without a resume, and the port samples of the burst match no run
+  of ADC samples. ``g4_no_resume`` passes at 11.0 and 11.05 ns and fails in the same way at 11.2 ns.
+  The four runs fail in the same way on release 1.3.1's RTL with the same bench timing (a model
+  built from commit 94b7975's RTL, whose ignored write of the field keeps every event in place), so
+  the field is not their cause. Without the field's write every later event moves, and
+  ``g4_no_resume`` then resumes. The cause was not found.
+* ``bench_90_acq_4k``, above.
+
+The gate-level runs of the 90 MHz bench, the restart faults of ``make restart-faults`` at 90 MHz and a
+four-state run of the twelve bench runs at 90 MHz were not run.
+
 Continuous integration
 ----------------------
 
