@@ -185,3 +185,31 @@ ECO_CHECK_VARIABLES = PLACED_STAGE= PLACED_DEF=$(ECO_FINAL).def FLOORPLAN_DEF=$(
 
 eco-checks:
 	$(MAKE) checks check-eco-lists-fault $(ECO_CHECK_VARIABLES)
+
+# CORE_RATE in the register block: every value of the range, derived values
+# and reload. The fault run rounds 2^15 / K for the weight, which loses the
+# 2^6 of release 1.3.1 at 525, and must fail.
+RATE_UNIT := $(UNITS)/rate
+rate_sources = $(1)/sce_sync.sv $(1)/sce_regs.sv tests/units/regs_core_rate_tb.sv
+
+.PHONY: unit-rate unit-rate-fault
+unit-tests: unit-rate
+unit-tests-fault: unit-rate-fault
+
+unit-rate:
+	@rm -rf $(RATE_UNIT)
+	@mkdir -p $(RATE_UNIT)
+	@$(call unit_build,$(RATE_UNIT),regs_core_rate_tb,$(call rate_sources,rtl))
+	@status=0; $(RATE_UNIT)/model/bench > $(RATE_UNIT)/run.log 2>&1 || status=$$?; \
+	  grep -q '^DONE errors=0' $(RATE_UNIT)/run.log || status=1; $(call judge,$(RATE_UNIT)/run.log,unit-rate)
+
+unit-rate-fault:
+	@rm -rf $(RATE_UNIT)_fault
+	@mkdir -p $(RATE_UNIT)_fault/rtl
+	@cp rtl/sce_sync.sv rtl/sce_regs.sv $(RATE_UNIT)_fault/rtl/
+	@test $$(grep -c "23'd67200" $(RATE_UNIT)_fault/rtl/sce_regs.sv) -eq 1
+	@sed -i "s/23'd67200/23'd65536/" $(RATE_UNIT)_fault/rtl/sce_regs.sv
+	@$(call unit_build,$(RATE_UNIT)_fault,regs_core_rate_tb,$(call rate_sources,$(RATE_UNIT)_fault/rtl))
+	@status=0; $(RATE_UNIT)_fault/model/bench > $(RATE_UNIT)_fault/run.log 2>&1 || status=$$?; \
+	  grep -q '^DONE errors=0' $(RATE_UNIT)_fault/run.log || status=1; \
+	  $(call expect_failure,$(RATE_UNIT)_fault/run.log,^FAIL  rate 525 written: weight 62,unit-rate with the weight round(2^15 / K))
