@@ -192,6 +192,8 @@ Address Name             Access Reset        Fields
 0x12    CFO              RO     0            [23:0] carrier frequency word
 0x13    SYMBOLS          RO     0            [15:0] FFT windows started
 0x14    CALIBRATION      RO     0            [23:0] samples per sleep cycle, unsigned Q9.15
+0x17    CORE_RATE        RW     525          [9:0] core cycles per 64 nominal samples, 7 x the core
+                                             clock in MHz (525 at 75 MHz, 630 at 90 MHz); 480 to 840
 ======= ================ ====== ============ ===========================================================
 
 A read of a RW register returns the register file's value, which is the last value written by the host
@@ -206,9 +208,9 @@ Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
 The core does not read the register file. CONTROL, THRESHOLD, SCO, the three context registers,
-SLEEP_LENGTH and WAKE_LEAD each have a copy in the core domain, which drives the units
+SLEEP_LENGTH, WAKE_LEAD and CORE_RATE each have a copy in the core domain, which drives the units
 (``cfg_run``, ``cfg_mode_4k``, ``cfg_guard``, ``cfg_thr_hi``, ``cfg_thr_lo``, ``cfg_sco``, ``ctx_*``,
-``sleep_len``, ``wake_lead``). A write is acknowledged at once and marks its copy pending. The context
+``sleep_len``, ``wake_lead``, ``cfg_core_rate``). A write is acknowledged at once and marks its copy pending. The context
 load of CONTEXT_MISC[16] and the sleep command are pending events of their own.
 
 One pending item at a time is carried into the core. The reg side places it in a held transfer word and
@@ -221,7 +223,7 @@ only changes the value that will be carried. The pending items are served in thi
 1. Stop. When THRESHOLD, SCO or the mode and guard of CONTROL are pending and the core may be
    running, ``cfg_run`` is first set to 0 with nothing else changed.
 2. THRESHOLD, then SCO, then the mode and guard of CONTROL (with ``cfg_run`` = 0).
-3. CONTEXT_TIMING, CONTEXT_CFO, CONTEXT_MISC, SLEEP_LENGTH, WAKE_LEAD.
+3. CONTEXT_TIMING, CONTEXT_CFO, CONTEXT_MISC, SLEEP_LENGTH, WAKE_LEAD, CORE_RATE.
 4. CONTROL as written, which sets ``cfg_run``.
 5. The context load (a ``ctx_load`` pulse), then the sleep command (a flip of ``sleep_cmd_toggle``).
 
@@ -231,9 +233,15 @@ uses them, and SLEEP_LENGTH and WAKE_LEAD before a sleep command written after t
 follows a SLEEP_COMMAND write may already apply to that sleep. The mode and guard are compared with
 the values last carried, so a CONTROL write that changes only the run bit is carried as one transfer.
 
+The core side acknowledges a CORE_RATE transfer only when it has derived the remainder weight, the
+phase coefficient and the gap limit from it, 24 core cycles after it takes the transfer
+(*Baradero-SCE specification*, Core clock rate), so the next transfer waits for that. The host
+writes CORE_RATE while the block is awake with CONTROL run = 0, before the first CONTROL write with
+run = 1. Earlier releases read 0 at 0x17, so software can tell release 1.4 from them by this read.
+
 After every core reset the copies hold their reset values and ``cfg_loaded`` is 0. The core side then
 requests a reload, and the reg side marks every copy pending and serves them in the order above, so
-CONTROL comes last. The core side keeps a flag for each copy that has arrived since the reset. The
+CONTROL comes last. CORE_RATE is marked only when it differs from its reset value 525. The core side keeps a flag for each copy that has arrived since the reset. The
 flag of CONTROL is set only by a CONTROL transfer that arrives after all the others, and
 ``cfg_loaded`` rises with it, in the same cycle as ``cfg_run`` takes the reloaded run bit. It stays 1
 until the next core reset. A transfer still in flight at the reset may arrive first and load its copy,

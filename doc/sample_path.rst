@@ -72,10 +72,11 @@ Port                Dir  Bits  Clock       Function
 ``rst_n``           in   1     clk         core reset, active low
 ``test_mode``       in   1                 bypasses the unit's reset synchronizers
 ``accept``          in   1     clk         level, 1 while the core takes samples
+``gap_limit``       in   8     clk         cycles without a read that raise ``adc_gap``, from CORE_RATE
 ``smp_valid``       out  1     clk         sample pulse
 ``smp_i/q``         out  12    clk         sample, signed, held between pulses
 ``overflow``        out  1     clk         pulse, a sample was dropped because the buffer was full
-``adc_gap``         out  1     clk         level, no sample read for 136 cycles while accepting
+``adc_gap``         out  1     clk         level, no sample read for ``gap_limit`` cycles while accepting
 ``adc_reset_seen``  out  1     clk         pulse, the adc side entered reset
 ==================  ===  ====  ==========  ==============================================================
 
@@ -147,12 +148,14 @@ Status outputs
 
 ``adc_gap``
    An 8-bit gap counter G is cleared in any cycle in which ``accept_core`` = 0 or a read is issued,
-   and otherwise counts up by one, stopping at 136. ``adc_gap`` is 1 in every cycle in which G = 136,
-   so it rises 137 cycles after the last read (or after ``accept_core`` rose) when no read came in
-   between, and falls in the cycle after the next read. The limit is 136 cycles rather than the
-   16 x 8.203 = 131.3 cycles of 16 nominal sample periods, which leaves room for the sampling jitter
-   of the write pointer. The counter is cleared by the read-side reset, so ``adc_gap`` is 0 while the
-   adc side is in reset.
+   and otherwise counts up by one, stopping at the limit ``gap_limit`` (136 at 75 MHz). ``adc_gap``
+   is 1 in every cycle in which G equals the limit, so it rises one cycle after the limit from the last
+   read (or after ``accept_core`` rose) when no read came in between, and falls in the cycle after the
+   next read. The limit is 136 cycles rather than the 16 x 8.203 = 131.3 cycles of 16 nominal sample
+   periods, which leaves room for the sampling jitter of the write pointer. It follows CORE_RATE as
+   ceil(K / 4) + 4 (162 at 90 MHz, *Baradero-SCE specification*, Core clock rate), and the input
+   defaults to 136 where it is left unconnected. The counter is cleared by the read-side reset, so
+   ``adc_gap`` is 0 while the adc side is in reset.
 
 ``adc_reset_seen``
    ``rst_adc_n`` passes through a reset synchronizer on ``clk`` of its own, which holds an adc reset

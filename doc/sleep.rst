@@ -39,10 +39,13 @@ Port                 Dir Bits Domain     Function
 ``sleep_len``        in  24   core       off length in sleep cycles (copy of SLEEP_LENGTH)
 ``wake_lead``        in  16   core       wake lead in sleep cycles (copy of WAKE_LEAD)
 ``cfg_loaded``       in  1    core       configuration copies loaded after a core reset
+``core_rate``        in  10   core       core cycles per 64 nominal samples (copy of CORE_RATE)
+``rate_weight``      in  7    core       weight of the gap remainder, derived from CORE_RATE
+``rate_phase``       in  13   core       phase coefficient of a calibration window, derived
 ``locked``           in  1    core       lock detector in the locked state
 ``sym_boundary``     in  1    core       pulse, the last sample of an FFT window left the rotator
 ``smp_valid``        in  1    core       pulse, a sample was read from the elastic buffer
-``adc_gap``          in  1    core       level, no sample read for 136 cycles while accepting
+``adc_gap``          in  1    core       level, no sample read for the gap limit while accepting
 ``adc_reset_seen``   in  1    core       pulse, the adc side entered reset
 ``ctx_load``         in  1    core       pulse, a host context was loaded
 ``cfo_word``         in  24   core       carrier frequency word of the rotator
@@ -69,10 +72,12 @@ Port                 Dir Bits Domain     Function
 ``sleeping``         out 1    core       1 from a sleep command taken until the burst resumes
 ==================== === ==== ========== ====================================================
 
-``mode_4k``, ``guard`` and ``cfg_run`` are the core configuration copies. All outputs are registers
-except ``adc_enable``, which is the register ORed with ``test_mode``. In ``test_mode`` the adc reset
-synchronizer passes its input straight through, and the OR keeps a shifting sleep chain from resetting
-the adc domain.
+``mode_4k``, ``guard`` and ``cfg_run`` are the core configuration copies. ``core_rate``, ``rate_weight``
+and ``rate_phase`` come from the register block (*Baradero-SCE specification*, Core clock rate), and
+each defaults to its value at 525 (525, 64 and 3,995) where it is left unconnected. All outputs are
+registers except ``adc_enable``, which is the register ORed with ``test_mode``. In ``test_mode`` the adc
+reset synchronizer passes its input straight through, and the OR keeps a shifting sleep chain from
+resetting the adc domain.
 
 Sleep entry
 -----------
@@ -101,8 +106,8 @@ goes through the steps below.
    window when a new one starts before it has N samples, so the cut window never comes back and the
    count stays exact for the next drain.
    The step is bounded by the FFT's latency for one symbol and the 4-cycle carrier pace. If it has not
-   ended after 524,288 core cycles (7.0 ms) the context is dropped, and the core still waits for the
-   16 quiet cycles.
+   ended after 524,288 core cycles (7.0 ms at 75 MHz) the context is dropped, and the core still
+   waits for the 16 quiet cycles.
 4. Request. ``sleep_request`` rises. The sleep part sees it two or three sleep edges later and
    captures ``sleep_len`` and ``wake_lead`` at that edge. It answers at the next edge, E0, which starts
    the off count.
@@ -138,9 +143,9 @@ sleep edge, and let S = ``sleep_len`` and W = ``wake_lead`` as captured one edge
 The core clock runs again three or four ``clk_core`` cycles after E1. The core sees the synchronized
 ``sleep_ack`` fall two or three cycles later and raises ``accept`` in the next cycle. The elastic
 buffer's write side starts writing once it sees ``accept``. The first sample read after that is
-burst start. If no sample arrives within 136 core cycles, ``adc_gap`` drops the context, so the wake
-lead must cover the start-up of the tuner and the ADC. A lead of two sleep cycles or more lets the adc
-domain leave reset before the core clock starts.
+burst start. If no sample arrives within the gap limit (136 core cycles at 75 MHz), ``adc_gap`` drops
+the context, so the wake lead must cover the start-up of the tuner and the ADC. A lead of two sleep
+cycles or more lets the adc domain leave reset before the core clock starts.
 
 Resume arithmetic
 -----------------
@@ -151,20 +156,22 @@ around it.
 
 Gap cycles
    A counter pair (Q, R) is cleared in every cycle with ``smp_valid`` before burst start. In every
-   counted cycle after that R = R + 64, and when the sum reaches 525 or more, R = R + 64 - 525 and
-   Q = Q + 1, so Q + R/525 is the counted cycles times 64/525, the nominal sample period being
-   525/64 core cycles. Every cycle is counted except those from the cycle after the synchronized
-   ``sleep_ack`` is seen high to the cycle in which it is seen low. The cycle of the burst start's
-   ``smp_valid`` is counted. Q has 17 bits and stops at 131,071, which drops the context.
+   counted cycle after that R = R + 64, and when the sum reaches K = ``core_rate`` or more,
+   R = R + 64 - K and Q = Q + 1, so Q + R/K is the counted cycles times 64/K, the nominal sample
+   period being K/64 core cycles (525/64 at 75 MHz). Every cycle is counted except those from the cycle after the
+   synchronized ``sleep_ack`` is seen high to the cycle in which it is seen low. The cycle of the burst
+   start's ``smp_valid`` is counted. Q has 17 bits and stops at 131,071, which drops the context.
 
 Samples
    With D the off count and C = ``cal_samples``::
 
-      T = D * C + Q * 2^15 + R * 2^6 + 2^14          (49 bits)
+      T = D * C + Q * 2^15 + R * w + 2^14            (49 bits)
       P = T >> 15                                    (sample periods, 34 bits)
       M = P - 1, or 0 when P = 0                     (samples missed)
 
-   R * 2^6 stands for R/525 of a sample with an error below 0.026 samples.
+   w = ``rate_weight`` is 64 at 525, and R * w stands for R/K of a sample with an error below 0.026
+   samples at 525 and below 0.04 across the range of CORE_RATE (*Baradero-SCE specification*, Core
+   clock rate).
 
 Resume words
    ``resume_symbols`` = M div L and ``resume_offset`` = M mod L, from a restoring divider that takes
@@ -173,10 +180,10 @@ Resume words
    exceeds 65,535 the context is dropped instead.
 
 Timing
-   D * C is formed by a shift-and-add multiplier in 24 cycles, the sum in one more and the division
-   in 34. ``resume_valid`` is high for one cycle, 60 cycles after the cycle of the burst start's
-   ``smp_valid``. The three words are valid in that cycle and keep their values until the arithmetic
-   of the next burst.
+   D * C is formed by a shift-and-add multiplier in 24 cycles, R * w by a second one in the first seven
+   of them, the sum in one more and the division in 34. ``resume_valid`` is high for one cycle, 60
+   cycles after the cycle of the burst start's ``smp_valid``. The three words are valid in that cycle
+   and keep their values until the arithmetic of the next burst.
 
 The units apply the words to what they have counted since burst start. The rotator adds
 ``resume_phase`` to its phase, the lock detector moves its predicted window by ``resume_offset``, the
@@ -203,10 +210,11 @@ Window
    number of ``fft_smp_valid`` pulses from its first tick cycle up to the cycle before its last tick,
    and c_end = c at its last tick. Its value, in units of 1/32 sample, is::
 
-      V = 32 * N + (((c_end - c_start) * 3995 + 512) >>> 10)
+      V = 32 * N + (((c_end - c_start) * p + 512) >>> 10)
 
-   3995/1024 stands for 2048/525, the 1/32 samples in a core cycle. V is also the samples per sleep
-   cycle in Q9.15, because a window has 2^10 sleep cycles. The last tick of a window starts the next.
+   p/1024 stands for 2048/K, the 1/32 samples in a core cycle, with p = ``rate_phase`` (3,995 at 525 and
+   3,329 at 630). V is also the samples per sleep cycle in Q9.15, because a window has 2^10 sleep
+   cycles. The last tick of a window starts the next.
 Average
    The first valid window after a core reset loads ``cal_samples`` = V. Each later valid window sets
    ``cal_samples`` = ``cal_samples`` + ((V - ``cal_samples`` + 2) >>> 2). ``cal_samples`` changes two
@@ -261,9 +269,10 @@ of ``locked``. A clearing event wins over a setting one in the same cycle.
 
 After ``ctx_load`` or ``resume_valid`` the lock detector leaves the locked state on purpose, to check
 the context with one peak. From either pulse until ``locked`` rises, a fall of ``locked`` does not
-clear the context. If ``locked`` has not risen 131,072 core cycles (1.75 ms) after the pulse, the
-resume peak was missed and the detector searches, so ``context_valid`` is cleared. This is longer than
-the worst resume lock of 2N + 1.25G + G/2 = 9,856 samples (80,900 cycles) in 4K at G = N/4.
+clear the context. If ``locked`` has not risen 131,072 core cycles (1.75 ms at 75 MHz) after the
+pulse, the resume peak was missed and the detector searches, so ``context_valid`` is cleared. This is
+longer than the worst resume lock of 2N + 1.25G + G/2 = 9,856 samples in 4K at G = N/4 (80,900
+cycles at 75 MHz and 97,020 at 90 MHz).
 
 ``context_drop`` is a one-cycle pulse, which the lock detector takes as an order to search. It is
 issued on any of these events.

@@ -209,6 +209,132 @@ In 4K one agreeing peak needs at least N + G/4 samples and in the worst case 2N 
 exceeds two 2K symbols (5,120 samples at G = N/4 in 2K terms). The 4K restart runs therefore report
 their lock time against the bound, and a miss stays listed with this derivation.
 
+Core clock rate
+---------------
+
+Figures that follow the core clock's rate are set by the register field CORE_RATE, the core cycles
+per 64 nominal samples (7 x the core clock in MHz). Its reset value is 525 (75 MHz), at which the
+block behaves exactly as release 1.3.1, and software writes 630 for a 90 MHz core clock. The field is
+10 bits wide and the supported range is 480 to 840 (68.6 to 120 MHz).
+
+The table lists every figure of the RTL that is counted in core cycles and depends on the rate. K is
+the field's value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 12 12 28
+
+   * - Figure
+     - Unit
+     - 75 MHz
+     - 90 MHz
+     - Rule
+   * - Gap counter modulus (*Sleep and resume*, Resume arithmetic)
+     - ``sce_sequencer``
+     - 525
+     - 630
+     - K
+   * - Weight of the gap remainder R in the resume sum
+     - ``sce_sequencer``
+     - 64
+     - 53
+     - round(33,600 / K)
+   * - Phase coefficient of a calibration window (2048/525 in 1/1024)
+     - ``sce_sequencer``
+     - 3,995
+     - 3,329
+     - round(2^21 / K)
+   * - Gap limit of ``adc_gap``
+     - ``sce_adc_fifo``
+     - 136
+     - 162
+     - ceil(K / 4) + 4
+   * - Boundary wait time-out, 131,072 cycles
+     - ``sce_sequencer``
+     - 1.75 ms
+     - 1.46 ms
+     - fixed
+   * - Drain time-out, 524,288 cycles
+     - ``sce_sequencer``
+     - 7.0 ms
+     - 5.8 ms
+     - fixed
+   * - Context confirmation time-out, 131,072 cycles
+     - ``sce_sequencer``
+     - 1.75 ms
+     - 1.46 ms
+     - fixed
+   * - Irregular-stream phase of a calibration tick, 16 cycles
+     - ``sce_sequencer``
+     - 1.95 samples
+     - 1.63 samples
+     - fixed
+   * - Wake lead for the adc start-up, 2 sleep cycles
+     - ``sce_sequencer``
+     - 61 us
+     - 61 us
+     - fixed
+
+The first four follow the field. The gap limit is 16 nominal sample periods rounded up to a core
+cycle, plus the four cycles that 136 left at 75 MHz for the jitter of the write pointer, so
+``adc_gap`` keeps the architecture's meaning of more than 16 sample periods (16.5 at 90 MHz). The
+remainder weight is round(33,600 / K) rather than round(2^15 / K), because 33,600 / 525 is exactly
+64, the weight of release 1.3.1.
+
+The time-outs stay as they are, since they bound a wait with a wide margin in either case. The
+boundary wait must exceed the longest 4K symbol, 5,120 samples or 80 K cycles (50,400 at 90 MHz).
+The drain is bounded by the FFT's latency, which the FFT engine counts in the same core cycles. The
+confirmation must exceed the worst resume lock of 9,856 samples, 154 K cycles (97,020 at 90 MHz). The
+irregular-stream phase must stay above the longest regular sample spacing, ceil(K / 64) + 1 cycles
+(11 at 90 MHz). The wake lead is counted in sleep cycles, and the core clock restarts three or four
+``clk_core`` cycles after the end of the count at either rate, so a lead of two sleep cycles still
+lets the adc domain leave reset first. The nominal calibration value (279.0178571 samples per sleep
+cycle) and the symbol lengths are counted in samples and do not depend on the core clock.
+
+Range
+~~~~~
+
+The range starts at 480 because the resume arithmetic takes 60 core cycles, and the 2K budget at
+G = N/32 leaves it eight sample periods (see *Throughput and restart budget* above), which is
+8 K / 64 cycles. It ends at 840 below the 851 at which the confirmation time-out of 131,072 cycles
+would no longer cover the worst resume lock of 154 K cycles. The other limits lie further out: the
+irregular-stream phase holds to 896, the 10-bit gap remainder (R + 64 < 1,024) to 960 and the 8-bit
+gap limit to 1,004, and the elastic buffer absorbs a 24-sample burst down to 342. Values outside the
+range are stored and derived, but the bounds of this specification do not hold for them.
+
+Derivation
+~~~~~~~~~~
+
+CORE_RATE is carried into the core like the other configuration copies, after WAKE_LEAD and before
+CONTROL (*Baradero-SCE interface*, Configuration copies). The core loads the copy, which sets the
+gap counter's modulus at once, and two restoring dividers form floor(2^22 / K) and floor(67,200 / K),
+one quotient bit each in every core cycle. The weight, the phase coefficient and the gap limit are
+loaded 24 core cycles after the cycle that takes the transfer. The core holds the transfer's
+acknowledge until then, so a transfer that follows, such as CONTROL, finds the derived values in
+place. The resume arithmetic reads them as registers and keeps its 60 cycles at burst start, since
+it forms R times the weight in the first seven of its 24 multiply cycles.
+
+After a core reset the copy and the derived values hold the values of 525. The reload carries
+CORE_RATE only when the register holds another value, so a block left at 525 reloads in exactly the
+time of release 1.3.1, and one at another value takes one more transfer, ahead of CONTROL.
+
+The host writes CORE_RATE while the block is awake and stopped (STATUS[5] = 0 and CONTROL run = 0),
+normally once after power-up and before CONTROL is written with run = 1. A write during a sleep entry
+or an off time is carried when the core clock runs again and can meet the resume arithmetic of that
+burst, whose advance is then not specified. A calibration window that ends after the write uses the
+new phase coefficient for both its ends.
+
+Resume error across the range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resume sum stands for the gap remainder R / K of a sample by R x w / 2^15, with w the weight.
+Over R = 0 to K - 1 the worst error is 0.025 samples at 525 (as in release 1.3.1), 0.019 at 630 and
+0.037 across the range (at 829), from ``model/calibration.py``. With release 1.3.1's 2^6 left in
+place the error would grow with K to 0.23 samples at 630 and 0.64 at 840. The other terms of the
+advance error do not depend on the rate, except the calibration window's end uncertainty of four
+core cycles, which is 4 x 64 / K samples (0.49 at 75 MHz, 0.41 at 90 MHz), so the bounds of *Sleep
+and resume*, Accuracy hold at every rate of the range.
+
 Floorplan
 ---------
 

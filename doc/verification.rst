@@ -326,6 +326,25 @@ symbol. ``make unit-tests`` runs both in Verilator, and ``make unit-tests-fault`
 23 and 94 of sign-off run ci_l21 to a copy of the RTL in the build folder and expects each bench
 to fail (record M4).
 
+Core rate unit bench
+--------------------
+
+``regs_core_rate_tb`` in ``tests/units/`` drives ``sce_regs`` through its register port, with the
+register clock at 24 MHz and the core clock at 90 MHz. It checks the reset values of the four
+CORE_RATE outputs (525, 64, 3,995 and 136) and the read of 0x17, then writes every value from 480 to
+840 and checks the remainder weight, the phase coefficient and the gap limit against the formulas
+of *Baradero-SCE specification* (Core clock rate) and the derivation's 23 busy core cycles. Two core
+resets follow, one with CORE_RATE at 630, whose reload must carry it once and restore the derived
+values, and one at 525, whose reload must carry no CORE_RATE transfer. ``make unit-rate`` runs it in
+Verilator as part of ``make unit-tests``. ``make unit-rate-fault``, part of ``make unit-tests-fault``,
+changes the weight's dividend 67,200 to 65,536 in a copy of ``sce_regs.sv`` (the weight round(2^15 /
+K), 62 at 525) and expects the bench to fail on the weight at 525.
+
+The model's tests (``model/test_calibration.py``) hold the same formulas, the two dividers bit by bit
+over the range, the remainder error below 0.04 samples over the range and below 0.026 at 525, the
+resume words at 480, 525, 630 and 840, and a window value at 630. A model with the weight fixed at
+2^6 fails three of them, and one with the weight round(2^15 / K) fails two.
+
 Sleep-clock calibration bench
 -----------------------------
 
@@ -412,6 +431,16 @@ simulators give the same sequencer words in three runs. In the nominal run, whos
 no jitter, a sleep edge can fall on the same 1 ps step as a core edge, and the simulators order the
 two differently. Their words then differ in the first three sleeps, by up to 1.0 sample of error,
 and agree from the fourth on. Either order is a legal outcome of the synchronizer.
+
+The bench instantiates the sequencer and the elastic buffer by their ports and leaves the inputs that
+CORE_RATE drives (``core_rate``, ``rate_weight``, ``rate_phase`` and ``gap_limit``) open, so each
+simulator takes their defaults, the values at 525. On the RTL with the field (commit 319b9fb),
+``make calibration`` passed with 168 checks, and the SLEEP and WINDOW lines of all eight logs equal
+those of a run on the RTL before the field, so the table above stands for it. To show that the
+defaults are taken, a copy of the sequencer with the ``core_rate`` default set to 630 ran the
+nominal crystal over the first two off counts (``+cases=2``) in both simulators. The check then
+failed the advance in both, by 186 samples against G/8 = 8, while the resume words still matched
+the model.
 
 Continuous integration
 ----------------------
