@@ -345,6 +345,16 @@ over the range, the remainder error below 0.04 samples over the range and below 
 resume words at 480, 525, 630 and 840, and a window value at 630. A model with the weight fixed at
 2^6 fails three of them, and one with the weight round(2^15 / K) fails two.
 
+The locked bench never writes 0x17, so the field's logic is left to this bench and to the 90 MHz
+bench. ``signoff run --only mutants,coverage`` on commit 543548e passed both checks, with 12 more
+uncovered points than before the field, all in the CORE_RATE logic of ``sce_regs`` (the write, the
+read, the transfer, the held acknowledge and the dividers). Two of its seven surviving mutants lie in
+the new logic. Survivor 25 forces bit 0 of the loaded ``cfg_core_rate`` to 1, and this bench kills it
+(182 checks fail on a copy with the change). Survivor 91 forces bit 6 of ``remainder_sum - core_rate``
+in the sequencer's gap counter to 0. While R < K that difference is below 64, so the mutant changes
+nothing, and only a write that lowers K while R is at or above the new value can show it. No bench
+makes that write, and the mutant stays listed.
+
 Sleep-clock calibration bench
 -----------------------------
 
