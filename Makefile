@@ -15,6 +15,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/release_base.mk
 include scripts/eco.mk
+include scripts/release_131.mk
 include scripts/restart.mk
 include scripts/calibration.mk
 include scripts/handoff.mk
@@ -157,23 +158,12 @@ ci:
 	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
 	$(MAKE) check-floorplan check-floorplan-fault
 
-# Sign-off of release 1.3.1: release 1.3 rebuilt from its commit, the
-# metal-only change made on it, hand-off views of the ECO layout, the
-# sign-off, then the project's own checks on the ECO layout, the hand-off
-# check and the mask comparison with the base. A verdict of OPEN exits 0
-# and the checks still run; FAIL stops here. SIGNOFF_FLAGS=--record writes
-# the run's figures.
+# Sign-off of release 1.3.1 in its ECO form (scripts/release_131.mk)
 ECO_FINAL = $(ECO_OUT)/final/$(DESIGN)
 
 .PHONY: eco-checks
 signoff:
-	$(MAKE) release-base
-	$(MAKE) metal-eco
-	$(MAKE) handoff-views HANDOFF_FROM=$(ECO_OUT)
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks
-	$(MAKE) handoff-check HANDOFF_DEF=$(ECO_FINAL).def HANDOFF_PROOF=equiv-eco
-	$(MAKE) metal-eco-checks
+	$(MAKE) signoff-1.3.1
 
 # the project's own checks on the ECO layout, with the base's floorplan and
 # scan chains, and the checks of the ECO's lists on bad lists

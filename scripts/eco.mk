@@ -2,12 +2,15 @@
 # folder (final/, views/), by default release 1.3 rebuilt from its commit,
 # ECO_RTL a design file whose sources, relative to its own folder, hold the
 # changed RTL, and ECO_OUT the ECO's own folder, laid out as a build folder
-# so that the sign-off reads it as its flow folder. The include needs judge
-# and expect_failure from scripts/checks.mk, and BASE_FLOW from
-# scripts/release_base.mk.
+# so that the sign-off reads it as its flow folder. ECO_ROOT is the source
+# tree whose synthesis script, settings and constraints the stage's
+# synthesis and layout sessions read; the ECO's own scripts are this
+# project's. The include needs judge and expect_failure from
+# scripts/checks.mk, and BASE_FLOW from scripts/release_base.mk.
 ECO_BASE ?= $(BASE_FLOW)
 ECO_RTL ?= design.json
 ECO_OUT ?= build/metal_eco
+ECO_ROOT ?= .
 ECO_FILES = $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
   print(" ".join(os.path.join(os.path.dirname(path), name) for name in json.load(open(path))["files"]))' $(ECO_RTL))
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -20,34 +23,42 @@ ECO_SIGNOFF_GROUPS ?= layout,timing
 # database then gets only new connections, and the touched nets new wires.
 # The mapping fails before routing where a net's slew estimate passes its
 # bound, and the stage fails at the end where a routed slew passes the limit.
+# The sessions run in ECO_ROOT, so every path they are given is absolute.
+ECO_HOME := $(CURDIR)
+eco_dir = $(abspath $(ECO_OUT))
+eco_base_dir = $(abspath $(ECO_BASE))
+eco_session = cd $(ECO_ROOT) && FLOW_BUILD=$(eco_dir)
+
 metal-eco: $(VIEWS)
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)/synth $(ECO_OUT)/base $(ECO_OUT)/patch $(ECO_OUT)/final $(ECO_OUT)/views
 	cp $(VIEWS) $(ECO_OUT)/views/
-	SRAM_LIB=$(BUILD)/views/$(SRAM).lib SRAM_LEF=$(BUILD)/views/$(SRAM).lef \
-	  $(call synthesize,$(ECO_OUT)/synth,constraints/func.sdc,$(ECO_FILES))
-	CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(ECO_BASE)/final/$(DESIGN).def CHECK_NETLIST=$(ECO_OUT)/base/$(DESIGN).v \
-	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/base/netlist.log)
+	$(eco_session) SRAM_LIB=$(abspath $(BUILD)/views/$(SRAM).lib) SRAM_LEF=$(abspath $(BUILD)/views/$(SRAM).lef) \
+	  $(call synthesize,$(eco_dir)/synth,constraints/func.sdc,$(abspath $(ECO_FILES)))
+	$(eco_session) CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(eco_base_dir)/final/$(DESIGN).def \
+	  CHECK_NETLIST=$(eco_dir)/base/$(DESIGN).v \
+	  $(call lay_out,$(ECO_HOME)/scripts/write_netlist.tcl,$(eco_dir)/base/netlist.log)
 	python3 scripts/eco_patch.py --spef=$(ECO_BASE)/final/parasitics/ss_100C_1v60.spef \
 	  $(ECO_OUT)/base/$(DESIGN).v $(ECO_BASE)/final/$(DESIGN).def \
 	  $(ECO_OUT)/synth/$(DESIGN).v $(ECO_OUT)/patch $(ECO_LIBERTY) $(BUILD)/views/$(SRAM).lib \
 	  > $(ECO_OUT)/patch/patch.log 2>&1 || { cat $(ECO_OUT)/patch/patch.log; exit 1; }
 	cat $(ECO_OUT)/patch/patch.log
-	ECO_OUT=$(ECO_OUT) ECO_BASE_DB=$(ECO_BASE)/final/$(DESIGN).odb ECO_PLAN=$(ECO_OUT)/patch/plan.txt \
-	  ECO_ROUTE_OPTIONS="$(eco_route_options)" $(call lay_out,flow/metal_eco.tcl,$(ECO_OUT)/final/eco.log)
-	ECO_TIMING_DB=$(ECO_BASE)/final/$(DESIGN).odb ECO_TIMING_REPORTS=$(ECO_OUT)/reports ECO_TIMING_TAG=base \
-	  $(call lay_out,flow/metal_eco_timing.tcl,$(ECO_OUT)/reports/timing_base.log)
-	ECO_TIMING_DB=$(ECO_OUT)/final/$(DESIGN).odb ECO_TIMING_REPORTS=$(ECO_OUT)/reports ECO_TIMING_TAG=eco \
-	  ECO_TIMING_NETS=$(ECO_OUT)/reports/touched_nets.txt ECO_TIMING_ENDS=$(ECO_OUT)/patch/endpoints.txt \
-	  $(call lay_out,flow/metal_eco_timing.tcl,$(ECO_OUT)/reports/timing_eco.log)
-	CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(ECO_OUT)/final/$(DESIGN).def CHECK_NETLIST=$(ECO_OUT)/final/$(DESIGN).v \
-	  $(call lay_out,scripts/write_netlist.tcl,$(ECO_OUT)/final/netlist.log)
+	$(eco_session) ECO_OUT=$(eco_dir) ECO_BASE_DB=$(eco_base_dir)/final/$(DESIGN).odb ECO_PLAN=$(eco_dir)/patch/plan.txt \
+	  ECO_ROUTE_OPTIONS="$(eco_route_options)" $(call lay_out,$(ECO_HOME)/flow/metal_eco.tcl,$(eco_dir)/final/eco.log)
+	$(eco_session) ECO_TIMING_DB=$(eco_base_dir)/final/$(DESIGN).odb ECO_TIMING_REPORTS=$(eco_dir)/reports ECO_TIMING_TAG=base \
+	  $(call lay_out,$(ECO_HOME)/flow/metal_eco_timing.tcl,$(eco_dir)/reports/timing_base.log)
+	$(eco_session) ECO_TIMING_DB=$(eco_dir)/final/$(DESIGN).odb ECO_TIMING_REPORTS=$(eco_dir)/reports ECO_TIMING_TAG=eco \
+	  ECO_TIMING_NETS=$(eco_dir)/reports/touched_nets.txt ECO_TIMING_ENDS=$(eco_dir)/patch/endpoints.txt \
+	  $(call lay_out,$(ECO_HOME)/flow/metal_eco_timing.tcl,$(eco_dir)/reports/timing_eco.log)
+	$(eco_session) CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(eco_dir)/final/$(DESIGN).def \
+	  CHECK_NETLIST=$(eco_dir)/final/$(DESIGN).v \
+	  $(call lay_out,$(ECO_HOME)/scripts/write_netlist.tcl,$(eco_dir)/final/netlist.log)
 	python3 flow/stream.py $(ECO_OUT)/final/$(DESIGN).def $(BUILD)/views/$(SRAM).lef $(ECO_OUT)/final/$(DESIGN).gds \
 	  > $(ECO_OUT)/final/stream.log 2>&1
 	python3 scripts/eco_used.py $(ECO_OUT)/patch/patch.json $(ECO_OUT)/patch
-	ECO_SLEW_DB=$(ECO_OUT)/final/$(DESIGN).odb ECO_SLEW_PARASITICS=$(ECO_OUT)/reports/parasitics_eco \
-	  ECO_SLEW_ESTIMATE=$(ECO_OUT)/patch/slew_estimate.txt ECO_SLEW_OUT=$(ECO_OUT)/reports/slew_routed.txt \
-	  $(call lay_out,scripts/eco_routed_slew.tcl,$(ECO_OUT)/reports/slew_routed.log)
+	$(eco_session) ECO_SLEW_DB=$(eco_dir)/final/$(DESIGN).odb ECO_SLEW_PARASITICS=$(eco_dir)/reports/parasitics_eco \
+	  ECO_SLEW_ESTIMATE=$(eco_dir)/patch/slew_estimate.txt ECO_SLEW_OUT=$(eco_dir)/reports/slew_routed.txt \
+	  $(call lay_out,$(ECO_HOME)/scripts/eco_routed_slew.tcl,$(eco_dir)/reports/slew_routed.log)
 	cat $(ECO_OUT)/reports/summary.txt
 	python3 scripts/eco_slew.py compare $(ECO_OUT)/patch/slew_estimate.txt $(ECO_OUT)/reports/slew_routed.txt \
 	  $(ECO_OUT)/reports/slew_compare.txt
