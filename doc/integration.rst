@@ -345,6 +345,14 @@ wires are those of release 1.3, which the sign-off's own frozen check compares w
 final database. The hand-off views of release 1.3.1 are written from the ECO layout; the LEF's pins
 and outline equal release 1.3's, while the netlist, SPEF, Liberty views and SDC follow the change.
 
+Release 1.3.1 is kept rebuildable apart from the checkout's RTL, constraints and sign-off
+configuration, which belong to the next release. Its change to release 1.3's RTL, bench, model and
+specification stands as a patch in ``eco/``, and ``make signoff-1.3.1`` applies it to a copy of
+release 1.3's sources under ``build/``, makes the change from that copy's RTL and 75 MHz
+constraints on release 1.3 rebuilt from its commit, and signs it off with its own configuration,
+which includes the same limits and keeps release 1.3's ports, pins, pin order, outline, placement,
+base layers and via4 and met5 wires.
+
 The stage and the checks on its result, with what run S17 gave on release 1.3.1:
 
 .. list-table::
