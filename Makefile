@@ -154,17 +154,44 @@ ci:
 	python3 tests/mutants/prove.py --bad
 	$(MAKE) unit-tests unit-tests-fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
+	$(MAKE) bench-90 bench-90-fault
 	$(MAKE) place
 	$(MAKE) equiv-place
 	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
 	$(MAKE) check-floorplan check-floorplan-fault
 
-# Sign-off of release 1.3.1 in its ECO form (scripts/release_131.mk)
+# Sign-off of release 1.4, and of release 1.3.1's change in its ECO form
+# (scripts/release_131.mk). Release 1.3 is rebuilt first, as the frozen
+# start of both, and the two then run side by side, each step's wall time
+# appended to build/times.txt. A verdict of OPEN exits 0 and the checks
+# still run; FAIL stops that side. SIGNOFF_FLAGS=--record writes each run's
+# figures.
 ECO_FINAL = $(ECO_OUT)/final/$(DESIGN)
+SIGNOFF_JOBS ?= 6
 
-.PHONY: eco-checks
+.PHONY: eco-checks signoff-1.4
 signoff:
-	$(MAKE) signoff-1.3.1
+	@mkdir -p $(dir $(TIMES)) && rm -f $(TIMES)
+	@$(call timed,release-base,$(MAKE) release-base)
+	@$(call timed,views,$(MAKE) $(VIEWS))
+	$(MAKE) -j 2 -O signoff-1.4 signoff-1.3.1 ECO_131_JOBS=$(SIGNOFF_JOBS)
+	@cat $(TIMES)
+
+# The layout anew from the checkout's RTL, its hand-off views, the
+# sign-off, the project's own checks and their fault runs, the benches,
+# calibration and restart set at 90 MHz, the hand-off check, and a timing
+# run of the same layout with the core at 75 MHz.
+signoff-1.4:
+	@$(call timed,release-1.4 layout,$(MAKE) -j 1 finish)
+	@$(call timed,release-1.4 hand-off views,$(MAKE) -j 1 handoff)
+	@$(call timed,release-1.4 signoff,signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call timed,release-1.4 checks,$(MAKE) -j 1 checks check-faults)
+	@$(call timed,release-1.4 90 MHz bench,$(MAKE) -j 1 bench-90 bench-90-fault)
+	@$(call timed,release-1.4 90 MHz calibration,$(MAKE) -j 1 calibration-90 calibration-90-fault)
+	@$(call timed,release-1.4 90 MHz restart set,$(MAKE) -j 1 restart-set-90 restart-four-state-90)
+	@$(call timed,release-1.4 hand-off check,$(MAKE) -j 1 handoff-check)
+	@$(call timed,release-1.4 75 MHz timing,signoff run signoff/$(DESIGN).toml --only timing -D core_period=13.333 \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/timing-75)
 
 # the project's own checks on the ECO layout, with the base's floorplan and
 # scan chains, and the checks of the ECO's lists on bad lists
