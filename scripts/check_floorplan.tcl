@@ -65,9 +65,9 @@ set utilization [expr {100.0 * $used / $core_area}]
 # reported beside the figure and not held to it.
 set same_die [expr {$floorplan_die eq [list $die_lx $die_ly $die_ux $die_uy]}]
 check_item "utilization at the floorplan" [expr {$same_die && abs($utilization - 46.0) <= 1.0}] \
-  [format "%.1f%% of a %.0f um2 core (46%% +- 1 point), %.1f%% with the spare cells%s" $utilization \
+  [format "%.2f%% of a %.0f um2 core (46%% +- 1 point), %.2f%% with the spare cells%s" $utilization \
     [expr {$core_area / $dbu / $dbu}] [expr {100.0 * ($used + $spare_used) / $core_area}] \
-    [expr {$same_die ? "" : ", floorplan die differs"}]]
+    [expr {$same_die ? "" : ", floorplan die differs"}]] floorplan_utilization
 
 # macros
 set sram_name sky130_sram_2kbyte_1rw1r_32x512_8

@@ -28,7 +28,7 @@ SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sra
 # A run passes on exit status 0 with a closing "N passed, 0 failed" line,
 # N above 0. Its result lines are printed either way. Both macros read the
 # run's exit status from the shell variable status.
-judge = grep -E '^(pass|FAIL|info)  ' $(1); \
+judge = grep -E '^(pass|FAIL|MISS|info)  ' $(1); \
   tally=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1); \
   if [ $$status -eq 0 ] && echo "$$tally" | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'; then echo "$$tally"; \
   else tail -5 $(1); echo "$(2): failed, see $(1)"; false; fi

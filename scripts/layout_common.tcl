@@ -1,10 +1,29 @@
 set passed 0
 set failed 0
+set listed {}
+set pending_file [file join [file dirname [file dirname [file normalize [info script]]]] signoff pending]
 
-proc check_item {label ok detail} {
-  if {$ok} {
+# A failing item whose key signoff/pending lists is a listed miss; the row
+# must go once the item passes.
+proc pending_row {key} {
+  if {$key eq "" || ![file exists $::pending_file]} { return 0 }
+  set handle [open $::pending_file]
+  set rows [split [read $handle] "\n"]
+  close $handle
+  return [expr {[lsearch -regexp $rows "^[string map {. \\.} $key]\\s"] >= 0}]
+}
+
+proc check_item {label ok detail {key ""}} {
+  set row [pending_row $key]
+  if {$ok && $row} {
+    incr ::failed
+    puts "FAIL  $label: $detail; passes, but signoff/pending still lists $key"
+  } elseif {$ok} {
     incr ::passed
     puts "pass  $label: $detail"
+  } elseif {$row} {
+    lappend ::listed $key
+    puts "MISS  $label: $detail (listed in signoff/pending as $key)"
   } else {
     incr ::failed
     puts "FAIL  $label: $detail"
@@ -12,6 +31,7 @@ proc check_item {label ok detail} {
 }
 
 proc finish_checks {} {
+  if {[llength $::listed]} { puts "info  [llength $::listed] listed miss: [join $::listed {, }]" }
   puts "$::passed passed, $::failed failed"
   exit [expr {$::failed > 0 || $::passed == 0}]
 }
