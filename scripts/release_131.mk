@@ -18,7 +18,7 @@ ECO_131_VARIABLES = ECO_ROOT=$(ECO_131_SOURCE) ECO_RTL=$(ECO_131_SOURCE)/design.
 # one step of a release run, its wall time appended to the times file
 # whether it passes or not: name, commands
 timed = start=$$(date +%s); { $(2); }; status=$$?; \
-  echo "$(1) $$(( $$(date +%s) - start ))" >> $(TIMES); exit $$status
+  echo "$(1) $$(( $$(date +%s) - start ))" >> $(abspath $(TIMES)); exit $$status
 
 .PHONY: eco-patch-1.3.1 release-1.3.1-source signoff-1.3.1
 
