@@ -315,4 +315,7 @@ Sign-off runs
      - S17's build, checkout of dd0ee8b beside the locked limits, ``--release``
      - SIGNOFF PASS, 31 checks passed
      - none
-
+   * - E3
+     - release 1.3.1 in its ECO form, fresh clone of fcc0097 (``make signoff-1.3.1``, record E3)
+     - SIGNOFF PASS, 30 checks passed, lock N/A; the mask comparison 37 of 37 layers equal; 71 min
+     - hand-off views, the project's checks on the ECO and the hand-off check not run (record E3)
