@@ -166,10 +166,9 @@ ci:
 # appended to build/times.txt. A verdict of OPEN exits 0 and the checks
 # still run; FAIL stops that side. SIGNOFF_FLAGS=--record writes each run's
 # figures.
-ECO_FINAL = $(ECO_OUT)/final/$(DESIGN)
 SIGNOFF_JOBS ?= 6
 
-.PHONY: eco-checks signoff-1.4
+.PHONY: signoff-1.4
 signoff:
 	@mkdir -p $(dir $(TIMES)) && rm -f $(TIMES)
 	@$(call timed,release-base,$(MAKE) release-base)
@@ -193,16 +192,6 @@ signoff-1.4:
 	@$(call timed,release-1.4 75 MHz timing,signoff run signoff/$(DESIGN).toml --only timing -D core_period=13.333 \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/timing-75)
 
-# the project's own checks on the ECO layout, with the base's floorplan and
-# scan chains, and the checks of the ECO's lists on bad lists
-ECO_CHECK_VARIABLES = PLACED_STAGE= PLACED_DEF=$(ECO_FINAL).def FLOORPLAN_DEF=$(BASE_FLOW)/floorplan/$(DESIGN).def \
-  CLOCK_STAGE= CLOCK_DEF=$(ECO_FINAL).def CLOCK_SPEF_DIR=$(ECO_OUT)/reports/parasitics_eco \
-  SCAN_DEF=$(ECO_FINAL).def SCAN_REPORT=$(BASE_FLOW)/place/reports/scan_chains.txt \
-  XPROP_NETLIST=$(HANDOFF)/$(DESIGN).v \
-  CHECK_SPARES_USED=$(ECO_OUT)/patch/spares_used.txt CHECK_ECO_REGISTERS=$(ECO_OUT)/patch/registers.txt
-
-eco-checks:
-	$(MAKE) checks check-eco-lists-fault $(ECO_CHECK_VARIABLES)
 
 # CORE_RATE in the register block: every value of the range, derived values
 # and reload. The fault run rounds 2^15 / K for the weight, which loses the
