@@ -319,6 +319,7 @@ module baradero_sce #(
     .search_center   (search_center),
     .resume_valid    (resume_valid),
     .burst_start     (burst_start),
+    .int_step        (int_update),
     .peak_valid      (peak_valid),
     .peak_pos        (peak_pos),
     .peak_hi         (peak_hi),

@@ -14,6 +14,8 @@ module sce_gi_corr (
   input  logic [15:0] search_center,
   input  logic        resume_valid,
   input  logic        burst_start,
+  // the unit bench of the angle leaves it open
+  input  logic        int_step = 1'b0,
   output logic        peak_valid,
   output logic [15:0] peak_pos,
   output logic        peak_hi,
@@ -801,6 +803,20 @@ module sce_gi_corr (
     end
   end
 
+  // integer step
+  // A window whose guard comes before an integer step and whose copy comes
+  // after it also measures the step, int_offset * (k - step) / N cycles for
+  // guard sample k. The step follows a window by the FFT's carrier pass, a
+  // count of core cycles, so that error would move with the core clock. The
+  // report of that window therefore leaves the frequency word alone.
+  logic        step_seen;
+  logic [15:0] step_pos;
+  logic [15:0] step_distance;
+  logic        step_inside;
+
+  assign step_distance = peak_pos + 16'(fft_len) - step_pos;
+  assign step_inside   = step_seen && step_distance < 16'(fft_len) + 16'(guard_len);
+
   // reports at fixed samples after the pass end. A report made stale
   // by a restart or a change of mode is dropped.
   logic       countdown_active;
@@ -838,9 +854,22 @@ module sce_gi_corr (
         end
         if (countdown == 3'd6) begin
           countdown_active <= 1'b0;
-          cfo_frac_valid   <= peak_hi;
+          cfo_frac_valid   <= peak_hi & ~step_inside;
         end
       end
+    end
+  end
+
+  // a step at or before the end of a reported window is done with
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_seen <= 1'b0;
+      step_pos  <= '0;
+    end else if (int_step) begin
+      step_seen <= 1'b1;
+      step_pos  <= smp_count;
+    end else if (resume_valid || (report_step && countdown == 3'd6 && !step_distance[15])) begin
+      step_seen <= 1'b0;
     end
   end
 
