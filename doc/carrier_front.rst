@@ -308,7 +308,8 @@ decision. The holdoff skips the symbols already in the sample path and the FFT
 when the rotator applies a correction. A positive offset means that the
 pilots were found at higher k. The rotator adds ``int_offset`` carriers to its
 frequency word at each pulse, so the residual reported after the correction
-is 0.
+is 0. The correlator gives no fractional report for the window that spans the
+step (*Timing recovery*, Report timing).
 
 Scattered-pilot phase
 ---------------------

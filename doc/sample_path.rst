@@ -315,7 +315,9 @@ every cycle as follows.
 
 DI moves the word by ``int_offset`` carrier spacings. DF is half the residual, which is the loop gain
 of 1/2 applied to cfo_frac · (2^24 / N) / 2^16. When ``ctx_load`` meets either pulse in the same cycle,
-``ctx_load`` wins and the pulse is lost. The word wraps modulo 2^24 and never saturates.
+``ctx_load`` wins and the pulse is lost. The word wraps modulo 2^24 and never saturates. The correlator
+gives no residual for the one window that spans an integer step, because that window measures the
+step as well (*Timing recovery*, Report timing).
 
 Phase
 ~~~~~

@@ -194,6 +194,19 @@ after the ``in_valid`` cycle of ``w`` and before sample ``w + 3``, or when
 the mode of the pass. Otherwise a window that ended just before a sleep would
 be judged against the advanced grid as the resume peak.
 
+An integer step (``int_step``, the ``int_valid`` pulse that the top passes
+while CONTROL.run is 1) changes the frequency word between two samples. A
+window whose guard interval holds samples from before the step and whose copy
+holds samples from after it measures the step as well, ``int_offset * (k - u)
+/ N`` cycles for guard sample ``k`` and step position ``u``. The step follows a
+window end by a carrier pass of the FFT, a number of core cycles, so that
+error would depend on the core clock. The unit therefore keeps ``u``, the
+``smp_count`` in the cycle of the step, and gives no ``cfo_frac_valid`` pulse
+for the report with ``(peak_pos + N - u) mod 2^16 < N + G``. ``peak_valid``
+and its fields are not affected. The kept step is cleared by ``resume_valid``
+and at the ``w + 7`` sample of any report with ``(peak_pos + N - u) mod 2^16 <
+2^15``, that is one whose window ends at or after the step.
+
 The pipeline needs 12 cycles from the ``in_valid`` of ``w`` to the flags and
 25 to the CORDIC result. Samples ``w + 3`` and ``w + 7`` come no earlier than
 12 and 28 cycles after ``w``.
@@ -466,6 +479,7 @@ Port                Dir   Width  Use
 ``search_center``   in    16     predicted guard end
 ``resume_valid``    in    1      drops a pending report
 ``burst_start``     in    1      restart of the history
+``int_step``        in    1      integer step of the rotator (pulse)
 ``peak_valid``      out   1      peak report (pulse)
 ``peak_pos``        out   16     index of the guard end
 ``peak_hi``         out   1      above the upper threshold
