@@ -24,9 +24,7 @@ ROOT = Path(__file__).resolve().parent.parent
 MEMORY = re.compile(rb"^ *[0-9]+ (Reading|Writing) ")
 
 # A failing run is a listed miss when signoff/pending holds the key and the pattern covers each error.
-MISSES = {
-    "bench_90_acq_4k": ("acq_4k", re.compile(r"acq_4k: frequency word off by -?\d+, tolerance")),
-}
+MISSES = {}
 
 
 def pending_keys():
