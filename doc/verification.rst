@@ -313,7 +313,7 @@ lists those that the check misses. The figures are in record G1.
 Unit benches for the correlator's angle and the offset search
 -------------------------------------------------------------
 
-Two unit benches in ``tests/units/`` check results that the bench's closed loops absorb.
+Three unit benches in ``tests/units/`` check results that the bench's closed loops absorb.
 ``gi_corr_angle_tb`` plays random symbols with a cyclic prefix into ``sce_gi_corr``, each turned so
 that its guard correlation has a set angle, one sample every four cycles, in 2K with G = N/32 and
 in 4K with G = N/8. Every ``peak_valid`` and ``cfo_frac_valid`` must match a reference of the
@@ -322,9 +322,13 @@ and the reference's angles must lie within 512 units (2.8 degrees) of the set an
 quadrants. ``cpilot_offset_tb`` plays one symbol of the model's transmitter into ``sce_cpilot`` from
 reset at each shift from -8 to +8, in 2K and 4K, and ``int_offset``, the ``int_valid`` pulses and
 ``sp_phase`` must equal the carrier-path model, so that every one of the 17 shift sums decides a
-symbol. ``make unit-tests`` runs both in Verilator, and ``make unit-tests-fault`` applies mutants
-23 and 94 of sign-off run ci_l21 to a copy of the RTL in the build folder and expects each bench
-to fail (record M4).
+symbol. ``gi_corr_step_tb`` plays the angle bench's samples with integer steps one sample inside
+and one sample outside each edge of the window that spans a step, and every report must match that
+reference with the angles taken away that *Timing recovery*, Report timing drops. ``make
+unit-tests`` runs the three in Verilator, and ``make unit-tests-fault`` applies mutants 23 and 94 of
+sign-off run ci_l21 (record M4) and mutant 26 of the bench's mutant run after the step's drop was
+added (``peak_pos`` bit 3 inverted, equivalent before) to a copy of the RTL in the build folder and
+expects each bench to fail. The step bench also fails with the drop removed from the RTL.
 
 Sleep-clock calibration bench
 -----------------------------

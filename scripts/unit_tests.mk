@@ -14,6 +14,8 @@ unit_build = verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lin
 
 angle_sources = $(addprefix $(1)/,sce_pkg.sv sce_sram_512x32.sv sce_clock_gate.sv sce_gi_corr.sv) \
   tests/units/gi_corr_angle_tb.sv $(UNIT_SRAM)
+step_sources = $(addprefix $(1)/,sce_pkg.sv sce_sram_512x32.sv sce_clock_gate.sv sce_gi_corr.sv) \
+  tests/units/gi_corr_step_tb.sv $(UNIT_SRAM)
 offset_sources = $(addprefix $(1)/,sce_pkg.sv sce_clock_gate.sv sce_cpilot.sv) tests/units/cpilot_offset_tb.sv
 
 # The macro models print every access, so those lines are dropped from the
@@ -29,6 +31,14 @@ define unit_angle
 @$(1)/model/bench +stimulus=$(1)/stimulus.txt | grep -v ' Reading \| Writing ' > $(1)/run.log
 endef
 
+define unit_step
+@rm -rf $(1)
+@mkdir -p $(1)
+@python3 tests/units/gi_corr_step.py stimulus $(1)/stimulus.txt $(1)/steps.txt
+@$(call unit_build,$(1),gi_corr_step_tb,$(call step_sources,$(2)))
+@$(1)/model/bench +stimulus=$(1)/stimulus.txt +steps=$(1)/steps.txt | grep -v ' Reading \| Writing ' > $(1)/run.log
+endef
+
 define unit_offset
 @rm -rf $(1)
 @mkdir -p $(1)
@@ -37,16 +47,22 @@ define unit_offset
 @$(1)/model/bench +stimulus=$(1)/stimulus.txt > $(1)/run.log
 endef
 
-.PHONY: unit-tests unit-tests-fault unit-angle unit-offset unit-angle-fault unit-offset-fault
+.PHONY: unit-tests unit-tests-fault unit-angle unit-offset unit-step unit-angle-fault unit-offset-fault \
+  unit-step-fault
 
-unit-tests: unit-angle unit-offset
+unit-tests: unit-angle unit-offset unit-step
 
-unit-tests-fault: unit-angle-fault unit-offset-fault
+unit-tests-fault: unit-angle-fault unit-offset-fault unit-step-fault
 
 unit-angle:
 	$(call unit_angle,$(UNITS)/angle,rtl)
 	@status=0; python3 tests/units/gi_corr_angle.py check $(UNITS)/angle/stimulus.txt $(UNITS)/angle/run.log \
 	  > $(UNITS)/angle/check.log 2>&1 || status=$$?; $(call judge,$(UNITS)/angle/check.log,unit-angle)
+
+unit-step:
+	$(call unit_step,$(UNITS)/step,rtl)
+	@status=0; python3 tests/units/gi_corr_step.py check $(UNITS)/step/stimulus.txt $(UNITS)/step/steps.txt \
+	  $(UNITS)/step/run.log > $(UNITS)/step/check.log 2>&1 || status=$$?; $(call judge,$(UNITS)/step/check.log,unit-step)
 
 unit-offset:
 	$(call unit_offset,$(UNITS)/offset,rtl)
@@ -68,3 +84,11 @@ unit-offset-fault:
 	@status=0; python3 tests/units/cpilot_offset.py check $(UNITS)/mutant94/run/stimulus.txt \
 	  $(UNITS)/mutant94/run/run.log > $(UNITS)/mutant94/check.log 2>&1 || status=$$?; \
 	  $(call expect_failure,$(UNITS)/mutant94/check.log,^FAIL  2K shift \+3: expected int_offset \+3,unit-offset with mutant 94)
+
+# mutant 26: peak_pos off by 8 samples moves the window that the integer step's rule drops
+unit-step-fault:
+	@python3 tests/units/mutate.py 26 $(UNITS)/mutant26/rtl
+	$(call unit_step,$(UNITS)/mutant26/run,$(UNITS)/mutant26/rtl)
+	@status=0; python3 tests/units/gi_corr_step.py check $(UNITS)/mutant26/run/stimulus.txt \
+	  $(UNITS)/mutant26/run/steps.txt $(UNITS)/mutant26/run/run.log > $(UNITS)/mutant26/check.log 2>&1 || status=$$?; \
+	  $(call expect_failure,$(UNITS)/mutant26/check.log,^FAIL  2K G code 0: .*first difference,unit-step with mutant 26)

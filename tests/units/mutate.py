@@ -19,6 +19,10 @@ MUTANTS = {
     # cfo_frac takes bit 6 of the CORDIC angle inverted
     23: ("sce_gi_corr.sv", "        cfo_frac <= cordic_z;\n",
          "        cfo_frac <= cordic_z ^ 16'h0040;\n"),
+    # peak_pos takes bit 3 of the report inverted (mutant 26 of the mutant run after the integer
+    # step's drop was added, equivalent before it)
+    26: ("sce_gi_corr.sv", "        peak_pos <= report_pos;\n",
+         "        peak_pos <= report_pos ^ 16'h0008;\n"),
     # the gate enable of shift sum 11 loses sum_valid, so it is never open
     94: ("sce_cpilot.sv", "    assign shift_sum_load = sum_valid & (car_first | cp_window[s]);\n",
          "    assign shift_sum_load = ((s == 11) ? 1'b0 : sum_valid) & (car_first | cp_window[s]);\n"),
