@@ -390,6 +390,9 @@ module sce_sequencer (
     endcase
   end
 
+  // sleeping falls one cycle after run is entered, together with the lock
+  // detector's answer to resume_valid or context_drop, so that no status
+  // snapshot shows the core awake with the lock state from before the sleep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= STATE_START;
@@ -404,7 +407,7 @@ module sce_sequencer (
                      | (state_next == STATE_MULTIPLY)
                      | (state_next == STATE_ADD)
                      | (state_next == STATE_DIVIDE);
-      sleeping      <= state_next != STATE_RUN;
+      sleeping      <= (state_next != STATE_RUN) | (state != STATE_RUN);
       sleep_request <= state_next == STATE_REQUEST;
     end
   end
