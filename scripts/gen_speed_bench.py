@@ -37,11 +37,13 @@ POSITIONS = {
     "k4_worst": 706,
 }
 
-# points of the same sweeps that lost the resume at 90 MHz, kept as runs of the set: name, run, position
-LOST = [
-    ("g8_no_resume", "g8_worst", 170),
-    ("g4_no_resume", "g4_worst", 355),
-    ("k4_no_resume", "k4_worst", 709),
+# Points of the same sweeps whose first status snapshot after the wake-up falls in the cycle of
+# resume_valid, kept as runs of the set: name, run, position. They lost the resume while sleeping fell
+# one cycle before the lock detector left the locked state.
+SNAPSHOT = [
+    ("g8_snapshot", "g8_worst", 170),
+    ("g4_snapshot", "g4_worst", 355),
+    ("k4_snapshot", "k4_worst", 709),
 ]
 
 
@@ -116,7 +118,7 @@ def with_position(line, name, position):
 def restart_set():
     source = "tb/sce_tb_restart.svh"
     text = (ROOT / source).read_text()
-    for name, base, position in LOST:
+    for name, base, position in SNAPSHOT:
         line = setting_line(text, base)
         text = edit(text, line, line + with_position(line, name, position), source)
     edits = [

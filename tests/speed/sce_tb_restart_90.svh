@@ -113,13 +113,13 @@
       "g8_short": restart_set("restart_2k_g8", 5, 1'b1, 3, 1'b0, 1.2, 0.15, 2, POSITION_ANY, 1'b0);
       "g8_edge": restart_set("restart_2k_g8", 250, 1'b0, 2, 1'b0, 0.7, 0.30, 3, 177, 1'b0);
       "g8_worst": restart_set("restart_2k_g8", 250, 1'b0, 12, 1'b0, 10.5, 0.50, 0, 178, 1'b0);
-      "g8_no_resume": restart_set("restart_2k_g8", 250, 1'b0, 12, 1'b0, 10.5, 0.50, 0, 170, 1'b0);
+      "g8_snapshot": restart_set("restart_2k_g8", 250, 1'b0, 12, 1'b0, 10.5, 0.50, 0, 170, 1'b0);
       "g8_longest": restart_set("restart_2k_g8", 65536, 1'b1, 0, 1'b1, 40.0, 0.65, 1, POSITION_ANY, 1'b0);
       // 2K, G = N/4
       "g4_shortest": restart_set("resume", 3, 1'b1, 0, 1'b1, 5.0, 0.05, 3, POSITION_ANY, 1'b0);
       "g4_edge": restart_set("resume", 900, 1'b0, 4, 1'b0, 2.5, 0.20, 0, 353, 1'b0);
       "g4_worst": restart_set("resume", 900, 1'b0, 2, 1'b0, 0.5, 0.55, 1, 354, 1'b0);
-      "g4_no_resume": restart_set("resume", 900, 1'b0, 2, 1'b0, 0.5, 0.55, 1, 355, 1'b0);
+      "g4_snapshot": restart_set("resume", 900, 1'b0, 2, 1'b0, 0.5, 0.55, 1, 355, 1'b0);
       "g4_ages": restart_set("resume", 2340, 1'b0, 4, 1'b0, 2.5, 0.40, 2, 128, 1'b1);
       "g4_longest": restart_set("resume", 131072, 1'b1, 6, 1'b0, 3.3, 0.95, 2, POSITION_ANY, 1'b0);
       // 4K, G = N/32
@@ -131,7 +131,7 @@
       "k4_quarter": restart_set("restart_4k_g4", 300, 1'b0, 5, 1'b0, 2.2, 0.90, 1, 256, 1'b0);
       "k4_edge": restart_set("restart_4k_g4", 300, 1'b0, 3, 1'b0, 1.4, 0.45, 3, 705, 1'b0);
       "k4_worst": restart_set("restart_4k_g4", 300, 1'b0, 2, 1'b0, 0.05, 0.10, 2, 706, 1'b0);
-      "k4_no_resume": restart_set("restart_4k_g4", 300, 1'b0, 2, 1'b0, 0.05, 0.10, 2, 709, 1'b0);
+      "k4_snapshot": restart_set("restart_4k_g4", 300, 1'b0, 2, 1'b0, 0.05, 0.10, 2, 709, 1'b0);
       "k4_longest": restart_set("restart_4k_g4", 262144, 1'b1, 0, 1'b1, 30.0, 0.60, 0, POSITION_ANY, 1'b0);
       default: return 1'b0;
     endcase
