@@ -256,7 +256,9 @@ STATUS, TIMING, CFO, SYMBOLS and CALIBRATION hold a snapshot of core-domain valu
 captures the values into a held word and flips a toggle; the reg side loads its status registers when
 it sees the synchronized toggle and returns an acknowledge toggle, after which the core takes the next
 snapshot. While the core clock runs a snapshot is at most eight ``clk_reg`` cycles old. While it is
-stopped the registers keep the last snapshot, which was taken after ``sleeping`` rose. The overflow
+stopped the registers keep the last snapshot, which was taken after ``sleeping`` rose. The first
+snapshot that shows ``sleeping`` = 0 after a wake-up already shows the lock detector's state after
+the resume (*Sleep and resume*, Resume arithmetic). The overflow
 bit of a snapshot reports any ``overflow`` pulse since the previous snapshot, and its lost-lock bit
 any loss of lock found since the previous snapshot (Lost-lock flag). A pulse or a loss in the cycle
 in which a snapshot is taken goes into that snapshot.

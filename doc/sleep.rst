@@ -190,6 +190,12 @@ The units apply the words to what they have counted since burst start. The rotat
 continual-pilot unit adds ``resume_symbols`` to the scattered-pilot phase modulo 4, and the time
 filter adds it, saturated, to every age in its next pass.
 
+``sleeping`` falls one cycle after the core part returns to the awake state. That is the cycle in
+which the lock detector answers ``resume_valid`` (or a ``context_drop`` issued at burst start or
+after the arithmetic) by leaving the locked state. A status snapshot therefore never shows the core
+awake together with the lock state from before the sleep, which a host would read as a lock that the
+resume peak has not yet confirmed.
+
 Sleep-clock calibration
 -----------------------
 
