@@ -553,8 +553,9 @@ At 90 MHz the move of the resume peak to the next symbol comes one sample later 
 each guard and mode (119 runs, 2.4 minutes), and the generator takes the new edge and worst positions
 into the set. The worst 2K locks of the sweeps were 4,221 samples at G = N/32 (41,581 core cycles),
 4,333 at N/16, 4,565 at N/8 and 5,029 at N/4 (49,533 core cycles), the same samples as at 75 MHz.
-Three points of the sweeps lost the resume (``g8_worst`` at 170, ``g4_worst`` at 355, ``k4_worst`` at
-709), and stay in the set as the runs ``*_no_resume``.
+Three points of the sweeps lost the resume on the RTL before the change of ``sleeping`` described below
+(``g8_worst`` at 170, ``g4_worst`` at 355, ``k4_worst`` at 709). They stay in the set as the runs
+``g8_snapshot``, ``g4_snapshot`` and ``k4_snapshot``.
 
 ``make restart-set-90`` runs the 31 runs in the two-state model, three at a time (44 s), and ``make
 restart-four-state-90`` in the four-state simulator, one at a time (1.7 minutes). Both go on past
@@ -569,16 +570,60 @@ where the specification's derivation (Throughput and restart budget, Restart bud
 expects about 49,500. The 4K rows are listed as at 75 MHz, in ``restart_lock_4k`` and
 ``restart_cycles_4k``. Their locks in samples are those of 75 MHz except at the moved positions, and
 their core cycles are 1.2 times larger, so ``k4_quarter`` (5,381 samples, 52,998 core cycles) now
-misses the cycle limit too, a miss that the clock ratio causes. The misses new at 90 MHz are:
+misses the cycle limit too, a miss that the clock ratio causes. The only other miss of the 90 MHz
+benches is ``bench_90_acq_4k``, above.
 
-* ``restart_resume_90``. ``k32_longest`` and the three ``*_no_resume`` runs report lock from the first
-  status read after the wake-up without a resume, and the port samples of the burst match no run
-  of ADC samples. ``g4_no_resume`` passes at 11.0 and 11.05 ns and fails in the same way at 11.2 ns.
-  The four runs fail in the same way on release 1.3.1's RTL with the same bench timing (a model
-  built from commit 94b7975's RTL, whose ignored write of the field keeps every event in place), so
-  the field is not their cause. Without the field's write every later event moves, and
-  ``g4_no_resume`` then resumes. The cause was not found.
-* ``bench_90_acq_4k``, above.
+Status snapshot at the wake-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit fb3317a, ``k32_longest`` and the three snapshot runs reported lock from the first
+status read after the wake-up, without a resume, and then found that the port samples of the burst
+matched no run of ADC samples. ``g4_snapshot`` passed at 11.0 and 11.05 ns and failed at 11.2 ns, and
+the same four runs failed on release 1.3.1's RTL with the same bench timing.
+
+The cause was in the sequencer and not in a constant that follows the core rate. ``sleeping`` fell in
+the cycle in which the core part returned to the awake state, which is also the cycle of
+``resume_valid``, while the lock detector leaves the locked state for the resume only at the next
+edge. A status snapshot taken in that one cycle showed the core awake and locked. The bench took it
+for the lock, stopped its polling a few samples after burst start, and then had too few port samples
+to match, which gave the second error. A snapshot is taken about every 125 ns (three ``clk_reg``
+cycles), and whether one falls in that cycle depends on the phase of the snapshot handshake against
+the wake-up. The core period moves that phase, and so does the write of the core rate field, which
+shifts every later event. Release 1.3.1 has the same one-cycle window.
+
+A copy of the 90 MHz bench with a display on every snapshot and on ``resume_valid`` (built in the build
+folder, not kept) showed the cause on ``g4_snapshot``:
+
+=========  ========================  ============  ==========  ==================
+Core (ns)  Snapshot taken (us)       ``sleeping``  Lock state  Run
+=========  ========================  ============  ==========  ==================
+11.0       1,999.026, after          0             resume      pass, 4,997 samples
+11.2       1,998.983, resume_valid   0             locked      no resume
+=========  ========================  ============  ==========  ==================
+
+At 11.2 ns the snapshot was loaded on the reg side at 1,999.077 us and was the first to show
+``sleeping`` = 0. In the 31 runs of the set at 11.111 ns a snapshot fell in the cycle of
+``resume_valid`` five times, in the four failing runs and in ``g8_longest``, which passed because no
+status read of the bench returned that snapshot. The reads were not traced further.
+
+``sleeping`` now falls one cycle after the core part returns to the awake state, in the same edge as
+the lock detector's answer (*Sleep and resume*, Resume arithmetic). It feeds only the snapshot. On the
+changed RTL the snapshot of those five runs shows ``sleeping`` = 1 and the four runs resume. The 27
+other runs of ``make restart-set-90`` gave the same lock and core cycles as before, and both
+simulators gave the same figures.
+
+============  ==========  =========================  ==================
+Run           Before      After (samples, cycles)    Result
+============  ==========  =========================  ==================
+g8_snapshot   no resume   2,261, 22,283              pass
+g4_snapshot   no resume   4,997, 49,215              pass
+k32_longest   no resume   8,085, 79,672              4K misses, listed
+k4_snapshot   no resume   9,989, 98,356              4K misses, listed
+============  ==========  =========================  ==================
+
+The restart set shows the fault only at the phases that these runs happen to take, so a change of the
+bench's timing can leave it without a run that meets the window. No bench checks the snapshot's
+coherence at every wake-up.
 
 The gate-level runs of the 90 MHz bench, the restart faults of ``make restart-faults`` at 90 MHz and a
 four-state run of the twelve bench runs at 90 MHz were not run.

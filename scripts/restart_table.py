@@ -19,15 +19,12 @@ PENDING = ROOT / "signoff" / "pending"
 LOCK = re.compile(r"lock \d+ samples after burst start, bound")
 CYCLES = re.compile(r"the run took \d+ core cycles, limit")
 FALLBACK = re.compile(r"the burst fell back to acquisition")
-NO_RESUME = re.compile(r"the burst did not start in resume|the fft-port samples of the burst follow\s+no run of adc samples")
 
 # A failing run is a listed miss when each of its errors is one that its key covers.
 MISSES = {
     "restart_lock_4k": (lambda run: run["mode"] == "4K", [LOCK]),
     "restart_cycles_4k": (lambda run: run["mode"] == "4K", [CYCLES]),
     "restart_band_2k": (lambda run: run["mode"] == "2K" and run["guard"] == "1/32", [FALLBACK, LOCK, CYCLES]),
-    "restart_resume_90": (lambda run: run.get("rate") == "630" and (run["name"].endswith("_no_resume")
-                                                                   or run["name"] == "k32_longest"), [NO_RESUME]),
 }
 
 
