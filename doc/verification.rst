@@ -594,15 +594,15 @@ shifts every later event. Release 1.3.1 has the same one-cycle window.
 A copy of the 90 MHz bench with a display on every snapshot and on ``resume_valid`` (built in the build
 folder, not kept) showed the cause on ``g4_snapshot``:
 
-=========  ========================  ============  ==========  ==================
-Core (ns)  Snapshot taken (us)       ``sleeping``  Lock state  Run
-=========  ========================  ============  ==========  ==================
-11.0       1,999.026, after          0             resume      pass, 4,997 samples
-11.2       1,998.983, resume_valid   0             locked      no resume
-=========  ========================  ============  ==========  ==================
+=========  ==================  ======================  ============  ==========  ===================
+Core (ns)  ``resume_valid``    First awake snapshot    ``sleeping``  Lock state  Run
+=========  ==================  ======================  ============  ==========  ===================
+11.0       1,998.960 us        1,999.026 us            0             resume      pass, 4,997 samples
+11.2       1,998.972 us        1,998.983 us            0             locked      no resume
+=========  ==================  ======================  ============  ==========  ===================
 
-At 11.2 ns the snapshot was loaded on the reg side at 1,999.077 us and was the first to show
-``sleeping`` = 0. In the 31 runs of the set at 11.111 ns a snapshot fell in the cycle of
+At 11.2 ns the snapshot was taken in the cycle of ``resume_valid`` and loaded on the reg side at
+1,999.077 us. In the 31 runs of the set at 11.111 ns a snapshot fell in the cycle of
 ``resume_valid`` five times, in the four failing runs and in ``g8_longest``, which passed because no
 status read of the bench returned that snapshot. The reads were not traced further.
 
