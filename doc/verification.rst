@@ -610,7 +610,10 @@ status read of the bench returned that snapshot. The reads were not traced furth
 the lock detector's answer (*Sleep and resume*, Resume arithmetic). It feeds only the snapshot. On the
 changed RTL the snapshot of those five runs shows ``sleeping`` = 1 and the four runs resume. The 27
 other runs of ``make restart-set-90`` gave the same lock and core cycles as before, and both
-simulators gave the same figures.
+simulators gave the same figures. ``make restart-search-90`` passed all 119 runs, against 116 before,
+with the same worst position and lock for each sweep. At 75 MHz ``make restart-set`` gave every
+figure of its 28 runs as in the table of the restart set, and the bench of release 1.3.1 passed
+(``signoff run --only bench``, 18 of 18 items).
 
 ============  ==========  =========================  ==================
 Run           Before      After (samples, cycles)    Result
