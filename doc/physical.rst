@@ -131,6 +131,15 @@ through a chain of delay buffers sized to the gated sinks' mean arrival, so that
 rest of the domain. The core reset synchronizer ``u_rst_core`` is a sink of the gated tree. The adc,
 reg and sleep clocks get trees of their own from the tree builder.
 
+Before the trees are built, an adc flop that placement left more than 1 mm from the adc logic is
+moved there with the one cell behind it, so that the adc tree stays in the west. A flop whose reset
+is driven from that far away stays where placement put it. In the first 90 MHz layout (L24) the
+write side's reset synchronizers had been placed beside the core side's, and the move took them
+west without the reset gate that they share with the read side, so the shift-mode path from
+``rst_adc_n`` crossed the die three times and missed its 10 ns bound by 3.2 ns on 474 endpoints.
+With the rule no flop moves, the path crosses the die once, and the adc tree reaches the
+synchronizers where they stand (record L24).
+
 Release 1.2 adds 104 register gates inside the units and one gate in front of each macro's clock.
 A memory gate drives its macro's clock pin alone, stands 8 um west of that pin and is a sink of
 its tap's tree, which reaches it early by the gate's own delay. A register gate is copied once for each further tap under which its
@@ -153,8 +162,8 @@ Spare cells
 -----------
 
 A change of function after tape-out should need new metal and via masks only. The floorplan
-therefore places 126 groups of spare cells (1,260 cells, 2.6% of the design's cells) and fixes
-them before the design's cells are placed. The contents follow what a late fix in this design
+therefore places 128 groups of spare cells (1,280 cells) and fixes them before the design's cells
+are placed. The contents follow what a late fix in this design
 needs: a register with its reset, as the units use them, the select of a 2:1 mux and the simple
 gates that most fixes are made of, an inverter, and for a new register group a clock gate of the
 units' kind. Every group has a buf_8, because a spare's x1 output reaches only about 120 um at ss
@@ -187,6 +196,15 @@ master and orientation and fixed, every input on its group's tie, every output o
 placed cell of the design within 110 um of a group's centre. Its fault run moves one group by
 200 um and sees both the place and the reach fail.
 
+Release 1.4 adds the two groups that record E2 asked of a new base. One stands just south of the
+register port's read flops, so that a change of a register's read path finds its cells at hand: the
+middle of the 24 read flops that registers drive (``reg_rdata[0]`` to ``[23]``) must lie within 40 um
+of the group's centre, which the spare check judges and its fault run, with the group moved 200 um,
+sees fail. The other stands in the core clock trunk's column, north of the trunk's rows, among the
+lock detector's cells, which lay 105 to 125 um from the nearest group in release 1.3. Its cells lie
+clear of the trunk's wiring: in layout L27 no wire of the core clock's root, trunk, tap or gate
+nets crosses the group's area.
+
 The other checks take the spare cells as part of the design. The cell count, area and the
 workload's power include them. The sign-off's structure check sees no undriven pin, and its
 constraint check no unconstrained end point, because every spare input is tied. The scan check
@@ -194,7 +212,9 @@ counts the spare flops as flops outside the chains, with their clock tied. The e
 layout's netlist with the synthesis netlist and with the RTL passes with them in, since they drive
 nothing. The floorplan's utilization check holds the netlist's cells to the 46% starting figure
 and reports the figure with the spare cells beside it, because the spares were added after the
-outline was frozen.
+outline was frozen. Release 1.4 keeps that outline, so that it drops into the chip in place of
+release 1.3, and its synthesis at 11.111 ns and the core rate field bring the figure to 47.08% (L28),
+over the check's one point; the miss is listed in ``signoff/pending`` (``floorplan_utilization``).
 
 Scan
 ----
@@ -218,6 +238,11 @@ can be seen only where they reach a chained flop, which for this change is the o
 loads. The change's logic is therefore to be counted as untested by scan, 31 of the layout's 48,349
 cells, and the tapped base nets keep their coverage, since a new load changes no fault on them.
 
+From release 1.4, which is laid out anew, the lost-lock flag's five registers are ordinary
+flops of synthesis, swapped for scan flops and stitched into the chains of their clocks like every
+other register, and the floorplan check names each of them on a chain. The 31 cells of release
+1.3.1 that scan could not test are gone with its metal-only change.
+
 A later base can let a change join a chain. Each group would then hold a spare scan flop of the
 chains' cell (sdfrtp_1) in the chain of its clock domain from the start, stitched by location with
 the other flops, its D and reset tied inactive and its clock taken through the group's sdlclkp with
@@ -226,3 +251,15 @@ A change that uses it rewires D, the reset and ``GATE`` (to the group tie's high
 and the chain, its length and its order stay as the scan check and the tester expect. Groups near
 the register interface would need one such flop for each clock that reaches them. The base of
 releases 1.3 and 1.3.1 is not changed for this.
+
+Revision field after a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ID register (``0x5CE00100``) is a constant of the RTL, which synthesis folds into the read
+multiplexer, so a metal-only change cannot alter it, and releases 1.3, 1.3.1 and 1.4 read the same
+value. A base that is to carry a revision a metal change can set needs a field whose every bit
+comes from a tie cell of its own, a conb_1 whose HI or LO output feeds that bit's read term and
+nothing else. Synthesis must keep each tie and its net (a do-not-touch cell instantiated in the RTL,
+not a constant), the tie fanout repair and the placer must leave it beside the read mux, and the
+field's bits must reach the read data without being merged with other constants. A change then
+moves a bit from LO to HI in the metal and via layers alone. The base of release 1.4 has no such field.
