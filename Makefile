@@ -59,10 +59,12 @@ $(BUILD)/final.inputs: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/stream.inputs: $(FINAL).def
 $(BUILD)/final_picture.inputs: $(FINAL).def
 
+# The new list has a name of its own in each shell, because the two sides
+# of make signoff read the views' stamp at the same time.
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMPED) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@sha256sum $(STAMPED) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "inputs of $* changed"; fi
 
 $(VIEWS) &: $(BUILD)/views.inputs
 	tclsh flow/sram_views.tcl $(BUILD)/views
