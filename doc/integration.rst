@@ -263,7 +263,8 @@ delays* above. The chip must deliver inputs and take outputs within these times.
    * - ``scan_in*``, ``scan_out*``
      - chain's clock
      - ``func``, ``shift``
-     - 3.3 ns each way in ``func``, 10 ns each way in ``shift``
+     - a quarter of the core period each way in ``func`` (2.778 ns at 90 MHz), 10 ns each way in
+       ``shift``
    * - every port
      - every clock at 25 MHz
      - ``shift``
@@ -296,6 +297,58 @@ there, and returns the active carriers of a symbol in order, at most one in any 
 with at least 64 core cycles between one window's last carrier and the next window's first. The
 demapper takes ``dmp_*`` whenever ``dmp_valid`` is 1. ``tuner_pwr_req`` is a level from the sleep
 domain for the chip's power control, bounded only by a maximum delay.
+
+Release 1.4
+-----------
+
+Release 1.4 is a 90 MHz speed grade of release 1.3.1 for the chip's next member. The core clock
+runs at 11.111 ns; the adc, register and sleep clocks and scan shift at 25 MHz are unchanged. Its
+function is release 1.3.1's, with the lost-lock flag built in, the core rate field below, and two
+corrections that the 90 MHz benches found (*Baradero-SCE specification*, Core clock rate;
+*Timing recovery*, Report timing; *Sleep and resume*, Resume arithmetic). The block is laid out anew
+on every layer, on release 1.3's outline, pins and pin order, so the chip's top level takes it
+without change of floorplan or routing to its pins.
+
+What the chip's owner orders and changes for release 1.4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4
+   * - Masks
+     - every mask anew; the GDS shares no layer with release 1.3 or 1.3.1 beyond the outline and pins
+   * - LEF
+     - outline (5004.8 x 1251.2 um) and every pin's layer, place, shape and order equal to release
+       1.3's, which the sign-off's frozen check and the hand-off check compare
+   * - Liberty, SDC, SPEF, netlist
+     - new, at each corner; the SDC has ``clk_core`` at 11.111 ns in ``func`` and each crossing's
+       maximum delay at one core period
+   * - Core clock
+     - 90 MHz at ``clk_core``; the block's insertion delay and skew are those of the table under
+       *Pins and clocks*
+   * - Software
+     - writes CORE_RATE (0x17) with 630 after power-up, while the block is awake and stopped
+       (CONTROL run = 0), before the first run; the field resets to 525 with ``rst_reg_n``, after
+       which the host writes it again
+   * - Port budgets
+     - as before in ns, but for ``scan_in`` and ``scan_out`` in ``func``, which keep a quarter of the
+       core period (2.778 ns)
+
+At 525, its reset value, CORE_RATE gives release 1.3.1's resume arithmetic, calibration phase and
+elastic-buffer gap limit, and release 1.4 then also serves 75 MHz: its layout meets timing with the
+core at 13.333 ns as well (record L24). Two changes of function hold at any rate. A fractional
+frequency report whose correlation window spans an integer-offset step of the rotator is dropped,
+and the status snapshot shows the core awake only once the lock detector has answered the resume,
+so a host that polls STATUS at the wake-up no longer sees the lock of the previous burst. The
+locked bench of release 1.3.1 passes on release 1.4 at 75 MHz unchanged.
+
+Software tells the releases apart by reading CORE_RATE: releases up to 1.3.1 read 0 at 0x17, and
+release 1.4 reads 525 after reset or the value written. The ID register reads ``0x5CE00100`` in
+releases 1.3, 1.3.1 and 1.4, because the locked bench checks that value, and STATUS[7] does not tell
+1.3.1 from 1.4. *Physical design* (Revision field after a metal-only change) says what a later base
+needs for a revision field that a metal-only change can set.
 
 Spare cells and metal-only changes
 ----------------------------------
