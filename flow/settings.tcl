@@ -65,7 +65,7 @@ set spare_reach 110.0
 # among the lock detector's cells, north of the trunk's rows and clear of
 # its wiring. The read flops' middle must lie within the reach below of
 # the first, which stands just south of them so as not to push them aside.
-set spare_register_point {2745.0 570.0}
+set spare_register_point {2813.0 595.0}
 set spare_trunk_point {2496.0 715.0}
 set spare_register_reach 40.0
 set spare_cells_even {
