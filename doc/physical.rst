@@ -202,7 +202,7 @@ middle of the 24 read flops that registers drive (``reg_rdata[0]`` to ``[23]``) 
 of the group's centre, which the spare check judges and its fault run, with the group moved 200 um,
 sees fail. The other stands in the core clock trunk's column, north of the trunk's rows, among the
 lock detector's cells, which lay 105 to 125 um from the nearest group in release 1.3. Its cells lie
-clear of the trunk's wiring: in layout L27 no wire of the core clock's root, trunk, tap or gate
+clear of the trunk's wiring: in layouts L27 and L34 no wire of the core clock's root, trunk, tap or gate
 nets crosses the group's area.
 
 The other checks take the spare cells as part of the design. The cell count, area and the
@@ -213,7 +213,7 @@ layout's netlist with the synthesis netlist and with the RTL passes with them in
 nothing. The floorplan's utilization check holds the netlist's cells to the 46% starting figure
 and reports the figure with the spare cells beside it, because the spares were added after the
 outline was frozen. Release 1.4 keeps that outline, so that it drops into the chip in place of
-release 1.3, and its synthesis at 11.111 ns and the core rate field bring the figure to 47.08% (L28),
+release 1.3, and its synthesis at 11.111 ns and the core rate field bring the figure to 47.09% (L34),
 over the check's one point; the miss is listed in ``signoff/pending`` (``floorplan_utilization``).
 
 Scan
