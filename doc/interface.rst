@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 75 MHz, south edge
+     - core clock, 90 MHz (75 MHz up to release 1.3.1), south edge
    * - ``clk_adc``
      - in
      - 1

@@ -11,7 +11,8 @@ its own core clock. At wake-up it resumes from the timing, offsets and channel s
 advanced by the off time counted on the sleep clock.
 
 The block is one flat level, ``baradero_sce``, in sky130 with the sky130_fd_sc_hd cells and eight
-sky130_sram_2kbyte_1rw1r_32x512_8 macros, at a 75 MHz core clock. It lies in a strip between the FFT
+sky130_sram_2kbyte_1rw1r_32x512_8 macros, at a 90 MHz core clock from release 1.4 (75 MHz up to
+release 1.3.1). It lies in a strip between the FFT
 engine (north) and the demapper (south).
 
 The port and register behaviour is specified in *Baradero-SCE interface*. The units are defined bit
@@ -44,7 +45,7 @@ Clocks, resets and modes
      - Setup / hold uncertainty
      - Contents
    * - ``clk_core``
-     - 13.333 ns (75 MHz)
+     - 11.111 ns (90 MHz; 13.333 ns up to release 1.3.1)
      - 0.400 / 0.050 ns
      - every datapath unit behind the root gate; the gate control ahead of it
    * - ``clk_adc``
