@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before any design work, by workin
 through it. A second review of the plan added the cases R2.1 to R2.6, and a review of layout L16 and its
 sign-off run S4 the findings R3.1 to R3.5. The restart runs found R3.6 and the hand-off check of
 release 1.0 found R3.7. The power job of release 1.2 and its review of release 1.1 gave R4.1 to
-R4.10, the job of release 1.3 with its review of release 1.2 R5.1 to R5.10, and the job of release
-1.3.1 with its review of release 1.3 R6.1 to R6.11. Each row gives the
+R4.10, the job of release 1.3 with its review of release 1.2 R5.1 to R5.10, the job of release
+1.3.1 with its review of release 1.3 R6.1 to R6.11, and the 90 MHz speed grade of release 1.4 with its
+review of release 1.3.1 R7.1 to R7.19 (R7.1 to R7.5 are the faults SG1 to SG5 found in the plan of
+release 1.4). Each row gives the
 failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
@@ -480,3 +482,153 @@ item or the project's own script.
        them, and the stage's routed-slew step reads names without dropping the escapes. The release
        runs again from a clean checkout of the fixed commit.
      - runs S16 (the failure) and S17
+   * - R7.1
+     - SG1: the locked calibration bench instantiates the sequencer and the elastic buffer by their
+       ports, so a new input of either would be left open there.
+     - serious
+     - The new inputs (core rate, remainder weight, phase coefficient, gap limit) default to their
+       75 MHz values, 525, 64, 3,995 and 136. Both simulators take the defaults: the locked
+       calibration logs are unchanged, and a probe with a default of 630 failed the advance check by
+       186 samples in both.
+     - ``make calibration`` (168 checks, both simulators) of run S19
+   * - R7.2
+     - SG2: the bench runs at design.json's first clock, which must stay at 13.333 ns for the locked
+       bench, while the power check runs the workload at the SDC's period.
+     - moderate
+     - The workload entry alone carries ``+period_ns=11.111``, which the bench takes before the
+       appended 13.333; it never sleeps, so the 75 MHz expectations do not enter it. The gate
+       simulation runs it on the netlist, and power is compared with release 1.2's 70 mW.
+     - sign-off bench, gatesim and power of run S19
+   * - R7.3
+     - SG3: figures derived from the core period (the crossings' maximum delays, the scan ports'
+       func budget) would stay at 75 MHz values, and an SDC left at 75 MHz would pass the sign-off.
+     - serious
+     - The SDC derives both from the core period (a quarter of it for the scan ports), which the
+       variable CORE_PERIOD can set for a timing run of another grade; the sign-off configuration
+       holds ``period_ns`` to at most 11.111 ns by a goal, which a run with the core at 13.333 ns
+       fails.
+     - sign-off sdc, constrained and goals of run S19; the goal's failure at 13.333 ns in record S19
+   * - R7.4
+     - SG4: at 90 MHz the 2K lock bound at G = N/4 (5,120 samples) is about 50,400 core cycles,
+       above the 50,000 of a restart run, so the cycle limit binds first.
+     - moderate
+     - The specification derives the restart budget at 90 MHz. The restart set at 90 MHz searches
+       the positions again, runs past 50,000 cycles and reports lock in samples and cycles apart;
+       the 4K rows are restated at 90 MHz.
+     - ``make restart-set-90``, ``restart-four-state-90`` (doc/restart_runs_90.rst)
+   * - R7.5
+     - SG5: deriving the field's reciprocal and phase term at burst start would lengthen the resume
+       arithmetic (60 core cycles against the 65.6 that the 2K budget at G = N/32 leaves at 75 MHz).
+     - serious
+     - The register block derives the weight, phase coefficient and gap limit in 24 core cycles
+       after the field's transfer, holding its acknowledge until then; the resume arithmetic reads
+       them as registers and keeps its 60 cycles.
+     - ``make unit-rate`` (every value from 480 to 840); restart sets at 75 and 90 MHz
+   * - R7.6
+     - Item 1: constants of the RTL that follow the core clock's rate.
+     - serious
+     - Each is listed with its 75 and 90 MHz figures (specification, Core clock rate). The gap
+       modulus, remainder weight, calibration phase and gap limit follow CORE_RATE (0x17, reset
+       525); the time-outs and the wake lead keep their values, with the reason. The model takes the
+       rate.
+     - model tests; ``make unit-rate``; the 90 MHz bench's fault run with the field left at 525
+       (sleep, restart and regs fail)
+   * - R7.7
+     - Item 2: constraints at 90 MHz, and a release layout that still serves 75 MHz.
+     - moderate
+     - ``clk_core`` at 11.111 ns in func with 0.4 ns setup uncertainty; port budgets in ns as the
+       requirements give them; the other clocks unchanged. The sign-off's timing group runs on the
+       release layout with the core at 13.333 ns.
+     - run S19 and its 75 MHz timing run
+   * - R7.8
+     - Item 3: the function at 90 MHz is tested only by a bench computing its expectations at 75
+       MHz.
+     - serious
+     - A generated copy of the bench, the calibration bench and the restart set at 90 MHz
+       (``tests/speed/``) with the field at 630, each with a fault run.
+     - ``make bench-90``, ``calibration-90``, ``restart-set-90`` and their fault runs in run S19
+   * - R7.9
+     - Item 4: timing at 90 MHz, fixed at its cause.
+     - moderate
+     - Placed timing met every class; the one failing class, the shift-mode reset path from
+       ``rst_adc_n`` (-3.2 ns), came from the clock tree stage's move of the adc synchronizers,
+       which now stay where their reset is driven from afar. No RTL stage and no multicycle path
+       were added.
+     - record L24
+   * - R7.10
+     - Item 5: the layout anew on release 1.3's outline and pins, with the spare groups that record
+       E2 asked for.
+     - moderate
+     - The sign-off's frozen check starts from release 1.3's rebuilt final DEF and keeps ports,
+       pins, pin order and outline; two spare groups beside the register port's read flops and in
+       the trunk's column; clock trees, IR drop and power at 90 MHz. The global route's remaining
+       edges are listed with their cause.
+     - sign-off frozen, clocks, ir, power of run S19; check-spares; record L24
+   * - R7.11
+     - Review a: release 1.3.1's five ECO registers lie outside scan (31 cells untested by scan).
+     - moderate
+     - Laid out anew, release 1.4 synthesizes them as ordinary scan flops in the chains; the
+       floorplan check names each on a chain and fails on a synchronizer named instead.
+     - check-floorplan and its fault run in run S19
+   * - R7.12
+     - Review b: the ECO stage's pre-route slew bound became the limit itself, while record E2
+       measured estimates up to 0.069 ns below the routed slew.
+     - minor
+     - The mapping is left as it is, so that release 1.3.1's layout does not change; the stage's
+       notes say why the routed comparison that follows suffices (it fails the stage on any routed
+       slew over the limit, seen failing on a raised and on a missing row), and the sign-off's
+       electrical check covers every pin.
+     - ``scripts/README.rst``, Metal-only ECO; record E3
+   * - R7.13
+     - Review c: the ID register reads the same in releases 1.3, 1.3.1 and 1.4.
+     - minor
+     - The integration notes say how software tells the releases apart (CORE_RATE reads 0 before
+       release 1.4); the physical design says what a revision field that a metal-only change can set
+       needs of a later base.
+     - *Integration notes*, Release 1.4; *Physical design*, Revision field after a metal-only change
+   * - R7.14
+     - Review d: release 1.3.1 changed rtl/ in place and turned the main configuration into the
+       ECO's, against the requirements' form of an ECO.
+     - serious
+     - Its RTL and test change stands as a patch in ``eco/`` against release 1.3's sources, applied
+       by ``make signoff-1.3.1`` to a copy, with its own sign-off configuration (same limits, a
+       [frozen] table, its own goals); ``make signoff`` signs off both releases from a clean
+       checkout and records each step's time.
+     - record E3; run S19
+   * - R7.15
+     - The 90 MHz bench's acq_4k missed its frequency tolerance: a window whose guard lies before an
+       integer-offset step of the rotator and whose copy after it measures the step too, and the
+       step's place in samples follows the core clock (release 1.3.1 passed at 75 MHz by chance).
+     - serious
+     - The correlator drops the fractional frequency report of the one window that spans a step.
+       This changes release 1.3.1's function at 75 MHz as well; the locked bench passes unchanged.
+     - ``make bench-90`` (acq_4k); ``make unit-step`` and its fault run (mutant 26)
+   * - R7.16
+     - At 90 MHz four restart runs lost their resume: ``sleeping`` fell in the cycle of the resume,
+       one cycle before the lock detector left locked, so a status snapshot in that cycle showed the
+       previous burst's lock (release 1.3.1 has the same window).
+     - serious
+     - ``sleeping`` falls with the lock detector's answer to the resume, one cycle later.
+     - ``make restart-set-90`` and ``restart-search-90`` (119 of 119); the 75 MHz restart set
+       unchanged
+   * - R7.17
+     - The floorplan check's utilization reads 47.09% on the frozen outline, over its 46% +- 1
+       point.
+     - minor
+     - The outline stays, since release 1.4 must drop into the chip; synthesis for area gained 0.07
+       point at the cost of 0.19 ns of placed slack and was not taken. The miss is listed, and the
+       project's checks now read a listed item as a miss that fails once it passes.
+     - check-floorplan; ``signoff/pending`` row ``floorplan_utilization``
+   * - R7.18
+     - The register port's spare group stands at a fixed floorplan point, while the read flops move
+       with each RTL change (81 um away in L33).
+     - minor
+     - The point follows the release RTL's placement, and the spare check fails the layout when the
+       flops' middle lies more than 40 um away.
+     - check-spares and its fault run
+   * - R7.19
+     - Mutant 91 of the core rate logic (bit 6 of the gap remainder's subtraction) survives the
+       locked bench: it shows only after a lower rate is written while the remainder is large.
+     - minor
+     - A unit bench of the gap arithmetic writes a lower rate after a run at a higher one.
+     - ``make unit-gap`` and its fault run
