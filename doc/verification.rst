@@ -512,7 +512,7 @@ sources the runs took 38 s (the build 2.6 minutes), with the figures of release 
      - pass
      - 12.0
    * - ``acq_4k``
-     - miss ``bench_90_acq_4k``
+     - miss on commit e830e37, pass after the correlator's change
      - 9.9
    * - ``window_move``, ``resets``, ``sleep``
      - pass
@@ -521,16 +521,22 @@ sources the runs took 38 s (the build 2.6 minutes), with the figures of release 
      - pass
      - 14.1, 7.4, 5.7
 
-The times are wall times with three runs sharing the machine. ``acq_4k`` ends with a frequency word
-280 above the true one, against the case's tolerance of 256. The error follows the core period on
-the same signal: -59 at 13.333 ns, +66 at 12.5, +145 at 12.0, +192 at 11.5, +280 at 11.111 and +328
-at 10.8 ns (single runs of the model with ``+period_ns``). It does not depend on the field, which
-gives the same word when left at 525. Its cause was not found.
+The times are wall times with three runs sharing the machine. On commit e830e37's sources
+``acq_4k`` ended with a frequency word 280 above the true one, against the case's tolerance of 256.
+The error followed the core period on the same signal: -59 at 13.333 ns, +66 at 12.5, +145 at 12.0,
++192 at 11.5, +280 at 11.111 and +328 at 10.8 ns (single runs of the model with ``+period_ns``), and
+did not depend on the field. The window whose guard lies before an integer-offset step of the
+rotator and whose copy after it measures the step as well, and the step follows a window by the
+FFT's carrier pass, a count of core cycles, so its place in samples moves with the core clock. The
+correlator now drops the fractional report of that one window (*Timing recovery*, Report timing;
+design review R7.15), and the final word is -11,045 to -11,050 at every one of those periods against
+the true -11,059. At 75 MHz release 1.3.1 passed by chance: the error came to 1.96 cycles there, close
+to a whole turn.
 
 ``make bench-90-fault`` runs the twelve runs with the field left at 525, and passes only when
 ``sleep``, ``restart`` and ``regs`` fail. They fail with no lock after the 2K wake-up, a fall-back
 to acquisition after the restart, and CALIBRATION 85,211 against the expected 85,207. The other
-runs pass, apart from the listed ``acq_4k``. ``resume_offset`` also passes, because its resume error
+runs pass. ``resume_offset`` also passes, because its resume error
 at G = N/4 stays inside the resume search, so it does not detect a field left at 525.
 
 Calibration
@@ -584,8 +590,7 @@ where the specification's derivation (Throughput and restart budget, Restart bud
 expects about 49,500. The 4K rows are listed as at 75 MHz, in ``restart_lock_4k`` and
 ``restart_cycles_4k``. Their locks in samples are those of 75 MHz except at the moved positions, and
 their core cycles are 1.2 times larger, so ``k4_quarter`` (5,381 samples, 52,998 core cycles) now
-misses the cycle limit too, a miss that the clock ratio causes. The only other miss of the 90 MHz
-benches is ``bench_90_acq_4k``, above.
+misses the cycle limit too, a miss that the clock ratio causes.
 
 Status snapshot at the wake-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,8 +654,9 @@ Continuous integration
 ----------------------
 
 ``make ci`` runs the model's tests, the check of the RTL sine tables against their formula, the
-mutant proofs, ``signoff
-run --only lock,design,bench,mutants,coverage``, the flow through placement (whose mode checks stop it
+mutant proofs, the unit benches with their fault runs, ``signoff
+run --only lock,design,bench,mutants,coverage``, the 90 MHz bench with its fault run, the flow through
+placement (whose mode checks stop it
 on an unconstrained endpoint or a constraint that matches nothing, and whose placement stops on an
 illegal macro or an unconnected supply), the equivalence of the placed netlist, ``signoff run
 --early`` on the placed DEF, and the floorplan check together with its negative test. In a fresh
