@@ -155,6 +155,78 @@ records of the runs that decided something are in the files beside this one.
      - GR 75 edges, one track over
      - 0 router
      - 49.2%; clk_core 3.354 / 0.407 ns; frozen pins, 1,260 spare cells (record L23); release 1.3
+   * - L24
+     - 4408506
+     - clock tree; global route stopped
+     - -3.204 (shift, after the tree); +0.134 placed
+     - not read
+     - +0.106
+     - not reached
+     - not run
+     - release 1.3.1's RTL at 90 MHz; the adc move split the shift-mode reset path (record L24)
+   * - L25
+     - 31f4683
+     - final, GDS
+     - +0.393 (flow), +0.597 (sign-off groups)
+     - 0
+     - +0.149 (flow), +0.141
+     - GR 71 edges over
+     - 0 router
+     - the adc move keeps far-reset flops; power 56.9 mW; 75 MHz timing +1.218 ns
+   * - L27
+     - 1ba0640
+     - final, GDS
+     - +0.922
+     - 0
+     - +0.137
+     - GR 106 edges over
+     - 0 router
+     - two more spare groups
+   * - L28
+     - 77e961d
+     - final, GDS
+     - +0.790
+     - 0
+     - +0.138
+     - GR 130 edges over
+     - 0 router
+     - release 1.4's core rate field; 47.08% at the floorplan
+   * - L29 to L31
+     - 77e961d, trial settings
+     - clock tree, global route
+     - +0.720 to +0.856 (tree)
+     - 0
+     - +0.102
+     - GR 83 to 107 edges over
+     - not run
+     - density 0.55, screens 90 um deep, both (trials, record L24)
+   * - L32
+     - 77e961d, synthesis for area
+     - placement
+     - +0.086
+     - 0
+     - not run
+     - not run
+     - not run
+     - 47.01% at the floorplan (trial)
+   * - L33
+     - e5e43ee and 3beb4c4
+     - placement
+     - +0.238
+     - 0
+     - not run
+     - not run
+     - not run
+     - correlator and sequencer corrections; register group 81.4 um from the read flops
+   * - L34
+     - a147e7d
+     - final, GDS
+     - +0.835 (flow)
+     - 0
+     - +0.129 (flow)
+     - GR 102 edges over, all with free tracks
+     - 0 router
+     - 49.8%; clk_core 3.333 / 0.350 ns (flow); release 1.4's layout, see S19
 
 ¹ Runs L1 to L11 used the layout scripts while they were being written, and ebd06e0 commits them as
 run L11 used them. Each run took the RTL of the newest commit before it. Between L1 and L11 the RTL
