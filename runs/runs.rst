@@ -183,7 +183,7 @@ records of the runs that decided something are in the files beside this one.
      - 0 router
      - two more spare groups
    * - L28
-     - 77e961d
+     - RTL and flow of d97a68f
      - final, GDS
      - +0.790
      - 0
@@ -192,7 +192,7 @@ records of the runs that decided something are in the files beside this one.
      - 0 router
      - release 1.4's core rate field; 47.08% at the floorplan
    * - L29 to L31
-     - 77e961d, trial settings
+     - RTL and flow of d97a68f, trial settings
      - clock tree, global route
      - +0.720 to +0.856 (tree)
      - 0
@@ -201,7 +201,7 @@ records of the runs that decided something are in the files beside this one.
      - not run
      - density 0.55, screens 90 um deep, both (trials, record L24)
    * - L32
-     - 77e961d, synthesis for area
+     - RTL and flow of d97a68f, synthesis for area
      - placement
      - +0.086
      - 0
