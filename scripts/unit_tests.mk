@@ -17,6 +17,7 @@ angle_sources = $(addprefix $(1)/,sce_pkg.sv sce_sram_512x32.sv sce_clock_gate.s
 step_sources = $(addprefix $(1)/,sce_pkg.sv sce_sram_512x32.sv sce_clock_gate.sv sce_gi_corr.sv) \
   tests/units/gi_corr_step_tb.sv $(UNIT_SRAM)
 offset_sources = $(addprefix $(1)/,sce_pkg.sv sce_clock_gate.sv sce_cpilot.sv) tests/units/cpilot_offset_tb.sv
+gap_sources = $(addprefix $(1)/,sce_pkg.sv sce_sync.sv sce_clock_gate.sv sce_sequencer.sv) tests/units/sequencer_gap_tb.sv
 
 # The macro models print every access, so those lines are dropped from the
 # log. The checks need the bench's closing DONE line, so a run that stops
@@ -47,12 +48,19 @@ define unit_offset
 @$(1)/model/bench +stimulus=$(1)/stimulus.txt > $(1)/run.log
 endef
 
-.PHONY: unit-tests unit-tests-fault unit-angle unit-offset unit-step unit-angle-fault unit-offset-fault \
-  unit-step-fault
+define unit_gap
+@rm -rf $(1)
+@mkdir -p $(1)
+@$(call unit_build,$(1),sequencer_gap_tb,$(call gap_sources,$(2)))
+@$(1)/model/bench > $(1)/run.log 2>&1 || true
+endef
 
-unit-tests: unit-angle unit-offset unit-step
+.PHONY: unit-tests unit-tests-fault unit-angle unit-offset unit-step unit-gap unit-angle-fault unit-offset-fault \
+  unit-step-fault unit-gap-fault
 
-unit-tests-fault: unit-angle-fault unit-offset-fault unit-step-fault
+unit-tests: unit-angle unit-offset unit-step unit-gap
+
+unit-tests-fault: unit-angle-fault unit-offset-fault unit-step-fault unit-gap-fault
 
 unit-angle:
 	$(call unit_angle,$(UNITS)/angle,rtl)
@@ -63,6 +71,11 @@ unit-step:
 	$(call unit_step,$(UNITS)/step,rtl)
 	@status=0; python3 tests/units/gi_corr_step.py check $(UNITS)/step/stimulus.txt $(UNITS)/step/steps.txt \
 	  $(UNITS)/step/run.log > $(UNITS)/step/check.log 2>&1 || status=$$?; $(call judge,$(UNITS)/step/check.log,unit-step)
+
+unit-gap:
+	$(call unit_gap,$(UNITS)/gap,rtl)
+	@status=0; python3 tests/units/sequencer_gap.py $(UNITS)/gap/run.log > $(UNITS)/gap/check.log 2>&1 || status=$$?; \
+	  $(call judge,$(UNITS)/gap/check.log,unit-gap)
 
 unit-offset:
 	$(call unit_offset,$(UNITS)/offset,rtl)
@@ -92,3 +105,10 @@ unit-step-fault:
 	@status=0; python3 tests/units/gi_corr_step.py check $(UNITS)/mutant26/run/stimulus.txt \
 	  $(UNITS)/mutant26/run/steps.txt $(UNITS)/mutant26/run/run.log > $(UNITS)/mutant26/check.log 2>&1 || status=$$?; \
 	  $(call expect_failure,$(UNITS)/mutant26/check.log,^FAIL  2K G code 0: .*first difference,unit-step with mutant 26)
+
+# mutant 91: bit 6 of remainder_sum - core_rate stuck at 0, seen only when K is lowered below R
+unit-gap-fault:
+	@python3 tests/units/mutate.py 91 $(UNITS)/mutant91/rtl
+	$(call unit_gap,$(UNITS)/mutant91/run,$(UNITS)/mutant91/rtl)
+	@status=0; python3 tests/units/sequencer_gap.py $(UNITS)/mutant91/run/run.log > $(UNITS)/mutant91/check.log 2>&1 \
+	  || status=$$?; $(call expect_failure,$(UNITS)/mutant91/check.log,^FAIL  840 to 480 after 8 cycles .*expected Q,unit-gap with mutant 91)

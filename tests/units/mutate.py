@@ -3,7 +3,8 @@
 
 python3 tests/units/mutate.py NUMBER FOLDER
 
-The numbers are those of the sign-off's mutant run on the gated RTL (run ci_l21).
+The numbers are those of the sign-off's mutant run on the gated RTL (run ci_l21), except
+where the entry names another run.
 The change must match exactly once, so a moved or edited line fails here
 instead of leaving the copy unchanged.
 """
@@ -23,6 +24,10 @@ MUTANTS = {
     # step's drop was added, equivalent before it)
     26: ("sce_gi_corr.sv", "        peak_pos <= report_pos;\n",
          "        peak_pos <= report_pos ^ 16'h0008;\n"),
+    # bit 6 of the gap remainder's subtraction stuck at 0 (mutant 91 of the mutant run on commit
+    # 543548e, the first with CORE_RATE)
+    91: ("sce_sequencer.sv", "        gap_remainder_next = remainder_sum - core_rate;\n",
+         "        gap_remainder_next = (remainder_sum - core_rate) & 10'h3BF;\n"),
     # the gate enable of shift sum 11 loses sum_valid, so it is never open
     94: ("sce_cpilot.sv", "    assign shift_sum_load = sum_valid & (car_first | cp_window[s]);\n",
          "    assign shift_sum_load = ((s == 11) ? 1'b0 : sum_valid) & (car_first | cp_window[s]);\n"),
