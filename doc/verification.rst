@@ -356,8 +356,48 @@ read, the transfer, the held acknowledge and the dividers). Two of its seven sur
 the new logic. Survivor 25 forces bit 0 of the loaded ``cfg_core_rate`` to 1, and this bench kills it
 (182 checks fail on a copy with the change). Survivor 91 forces bit 6 of ``remainder_sum - core_rate``
 in the sequencer's gap counter to 0. While R < K that difference is below 64, so the mutant changes
-nothing, and only a write that lowers K while R is at or above the new value can show it. No bench
-makes that write, and the mutant stays listed.
+nothing, and only a write that lowers K while R is at or above the new value can show it. The gap
+counter unit bench below makes that write and kills it.
+
+Gap counter unit bench
+----------------------
+
+``sequencer_gap_tb`` in ``tests/units/`` drives ``sce_sequencer`` alone, stopped, in 2K with
+G = N/4, with the rate inputs set at once as the register block would derive them. A reference of
+the gap counters, written from *Sleep and resume* (Resume arithmetic, Gap cycles), is compared with
+``gap_samples`` and ``gap_remainder`` in every cycle. The reference takes the counted and cleared
+cycles from the sequencer's own state, and the state machine itself is left to the other benches.
+
+The first part clears the counters with one sample at K = 840 or 630, lowers K to every value from
+480 to one below the old value after each count from 1 to 2 K / 64 + 1 cycles of the old K, and
+runs 24 more cycles. Beside the cycle-by-cycle comparison, each of these 12,720 cases must end with
+Q K + R equal to 64 times the counted cycles, less (old K - new K) for each sample that Q had
+counted at the old K. In 2,548
+cases R is at or above the new K at the write, and in 1,530 of them bit 6 of R + 64 - K is set.
+
+The second part makes 32 resumes across such a write, eight rate pairs (840 to 480, 525, 630, 700
+and 800, 630 to 525 and 480, 700 to 600) with four off times each. A regular stream at the old K
+with a context load ends in one sample, K is lowered when R has just reached a value with bit 6 set
+in R + 64 - K, and the sleep command follows two cycles later. The counters at burst start must
+equal the reference, and ``tests/units/sequencer_gap.py`` checks the off count and the resume words
+against ``model/calibration.py`` at the new K. It also requires at least one resume whose advance M
+changes when R is 64 lower, and six of the 32 do.
+
+``make unit-gap`` runs the bench in Verilator as part of ``make unit-tests`` (12,787 checks, about
+six seconds with the build). ``make unit-gap-fault``, part of ``make unit-tests-fault``, applies
+mutant 91 to a copy of the RTL and expects the bench to fail. On commit 4a1a70d it failed 1,568
+checks: the 1,530 cases with bit 6 set, the counters of all 32 resumes and the resume words of the
+six sensitive ones, each of which lost one sample of M (840 to 480 after an off count of 13 gave M
+= 3,673 against the model's 3,674).
+
+A write of a lower rate at or below R follows the specification. The rule of Gap cycles holds in
+every cycle, and when Q is 0 at the write, Q + R / K equals the counted cycles times 64 / K at the
+new K exactly, as the first part checks. When Q had already counted a sample at the old K, that
+sample keeps its old length, and the pair falls short of the counted cycles times 64 / K by
+Q (old K - new K) / new K, up to 0.75 samples in the sweep (840 to 480). The specification does not
+say what the pair stands for across a change of K. Such a shortfall reaches a resume only when the
+sample stream pauses for more than one sample period just before the write and no sample is
+accepted between the write and the sleep command, and it is listed here rather than tested further.
 
 Sleep-clock calibration bench
 -----------------------------
