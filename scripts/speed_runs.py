@@ -49,13 +49,13 @@ def plusargs():
 
 
 def name_of(plusarg):
-    return plusarg.split("=", 1)[1]
+    return plusarg.split()[0].split("=", 1)[1]
 
 
 def run_one(command, plusarg, out):
     log = out / (name_of(plusarg) + ".log")
     start = time.monotonic()
-    process = subprocess.run(command + [plusarg], stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+    process = subprocess.run(command + plusarg.split(), stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
     seconds = time.monotonic() - start
     kept = [line for line in process.stdout.splitlines(keepends=True) if not MEMORY.match(line)]
     log.write_bytes(b"".join(kept))
