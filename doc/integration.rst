@@ -66,20 +66,20 @@ output, ``-min``   the SDC's delay less the early reference latency
 This follows the timer, which takes the late arrival at a reference pin for maximum delays and the
 early one for minimum delays, for inputs and outputs alike.
 
-The reference latencies of release 1.3.1 (run S17, commit dd0ee8b, the ECO layout), identical in
-both modes, are:
+The reference latencies of release 1.4 (run S20, commit 56f462c), identical in both modes, are:
 
 ========= ============================ ============================ ============================
 Clock     ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
 ========= ============================ ============================ ============================
-clk_core  2.939 / 3.248                1.603 / 1.772                1.065 / 1.177
-clk_adc   0.768 / 0.849                0.457 / 0.505                0.322 / 0.356
-clk_reg   1.810 / 2.000                1.047 / 1.158                0.718 / 0.794
-clk_sleep 1.491 / 1.648                0.848 / 0.937                0.574 / 0.634
+clk_core  2.943 / 3.253                1.603 / 1.772                1.065 / 1.177
+clk_adc   1.265 / 1.398                0.720 / 0.796                0.494 / 0.546
+clk_reg   1.600 / 1.769                0.914 / 1.010                0.616 / 0.681
+clk_sleep 1.118 / 1.235                0.655 / 0.724                0.450 / 0.497
 ========= ============================ ============================ ============================
 
-Release 1.3's (run S14) differ from these by at most 2 ps; the largest change is in ``clk_reg``,
-whose new register joined an existing leaf.
+Those of release 1.3.1 (run S17, the ECO layout) were 2.939 / 3.248 ns for ``clk_core`` at ss and
+0.768 / 0.849 ns for ``clk_adc``; the adc clock arrives later in release 1.4 because its tree now
+reaches the reset synchronizers where placement put them (*Physical design*, Clock trees).
 
 The Liberty views carry the block's own insertion delay as minimum and maximum clock tree paths on
 each clock pin, so the chip's clock tree can be balanced to the block's registers.
@@ -187,8 +187,8 @@ front of each macro and by the register gates of the datapath units, all behind 
 ``clk_adc``, ``clk_reg`` and ``clk_sleep`` are buffered inside. The insertion delay of each clock,
 from its pin to its registers and macro clock pins, gated ones included, is as follows. The latest
 arrival and the skew over every pin come from the project's clock check on the extracted layout at
-ss and ff, without derates; the mean arrival at tt is the sign-off's (run S17, the ECO layout of
-release 1.3.1, commit dd0ee8b).
+ss and ff, without derates; the mean arrival at tt is the sign-off's (run S20, release 1.4, commit
+56f462c).
 
 .. list-table::
    :header-rows: 1
@@ -198,26 +198,26 @@ release 1.3.1, commit dd0ee8b).
      - tt_025C_1v80, mean (ns)
      - ff_n40C_1v95, latest / skew (ns)
    * - ``clk_core``
-     - 3.355 / 0.408
+     - 3.457 / 0.373
      - 1.688
-     - 1.187 / 0.144
+     - 1.362 / 0.213
    * - ``clk_adc``
-     - 0.816 / 0.027
-     - 0.481
-     - 0.342 / 0.021
+     - 1.490 / 0.031
+     - 0.758
+     - 0.627 / 0.047
    * - ``clk_reg``
-     - 1.899 / 0.149
-     - 1.105
-     - 0.739 / 0.071
+     - 1.786 / 0.021
+     - 0.962
+     - 0.749 / 0.021
    * - ``clk_sleep``
-     - 1.581 / 0.033
-     - 0.892
-     - 0.594 / 0.026
+     - 1.329 / 0.010
+     - 0.689
+     - 0.582 / 0.032
 
 Release 1.1 (layout L20) reached its latest ``clk_core`` pin after 3.115 ns at ss and release 1.2
 (L21) after 3.274 ns. Release 1.3 reaches it after 3.354 ns, because the trunk's two long first-level
 branches now have a repeater each (record L23), and release 1.3.1 after 3.355 ns, with four new
-registers on existing leaves; the limit is 3.5 ns.
+registers on existing leaves, and release 1.4 after 3.457 ns; the limit is 3.5 ns.
 
 The chip balances its clock tree to these figures, or to the minimum and maximum clock tree paths of
 the Liberty views, which carry the same insertion.
