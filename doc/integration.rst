@@ -454,8 +454,8 @@ load conditions that select its registers' data, and those are captured in the c
 enable is wider than its registers' own conditions (a few gates take a simpler, earlier term), the
 extra term is observed only through the registers it reaches, not through the gate.
 The tester's budget is 10 ns each way. Each chain stays in one clock domain, so it needs no lockup
-latch; the 63 synchronizer and free-running flops are on no chain. The chains of layout L20, each
-shifted intact through the final netlist by the project's scan check:
+latch; the 63 synchronizer and free-running flops are on no chain. The chains of release 1.4 (run S20,
+7,643 flops), each shifted intact through the final netlist by the project's scan check:
 
 .. list-table::
    :header-rows: 1
@@ -465,13 +465,13 @@ shifted intact through the final netlist by the project's scan check:
      - Flops
    * - 0 to 4
      - ``clk_core``
-     - 1,339, 1,339, 1,339, 1,339 and 1,336
+     - 1,371 each
    * - 5
      - ``clk_adc``
      - 395
    * - 6
      - ``clk_reg``
-     - 300
+     - 312
    * - 7
      - ``clk_sleep``
      - 71
