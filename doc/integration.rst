@@ -455,7 +455,7 @@ enable is wider than its registers' own conditions (a few gates take a simpler, 
 extra term is observed only through the registers it reaches, not through the gate.
 The tester's budget is 10 ns each way. Each chain stays in one clock domain, so it needs no lockup
 latch; the 63 synchronizer and free-running flops are on no chain. The chains of release 1.4 (run S20,
-7,643 flops), each shifted intact through the final netlist by the project's scan check:
+7,633 flops), each shifted intact through the final netlist by the project's scan check:
 
 .. list-table::
    :header-rows: 1
