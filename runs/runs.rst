@@ -391,3 +391,28 @@ Sign-off runs
      - release 1.3.1 in its ECO form, fresh clone of fcc0097 (``make signoff-1.3.1``, record E3)
      - SIGNOFF PASS, 30 checks passed, lock N/A; the mask comparison 37 of 37 layers equal; 71 min
      - hand-off views, the project's checks on the ECO and the hand-off check not run (record E3)
+   * - L34-75
+     - L34 in the working copy, ``signoff run --only timing,goals -D core_period=13.333``
+     - SIGNOFF FAIL, 8 timing checks passed (setup +2.684 ns, hold +0.126 ns)
+     - goals: ``period_ns`` 13.333 over its 11.111 bound, as it must fail; the bench and die goals
+       had no figure in that run
+   * - S19
+     - release 1.4, clean checkout of a147e7d beside the locked limits
+     - stopped by hand during the hand-off views
+     - none by then; the 90 MHz bench's runner failed in ci_14 on the same commit
+   * - ci_14
+     - fresh clone of a147e7d, ``.ci/run`` with an empty HOME
+     - failed
+     - ``make bench-90``: the workload's two-word plusargs entry passed as one argument ("unknown
+       test"); fixed in 56f462c (record S20)
+   * - S20
+     - release 1.4, clean checkout of 56f462c beside the locked limits (``make signoff
+       SIGNOFF_FLAGS=--record``), with release 1.3.1 in its ECO form
+     - release 1.4: SIGNOFF PASS, 30 checks passed; release 1.3.1: SIGNOFF PASS, 29 checks passed;
+       86 min
+     - none; the project's checks, the 90 MHz benches, the hand-off check (169 passed) and the 75 MHz
+       timing run passed (record S20). A first start stopped on an output folder left by S19.
+   * - ci_14b
+     - fresh clone of 56f462c, ``.ci/run`` with an empty HOME
+     - passed in 17.1 min
+     - none
