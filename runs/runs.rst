@@ -416,3 +416,7 @@ Sign-off runs
      - fresh clone of 56f462c, ``.ci/run`` with an empty HOME
      - passed in 17.1 min
      - none
+   * - S21
+     - S20's build, checkout of 91fc566 beside the locked limits, ``--release``
+     - SIGNOFF PASS, 31 checks passed (lock, frozen and record among them); 32 min
+     - none

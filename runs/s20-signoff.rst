@@ -91,5 +91,15 @@ Continuous integration on a fresh clone of 56f462c passed in 17.1 minutes (run c
 S21
 ---
 
-``signoff run signoff/baradero_sce.toml --release`` on S20's build, from a checkout of the commit that
-holds S20's figures in ``runs/signoff.csv`` beside the locked limits: see the run table.
+``signoff run signoff/baradero_sce.toml --release -j 6`` on S20's build, from a checkout of commit
+91fc566 beside the locked limits, which holds S20's figures in ``runs/signoff.csv`` and differs from
+56f462c in that file alone, gave SIGNOFF PASS in 32 minutes:
+
+::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS baradero_sce: 31 passed; not applicable: rebuilt, levels, faults
