@@ -15,7 +15,6 @@ and hold at both corners equal to the base's.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  equiv        6 of 6 items passed, 104 s
     PASS  frozen       8 of 8 items passed, 441 s
     PASS  bench        18 of 18 items passed, 676 s
