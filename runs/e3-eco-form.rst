@@ -27,7 +27,8 @@ and hold at both corners equal to the base's.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS baradero_sce: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The lines above are a selection; every group passed. The record check compared the run with the
+The lines above are a selection; every group passed, and the lock check had no lock folder beside
+the copy to compare. The record check compared the run with the
 copy's ``runs/signoff.csv``, which the patch gives S17's figures. The goals held the core clock at
 13.333 ns and the frozen check's cells added, removed, resized and moved at 0. The rtl check notes
 that 878 of its 23,209 compare points rest on 20,000 random cycles rather than a proof.
