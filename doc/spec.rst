@@ -318,8 +318,17 @@ the field's value.
      - 61 us
      - 61 us
      - fixed
+   * - Integer-offset step after a 4K window's end, one FFT carrier pass of 3,409 carriers at one
+       every four core cycles
+     - ``sce_gi_corr``
+     - 1,662 samples
+     - 1,385 samples
+     - follows the FFT; the report of the window that spans it is dropped
 
-The first four follow the field. The gap limit is 16 nominal sample periods rounded up to a core
+The first four follow the field. The place of an integer-offset step in samples follows the core
+clock through the FFT's carrier pass, which no field can set; the correlator drops the fractional
+frequency report of the one window that spans the step, so that no report depends on it (*Timing
+recovery*, Report timing). The gap limit is 16 nominal sample periods rounded up to a core
 cycle, plus the four cycles that 136 left at 75 MHz for the jitter of the write pointer, so
 ``adc_gap`` keeps the architecture's meaning of more than 16 sample periods (16.5 at 90 MHz). The
 remainder weight is round(33,600 / K) rather than round(2^15 / K), because 33,600 / 525 is exactly
