@@ -573,6 +573,9 @@ design review R7.15), and the final word is -11,045 to -11,050 at every one of t
 the true -11,059. At 75 MHz release 1.3.1 passed by chance: the error came to 1.96 cycles there, close
 to a whole turn.
 
+In release run S20 (commit 56f462c) all twelve runs passed, ``acq_4k`` in 6.3 s and the twelve in
+70.5 s of run time, three at a time.
+
 ``make bench-90-fault`` runs the twelve runs with the field left at 525, and passes only when
 ``sleep``, ``restart`` and ``regs`` fail. They fail with no lock after the 2K wake-up, a fall-back
 to acquisition after the restart, and CALIBRATION 85,211 against the expected 85,207. The other
