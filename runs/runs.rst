@@ -420,3 +420,8 @@ Sign-off runs
      - S20's build, checkout of 91fc566 beside the locked limits, ``--release``
      - SIGNOFF PASS, 31 checks passed (lock, frozen and record among them); 32 min
      - none
+   * - ci_14c
+     - fresh clone of 66c1912 (56f462c with S20's figures, documents and records), ``.ci/run`` with an
+       empty HOME
+     - passed in 18.6 min
+     - none
