@@ -1,14 +1,27 @@
-BUILD := build/flow
-export FLOW_BUILD := $(BUILD)
 DESIGN := baradero_sce
+# OUTLINE chooses the block: strip, the 4:1 block of release 1.4, or 2x1,
+# the 2:1 slot of release 1.5. Each has its own settings and build folders.
+OUTLINE ?= strip
+ifeq ($(filter $(OUTLINE),strip 2x1),)
+$(error OUTLINE is '$(OUTLINE)', neither strip nor 2x1)
+endif
+export OUTLINE
+SUFFIX := $(if $(filter 2x1,$(OUTLINE)),_2x1,)
+BUILD := build/flow$(SUFFIX)
+export FLOW_BUILD := $(BUILD)
+CHECKS ?= build/checks$(SUFFIX)
+HANDOFF_CHECKS ?= build/checks$(SUFFIX)/handoff
+PIN_FILE := $(if $(filter 2x1,$(OUTLINE)),flow/pins_2x1.txt,flow/pins.txt)
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(SUFFIX).toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 FINAL := $(BUILD)/final/$(DESIGN)
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 VIEWS := $(BUILD)/views/$(SRAM).lib $(BUILD)/views/$(SRAM).lef
-SESSION := flow/settings.tcl flow/session.tcl constraints/func.sdc constraints/layout.sdc tools/tools.mk
+OUTLINE_SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl
+SESSION := $(OUTLINE_SETTINGS) flow/session.tcl constraints/func.sdc constraints/layout.sdc tools/tools.mk
 MODES := func shift
-CORNERS := flow/settings.tcl flow/corners.tcl constraints/func.sdc constraints/layout.sdc tools/tools.mk
+CORNERS := $(OUTLINE_SETTINGS) flow/corners.tcl constraints/func.sdc constraints/layout.sdc tools/tools.mk
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -37,7 +50,7 @@ finish: $(FINAL).gds $(FINAL).png
 # holds their hashes and is rewritten only when these differ.
 $(BUILD)/views.inputs: STAMPED = flow/sram_views.tcl $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_VIEWS)/lef/$(SRAM).lef
 $(BUILD)/synth.inputs: STAMPED = $(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc $(VIEWS)
-$(BUILD)/floorplan.inputs: STAMPED = $(BUILD)/synth/$(DESIGN).v $(SESSION) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl $(VIEWS)
+$(BUILD)/floorplan.inputs: STAMPED = $(BUILD)/synth/$(DESIGN).v $(SESSION) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt $(wildcard $(PIN_FILE)) flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl $(VIEWS)
 $(BUILD)/place.inputs: STAMPED = $(BUILD)/floorplan/$(DESIGN).odb $(SESSION) flow/place.tcl flow/scan_stitch.tcl \
   flow/check_modes.tcl constraints/shift.sdc $(VIEWS)
 $(BUILD)/picture.inputs: STAMPED = $(BUILD)/place/$(DESIGN).def flow/picture.tcl
@@ -120,7 +133,7 @@ $(FINAL).png: $(BUILD)/final_picture.inputs
 # then resolved at every corner on the hand-off netlist and parasitics, by
 # the open timer as in the sign-off, so that they no longer source the
 # sign-off's helper. HANDOFF_FROM is a build folder with final/ and views/.
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(SUFFIX)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_FROM ?= $(BUILD)
 

@@ -260,10 +260,14 @@ puts [format "trunk: %d sinks from x %.0f to %.0f um, %d taps" [llength $sinks] 
 # reset is driven from as far away stays where placement put it: moved
 # alone, the reset synchronizers split the shift-mode path from rst_adc_n
 # into three crossings of the die (-3.2 ns in run L24).
+# Where the placement stage already keeps the adc domain together, this
+# stage moves no placed cell.
 set adc_sinks {}
-foreach iterm [[$block findNet clk_adc] getITerms] { lappend adc_sinks [list [pin_x $iterm] $iterm] }
+if {$adc_tree_move} {
+  foreach iterm [[$block findNet clk_adc] getITerms] { lappend adc_sinks [list [pin_x $iterm] $iterm] }
+}
 set adc_sinks [lsort -integer -index 0 $adc_sinks]
-set adc_x [lindex $adc_sinks [expr {[llength $adc_sinks] / 2}] 0]
+set adc_x [expr {[llength $adc_sinks] ? [lindex $adc_sinks [expr {[llength $adc_sinks] / 2}] 0] : 0}]
 set moved 0
 foreach sink $adc_sinks {
   lassign $sink x iterm

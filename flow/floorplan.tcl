@@ -19,9 +19,9 @@ foreach inst [$block getInsts] {
 }
 set core_needed [expr {($cell_area + $macro_area * (1 - $tap_share)) / ($core_utilization - $tap_share)}]
 
-# die exactly 4:1; the core takes whole rows and sites inside the margins
-# At RTL freeze the outline is held at the row count that this rule gave,
-# so that a later netlist keeps the outline of the hand-off.
+# die exactly at the outline's aspect; the core takes whole rows and sites
+# inside the margins. Once an outline is accepted, it is held at the row
+# count that this rule gave, so that a later netlist keeps it.
 set rows 1
 while 1 {
   set core_height [expr {$rows * $row_height}]

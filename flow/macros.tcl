@@ -22,8 +22,15 @@ set macro_height [expr {[$sram_master getHeight] / 1000.0}]
 proc whole_sites {length} {
   expr {round(ceil($length / $::site_width - 1e-6) * $::site_width * 1000) / 1000.0}
 }
+# The columns stand in the middle of the core unless the outline places
+# the first.
 set column_x {}
-set x [expr {$core_lx + [whole_sites $macro_west]}]
+if {[info exists macro_west]} {
+  set x [expr {$core_lx + [whole_sites $macro_west]}]
+} else {
+  set columns_width [expr {4 * $macro_width + $carrier_gap + $clock_gap + $state_gap}]
+  set x [expr {$core_lx + [whole_sites [expr {($core_ux - $core_lx - $columns_width) / 2}]]}]
+}
 foreach gap [list $carrier_gap $clock_gap $state_gap 0] {
   lappend column_x $x
   set x [expr {$core_lx + [whole_sites [expr {$x - $core_lx + $macro_width + $gap}]]}]

@@ -27,11 +27,7 @@ set dont_use {
 # Standard cells, taps and macros fill this share of the core. Taps take
 # one 0.46 um site in every 28 um of row.
 set core_utilization 0.46
-# outline frozen at RTL freeze: 452 rows, core 4984.56 x 1229.44 um, die
-# 5004.80 x 1251.20 um
-set frozen_rows 452
 set tap_share [expr {0.46 / 28.0}]
-set die_aspect 4
 # Margins are whole rows and whole met4 tracks, so the core stays on the
 # tracks of every layer.
 set core_margin_y 10.88
@@ -39,8 +35,7 @@ set core_margin_x 10.12
 set site_width 0.46
 set row_height 2.72
 
-# macros, west to east from the core's west edge
-set macro_west 900.0
+# macros, west to east
 set carrier_gap 160.0
 set clock_gap 100.0
 set state_gap 60.0
@@ -51,22 +46,21 @@ set macro_pin_reach 200.0
 set pin_channel 60.0
 set pin_channel_margin 2.0
 
-# spare groups; the band's three rows of thirty and the channels' columns
-# of three keep every placed cell within about 100 um of a group. East of
-# the macros a second column reaches the demapper's port buffers.
-set spare_band_columns 30
+# spare groups; the channels' columns of three keep every placed cell
+# within about 100 um of a group, and the band's rows and columns follow
+# from the outline. East of the macros a second column reaches the
+# demapper's port buffers.
 set spare_middle_offset 45.0
 set spare_west_offsets {60.0}
 set spare_east_offsets {60.0 180.0}
 # distance from any placed cell to the nearest group's centre
 set spare_reach 110.0
-# Two more groups that record E2 asked of a new base: one beside the
-# register port's read flops, and one in the core clock trunk's column
-# among the lock detector's cells, north of the trunk's rows and clear of
-# its wiring. The read flops' middle must lie within the reach below of
-# the first, which stands just south of them so as not to push them aside.
-set spare_register_point {2813.0 595.0}
-set spare_trunk_point {2496.0 715.0}
+# a band row serves this far north and south of its line, and a group
+# this far to the corner of its span
+set spare_row_reach 80.0
+set spare_grid_reach 100.0
+# The read flops' middle must lie within this distance of the register
+# port's group.
 set spare_register_reach 40.0
 set spare_cells_even {
   sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1
@@ -103,13 +97,7 @@ set scan_stripe 20.0
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 # inverter pair that takes the core clock from its pin up to the root gate
 set root_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set trunk_taps 8
-# offset of each trunk level from the band's centre line in um, three
-# gcells apart
-set trunk_rows {0.0 0.0 20.7 -20.7}
 set trunk_layers met3-met4
-# first-level trunk branches longer than this get a repeater halfway
-set trunk_repeat_length 700.0
 # a memory's gate stands this far west of the macro's clock pin
 set memory_gate_offset 8.0
 set trunk_ndr_width 2
@@ -150,3 +138,22 @@ set eco_repeater_cell sky130_fd_sc_hd__clkbuf_16
 # repair keeps free
 set max_transition 0.5
 set eco_limit_margin 10
+
+# The outline's own settings, chosen by OUTLINE: strip (4:1, release 1.4)
+# or 2x1 (the 2:1 slot, release 1.5).
+set outline strip
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} { set outline $::env(OUTLINE) }
+if {$outline ni {strip 2x1}} { error "outline '$outline' is neither strip nor 2x1" }
+source [file join [file dirname [info script]] outline_$outline.tcl]
+
+# Band rows of spare groups, each serving the row reach north and south of
+# its line, and the columns along the band. Used by the floorplan and the
+# spare check alike.
+proc spare_band_rows {band_height} {
+  expr {int(ceil($band_height / (2.0 * $::spare_row_reach) - 1e-9))}
+}
+proc spare_band_columns {core_width band_step} {
+  if {[info exists ::spare_band_columns]} { return $::spare_band_columns }
+  set half [expr {sqrt($::spare_grid_reach ** 2 - ($band_step / 2.0) ** 2)}]
+  expr {int(ceil($core_width / (2.0 * $half) - 1e-9))}
+}

@@ -8,22 +8,28 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set site [expr {round($site_width * $dbu)}]
 
-# grid points: three rows along the band over the whole core width, and
-# columns of three in every channel beside and between the macro columns.
-# The middle row runs back west, so that the two kinds of group alternate
-# in both directions. Its groups step off the band's centre line, where
-# the core clock's root, trunk and taps stand: groups on that line pushed
-# the root's cells aside and the trunk's far branch routed 230 um longer
-# than in release 1.2. The end columns stay on the line: stepped, they
-# left the port buffers at the east edge 117 um from a group.
+# grid points: rows along the band over the whole core width, and columns
+# of three in every channel beside and between the macro columns. A band
+# row serves the row reach north and south of its line, and the columns
+# keep the corners of each row's spans within about 100 um of a group,
+# unless the outline sets their number. Every other row runs back west,
+# so that the two kinds of group alternate in both directions. A row on
+# the band's centre line steps its groups off it, where the core clock's
+# root, trunk and taps stand: groups on that line pushed the root's cells
+# aside and the trunk's far branch routed 230 um longer than in release
+# 1.2. The end columns stay on the line: stepped, they left the port
+# buffers at the east edge 117 um from a group.
 set spare_points {}
-set band_step [expr {($band_uy - $band_ly) / 3.0}]
-set column_step [expr {($core_ux - $core_lx) / double($spare_band_columns)}]
-for {set row 0} {$row < 3} {incr row} {
-  for {set step 0} {$step < $spare_band_columns} {incr step} {
-    set column [expr {$row % 2 ? $spare_band_columns - 1 - $step : $step}]
-    set inner [expr {$column > 0 && $column < $spare_band_columns - 1}]
-    set shift [expr {$row == 1 && $inner ? ($column % 2 ? $spare_middle_offset : -$spare_middle_offset) : 0.0}]
+set band_rows [spare_band_rows [expr {$band_uy - $band_ly}]]
+set band_step [expr {($band_uy - $band_ly) / double($band_rows)}]
+set band_columns [spare_band_columns [expr {$core_ux - $core_lx}] $band_step]
+set column_step [expr {($core_ux - $core_lx) / double($band_columns)}]
+set centre_row [expr {$band_rows % 2 ? $band_rows / 2 : -1}]
+for {set row 0} {$row < $band_rows} {incr row} {
+  for {set step 0} {$step < $band_columns} {incr step} {
+    set column [expr {$row % 2 ? $band_columns - 1 - $step : $step}]
+    set inner [expr {$column > 0 && $column < $band_columns - 1}]
+    set shift [expr {$row == $centre_row && $inner ? ($column % 2 ? $spare_middle_offset : -$spare_middle_offset) : 0.0}]
     lappend spare_points [expr {$core_lx + ($column + 0.5) * $column_step}] [expr {$band_ly + ($row + 0.5) * $band_step + $shift}]
   }
 }
@@ -42,7 +48,11 @@ foreach x $channels {
   }
 }
 
-lappend spare_points {*}$spare_register_point {*}$spare_trunk_point
+# the register port's and the trunk column's groups, where the outline
+# has placed them
+foreach point {spare_register_point spare_trunk_point} {
+  if {[info exists $point]} { lappend spare_points {*}[set $point] }
+}
 
 # cells already in each row (taps), as site intervals
 set rows {}

@@ -3,7 +3,7 @@ HANDOFF_DEF ?= $(BUILD)/final/$(DESIGN).def
 # the proof of the netlist against the rtl: equiv-eco for a metal-only ECO
 HANDOFF_PROOF ?= equiv-handoff
 HANDOFF_TIMER = openroad -threads 1 -no_splash -exit
-PIN_FILE := flow/pins.txt
+PIN_FILE ?= flow/pins.txt
 TRACKS ?= $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
 # timing check of a hand-off folder: script, folder, mode, corner, way, check folder
@@ -89,8 +89,8 @@ handoff-check-fault:
 # extraction of the same layout, with the same rules and cut resistances,
 # at each corner. The timing view is then written from the router's, to
 # show what its heavier wires would do to the view's slacks.
-PARASITICS_CHECKS ?= build/checks/parasitics
-SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+PARASITICS_CHECKS ?= $(CHECKS)/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)$(SUFFIX)/parasitics
 WORST_PATHS ?= runs/s12-worst-paths.txt
 
 .PHONY: handoff-parasitics handoff-parasitics-fault
