@@ -126,6 +126,16 @@ $(FINAL).gds: $(BUILD)/stream.inputs
 $(FINAL).png: $(BUILD)/final_picture.inputs
 	$(call draw,flow/final_picture.tcl,$(@D)/picture.log)
 
+# An outline's own pin file, written once from its accepted first
+# floorplan and never again: the floorplan then fixes the pins from it, and
+# the hand-off check compares the LEF with it.
+.PHONY: pin-file
+pin-file: $(BUILD)/floorplan/$(DESIGN).odb
+	@if [ -e $(PIN_FILE) ]; then echo "$(PIN_FILE) exists: the pins are frozen"; exit 1; fi
+	$(call lay_out,flow/pin_file.tcl,$(BUILD)/floorplan/pin_file.log)
+	python3 scripts/freeze_pins.py $(BUILD)/floorplan/pins.lef "$(PIN_SOURCE)" > $(PIN_FILE).new
+	mv $(PIN_FILE).new $(PIN_FILE)
+
 # Hand-off views of a final layout, by default the flow's own. The
 # parasitics are extracted by the open tools as in the sign-off. Each timing
 # view is written in a session of its own corner, from the functional

@@ -31,3 +31,4 @@ set trunk_rows {0.0 0.0 20.7 -20.7}
 set trunk_repeat_length 700.0
 # the tree stage moves the adc domain's synchronizers to the adc logic
 set adc_tree_move 1
+set adc_place_together 0

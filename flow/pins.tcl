@@ -32,8 +32,9 @@ if {[file exists $pin_file]} {
     {dmp_*} [list [lindex $columns_ux 3] $core_ux] \
     {reg_* clk_reg clk_sleep rst_* tuner_pwr_req test_mode scan_en scan_in* scan_out*} [list $band_ly $band_uy] \
   ]
-  set die_ux [expr {$core_ux + $core_margin_x}]
-  set die_uy [expr {$core_uy + $core_margin_y}]
+  set die [[ord::get_db_block] getDieArea]
+  set die_ux [expr {[$die xMax] / 1000.0}]
+  set die_uy [expr {[$die yMax] / 1000.0}]
   set frozen {}
   foreach {patterns zone} $zones {
     set members {}

@@ -34,6 +34,38 @@ source flow/scan_stitch.tcl
 # timing-driven placement at the slow corner, from the first one
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 foreach screen $screens { odb::dbBlockage_destroy $screen }
+
+# Where the outline asks for it, the adc domain stands together: a flop on
+# the adc clock far from the domain's middle (the reset synchronizers,
+# which their core-side reset terms pull east) moves there with the one
+# cell that it drives, and repair then buffers the long reset wire ahead
+# of it. The tree stage then has no cell to move.
+if {$adc_place_together} {
+  set sinks [lmap iterm [[$block findNet clk_adc] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set xs [lsort -integer [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]]
+  set ys [lsort -integer [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]]
+  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+  set moved {}
+  foreach iterm $sinks {
+    set flop [$iterm getInst]
+    lassign [$flop getLocation] x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) <= $adc_reach * $dbu} continue
+    set cells [list $flop]
+    set output [$flop findITerm Q]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] == 2} {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load getInst] ne $flop && ![[[$load getInst] getMaster] isSequential]} { lappend cells [$load getInst] }
+      }
+    }
+    foreach cell $cells {
+      $cell setLocation $middle_x $middle_y
+      lappend moved [$cell getName]
+    }
+  }
+  puts [format "adc domain: %d cells moved to (%.0f, %.0f) um: %s" [llength $moved] \
+    [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}] [join $moved {, }]]
+}
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2

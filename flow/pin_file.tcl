@@ -1,0 +1,4 @@
+source flow/session.tcl
+
+read_db $build/floorplan/$design.odb
+write_abstract_lef $build/floorplan/pins.lef
