@@ -171,8 +171,14 @@ handoff-views:
 	done; done
 	ls -l $(HANDOFF)
 
-# continuous integration, in order, stopping at the first failure
+# continuous integration: the rtl's checks, and both blocks placed side by
+# side, each in its own build folder, with the early sign-off and the
+# floorplan check; make stops at the first failure
+.PHONY: ci-rtl ci-layout-strip ci-layout-2x1
 ci:
+	$(MAKE) -j 3 -O ci-rtl ci-layout-strip ci-layout-2x1
+
+ci-rtl:
 	python3 -m pytest -q model
 	python3 scripts/gen_sine_table.py --check
 	python3 tests/mutants/prove.py
@@ -180,33 +186,40 @@ ci:
 	$(MAKE) unit-tests unit-tests-fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) bench-90 bench-90-fault
-	$(MAKE) place
-	$(MAKE) equiv-place
-	signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
-	$(MAKE) check-floorplan check-floorplan-fault
 
-# Sign-off of release 1.4, and of release 1.3.1's change in its ECO form
-# (scripts/release_131.mk). Release 1.3 is rebuilt first, as the frozen
-# start of both, and the two then run side by side, each step's wall time
-# appended to build/times.txt. A verdict of OPEN exits 0 and the checks
-# still run; FAIL stops that side. SIGNOFF_FLAGS=--record writes each run's
-# figures.
-SIGNOFF_JOBS ?= 6
+ci-layout-%:
+	$(MAKE) OUTLINE=$* place
+	$(MAKE) OUTLINE=$* equiv-place
+	signoff run signoff/$(DESIGN)$(if $(filter 2x1,$*),_2x1).toml -D flow=build/flow$(if $(filter 2x1,$*),_2x1) \
+	  --early build/flow$(if $(filter 2x1,$*),_2x1)/place/$(DESIGN).def --out build/signoff/early_$*
+	$(MAKE) OUTLINE=$* check-floorplan check-floorplan-fault
 
-.PHONY: signoff-1.4
+# Sign-off of release 1.5 (the 2:1 slot), of release 1.4 (the strip) and
+# of release 1.3.1's change in its ECO form (scripts/release_131.mk).
+# Release 1.3 is rebuilt first, as the frozen start of the last two, and
+# the three then run side by side, each step's wall time appended to
+# build/times.txt. A verdict of OPEN exits 0 and the checks still run;
+# FAIL stops that side. SIGNOFF_FLAGS=--record writes each run's figures.
+SIGNOFF_JOBS ?= 5
+# release 1.4's final DEF as its release commit builds it (run S20)
+STRIP_DEF_SHA256 := 6d6de81a3c3ee49cfbbf132aba75e529995cd32dee48373409101210f203ecdb
+
+.PHONY: signoff-1.4 signoff-1.5
 signoff:
 	@mkdir -p $(dir $(TIMES)) && rm -f $(TIMES)
 	@$(call timed,release-base,$(MAKE) release-base)
-	@$(call timed,views,$(MAKE) $(VIEWS))
-	$(MAKE) -j 2 -O signoff-1.4 signoff-1.3.1 ECO_131_JOBS=$(SIGNOFF_JOBS)
+	@$(call timed,views,$(MAKE) OUTLINE=strip $(VIEWS))
+	$(MAKE) -j 3 -O signoff-1.4 signoff-1.3.1 signoff-1.5 ECO_131_JOBS=$(SIGNOFF_JOBS)
 	@cat $(TIMES)
 
 # The layout anew from the checkout's RTL, its hand-off views, the
 # sign-off, the project's own checks and their fault runs, the benches,
 # calibration and restart set at 90 MHz, the hand-off check, and a timing
 # run of the same layout with the core at 75 MHz.
+signoff-1.4: export OUTLINE = strip
 signoff-1.4:
 	@$(call timed,release-1.4 layout,$(MAKE) -j 1 finish)
+	@$(call timed,release-1.4 final DEF against S20,echo "$(STRIP_DEF_SHA256)  $(FINAL).def" | sha256sum --check)
 	@$(call timed,release-1.4 hand-off views,$(MAKE) -j 1 handoff)
 	@$(call timed,release-1.4 signoff,signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call timed,release-1.4 checks,$(MAKE) -j 1 checks check-faults)
@@ -216,6 +229,22 @@ signoff-1.4:
 	@$(call timed,release-1.4 hand-off check,$(MAKE) -j 1 handoff-check)
 	@$(call timed,release-1.4 75 MHz timing,signoff run signoff/$(DESIGN).toml --only timing -D core_period=13.333 \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/timing-75)
+
+# The slot anew from the same RTL: its layout, hand-off views, sign-off,
+# the project's own checks and their fault runs, the 90 MHz bench on its
+# hand-off netlist, the hand-off check and the 75 MHz timing run. The
+# rtl's own benches run once, on the strip's side, since both blocks are
+# built from the same rtl files.
+signoff-1.5: export OUTLINE = 2x1
+signoff-1.5:
+	@$(call timed,release-1.5 layout,$(MAKE) -j 1 finish)
+	@$(call timed,release-1.5 hand-off views,$(MAKE) -j 1 handoff)
+	@$(call timed,release-1.5 signoff,signoff run signoff/$(DESIGN)_2x1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call timed,release-1.5 checks,$(MAKE) -j 1 checks check-faults)
+	@$(call timed,release-1.5 90 MHz bench at gate level,$(MAKE) -j 1 bench-90-gates)
+	@$(call timed,release-1.5 hand-off check,$(MAKE) -j 1 handoff-check)
+	@$(call timed,release-1.5 75 MHz timing,signoff run signoff/$(DESIGN)_2x1.toml --only timing -D core_period=13.333 \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/timing-75_2x1)
 
 
 # CORE_RATE in the register block: every value of the range, derived values

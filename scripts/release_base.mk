@@ -15,6 +15,6 @@ release-base:
 	  rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE) && \
 	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE) && echo $(BASE_COMMIT) > $(BASE_SOURCE)/COMMIT; \
 	fi
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u FLOW_BUILD $(MAKE) -C $(BASE_SOURCE) finish > $(BASE_SOURCE)/finish.log 2>&1 \
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u FLOW_BUILD -u OUTLINE $(MAKE) -C $(BASE_SOURCE) finish > $(BASE_SOURCE)/finish.log 2>&1 \
 	  || { tail -n 20 $(BASE_SOURCE)/finish.log; exit 1; }
 	echo "$(BASE_DEF_SHA256)  $(BASE_FLOW)/final/$(DESIGN).def" | sha256sum --check
