@@ -22,9 +22,10 @@ set core_uy [$core yMax]
 # outline
 set die_width [expr {$die_ux - $die_lx}]
 set die_height [expr {$die_uy - $die_ly}]
-check_item "die outline" [expr {$die_width == 4 * $die_height}] \
-  [format "%.2f x %.2f um, %.4f:1, long sides north and south" \
-    [um $die_width] [um $die_height] [expr {double($die_width) / $die_height}]]
+check_item "die outline" [expr {[info exists die_aspect] && $die_width == $die_aspect * $die_height}] \
+  [format "%.2f x %.2f um, %.4f:1 (%s outline, %s), long sides north and south" \
+    [um $die_width] [um $die_height] [expr {double($die_width) / $die_height}] $outline \
+    [expr {[info exists die_aspect] ? "$die_aspect:1" : "no aspect set"}]]
 
 set margins [list [expr {$core_lx - $die_lx}] [expr {$core_ly - $die_ly}] \
   [expr {$die_ux - $core_ux}] [expr {$die_uy - $core_uy}]]
@@ -60,14 +61,20 @@ while {[gets $def line] >= 0} {
 close $def
 set core_area [expr {double($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set utilization [expr {100.0 * $used / $core_area}]
-# The core is sized for 46%, and whole rows and the scan flops move it a
-# little. The spare cells came after the outline was frozen, so they are
-# reported beside the figure and not held to it.
+# The core is sized for the planned utilization, and whole rows and the
+# scan flops move it a little. The spare cells came after the strip's
+# outline was frozen, so they are reported beside the figure and not held
+# to it. A pending row names one outline, so the slot's item has a key of
+# its own.
 set same_die [expr {$floorplan_die eq [list $die_lx $die_ly $die_ux $die_uy]}]
-check_item "utilization at the floorplan" [expr {$same_die && abs($utilization - 46.0) <= 1.0}] \
-  [format "%.2f%% of a %.0f um2 core (46%% +- 1 point), %.2f%% with the spare cells%s" $utilization \
-    [expr {$core_area / $dbu / $dbu}] [expr {100.0 * ($used + $spare_used) / $core_area}] \
-    [expr {$same_die ? "" : ", floorplan die differs"}]] floorplan_utilization
+set utilization_low [expr {round(10000 * $core_utilization) / 100.0 - 1.0}]
+set utilization_high [expr {$utilization_low + 2.0}]
+check_item "utilization at the floorplan" \
+  [expr {$same_die && $utilization >= $utilization_low && $utilization <= $utilization_high}] \
+  [format "%.2f%% of a %.0f um2 core (%g%% to %g%%), %.2f%% with the spare cells%s" $utilization \
+    [expr {$core_area / $dbu / $dbu}] $utilization_low $utilization_high [expr {100.0 * ($used + $spare_used) / $core_area}] \
+    [expr {$same_die ? "" : ", floorplan die differs"}]] \
+  [expr {$outline eq "strip" ? "floorplan_utilization" : "floorplan_utilization_$outline"}]
 
 # macros
 set sram_name sky130_sram_2kbyte_1rw1r_32x512_8
@@ -219,8 +226,13 @@ foreach {label patterns side span} $pin_groups {
     set found [pin_side $bterm]
     if {[lindex $found 0] ne $side} {
       lappend wrong "$name [lindex $found 0]"
-    } elseif {$span ne "" && ([lindex $found 1] < [lindex $span 0] || [lindex $found 1] > [lindex $span 1])} {
-      lappend wrong [format "%s at %.2f um" $name [um [lindex $found 1]]]
+    } elseif {$span ne ""} {
+      # the whole pin inside its zone, so that no north or south pin stands
+      # over a macro column, whatever the outline
+      set box [$bterm getBBox]
+      if {[$box xMin] < [lindex $span 0] || [$box xMax] > [lindex $span 1]} {
+        lappend wrong [format "%s at %.2f um" $name [um [lindex $found 1]]]
+      }
     }
   }
   check_item "pins $label" [expr {$count > 0 && [llength $wrong] == 0}] \

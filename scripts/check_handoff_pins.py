@@ -259,7 +259,7 @@ def main(lef_path, def_path, pin_path):
     result(not differ, f"pin direction, use, layer and shapes: {shapes} shapes compared"
            + ("" if not differ else f", {len(differ)} differ: " + "; ".join(differ[:5])))
 
-    # the pins frozen from release 1.2 on
+    # the outline and pins frozen in the pin file
     result(lef_size == frozen_size, f"outline against the pin file: LEF {micron(lef_size[0])} x "
            f"{micron(lef_size[1])} um, pin file {micron(frozen_size[0])} x {micron(frozen_size[1])} um")
 

@@ -14,15 +14,41 @@ set groups [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} { dict lappend groups $group $inst }
 }
+
+# expected groups from the outline: the band's rows and columns from the
+# settings' rules on the band between the macro rows, six in each channel
+# column, then the register point and the trunk point where the outline
+# sets them
+set core [$block getCoreArea]
+set macro_columns {}
+set band_ly [$core yMin]
+set band_uy [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] ni $macro_columns} { lappend macro_columns [$box xMin] }
+  if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
+    set band_uy [expr {min($band_uy, [$box yMin])}]
+  } else {
+    set band_ly [expr {max($band_ly, [$box yMax])}]
+  }
+}
+set band_height [um [expr {$band_uy - $band_ly}]]
+set core_width [um [expr {[$core xMax] - [$core xMin]}]]
+set band_rows [spare_band_rows $band_height]
+set band_columns [spare_band_columns $core_width [expr {$band_height / $band_rows}]]
+set channels [expr {[llength $spare_west_offsets] + [llength $macro_columns] - 1 + [llength $spare_east_offsets]}]
+set points [lmap point {spare_register_point spare_trunk_point} { expr {[info exists $point] ? $point : [continue]} }]
+set expected_groups [expr {$band_rows * $band_columns + 6 * $channels + [llength $points]}]
 set expected_cells 0
-set channels [expr {[llength $spare_west_offsets] + [llength [list $carrier_gap $clock_gap $state_gap]] + [llength $spare_east_offsets]}]
-set expected_groups [expr {3 * $spare_band_columns + 6 * $channels + 2}]
 for {set group 0} {$group < $expected_groups} {incr group} {
   incr expected_cells [expr {1 + [llength [expr {$group % 2 ? $spare_cells_odd : $spare_cells_even}]]}]
 }
 set count [llength [concat {*}[dict values $groups]]]
 check_item "spare groups" [expr {[dict size $groups] == $expected_groups && $count == $expected_cells}] \
-  "[dict size $groups] groups of $expected_groups, $count cells of $expected_cells"
+  [format "%d groups of %d (band %d x %d on %.2f x %.2f um, %d channel columns of 6, %d points), %d cells of %d" \
+    [dict size $groups] $expected_groups $band_rows $band_columns $core_width $band_height $channels [llength $points] \
+    $count $expected_cells]
 
 # each group's kinds as the settings give them
 set wrong {}
@@ -152,10 +178,11 @@ check_item "spare reach" [expr {$cells > 0 && [llength $centres] && $farthest <=
   [format "%d cells, the farthest %.1f um from a group's centre (%s), %.0f um allowed" $cells [um $farthest] \
     [plain_name $far_cell] $spare_reach]
 
-# the middle of the register port's read flops beside the last group but
-# one, which the floorplan puts at the register point; bits 24 to 31 are
-# tied low and stand at the port
-set register_group [format %03d [expr {$expected_groups - 2}]]
+# the middle of the register port's read flops beside the group that the
+# floorplan puts at the register point, the first after the channels; bits
+# 24 to 31 are tied low and stand at the port
+set register_index [lsearch $points spare_register_point]
+set register_group [format %03d [expr {$band_rows * $band_columns + 6 * $channels + max(0, $register_index)}]]
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
@@ -182,9 +209,14 @@ if {[llength $xs] && [dict exists $groups $register_group]} {
   set register_distance [expr {hypot([median $xs] - ([tcl::mathfunc::min {*}$gxs] + [tcl::mathfunc::max {*}$gxs]) / 2.0, \
     [median $ys] - ([tcl::mathfunc::min {*}$gys] + [tcl::mathfunc::max {*}$gys]) / 2.0)}]
 }
-check_item "register group" [expr {[llength $xs] == 24 && $register_distance <= $spare_register_reach * $dbu}] \
-  [format "group g%s %.1f um from the middle of %d read flops of the register port (%.0f, %.0f um), %.0f um allowed" \
-    $register_group [um $register_distance] [llength $xs] [expr {[llength $xs] ? [um [median $xs]] : 0}] \
-    [expr {[llength $ys] ? [um [median $ys]] : 0}] $spare_register_reach]
+if {$register_index < 0} {
+  check_item "register group" 0 \
+    "the $outline outline sets no register point, so no group stands beside the register port's read flops"
+} else {
+  check_item "register group" [expr {[llength $xs] == 24 && $register_distance <= $spare_register_reach * $dbu}] \
+    [format "group g%s %.1f um from the middle of %d read flops of the register port (%.0f, %.0f um), %.0f um allowed" \
+      $register_group [um $register_distance] [llength $xs] [expr {[llength $xs] ? [um [median $xs]] : 0}] \
+      [expr {[llength $ys] ? [um [median $ys]] : 0}] $spare_register_reach]
+}
 
 finish_checks

@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-CHECKS ?= build/checks
+CHECKS ?= build/checks$(SUFFIX)
 CHECK_SETTINGS ?= flow/settings.tcl
 CHECK_SDC ?= constraints/func.sdc
 FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
@@ -73,20 +73,24 @@ check-spares: $(PLACED_STAGE)
 	  $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/spares.log); \
 	  status=$$?; $(call judge,$(CHECKS)/spares.log,check-spares)
 
-# one group shifted 200 um east, then the register port's group
+# The band's middle group shifted 200 um east, then the register port's
+# group. The script names the group that it moved, and the check must name
+# it too.
 check-spares-fault: $(PLACED_STAGE)
 	@mkdir -p $(CHECKS)/faults
-	@python3 scripts/break_spares.py $(PLACED_DEF) $(CHECKS)/faults/spares.def
+	@CHECK_SETTINGS=$(CHECK_SETTINGS) python3 scripts/break_spares.py $(PLACED_DEF) $(CHECKS)/faults/spares.def band \
+	  > $(CHECKS)/faults/spares_moved.txt 2>&1; status=$$?; cat $(CHECKS)/faults/spares_moved.txt; exit $$status
 	@CHECK_DEF=$(CHECKS)/faults/spares.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
 	  $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/faults/spares.log); \
-	  status=$$?; \
-	  $(call expect_failure,$(CHECKS)/faults/spares.log,^FAIL  spares unmoved: .*spare_g045,check-spares on a moved group) && \
+	  status=$$?; group=$$(cut -d' ' -f3 $(CHECKS)/faults/spares_moved.txt); \
+	  $(call expect_failure,$(CHECKS)/faults/spares.log,^FAIL  spares unmoved: .*moved: .*'"$$group"'_,check-spares on a moved group) && \
 	  $(call expect_failure,$(CHECKS)/faults/spares.log,^FAIL  spare reach: ,check-spares on a group too far)
-	@python3 scripts/break_spares.py $(PLACED_DEF) $(CHECKS)/faults/spares_register.def spare_g126_
+	@CHECK_SETTINGS=$(CHECK_SETTINGS) python3 scripts/break_spares.py $(PLACED_DEF) $(CHECKS)/faults/spares_register.def register \
+	  > $(CHECKS)/faults/spares_register_moved.txt 2>&1; status=$$?; cat $(CHECKS)/faults/spares_register_moved.txt; exit $$status
 	@CHECK_DEF=$(CHECKS)/faults/spares_register.def CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
 	  $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/faults/spares_register.log); \
-	  status=$$?; \
-	  $(call expect_failure,$(CHECKS)/faults/spares_register.log,^FAIL  register group: ,check-spares on the register group moved away)
+	  status=$$?; group=$$(cut -d' ' -f3 $(CHECKS)/faults/spares_register_moved.txt); \
+	  $(call expect_failure,$(CHECKS)/faults/spares_register.log,^FAIL  register group: group '"$${group#spare_}"' ,check-spares on the register group moved away)
 
 # The ECO's lists with their first line dropped: the spare flop then in use
 # reads as a spare off its tie, and the new register as a flop outside the

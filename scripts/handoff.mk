@@ -1,4 +1,4 @@
-HANDOFF_CHECKS ?= build/checks/handoff
+HANDOFF_CHECKS ?= $(CHECKS)/handoff
 HANDOFF_DEF ?= $(BUILD)/final/$(DESIGN).def
 # the proof of the netlist against the rtl: equiv-eco for a metal-only ECO
 HANDOFF_PROOF ?= equiv-handoff
