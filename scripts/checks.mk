@@ -13,6 +13,8 @@ SCAN_DEF ?= $(BUILD)/final/$(DESIGN).def
 SCAN_REPORT ?= $(BUILD)/place/reports/scan_chains.txt
 XPROP_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 PLACED_STAGE ?= $(BUILD)/place/$(DESIGN).odb
+SUPPLY_DEF ?= $(BUILD)/final/$(DESIGN).def
+SUPPLY_CONFIG ?= signoff/$(DESIGN)$(SUFFIX).toml
 
 # on a metal-only ECO: the spares that it uses, and the registers among them
 CHECK_SPARES_USED ?=
@@ -38,13 +40,14 @@ judge = grep -E '^(pass|FAIL|MISS|info)  ' $(1); \
 expect_failure = if [ $$status -ne 0 ] && grep -Eq '$(2)' $(1); then echo "pass  $(3): $$(grep -E '$(2)' $(1) | head -1)"; \
   else echo "FAIL  $(3): no failure matching '$(2)', see $(1)"; false; fi
 
-.PHONY: checks check-faults check-floorplan check-spares check-clocks check-scan check-xprop \
-  check-floorplan-fault check-spares-fault check-clocks-fault check-scan-fault check-xprop-fault \
+.PHONY: checks check-faults check-floorplan check-spares check-clocks check-scan check-xprop check-supply \
+  check-floorplan-fault check-spares-fault check-clocks-fault check-scan-fault check-xprop-fault check-supply-fault \
   check-eco-lists-fault
 
-checks: check-floorplan check-spares check-clocks check-scan check-xprop
+checks: check-floorplan check-spares check-clocks check-scan check-xprop check-supply
 
-check-faults: check-floorplan-fault check-spares-fault check-clocks-fault check-scan-fault check-xprop-fault
+check-faults: check-floorplan-fault check-spares-fault check-clocks-fault check-scan-fault check-xprop-fault \
+  check-supply-fault
 
 # floorplan and scan chains on the placed layout
 check-floorplan: $(PLACED_STAGE)
@@ -91,6 +94,21 @@ check-spares-fault: $(PLACED_STAGE)
 	  $(call check_layout,scripts/check_spares.tcl,$(CHECKS)/faults/spares_register.log); \
 	  status=$$?; group=$$(cut -d' ' -f3 $(CHECKS)/faults/spares_register_moved.txt); \
 	  $(call expect_failure,$(CHECKS)/faults/spares_register.log,^FAIL  register group: group '"$${group#spare_}"' ,check-spares on the register group moved away)
+
+# the sign-off configuration's supply sources against the met5 straps of
+# the final DEF
+check-supply: $(SUPPLY_DEF)
+	@mkdir -p $(CHECKS)
+	@python3 scripts/supply_sources.py --check $(SUPPLY_CONFIG) $(SUPPLY_DEF) > $(CHECKS)/supply.log 2>&1; \
+	  status=$$?; $(call judge,$(CHECKS)/supply.log,check-supply)
+
+# the first VSS source moved 10 um along its strap in a copy of the
+# configuration
+check-supply-fault: $(SUPPLY_DEF)
+	@mkdir -p $(CHECKS)/faults
+	@sed '/^sources\.VSS/ s/\["met5", 5\.0, /["met5", 15.0, /' $(SUPPLY_CONFIG) > $(CHECKS)/faults/supply.toml
+	@python3 scripts/supply_sources.py --check $(CHECKS)/faults/supply.toml $(SUPPLY_DEF) > $(CHECKS)/faults/supply.log 2>&1; \
+	  status=$$?; $(call expect_failure,$(CHECKS)/faults/supply.log,^FAIL  sources.VSS: .*not a strap end \["met5". 15\.0.,check-supply on a changed source)
 
 # The ECO's lists with their first line dropped: the spare flop then in use
 # reads as a spare off its tie, and the new register as a flop outside the
