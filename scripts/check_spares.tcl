@@ -82,7 +82,7 @@ dict for {group cells} $groups {
   }
 }
 check_item "spares unmoved" [expr {[llength $moved] == 0 && $loose == 0 && [dict size $floorplan_place] == $count}] \
-  "$count cells at their floorplan place, master and orientation, $loose not fixed[expr {[llength $moved] ? ", moved: [join [lrange $moved 0 3] {, }]" : ""}]"
+  "$count cells at their floorplan place, master and orientation, $loose not fixed[expr {[llength $moved] ? ", moved: [join [lrange $moved 0 3] {, }]" : ""}][expr {[dict size $floorplan_place] != $count ? ", [dict size $floorplan_place] in the floorplan DEF" : ""}]"
 
 # Every input on the group's tie, every output open, but for the spares
 # that a metal-only change put to use, which must be exactly those listed.
