@@ -21,6 +21,7 @@ include scripts/calibration.mk
 include scripts/handoff.mk
 include scripts/unit_tests.mk
 include scripts/speed.mk
+include scripts/clock_terms.mk
 
 .DELETE_ON_ERROR:
 
