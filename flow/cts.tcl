@@ -562,3 +562,31 @@ foreach corner [list $slow_corner $fast_corner] {
   report_clock_skew -corner $corner >> $reports/clock_$corner.txt
 }
 clock_figures $reports/summary.txt
+
+# The clock check reads the core clock's latest pin on the DEF written
+# here, with the platform's wire RC alone, and its figure lies above this
+# stage's own by the allowance. With an allowance set, the stage stops
+# when the two together pass the limit, so that no such tree is routed.
+if {$insertion_allowance ne ""} {
+  set latest 0.0
+  set counted 0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set latest [expr {max($latest, $arrival)}]
+    incr counted
+  }
+  if {$counted == 0} {
+    puts "clk_core: no clocked pin with an arrival, so nothing to foresee"
+    exit 1
+  }
+  set foreseen [expr {$latest + $insertion_allowance}]
+  set out [open $reports/summary.txt a]
+  puts $out [format "clk_core at the clock check: %.3f ns foreseen, %.3f ns here with %.3f ns allowance, limit %.3f ns" \
+    $foreseen $latest $insertion_allowance $core_insertion_limit]
+  close $out
+  if {$foreseen > $core_insertion_limit} {
+    puts [format "clk_core foreseen at %.3f ns at the clock check, over the %.3f ns limit" $foreseen $core_insertion_limit]
+    exit 1
+  }
+}

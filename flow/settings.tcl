@@ -118,6 +118,11 @@ set tap_max_slew 0.35
 set tap_delay_cell sky130_fd_sc_hd__clkbuf_2
 set tap_delay_step 0.15
 set clock_buffer_distance 800
+# The clock check's figure for the core clock's latest pin reads this much
+# above the tree stage's own, in ns (record C1); empty for no stop at the
+# stage. The limit is the specification's insertion delay.
+set insertion_allowance ""
+set core_insertion_limit 3.5
 set free_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
 set tap_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set hold_margin 0.1
