@@ -186,9 +186,9 @@ from release 1.2's fails its hand-off check.
 front of each macro and by the register gates of the datapath units, all behind the root gate.
 ``clk_adc``, ``clk_reg`` and ``clk_sleep`` are buffered inside. The insertion delay of each clock,
 from its pin to its registers and macro clock pins, gated ones included, is as follows. The latest
-arrival and the skew over every pin come from the project's clock check on the extracted layout at
-ss and ff, without derates; the mean arrival at tt is the sign-off's (run S20, release 1.4, commit
-56f462c).
+arrival and the skew over every pin come from the project's clock check on the layout after the
+clock tree stage, with wires estimated from placement, at ss and ff, without derates (record C1).
+The mean arrival at tt is the sign-off's (run S20, release 1.4, commit 56f462c).
 
 .. list-table::
    :header-rows: 1
