@@ -97,8 +97,8 @@ how the stop was seen to fail.
 
 That check was started with ``make check-clocks`` and the final DEF as ``CLOCK_STAGE``. Because the
 final DEF is a target of the flow, make first rebuilt the whole strip in the scratch build from the
-synthesis on, at commit 1bf9ac0 with the allowance empty, which the brief of this review had ruled
-out. Its DEFs after the tree and after the final stage and its ss SPEF were byte for byte S20's, so
+synthesis on, at commit 1bf9ac0 with the allowance empty, although this review was to run no whole
+flow. Its DEFs after the tree and after the final stage and its ss SPEF were byte for byte S20's, so
 the check read S20's layout, and the strip's final DEF is shown unchanged by the patch.
 
 Not done: no routing, ECO or clock check was run on a tree built with an allowance, and the
