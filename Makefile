@@ -205,6 +205,10 @@ SIGNOFF_JOBS ?= 5
 # release 1.4's final DEF as its release commit builds it (run S20)
 STRIP_DEF_SHA256 := 6d6de81a3c3ee49cfbbf132aba75e529995cd32dee48373409101210f203ecdb
 
+# The release run's clock check reads the final layout with the sign-off's
+# extracted parasitics (record C1).
+RELEASE_CLOCKS = CLOCK_STAGE=$(FINAL).def CLOCK_DEF=$(FINAL).def CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS)
+
 .PHONY: signoff-1.4 signoff-1.5
 signoff:
 	@mkdir -p $(dir $(TIMES)) && rm -f $(TIMES)
@@ -223,7 +227,7 @@ signoff-1.4:
 	@$(call timed,release-1.4 final DEF against S20,echo "$(STRIP_DEF_SHA256)  $(FINAL).def" | sha256sum --check)
 	@$(call timed,release-1.4 hand-off views,$(MAKE) -j 1 handoff)
 	@$(call timed,release-1.4 signoff,signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	@$(call timed,release-1.4 checks,$(MAKE) -j 1 checks check-faults)
+	@$(call timed,release-1.4 checks,$(MAKE) -j 1 checks check-faults $(RELEASE_CLOCKS))
 	@$(call timed,release-1.4 90 MHz bench,$(MAKE) -j 1 bench-90 bench-90-fault)
 	@$(call timed,release-1.4 90 MHz calibration,$(MAKE) -j 1 calibration-90 calibration-90-fault)
 	@$(call timed,release-1.4 90 MHz restart set,$(MAKE) -j 1 restart-set-90 restart-four-state-90)
@@ -241,7 +245,7 @@ signoff-1.5:
 	@$(call timed,release-1.5 layout,$(MAKE) -j 1 finish)
 	@$(call timed,release-1.5 hand-off views,$(MAKE) -j 1 handoff)
 	@$(call timed,release-1.5 signoff,signoff run signoff/$(DESIGN)_2x1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	@$(call timed,release-1.5 checks,$(MAKE) -j 1 checks check-faults)
+	@$(call timed,release-1.5 checks,$(MAKE) -j 1 checks check-faults $(RELEASE_CLOCKS))
 	@$(call timed,release-1.5 90 MHz bench at gate level,$(MAKE) -j 1 bench-90-gates)
 	@$(call timed,release-1.5 hand-off check,$(MAKE) -j 1 handoff-check)
 	@$(call timed,release-1.5 75 MHz timing,signoff run signoff/$(DESIGN)_2x1.toml --only timing -D core_period=13.333 \

@@ -10,19 +10,25 @@ set die_aspect 2
 set pin_file flow/pins_2x1.txt
 
 # spare groups beside the register port's read flops, just south-west of
-# their middle (1984, 827 um), and in the core clock's root column among
-# the lock detector's cells, 89 um north of the band's centre line and
-# clear of the trunk's rows; both from the first placement (layout L40)
-set spare_register_point {1965.0 811.0}
-set spare_trunk_point {1833.0 976.0}
+# their middle (1937, 845 um), and in the core clock's root column among
+# the lock detector's cells (y 1030 to 1100 um), north of the trunk's rows;
+# both from a placement without them (layout L45)
+set spare_register_point {1918.0 829.0}
+set spare_trunk_point {1833.0 1065.0}
 
-# placement: the adc domain stands together, within this distance of its
-# middle
+# placement: a density screen along the trunk's rows, and the adc domain
+# together within this distance of its middle
+set trunk_screen_depth 30.0
 set adc_place_together 1
 set adc_reach 500.0
 
-# clock tree
+# clock tree; the climb from the clock pin to the band's centre is 886 um,
+# against 625 um on the strip
+set root_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
 set trunk_taps 8
 set trunk_rows {0.0 0.0 20.7 -20.7}
 set trunk_repeat_length 700.0
 set adc_tree_move 0
+# what routing and the ECO stage add to the tree stage's latest core pin,
+# up to the clock check on the extracted final layout (record C1)
+set insertion_allowance 0.15

@@ -27,6 +27,17 @@ foreach inst [$block getInsts] {
   lappend screens $screen
 }
 
+# Where the outline asks for it, a screen of the same kind along the band's
+# centre line, where the core clock's trunk runs on its wide rule.
+if {[info exists trunk_screen_depth]} {
+  set core_lx [$core_box xMin]
+  set core_ux [$core_box xMax]
+  set depth [expr {round($trunk_screen_depth * $dbu)}]
+  set screen [odb::dbBlockage_create $block $core_lx [expr {$band_y - $depth}] $core_ux [expr {$band_y + $depth}]]
+  $screen setMaxDensity $screen_density
+  lappend screens $screen
+}
+
 # first placement, which orders the scan chains
 global_placement -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl
