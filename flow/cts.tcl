@@ -487,13 +487,37 @@ proc free_arrival {pins} {
 set step 0
 set arrival [free_arrival $free_pins]
 set increment 0.0
-while {$arrival + $increment / 2 < $gated_mean && $step < 12} {
-  insert_buffer -buffer_cell $free_delay_cell -load_pins $free_pins \
-    -buffer_name clk_core_free_$step -net_name clk_core_free_$step
-  estimate_parasitics -placement
-  incr step
-  set increment [expr {[free_arrival $free_pins] - $arrival}]
-  set arrival [free_arrival $free_pins]
+# Where the outline gives a finer cell, the coarse cells stop short of the
+# mean and the finer ones close the rest: a whole coarse step of 0.55 ns
+# took the slot's free-running flops 0.15 ns past the gated mean and over
+# the insertion limit once routed (layout L46).
+if {$free_fine_cell eq ""} {
+  while {$arrival + $increment / 2 < $gated_mean && $step < 12} {
+    insert_buffer -buffer_cell $free_delay_cell -load_pins $free_pins \
+      -buffer_name clk_core_free_$step -net_name clk_core_free_$step
+    estimate_parasitics -placement
+    incr step
+    set increment [expr {[free_arrival $free_pins] - $arrival}]
+    set arrival [free_arrival $free_pins]
+  }
+} else {
+  while {($step == 0 || $arrival + $increment < $gated_mean) && $step < 12} {
+    insert_buffer -buffer_cell $free_delay_cell -load_pins $free_pins \
+      -buffer_name clk_core_free_$step -net_name clk_core_free_$step
+    estimate_parasitics -placement
+    incr step
+    set increment [expr {[free_arrival $free_pins] - $arrival}]
+    set arrival [free_arrival $free_pins]
+  }
+  set increment 0.0
+  while {$arrival + $increment / 2 < $gated_mean && $step < 24} {
+    insert_buffer -buffer_cell $free_fine_cell -load_pins $free_pins \
+      -buffer_name clk_core_free_$step -net_name clk_core_free_$step
+    estimate_parasitics -placement
+    incr step
+    set increment [expr {[free_arrival $free_pins] - $arrival}]
+    set arrival [free_arrival $free_pins]
+  }
 }
 puts [format "free-running flops: %d delay buffers, arrival %.3f ns against the gated mean %.3f ns" \
   $step [free_arrival $free_pins] $gated_mean]

@@ -220,8 +220,8 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] >
   }
 
   # Extracted arrivals put the free-running flops early once the trunk is
-  # routed, so their chain grows by whole delay buffers until it ends within
-  # half a step of the gated mean. Nets made in this round have no extracted
+  # routed, so their chain grows by whole delay buffers, the finer kind where
+  # the outline has one, until it ends within half a step of the gated mean. Nets made in this round have no extracted
   # wires until they are routed, so the mean reads a little early behind a
   # new repeater.
   lassign [free_clock_figures] chain_end free_pins free_arrival gated_mean free_step
@@ -230,7 +230,7 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] >
     set name clk_core_free_[llength [get_cells clk_core_free_*]]
     lassign [$chain_end getLocation] x y
     unset_dont_touch [get_cells [$chain_end getName]]
-    set delay [insert_buffer -buffer_cell $free_delay_cell -load_pins $free_pins \
+    set delay [insert_buffer -buffer_cell [expr {$free_fine_cell eq "" ? $free_delay_cell : $free_fine_cell}] -load_pins $free_pins \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name $name]
     if {[catch {$delay getName}]} { set delay [$block findInst [get_full_name $delay]] }
     [[$delay findITerm X] getNet] setSigType CLOCK

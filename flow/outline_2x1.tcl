@@ -29,6 +29,8 @@ set trunk_taps 8
 set trunk_rows {0.0 0.0 20.7 -20.7}
 set trunk_repeat_length 700.0
 set adc_tree_move 0
-# what routing and the ECO stage add to the tree stage's latest core pin,
-# up to the clock check on the extracted final layout (record C1)
-set insertion_allowance 0.15
+set free_fine_cell sky130_fd_sc_hd__clkbuf_2
+# The clock check on the extracted final layout read 20 ps above this
+# stage's latest core pin on the slot (3.368 against 3.348 ns, layout L46);
+# the allowance keeps 30 ps more for the sign-off's extraction.
+set insertion_allowance 0.05

@@ -112,6 +112,9 @@ set clock_buffer_distance 800
 set insertion_allowance ""
 set core_insertion_limit 3.5
 set free_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
+# a finer cell for the free-running flops' last steps, where the outline
+# sets one
+set free_fine_cell ""
 set tap_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set hold_margin 0.1
 # Setup slack that repair keeps in hand, because the long paths of the time
