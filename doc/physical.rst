@@ -7,6 +7,16 @@ OpenROAD's commands, run stage by stage by ``make``. Each stage saves its databa
 ``build/flow/STAGE/`` and runs again only when the content of one of its inputs changes. The tools
 that run each stage are listed in ``tools/README.rst``.
 
+The same RTL is laid out for two outlines, chosen by ``OUTLINE``: ``strip``, the 4:1 block of
+releases 1.2 to 1.4 (the default), and ``2x1``, the 2:1 slot of release 1.5 (section The 2:1 slot).
+Each outline has its own settings file (``flow/outline_strip.tcl``, ``flow/outline_2x1.tcl``),
+sourced at the end of ``flow/settings.tcl``, and its own build folders (``build/flow``,
+``build/flow_2x1``). What follows from the outline, the macros' LEF and the data flow (macro
+columns, zones, band, pin zones, spare rows and columns, trunk span, supply straps) is derived by
+query in the scripts and in the project's own checks. What was chosen or frozen for one outline
+stays in its settings: the strip's row count, pin file, first macro column at 900 um, its 30 spare
+columns and its two placed spare groups. Sections up to Scan describe the strip.
+
 Outline
 -------
 
@@ -215,6 +225,90 @@ and reports the figure with the spare cells beside it, because the spares were a
 outline was frozen. Release 1.4 keeps that outline, so that it drops into the chip in place of
 release 1.3, and its synthesis at 11.111 ns and the core rate field bring the figure to 47.09% (L34),
 over the check's one point; the miss is listed in ``signoff/pending`` (``floorplan_utilization``).
+
+The 2:1 slot
+------------
+
+Release 1.5 places the block in a 2:1 slot, long sides north and south, between the same neighbours:
+the FFT engine north, the demapper south, the ADC west, and the host, sleep clock and resets east.
+
+Its core was sized at the first floorplan by the strip's rule, 46% of the netlist's cells, taps and
+macros, and held there (644 rows). Cells, taps and macros fill 45.9% of it, 46.7% with the scan
+flops and 47.1% with the spare cells.
+
+=================== ==================================
+Item                Size
+=================== ==================================
+die                 3,546.88 x 1,773.44 um (6.290 mm2)
+core                3,526.36 x 1,751.68 um, 644 rows
+end zones           237.4 um (west), 236.0 um (east)
+middle band         918.6 um high
+=================== ==================================
+
+The macro columns keep the strip's order and gaps and stand in the middle of the core, the first at
+x = 247.48 um from the die's west edge. The band is 2.3 times the strip's, and the placer packs the
+logic into its middle 2.2 mm in two rows of units: the correlator, continual-pilot unit, rotator
+and lock detector beside the north macros, the Farrow, time filter, frequency interpolator,
+sequencer and equalizer beside the south ones. The east part of the band and the end zones hold
+little more than the port buffers (record L40).
+
+Pins keep the strip's sides, the order of their buses and their grouping by interface, and no
+signal pin stands over a macro. Until the first floorplan was accepted they were derived: each
+interface is centred in its zone with the strip's order and spacing, shifted by whole tracks. They
+now come from the slot's own pin file, ``flow/pins_2x1.txt``, written by ``make pin-file`` from
+that floorplan, and the hand-off check compares the LEF with it.
+
+=================== ======== ================================================================
+Interface           Edge     Place (um from the die's south-west corner)
+=================== ======== ================================================================
+ADC, ``clk_adc``    west     y = 844.9 to 929.2, at the band's height (met3)
+samples to the FFT  north    x = 117.5 to 140.5, west of ``u_corr_mem0`` (met2)
+carriers back       north    x = 993.8 to 1,027.0, in the 160 um gap (met2)
+``clk_core``        south    x = 1,823.9, in the 100 um gap (met4)
+demapper            south    x = 3,396.4 to 3,440.6, in the east zone (met2)
+register port,      east     y = 689.9 to 1,084.3, at the band's height (met3)
+control and test
+=================== ======== ================================================================
+
+During global placement a density screen of 50% reaches 30 um either side of the band's centre line,
+where the core clock's trunk runs on its wide rule, as well as in front of every macro's pin edge.
+The adc domain is placed together: an adc flop more than 500 um from the domain's middle after
+global placement (the reset synchronizers, which their core-side reset terms pull east) moves there
+with the one cell that it drives, and repair then buffers the long reset wire ahead of it. The clock
+tree stage moves no placed cell on the slot.
+
+The grid is the strip's on the slot's outline: met5 straps on the chip grid's tracks (VSS at
+y = 25.5 + 102 n um, VDD at 76.5 + 102 n um, 18 and 17 straps), fed at both ends, each macro's
+supply columns taking at least two via4. The sign-off configuration's supply sources are generated
+from the final DEF (``scripts/supply_sources.py``) and checked against it (``make check-supply``).
+
+The core clock climbs 886 um from its pin to the root gate on the band's centre line (625 um on
+the strip), through two clkinv_16. The trunk's eight taps split the gated sinks' span, x = 421 to
+3,392 um, and the two first-level branches over 700 um get their repeater. The farthest sink lies
+about 2.3 mm (manhattan) from the root. The free-running flops' delay chain stops short of the gated
+mean with the coarse delay cell and closes the rest with clkbuf_2. The tree stage stops when its
+latest core pin plus an allowance of 0.05 ns, measured on the slot as the clock check's figure on
+the extracted final layout less the stage's own (record C1), passes 3.5 ns.
+
+The spare groups keep the strip's kinds and 110 um reach. The band's rows follow from an 80 um row
+reach (six on the slot, three on the strip) and the columns keep each row span's corner within
+100 um of its group (28 on the slot). With the channels' columns and the two placed groups the slot
+has 206 groups and 2,060 cells, 0.4 points of the core and 2.8% of the layout's cells other than
+taps, fillers and diodes (L47). The register port's
+group stands just south-west of its read flops' middle, and the trunk group in the root's column
+among the lock detector's cells, 178 um north of the band's centre line, both from a placement
+without them (record L40).
+
+What the strip keeps
+~~~~~~~~~~~~~~~~~~~~
+
+The strip's tree is release 1.4's: its stage has no allowance set, and the strip built from the
+release commit gives release 1.4's final DEF exactly. Its free-running chain keeps whole coarse
+steps, and its tree stage still moves the adc synchronizers that placement left 1 mm from the adc
+logic, so the write side's reset synchronizers stay near x = 2,770 um and the adc tree reaches them
+there (1.490 ns insertion at ss). From release 1.5 the release run's clock check reads both blocks'
+final layouts with the sign-off's extracted parasitics, so the strip's figure is no longer the
+estimate on its tree stage's DEF (record C1).
 
 Scan
 ----
