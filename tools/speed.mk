@@ -23,3 +23,13 @@ speed_calibration_run = $(1)/Vsce_sequencer_calibration_90_tb +verilator+seed+1 
 # calibration bench, four-state run: file list, plusargs
 speed_calibration_simulate = poppy sim -f $(1) --timescale 1ns/1ps --top sce_sequencer_calibration_90_tb --threads 1 \
   --seed 1 $(2)
+
+# One gate-level run of the 90 MHz bench, the netlist in two states from a random start (seed 1) and
+# the bench in four, with the kit's cell models and the memory model of scripts/checks.mk: sources,
+# plusargs. The cells' flops switch 1 ps after their clock edge (UNIT_DELAY). In zero delay a flop
+# and the bench's sampling of its output meet in one time step, and with 1 ns the bench's exact
+# crossing checks fail in workload and restart.
+hash := \#
+speed_gates_run = poppy sim -DFUNCTIONAL '-DUNIT_DELAY=$(hash)0.001' -nospecify --threads 1 --build-threads 1 --seed 1 \
+	--two-state=random:1 --two-state-fast --two-state-module baradero_sce --timescale 1ns/1ps -Itests/speed -Itb \
+	--top baradero_sce_tb_90 $(1) $(SRAM_MODEL) -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(2)
