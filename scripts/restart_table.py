@@ -2,7 +2,7 @@
 """Judges the logs of the restart set and writes its results table.
 
 python3 scripts/restart_table.py LOGS [--four-state LOGS] [--write FILE] [--speed 90]
-python3 scripts/restart_table.py --faults LOGS
+python3 scripts/restart_table.py --faults LOGS [--speed 90]
 
 With --speed 90 the runs are those of the 90 MHz bench, and the table names its targets.
 """
@@ -128,7 +128,7 @@ def table(two_state, four_state, speed):
     return "\n".join(lines) + "\n"
 
 
-def faults(folder):
+def faults(folder, speed):
     expected = {
         "drop": "a sample was lost or repeated",
         "repeat": "a sample was lost or repeated",
@@ -139,7 +139,12 @@ def faults(folder):
         path = Path(folder) / (name + ".log")
         lines = path.read_text(errors="replace").splitlines() if path.exists() else []
         hit = [line for line in lines if line.startswith("ERROR") and text in line]
-        if "BENCH FAIL" in lines and hit:
+        # at 90 MHz the run must also have written the core rate field
+        rate = speed != "90" or any(line.startswith("RESTART ") and " rate=630" in line for line in lines)
+        if not rate:
+            print("FAIL  fault %-8s no RESTART line with rate=630" % name)
+            bad += 1
+        elif "BENCH FAIL" in lines and hit:
             print("pass  fault %-8s %s" % (name, hit[0]))
         else:
             print("FAIL  fault %-8s the run did not fail with '%s'" % (name, text))
@@ -156,7 +161,7 @@ def main():
     parser.add_argument("--speed", choices=sorted(SETS), default="75")
     args = parser.parse_args()
     if args.faults:
-        return 1 if faults(args.faults) else 0
+        return 1 if faults(args.faults, args.speed) else 0
     if not args.logs:
         parser.error("a folder of logs is needed")
     keys = pending_keys()

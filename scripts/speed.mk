@@ -123,3 +123,74 @@ calibration-90-fault: $(SPEED_CALIBRATION_MODEL)
 	@status=0; python3 -m model.calibration $(SPEED_CALIBRATION)/faults/rate.log > $(SPEED_CALIBRATION)/faults/rate_check.log 2>&1 \
 	  || status=$$?; \
 	  $(call expect_failure,$(SPEED_CALIBRATION)/faults/rate_check.log,^FAIL  .*error .* against G/8,calibration at 90 MHz with the field at 525)
+
+# The twelve runs in four states, two at a time, judged as in two states. The bench checks every
+# output for X and Z after reset, which only this simulation can show.
+SPEED_FOUR_STATE := $(SPEED)/four_state
+
+.PHONY: bench-90-four-state bench-90-four-state-fault
+
+bench-90-four-state: speed-generated
+	@rm -rf $(SPEED_FOUR_STATE)
+	@status=0; python3 scripts/speed_runs.py --out $(SPEED_FOUR_STATE) --jobs 2 -- \
+	  $(call speed_bench_four_state,$(SPEED_SOURCES),+period_ns=$(SPEED_PERIOD_NS)) > $(SPEED_FOUR_STATE).log 2>&1 \
+	  || status=$$?; $(call judge,$(SPEED_FOUR_STATE).log,bench-90-four-state)
+
+# tuner_pwr_req forced to X for three core cycles in the restart run
+bench-90-four-state-fault: speed-generated
+	@rm -rf $(SPEED_FOUR_STATE)_fault
+	@status=0; python3 scripts/speed_runs.py --out $(SPEED_FOUR_STATE)_fault --only restart --expect-fail restart -- \
+	  $(call speed_bench_four_state,$(SPEED_SOURCES),+period_ns=$(SPEED_PERIOD_NS) +restart_fault=unknown) \
+	  > $(SPEED_FOUR_STATE)_fault.log 2>&1 || status=$$?; \
+	  $(call judge,$(SPEED_FOUR_STATE)_fault.log,bench-90-four-state-fault) && \
+	  { grep -q '^pass  restart .*fails: ERROR .*unknown output' $(SPEED_FOUR_STATE)_fault.log \
+	  || { echo "bench-90-four-state-fault: restart failed, but not on an unknown output"; false; }; }
+
+# The restart faults of make restart-faults on g32_worst at 90 MHz: a sample dropped from the port's
+# view and one repeated in the two-state model, and an unknown tuner_pwr_req in four states.
+SPEED_RESTART_FAULT := +period_ns=$(SPEED_PERIOD_NS) +test=restart +restart=g32_worst
+
+.PHONY: restart-faults-90
+
+restart-faults-90: speed-generated $(SPEED_MODEL)
+	rm -rf $(SPEED_RESTART)/faults
+	mkdir -p $(SPEED_RESTART)/faults
+	$(call speed_bench_run,$(dir $(SPEED_MODEL)),$(SPEED_RESTART_FAULT) +restart_fault=drop) | $(quiet_memory) \
+	  > $(SPEED_RESTART)/faults/drop.log
+	$(call speed_bench_run,$(dir $(SPEED_MODEL)),$(SPEED_RESTART_FAULT) +restart_fault=repeat) | $(quiet_memory) \
+	  > $(SPEED_RESTART)/faults/repeat.log
+	$(call speed_bench_four_state,$(SPEED_SOURCES),$(SPEED_RESTART_FAULT) +restart_fault=unknown) 2>&1 | $(quiet_memory) \
+	  > $(SPEED_RESTART)/faults/unknown.log
+	python3 scripts/restart_table.py --speed 90 --faults $(SPEED_RESTART)/faults
+
+# The twelve runs on a gate netlist, by default the hand-off netlist of the build, four at a time.
+# The bench holds test_mode and scan_en low.
+GATE_NETLIST ?= $(HANDOFF)/$(DESIGN).v
+SPEED_GATES := $(SPEED)/gates
+SPEED_GATE_BENCH := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+  print(" ".join(f for f in d["bench"]["files"] if f != "tb/baradero_sce_tb.sv"))') $(SPEED_TOP)
+
+.PHONY: bench-90-gates bench-90-gates-fault
+
+bench-90-gates: speed-generated
+	@test -f $(GATE_NETLIST) || { echo "bench-90-gates: no gate netlist $(GATE_NETLIST)"; false; }
+	@rm -rf $(SPEED_GATES)/runs
+	@mkdir -p $(SPEED_GATES)
+	@echo "90 MHz bench on $(GATE_NETLIST)"
+	@status=0; python3 scripts/speed_runs.py --out $(SPEED_GATES)/runs --jobs 4 -- \
+	  $(call speed_gates_run,$(SPEED_GATE_BENCH) $(GATE_NETLIST),+period_ns=$(SPEED_PERIOD_NS)) \
+	  > $(SPEED_GATES)/runs.log 2>&1 || status=$$?; \
+	  $(call judge,$(SPEED_GATES)/runs.log,bench-90-gates)
+
+# the buffer that drives fft_smp_i[0] made an inverter in a copy of the netlist, seen by samples_2k
+bench-90-gates-fault: speed-generated
+	@test -f $(GATE_NETLIST) || { echo "bench-90-gates-fault: no gate netlist $(GATE_NETLIST)"; false; }
+	@rm -rf $(SPEED_GATES)/fault
+	@mkdir -p $(SPEED_GATES)/fault
+	@python3 scripts/break_netlist.py $(GATE_NETLIST) $(SPEED_GATES)/fault/netlist.v
+	@status=0; python3 scripts/speed_runs.py --out $(SPEED_GATES)/fault/runs --only samples_2k --expect-fail samples_2k -- \
+	  $(call speed_gates_run,$(SPEED_GATE_BENCH) $(SPEED_GATES)/fault/netlist.v,+period_ns=$(SPEED_PERIOD_NS)) \
+	  > $(SPEED_GATES)/fault.log 2>&1 || status=$$?; \
+	  $(call judge,$(SPEED_GATES)/fault.log,bench-90-gates-fault) && \
+	  { grep -q '^pass  samples_2k .*fails: ERROR .*fft-port sample [0-9]* is' $(SPEED_GATES)/fault.log \
+	  || { echo "bench-90-gates-fault: samples_2k failed, but not on a sample"; false; }; }

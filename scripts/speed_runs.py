@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Runs the bench's twelve runs with a given command and judges their logs.
 
-python3 scripts/speed_runs.py --out DIR [--jobs N] [--expect-fail RUNS] -- COMMAND...
+python3 scripts/speed_runs.py --out DIR [--jobs N] [--expect-fail RUNS] [--only RUNS] [--per-run WORDS] -- COMMAND...
 
-Each run is COMMAND followed by its plusarg from design.json. A run passes when its log ends with
-BENCH PASS and holds no BENCH FAIL. A failing run whose every error is covered by a key of
+Each run is COMMAND followed by its plusarg from design.json and by WORDS, in which {} stands for the
+run's name. A run passes when it exits with 0 and its log ends with BENCH PASS and holds no BENCH
+FAIL. --only keeps the named runs. A failing run whose every error is covered by a key of
 signoff/pending is shown as a listed miss. With --expect-fail, the runs named there must fail and
 the others are shown as information.
 """
@@ -52,14 +53,17 @@ def name_of(plusarg):
     return plusarg.split()[0].split("=", 1)[1]
 
 
-def run_one(command, plusarg, out):
-    log = out / (name_of(plusarg) + ".log")
+def run_one(command, plusarg, after, out):
+    name = name_of(plusarg)
+    log = out / (name + ".log")
+    words = [word.replace("{}", name) for word in after]
     start = time.monotonic()
-    process = subprocess.run(command + plusarg.split(), stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+    process = subprocess.run(command + plusarg.split() + words, stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
     seconds = time.monotonic() - start
     kept = [line for line in process.stdout.splitlines(keepends=True) if not MEMORY.match(line)]
     log.write_bytes(b"".join(kept))
-    (out / (name_of(plusarg) + ".seconds")).write_text(f"{seconds:.1f}\n")
+    (out / (name + ".seconds")).write_text(f"{seconds:.1f}\n")
+    (out / (name + ".status")).write_text(f"{process.returncode}\n")
     return process.returncode
 
 
@@ -70,6 +74,10 @@ def verdict(out, name):
     lines = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
     closing = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
     errors = [line for line in lines if line.startswith("ERROR") or line.startswith("%Error")]
+    status = out / (name + ".status")
+    code = status.read_text().strip() if status.exists() else "not recorded"
+    if code != "0" and not errors:
+        return False, f"exit status {code}"
     if closing == ["BENCH PASS"] and not errors:
         return True, "BENCH PASS"
     if errors:
@@ -82,6 +90,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--expect-fail", default=None, help="comma-separated runs that must fail")
+    parser.add_argument("--only", default=None, help="comma-separated runs to run and judge")
+    parser.add_argument("--per-run", default="", help="words after each run's plusarg, {} its name")
     parser.add_argument("--judge-only", action="store_true")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
@@ -89,19 +99,27 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     runs = plusargs()
+    names = {name_of(plusarg) for plusarg in runs}
+    only = set(args.only.split(",")) if args.only is not None else names
+    runs = [plusarg for plusarg in runs if name_of(plusarg) in only]
+    after = args.per_run.split()
 
     if not args.judge_only:
         if not command:
             parser.error("a command is needed")
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            list(pool.map(lambda plusarg: run_one(command, plusarg, out), runs))
+            list(pool.map(lambda plusarg: run_one(command, plusarg, after, out), runs))
 
     expected = set(args.expect_fail.split(",")) if args.expect_fail is not None else None
-    unknown = (expected or set()) - {name_of(plusarg) for plusarg in runs}
+    unknown = ((expected or set()) | only) - names
+    left_out = (expected or set()) - only - unknown
     passed = 0
     failed = 0
     for name in sorted(unknown):
         print(f"FAIL  {name}: not a run of the bench")
+        failed += 1
+    for name in sorted(left_out):
+        print(f"FAIL  {name}: expected to fail but not run")
         failed += 1
     for plusarg in runs:
         name = name_of(plusarg)
