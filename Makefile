@@ -21,6 +21,7 @@ include scripts/calibration.mk
 include scripts/handoff.mk
 include scripts/unit_tests.mk
 include scripts/speed.mk
+include scripts/coverage.mk
 
 .DELETE_ON_ERROR:
 
@@ -209,7 +210,7 @@ unit-rate:
 	@rm -rf $(RATE_UNIT)
 	@mkdir -p $(RATE_UNIT)
 	@$(call unit_build,$(RATE_UNIT),regs_core_rate_tb,$(call rate_sources,rtl))
-	@status=0; $(RATE_UNIT)/model/bench > $(RATE_UNIT)/run.log 2>&1 || status=$$?; \
+	@status=0; $(RATE_UNIT)/model/bench $(call unit_coverage,$(RATE_UNIT)) > $(RATE_UNIT)/run.log 2>&1 || status=$$?; \
 	  grep -q '^DONE errors=0' $(RATE_UNIT)/run.log || status=1; $(call judge,$(RATE_UNIT)/run.log,unit-rate)
 
 unit-rate-fault:

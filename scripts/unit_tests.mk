@@ -6,9 +6,13 @@ UNITS := build/units
 UNIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 UNIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
+# UNIT_COVERAGE=1 builds the benches with coverage points, which each run writes to coverage.dat in
+# its folder (make coverage-merged)
+unit_coverage = $(if $(UNIT_COVERAGE),$(call coverage_file,$(1)/coverage.dat))
+
 # model build: folder, top, sources
 unit_build = verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(2) --Mdir $(1)/model -o bench $(3) \
+  $(if $(UNIT_COVERAGE),$(coverage_build_option)) -DFUNCTIONAL -DUNIT_DELAY= --top-module $(2) --Mdir $(1)/model -o bench $(3) \
   -v $(UNIT_CELLS)/primitives.v -v $(UNIT_CELLS)/sky130_fd_sc_hd.v > $(1)/build.log 2>&1 \
   || { tail -20 $(1)/build.log; false; }
 
@@ -29,7 +33,7 @@ define unit_angle
 @mkdir -p $(1)
 @python3 tests/units/gi_corr_angle.py stimulus $(1)/stimulus.txt
 @$(call unit_build,$(1),gi_corr_angle_tb,$(call angle_sources,$(2)))
-@$(1)/model/bench +stimulus=$(1)/stimulus.txt | grep -v ' Reading \| Writing ' > $(1)/run.log
+@$(1)/model/bench +stimulus=$(1)/stimulus.txt $(call unit_coverage,$(1)) | grep -v ' Reading \| Writing ' > $(1)/run.log
 endef
 
 define unit_step
@@ -37,7 +41,7 @@ define unit_step
 @mkdir -p $(1)
 @python3 tests/units/gi_corr_step.py stimulus $(1)/stimulus.txt $(1)/steps.txt
 @$(call unit_build,$(1),gi_corr_step_tb,$(call step_sources,$(2)))
-@$(1)/model/bench +stimulus=$(1)/stimulus.txt +steps=$(1)/steps.txt | grep -v ' Reading \| Writing ' > $(1)/run.log
+@$(1)/model/bench +stimulus=$(1)/stimulus.txt +steps=$(1)/steps.txt $(call unit_coverage,$(1)) | grep -v ' Reading \| Writing ' > $(1)/run.log
 endef
 
 define unit_offset
@@ -45,14 +49,14 @@ define unit_offset
 @mkdir -p $(1)
 @python3 tests/units/cpilot_offset.py stimulus $(1)/stimulus.txt
 @$(call unit_build,$(1),cpilot_offset_tb,$(call offset_sources,$(2)))
-@$(1)/model/bench +stimulus=$(1)/stimulus.txt > $(1)/run.log
+@$(1)/model/bench +stimulus=$(1)/stimulus.txt $(call unit_coverage,$(1)) > $(1)/run.log
 endef
 
 define unit_gap
 @rm -rf $(1)
 @mkdir -p $(1)
 @$(call unit_build,$(1),sequencer_gap_tb,$(call gap_sources,$(2)))
-@$(1)/model/bench > $(1)/run.log 2>&1 || true
+@$(1)/model/bench $(call unit_coverage,$(1)) > $(1)/run.log 2>&1 || true
 endef
 
 .PHONY: unit-tests unit-tests-fault unit-angle unit-offset unit-step unit-gap unit-angle-fault unit-offset-fault \
