@@ -535,8 +535,9 @@ Bench runs
 ~~~~~~~~~~
 
 ``make bench-90`` builds the two-state model and runs the twelve runs of the locked bench, three at a
-time, and fails when a run fails whose miss is not listed in ``signoff/pending``. On commit e830e37's
-sources the runs took 38 s (the build 2.6 minutes), with the figures of release 1.3.1
+time, and fails when a run fails whose miss is not listed in ``signoff/pending``. A run passes when
+the simulation exits with 0 and its log ends with ``BENCH PASS`` and holds no ``ERROR`` line. On
+commit e830e37's sources the runs took 38 s (the build 2.6 minutes), with the figures of release 1.3.1
 (``cycles_per_sample`` 4.000, ``sample_latency_cycles`` 10, ``cycles_per_carrier`` 4.000).
 
 .. list-table::
@@ -690,8 +691,114 @@ The restart set shows the fault only at the phases that these runs happen to tak
 bench's timing can leave it without a run that meets the window. No bench checks the snapshot's
 coherence at every wake-up.
 
-The gate-level runs of the 90 MHz bench, the restart faults of ``make restart-faults`` at 90 MHz and a
-four-state run of the twelve bench runs at 90 MHz were not run.
+Four-state runs
+~~~~~~~~~~~~~~~
+
+``make bench-90-four-state`` runs the twelve runs on the RTL in the four-state simulator, two at a
+time, and judges them as the two-state runs are. Only here can the bench's check of every output for
+X and Z after reset fail. On commit 56e12ed all twelve passed in 25 s (46.4 s of run time, 8.3 s the
+longest, ``window_move``). ``make bench-90-four-state-fault`` forces ``tuner_pwr_req`` to X for three
+core cycles in the ``restart`` run (``+restart_fault=unknown``), which must then fail on an unknown
+output. It failed at 125.333 us with ``tuner x``.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+``make bench-90-gates`` runs the twelve runs on a gate netlist, ``GATE_NETLIST``, by default the
+hand-off netlist of the build (``$(HANDOFF)/$(DESIGN).v``), four at a time. The netlist runs with the
+kit's cell models and the memory model in two states from a random start (seed 1), and the bench
+stays in four states. The bench holds ``test_mode`` and ``scan_en`` low. A missing netlist fails the
+target.
+
+The cells' flops switch 1 ps after their clock edge. In zero delay a flop's new value and the bench's
+sampling of it at the same edge fall in one time step, and their order is left to the simulator.
+A delay of 1 ns is too long for the bench, whose crossing checks time events from the clock edges
+exactly. With it two runs failed on S20's netlist. In ``workload`` six samples whose adc edge lay
+less than 1 ns before a core edge took 11 cycles against 10 for the others. In ``restart`` the off
+count started 91.554 us after the held sleep edge against three sleep cycles. Neither is a fault of
+the netlist.
+
+On the hand-off netlist of release run S20 (commit 56e12ed), all twelve runs passed in 113 s, with
+401 s of run time on four jobs, so the whole set fits the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time (s)
+   * - ``workload``, ``samples_2k``, ``carriers_2k``, ``carriers_4k``
+     - 29.8, 20.9, 17.6, 20.8
+   * - ``acq_2k``, ``acq_4k``, ``window_move``
+     - 42.2, 35.5, 60.3
+   * - ``resets``, ``sleep``, ``restart``
+     - 21.8, 44.0, 55.4
+   * - ``resume_offset``, ``regs``
+     - 27.1, 25.9
+
+``make bench-90-gates-fault`` makes the output buffer of ``fft_smp_i[0]`` an inverter in a copy of
+the netlist (``scripts/break_netlist.py``) and runs ``samples_2k``, which must fail on a sample. On
+S20's netlist it failed with "fft-port sample 0 is 001000, expected 000000".
+
+Two probes on S20's netlist were not kept as targets:
+
+* In four states from an unknown start, every run tried failed only on ``scan_out``, whose low four
+  bits stayed unknown (116,195 errors in ``samples_2k``). The last flops of chains 0 to 3 have an
+  asynchronous reset in the chain report, and the source of the unknown, a real one or pessimism of
+  the cell models, was not traced. With ``scan_out`` tied to 0 in a wrapper, as the RTL ties it, all
+  twelve runs passed in four states (128 s of run time). The interface does not say what
+  ``scan_out`` carries while ``test_mode`` is low.
+* In the two-state model (Verilator) built from the same netlist and bench, every run tried
+  (``workload``, ``samples_2k``, ``carriers_2k``, ``carriers_4k``) failed the register host's
+  handshake checks ("reg_ack without a request taken in the cycle before"), also with a 1 ns flop
+  delay, which that build seemed to ignore. The runs took 131 to 301 s each. The cause was not
+  traced. The likeliest one is the order of the flops behind the ``clk_reg`` tree against the bench's
+  sampling at the port edge. The sign-off's own gate-level check, the locked bench on its own copy
+  of the netlist, passed in S21.
+
+Restart faults
+~~~~~~~~~~~~~~
+
+``make restart-faults-90`` runs the faults of ``make restart-faults`` on ``g32_worst`` of the 90 MHz
+set: a sample dropped from the FFT port's view and one repeated, in the two-state model, and an
+unknown ``tuner_pwr_req`` in four states. Each run must fail with its error and show ``rate=630`` in
+its result line. On commit 56e12ed the three failed as expected in 130 s with the model's build:
+the dropped and repeated samples at port samples 8,755 and 8,756, and the unknown output at 125.333
+us. The same logs with the rate changed to 525 fail the judgement.
+
+Merged coverage
+---------------
+
+The sign-off measures coverage with the locked bench alone, which never writes CORE_RATE, and gave
+98.19% of lines and 91.12% of branches in run S20 by its own count. ``make coverage-merged``
+measures the locked bench again with the line and branch points of the two-state model (Verilator)
+and then adds the twelve runs of the 90 MHz bench and the five unit benches of ``make unit-tests``.
+Points are merged by their place in the RTL source over every instance and run. A line point is a
+statement block, such as a case item or the body of an if arm, and a branch point is one arm of an
+if or of a conditional operator. The sign-off counts its own points (954 of 1,047 branches in S21)
+and leaves out 301 in constant functions and switched-off code, so the figures below differ from its
+own and compare the benches under one count. Every run must pass, and a point file that is missing, empty, cut short or
+without a point in ``rtl/`` fails the merge. ``make coverage-merged-fault`` shows the last two.
+
+On commit 5efb4a1 the target took 339 s (two model builds, 24 runs three at a time, and the unit
+benches):
+
+==========================  ======================  ======================
+Benches                     Line points             Branch points
+==========================  ======================  ======================
+locked bench                462 of 759 (60.87%)     697 of 794 (87.78%)
+and the 90 MHz bench        466 of 759 (61.40%)     706 of 794 (88.92%)
+and the unit benches        466 of 759 (61.40%)     706 of 794 (88.92%)
+==========================  ======================  ======================
+
+The 90 MHz bench covers 13 points that the locked bench misses. Twelve lie in the CORE_RATE logic of
+``sce_regs`` (the field's read and write, its pending transfer and the derivation's start, busy and
+remainder steps), and one in the sequencer's drain wait. The unit benches cover 12 of the 13 and no
+other. Of the 381 points that stay uncovered, 258 are entries of the time filter's sine table that
+no run reads. Of the other 123, 65 are else arms, most of them of registers loaded under a valid in
+the datapath units, and 27 are case items, among them entries of the correlator's angle table and of
+the pilot tables. The report in ``build/coverage/report.txt`` lists every point. The restart sets
+at 75 and 90 MHz, the calibration benches, the four-state and gate-level runs, the fault runs and the
+benches of the project's own checks are not merged.
 
 Continuous integration
 ----------------------
