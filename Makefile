@@ -215,13 +215,14 @@ signoff:
 	@mkdir -p $(dir $(TIMES)) && rm -f $(TIMES)
 	@$(call timed,release-base,$(MAKE) release-base)
 	@$(call timed,views,$(MAKE) OUTLINE=strip $(VIEWS))
+	@$(call timed,90 MHz bench model,$(MAKE) speed-generated $(SPEED_MODEL))
 	$(MAKE) -j 3 -O signoff-1.4 signoff-1.3.1 signoff-1.5 ECO_131_JOBS=$(SIGNOFF_JOBS)
 	@cat $(TIMES)
 
-# The layout anew from the checkout's RTL, its hand-off views, the
-# sign-off, the project's own checks and their fault runs, the benches,
-# calibration and restart set at 90 MHz, the hand-off check, and a timing
-# run of the same layout with the core at 75 MHz.
+# The layout anew from the checkout's RTL, held to release 1.4's final DEF,
+# its hand-off views, the sign-off, the project's own checks and their
+# fault runs, the 90 MHz bench, calibration and restart set, the hand-off
+# check, and a timing run of the same layout with the core at 75 MHz.
 signoff-1.4: export OUTLINE = strip
 signoff-1.4:
 	@$(call timed,release-1.4 layout,$(MAKE) -j 1 finish)
@@ -239,15 +240,19 @@ signoff-1.4:
 # The slot anew from the same RTL: its layout, hand-off views, sign-off,
 # the project's own checks and their fault runs, the 90 MHz bench on its
 # hand-off netlist, the hand-off check and the 75 MHz timing run. The
-# rtl's own benches run once, on the strip's side, since both blocks are
-# built from the same rtl files.
+# rtl's own benches run once for both blocks, since both are built from the
+# same rtl files: the 90 MHz bench in four states, the restart faults at
+# 90 MHz and the merged coverage on this side, the rest on the strip's.
 signoff-1.5: export OUTLINE = 2x1
 signoff-1.5:
 	@$(call timed,release-1.5 layout,$(MAKE) -j 1 finish)
 	@$(call timed,release-1.5 hand-off views,$(MAKE) -j 1 handoff)
 	@$(call timed,release-1.5 signoff,signoff run signoff/$(DESIGN)_2x1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call timed,release-1.5 checks,$(MAKE) -j 1 checks check-faults $(RELEASE_CLOCKS))
-	@$(call timed,release-1.5 90 MHz bench at gate level,$(MAKE) -j 1 bench-90-gates)
+	@$(call timed,release-1.5 90 MHz bench at gate level,$(MAKE) -j 1 bench-90-gates bench-90-gates-fault)
+	@$(call timed,release-1.5 90 MHz bench in four states,$(MAKE) -j 1 bench-90-four-state bench-90-four-state-fault)
+	@$(call timed,release-1.5 90 MHz restart faults,$(MAKE) -j 1 restart-faults-90)
+	@$(call timed,release-1.5 merged coverage,$(MAKE) -j 1 coverage-merged coverage-merged-fault)
 	@$(call timed,release-1.5 hand-off check,$(MAKE) -j 1 handoff-check)
 	@$(call timed,release-1.5 75 MHz timing,signoff run signoff/$(DESIGN)_2x1.toml --only timing -D core_period=13.333 \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/timing-75_2x1)

@@ -5,13 +5,13 @@ Release 1.4's clock check gives ``clk_core`` a latest pin at 3.457 ns at ss (run
 the specification's 3.5 ns, while the final stage's summary gives 3.333 ns. The two figures were
 taken apart on S20's databases (commit 56f462c) by ``make clock-terms`` (``scripts/clock_terms.tcl``),
 which counts the latest pin as the clock check does and lists the cell and wire delay of every stage
-to chosen sinks. Every run is at ss_100C_1v60 with the functional constraints, without derates, over
+to chosen sinks, on a copy of S20's build folder (``build/s20`` below). Every run is at ss_100C_1v60 with the functional constraints, without derates, over
 the same 6,898 clocked pins (8 more have no clock). For example::
 
-  make clock-terms BUILD=/var/cache/baradero/hb/h24-clock/s20 TERMS_MODEL=check
-  make clock-terms BUILD=/var/cache/baradero/hb/h24-clock/s20 \
-    TERMS_LAYOUT=/var/cache/baradero/hb/h24-clock/s20/final/baradero_sce.def \
-    TERMS_MODEL=/var/cache/baradero/hb/h24-clock/s20/final/parasitics/ss_100C_1v60.spef
+  make clock-terms BUILD=build/s20 TERMS_MODEL=check
+  make clock-terms BUILD=build/s20 \
+    TERMS_LAYOUT=build/s20/final/baradero_sce.def \
+    TERMS_MODEL=build/s20/final/parasitics/ss_100C_1v60.spef
 
 Cause
 -----
@@ -85,6 +85,18 @@ SPEF, the clock check itself gives 3.333 ns with 0.340 ns of skew::
  The allowance comes from the strip
 alone, and most of it grows with the clock wire that the check prices as met3, so it should be
 measured again on the derivative's first tree.
+
+On the derivative the check's estimate on the tree stage's DEF and the extracted layout drew further
+apart: L42's tree read 3.547 ns in the estimate, 3.207 ns in the tree stage and 3.224 ns routed
+(record L40). The estimate prices every clock net as met3 on a DEF without routes, and the taller
+band's leaf nets are longer, so its excess grows with the outline while the layout's own figure does
+not. The release run's clock check therefore reads the final layout with the sign-off's extracted
+parasitics at ss and ff (``RELEASE_CLOCKS`` in the Makefile), on both blocks, and judges the 3.5 ns
+limit there. The tree stage's allowance is what routing and the ECO stage add up to that figure, as
+measured on the derivative: L46's final layout read 3.368 ns in the check with the flow's extraction,
+against the tree stage's 3.348 ns, so ``flow/outline_2x1.tcl`` sets 0.05 ns, 30 ps above the
+measurement for the sign-off's extraction. On the strip the same difference is 0.143 ns (3.190 to
+3.333 ns above), mostly the ECO's sixth free-running delay buffer; the strip keeps no stop.
 
 What the strip keeps
 --------------------
