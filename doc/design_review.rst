@@ -8,7 +8,10 @@ release 1.0 found R3.7. The power job of release 1.2 and its review of release 1
 R4.10, the job of release 1.3 with its review of release 1.2 R5.1 to R5.10, the job of release
 1.3.1 with its review of release 1.3 R6.1 to R6.11, and the 90 MHz speed grade of release 1.4 with its
 review of release 1.3.1 R7.1 to R7.19 (R7.1 to R7.5 are the faults SG1 to SG5 found in the plan of
-release 1.4). Each row gives the
+release 1.4), and the 2:1 derivative of release 1.5 with its review of release 1.4 R8.1 to R8.24
+(R8.1 to R8.5 are the faults DV1 to DV5 found in the derivative's plan, R8.6 to R8.10 the findings
+AR1 to AR5 of a withdrawn plan to share arithmetic, R8.11 to R8.18 the derivative's items and R8.19
+to R8.24 the review's). Each row gives the
 failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
@@ -632,3 +635,159 @@ item or the project's own script.
      - minor
      - A unit bench of the gap arithmetic writes a lower rate after a run at a higher one.
      - ``make unit-gap`` and its fault run
+   * - R8.1
+     - DV1: the plan put the samples to the FFT above the delay-line column and the carriers back at
+       the first state column, over north macros that sit flush with the core edge and block met1 to
+       met4, so every net would detour along the core margin and the pin zones would fail.
+     - serious
+     - No signal pin stands over a macro: samples west of ``u_corr_mem0``, carriers in the 160 um
+       gap, the demapper's bus in the east zone, ``clk_core`` in the clock-entry gap.
+     - check-floorplan on the slot (pin zones from the placed columns, whole pins inside); global
+       route of L40
+   * - R8.2
+     - DV2: three band rows on a 919 um band put the capture flops at the macros' pin edges 123 to
+       160 um from a group, over the 110 um reach; the strip's two special groups came from its own
+       placement.
+     - serious
+     - Band rows follow from an 80 um row reach (six), columns from the group's corner reach (28),
+       206 groups; the two special groups placed from a placement without them (L45).
+     - check-spares on the slot and its fault runs (S22)
+   * - R8.3
+     - DV3: the project's checks were written for the strip (4:1 die, its group count and register
+       group, release 1.2's pin file).
+     - serious
+     - The checks read the outline's settings and derive the rest from the DEF; the slot has its own
+       pin file, written from its first accepted floorplan.
+     - every own check and fault run on both blocks, and the hand-off check on the slot (S22)
+   * - R8.4
+     - DV4: the strip's pins, rows, first column and spare points were chosen, not derived, so
+       derived scripts would move them.
+     - minor
+     - Each outline keeps its chosen and frozen values in its own settings file.
+     - the strip's final DEF against S20's SHA-256 in the release run (S22)
+   * - R8.5
+     - DV5: CI placed and checked the strip alone.
+     - minor
+     - CI places both blocks side by side in their own build folders, with the floorplan check and
+       ``--early`` on each.
+     - ``.ci/run`` on a fresh clone (ci_15), with its time
+   * - R8.6
+     - AR1: sharing arithmetic to recover the strip's utilization would take 13% of the logic from
+       paths that already share their multipliers or whose latency is fixed.
+     - serious
+     - Plan withdrawn; release 1.4's utilization stays a listed miss on its frozen outline.
+     - ``signoff/pending`` row ``floorplan_utilization``
+   * - R8.7
+     - AR2: a carrier-path latency change moves the integer-offset step by samples, which the locked
+       bench does not compare bit for bit.
+     - serious
+     - Release 1.5 changes no RTL; a later change keeps the cycle count from ``fft_car_valid`` to
+       the integer-offset and scattered-pilot results or compares with the previous RTL at the ports.
+     - no file under ``rtl/`` differs from 56f462c; the sign-off's RTL and equivalence checks (S22)
+   * - R8.8
+     - AR3: release 1.4 kills exactly the sign-off's bar of mutants, so a rewritten unit can fail the
+       mutant check.
+     - serious
+     - No RTL change in release 1.5; a later RTL change runs ``signoff run --only mutants,coverage``
+       on its first RTL, before layout.
+     - the sign-off's mutants on both blocks (S22)
+   * - R8.9
+     - AR4: every routed layout had gcell edges over the adjusted capacity.
+     - serious
+     - Three attempts at the slot's cause (global density, a screen on the trunk's rows, a screen on
+       the time filter's spot); the trunk screen was taken and the rest is listed with its cause.
+     - L40 to L43 (record L40); README open items
+   * - R8.10
+     - AR5: the floorplan check's 46% +- 1 point reads as one figure, so a result under 45% was not
+       seen as a band.
+     - minor
+     - The check states both ends, 45% to 47%; the slot's die area goal spans the same band.
+     - check-floorplan; the sign-off's ``die_area`` goal (S22)
+   * - R8.11
+     - Item 1: outline-driven scripts and checks, one setting choosing the outline.
+     - serious
+     - ``OUTLINE`` chooses ``flow/outline_strip.tcl`` or ``flow/outline_2x1.tcl``; columns, zones,
+       band, pins, spare rows and columns, trunk span and supply sources are derived by query.
+     - the strip built from the release commit gives release 1.4's final DEF exactly (S22)
+   * - R8.12
+     - Item 2: floorplan of the slot.
+     - serious
+     - Die exactly 2:1, core sized at the first floorplan for 46% (644 rows) and held; macros in two
+       rows of four with the strip's gaps; unit placement read at placement (record L40).
+     - the sign-off's ``die_aspect`` and ``die_area`` goals; check-floorplan (S22)
+   * - R8.13
+     - Item 3: pins on the slot.
+     - serious
+     - Same sides, bus order and grouping as the strip, none over a macro, then fixed from the
+       slot's pin file; the integration notes give the pin table.
+     - check-floorplan; the hand-off check's pin comparison (S22)
+   * - R8.14
+     - Item 4: clock and reset trees of the slot.
+     - serious
+     - Root at the band's centre, trunk over the slot's span, clkinv_16 climb, free-running chain
+       closed with finer steps, tree stage stopped at a foreseen insertion over 3.5 ns; the adc
+       domain placed together at placement, the tree stage moving no cell.
+     - the clock check on the extracted final layout; the sign-off's recovery and removal (S22)
+   * - R8.15
+     - Item 5: grid, spares and scan of the slot.
+     - serious
+     - met5 straps on the chip grid's tracks, fed at both ends, two via4 per macro supply column;
+       supply sources generated from the DEF; spares from the reach; eight chains by location.
+     - the sign-off's IR drop; check-supply, check-spares, check-scan and their fault runs (S22)
+   * - R8.16
+     - Item 6: routing and timing of the slot.
+     - serious
+     - Global route judged before detailed routing, the remaining edges listed with their cause;
+       path classes at placement; setup and hold in both modes at ss and ff, and the 75 MHz run.
+     - L40 (path classes); the sign-off's timing and the timing run at 13.333 ns (S22)
+   * - R8.17
+     - Item 7: sign-off configuration and CI for both blocks.
+     - serious
+     - ``signoff/baradero_sce_2x1.toml`` includes its locked limits, freezes nothing; ``make
+       signoff`` builds release 1.3, 1.3.1, 1.4 and 1.5 with each step's time; CI places both.
+     - S22 (``build/times.txt``); ci_15
+   * - R8.18
+     - Item 8: release 1.5 from a clean checkout.
+     - serious
+     - ``make ci`` and ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout beside the lock,
+       ``--release`` after it; the README's table of both blocks.
+     - ci_15, S22, S23
+   * - R8.19
+     - Review a: the clock check gave ``clk_core`` 3.457 ns where the flow's figure was 3.333 ns.
+     - moderate
+     - Cause: the check estimated the tree stage's DEF with every clock net priced as met3 (record
+       C1). The release run's check reads the final layout with the sign-off's extraction, and the
+       slot's tree stage foresees that figure with an allowance measured on the slot (0.05 ns).
+     - check-clocks in S22; ``make clock-terms`` (record C1)
+   * - R8.20
+     - Review b: the strip's write-side reset synchronizers stay about 2 mm from the adc logic and
+       the adc tree reaches them there (1.490 ns).
+     - minor
+     - On the slot the placement stage keeps the adc domain together and the tree stage moves no
+       cell; the strip keeps its tree (*Physical design*, What the strip keeps).
+     - check-clocks (``clk_adc`` insertion) on both blocks in S22
+   * - R8.21
+     - Review c: the 90 MHz bench had run neither at gate level nor in four states, nor the restart
+       faults at 90 MHz.
+     - moderate
+     - ``make bench-90-gates`` on the slot's hand-off netlist, ``make bench-90-four-state`` and
+       ``make restart-faults-90``, each with a fault run.
+     - S22 (slot's side)
+   * - R8.22
+     - Review d: the sign-off's branch coverage counts the locked bench alone, which never writes
+       CORE_RATE.
+     - minor
+     - ``make coverage-merged`` reports the locked bench, the 90 MHz bench and the unit benches
+       merged, beside the sign-off's figure.
+     - S22 (slot's side); *Verification plan*, Merged coverage
+   * - R8.23
+     - Review e: the README's overflow wording did not say what the figure counts.
+     - minor
+     - The README and record L40 say it in the router's terms: edges whose global routes need more
+       tracks than the capacity left after the layer adjustments, none more than the real tracks.
+     - README open items; record L40
+   * - R8.24
+     - Review f: rows for the derivative's faults, findings and items.
+     - minor
+     - This table.
+     - rows R8.1 to R8.23

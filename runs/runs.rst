@@ -227,6 +227,80 @@ records of the runs that decided something are in the files beside this one.
      - GR 102 edges over, all with free tracks
      - 0 router
      - 49.8%; clk_core 3.333 / 0.350 ns (flow); release 1.4's layout, see S19
+   * - L40
+     - 4213704
+     - final, GDS
+     - +0.576 (flow)
+     - 0
+     - +0.140 (flow)
+     - GR 10 edges over, all with free tracks
+     - 0 router
+     - the 2:1 slot's first layout; sign-off run on it: clock slew 150.5 ps at tt on one pin, over
+       150 (record L40)
+   * - L41
+     - L40 with density 0.50
+     - route
+     - +0.347 (flow)
+     - 0
+     - +0.107 (flow)
+     - GR 2 edges over
+     - 0 router
+     - clk_core 3.469 ns at route, not taken (record L40)
+   * - L42
+     - L40 with the trunk screen
+     - route
+     - +0.412 (flow)
+     - 0
+     - +0.131 (flow)
+     - GR 6 edges over
+     - 0 router
+     - taken; clock check's estimate 3.547 ns (record L40)
+   * - L43
+     - L42 with a screen on the time filter's spot
+     - global route
+     - not run
+     - not run
+     - not run
+     - GR 40 edges over
+     - not run
+     - not taken (record L40)
+   * - L44
+     - L42's placement, clkinv_16 climb
+     - clock tree
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - clock check's estimate 3.475 ns (record L40)
+   * - L45
+     - af0f526 without the two spare points
+     - placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - read flops' middle (1,937, 845) um; lock cells in the root's column at y 1,030 to 1,100 um
+   * - L46
+     - af0f526
+     - final, GDS
+     - +0.443 (flow)
+     - 0
+     - +0.131 (flow)
+     - GR 1 edge over, with free tracks
+     - 0 router
+     - clk_core 3.368 ns in the clock check on the flow's extraction; free-running flops 0.15 ns
+       past the gated mean
+   * - L47
+     - 80b1652
+     - final, GDS
+     - +0.537 (flow)
+     - 0
+     - +0.131 (flow)
+     - GR 6 edges over, all with free tracks
+     - 0 router
+     - the slot's release layout, see S22
 
 ¹ Runs L1 to L11 used the layout scripts while they were being written, and ebd06e0 commits them as
 run L11 used them. Each run took the RTL of the newest commit before it. Between L1 and L11 the RTL
