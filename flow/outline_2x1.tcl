@@ -9,11 +9,12 @@ set die_aspect 2
 # first floorplan is accepted, then from the slot's own pin file
 set pin_file flow/pins_2x1.txt
 
-# spare groups beside the register port's read flops, just south-west of
-# their middle (1937, 845 um), and in the core clock's root column among
-# the lock detector's cells (y 1030 to 1100 um), north of the trunk's rows;
-# both from a placement without them (layout L45)
-set spare_register_point {1918.0 829.0}
+# spare groups at the register port's read flops' middle (1937, 845 um),
+# and in the core clock's root column among the lock detector's cells
+# (y 1030 to 1100 um), north of the trunk's rows; both from a placement
+# without them (layout L45). A register group just south-west of the
+# middle, as on the strip, pushed the flops 51.5 um away (L47).
+set spare_register_point {1937.0 845.0}
 set spare_trunk_point {1833.0 1065.0}
 
 # placement: a density screen along the trunk's rows, and the adc domain
