@@ -1,8 +1,10 @@
 Integration notes
 =================
 
-These notes are for the owner of the chip's top level, who places Baradero-SCE in the strip between
-the FFT engine (north) and the demapper (south) and connects its supply, clocks and ports.
+These notes are for the owner of the chip's top level, who places Baradero-SCE between the FFT
+engine (north) and the demapper (south), in the 4:1 strip (release 1.4) or the 2:1 slot (release
+1.5, section Release 1.5), and connects its supply, clocks and ports. The sections before Release
+1.5 describe the strip.
 
 Hand-off views
 --------------
@@ -349,6 +351,49 @@ release 1.4 reads 525 after reset or the value written. The ID register reads ``
 releases 1.3, 1.3.1 and 1.4, because the locked bench checks that value, and STATUS[7] does not tell
 1.3.1 from 1.4. *Physical design* (Revision field after a metal-only change) says what a later base
 needs for a revision field that a metal-only change can set.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's block for a chip whose slot is a 2:1 rectangle, long sides north and
+south, between the same neighbours. Its RTL, function, clocks, modes, port names and port budgets
+are release 1.4's, and so is the software's setting: CORE_RATE (0x17) is written with 630 after
+power-up for 90 MHz. Only the outline, the pins' places and what follows from them change, so
+every mask and view is new. Release 1.4 stays the block of the strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.5 against release 1.4
+   * - LEF
+     - outline 3,546.88 x 1,773.44 um (2:1) in place of 5,004.8 x 1,251.2 um; every pin on the same
+       edge and layer, in the same order within its bus and grouped by interface as before, at the
+       places below; the hand-off check compares the LEF with the slot's pin file
+       ``flow/pins_2x1.txt``
+   * - Supply straps
+     - met5 on the same chip-grid tracks, pitch and width (VSS at y = 25.5 + 102 n um, VDD at
+       76.5 + 102 n um), 18 VSS and 17 VDD straps across the outline, fed at both ends
+   * - Liberty, SDC, SPEF, netlist
+     - new, at each corner and mode; the SDC has ``clk_core`` at 11.111 ns in ``func``, as release
+       1.4's
+   * - Clocks
+     - the insertion delays and skews of the table below; ``clk_core`` enters on the south edge at
+       x = 1,823.9 um, in the gap between the second and third macro columns
+   * - Software
+     - unchanged: CORE_RATE = 630 at 90 MHz, as for release 1.4
+   * - GDS
+     - every layer new
+
+The pins stand on the same sides as the strip's: the ADC bus at the band's height on the west edge,
+the samples to the FFT on the north edge west of the first macro column, the carriers back in the
+160 um gap after it, the demapper's bus on the south edge east of the last column, and the register
+port, control, test and scan ports on the east edge. No signal pin stands over a macro, whose met1
+to met4 obstructions reach the core edge. Positions are those of each pin's origin in the slot's
+final DEF, from the die's south-west corner; the LEF gives every shape.
+
+The pin table and the slot's clock insertion delays follow from its release run.
 
 Spare cells and metal-only changes
 ----------------------------------

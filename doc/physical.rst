@@ -295,7 +295,7 @@ reach (six on the slot, three on the strip) and the columns keep each row span's
 100 um of its group (28 on the slot). With the channels' columns and the two placed groups the slot
 has 206 groups and 2,060 cells, 0.4 points of the core and 2.8% of the layout's cells other than
 taps, fillers and diodes (L47). The register port's
-group stands just south-west of its read flops' middle, and the trunk group in the root's column
+group stands at its read flops' middle, and the trunk group in the root's column
 among the lock detector's cells, 178 um north of the band's centre line, both from a placement
 without them (record L40).
 

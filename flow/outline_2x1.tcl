@@ -28,10 +28,16 @@ set adc_reach 500.0
 set root_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
 set trunk_taps 8
 set trunk_rows {0.0 0.0 20.7 -20.7}
-set trunk_repeat_length 700.0
+# The first-level branches reach 1,044 and 1,195 um here (1,264 and
+# 1,334 um on the strip). Unrepeated, the west tap, whose tree also reaches
+# the delay line's memory gates 500 um north and south, came 0.22 ns
+# earlier, and the routed slew at the far nodes was 0.31 and 0.38 ns at ss,
+# under the ECO stage's 0.45 ns bound (L49).
+set trunk_repeat_length 1300.0
 set adc_tree_move 0
 set free_fine_cell sky130_fd_sc_hd__clkbuf_2
 # The clock check on the extracted final layout read 20 ps above this
-# stage's latest core pin on the slot (3.368 against 3.348 ns, layout L46);
-# the allowance keeps 30 ps more for the sign-off's extraction.
+# stage's latest core pin on the slot (3.368 against 3.348 ns, layout L46)
+# and 42 ps in L49; the allowance keeps a little more for the sign-off's
+# extraction.
 set insertion_allowance 0.05

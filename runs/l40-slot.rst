@@ -1,7 +1,7 @@
-L40 to L47: the 2:1 slot
+L40 to L48: the 2:1 slot
 ========================
 
-Release 1.5 lays release 1.4's RTL out for a 2:1 slot between the same neighbours. Runs L40 to L47
+Release 1.5 lays release 1.4's RTL out for a 2:1 slot between the same neighbours. Runs L40 to L48
 built the slot with ``OUTLINE=2x1`` (``flow/outline_2x1.tcl``) in build folders of their own, from
 the same synthesis netlist as the strip.
 
@@ -150,7 +150,9 @@ groups, the slot has 206 groups and 2,060 cells (1,280 on the strip), 0.4 points
 special groups were placed from L45, a placement without them: the register port's read flops'
 middle at (1,937, 845) um, the lock detector's cells in the root's column at y = 1,030 to 1,100 um.
 The first places, taken from L40's placement before the trunk screen, left the read flops 47 to
-97 um from their group in L41 and L42, over the 40 um that the spare check allows.
+97 um from their group in L41 and L42, over the 40 um that the spare check allows. In L47 the
+register group stood just south-west of the middle, as on the strip (1,918, 829 um), and the flops
+moved east around it to 51.5 um; at the middle itself (L48) they lie 11.1 um from it.
 
 Not checked here
 ----------------
