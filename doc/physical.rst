@@ -284,7 +284,9 @@ from the final DEF (``scripts/supply_sources.py``) and checked against it (``mak
 
 The core clock climbs 886 um from its pin to the root gate on the band's centre line (625 um on
 the strip), through two clkinv_16. The trunk's eight taps split the gated sinks' span, x = 421 to
-3,392 um, and the two first-level branches over 700 um get their repeater. The farthest sink lies
+3,392 um. The first-level branches reach 1,044 and 1,195 um and run without the strip's halfway
+repeaters, which on the slot made the west tap the latest by 0.22 ns; their far nodes see 0.31 and
+0.38 ns of slew at ss once routed (layout L49). The farthest sink lies
 about 2.3 mm (manhattan) from the root. The free-running flops' delay chain stops short of the gated
 mean with the coarse delay cell and closes the rest with clkbuf_2. The tree stage stops when its
 latest core pin plus an allowance of 0.05 ns, measured on the slot as the clock check's figure on

@@ -114,9 +114,11 @@ attempts followed, each judged at global route:
      - no: the logic moved into its neighbours
 
 L42's six edges lay in the time filter's logic (five vertical edges at x 1,967 to 2,036 um, y 697 to
-711 um, among its bank multiplexers and repair buffers) and in the rotator (one). The spare groups'
-new places moved the time filter's cells again, and L46 and L47 left one edge over the adjusted
-capacity by one track. The router counts an edge over when the global routes through it need more
+711 um, among its bank multiplexers and repair buffers) and in the rotator (one). Later changes
+that touched no congestion setting moved the time filter's cells again: L46 left one edge over the
+adjusted capacity, L47 six, L48 23 and L49, the release layout, nine, each by one or two tracks and
+in the same logic. The figure thus follows small changes of placement more than any remedy tried,
+and it is listed with this cause. The router counts an edge over when the global routes through it need more
 tracks than its adjusted capacity, which is the layer's tracks less the share that the layer
 adjustments hold back (45% on met1, 35% on met2, 10% on met3 and met4) for the detailed router's
 pin access. "All have free tracks" means that no such edge needs more than the layer's real tracks,
@@ -127,11 +129,10 @@ Clock tree
 
 The core clock enters at x = 1,823.9 um, in the 100 um gap, and climbs 886 um to the root gate on
 the band's centre line (625 um on the strip). The trunk's eight taps split the gated sinks' span
-(x = 421 to 3,392 um, against about 4,000 um on the strip) into equal parts, and the two first-level
-branches longer than 700 um get their repeater, as on the strip. On the clock check's estimate (the
-tree stage's DEF with the platform's wire RC, record C1) L42's core clock reached its latest pin at
-3.547 ns, through a clkinv_8 at the pin that drove the climb with a 0.395 ns slew; two clkinv_16
-(L44, tree stage alone on L42's placement) brought that to 3.475 ns.
+(x = 407 to 3,392 um, against 786 to 4,249 um on the strip) into equal parts. On the clock check's
+estimate (the tree stage's DEF with the platform's wire RC, record C1) L42's core clock reached its
+latest pin at 3.547 ns, through a clkinv_8 at the pin that drove the climb with a 0.395 ns slew; two
+clkinv_16 (L44, tree stage alone on L42's placement) brought that to 3.475 ns.
 
 The release run's clock check reads the final layout with the sign-off's extracted parasitics
 (record C1). On L46's final layout with the flow's own extraction it read 3.368 ns at ss, 20 ps
@@ -139,6 +140,17 @@ above the tree stage's latest pin (3.348 ns), so the slot's tree stage foresees 
 with an allowance of 0.05 ns and stops above 3.5 ns. L46's free-running flops ended 0.15 ns past the
 gated mean, a whole 0.55 ns delay cell being the finest step; their chain now stops short of the
 mean with the coarse cell and closes the rest with clkbuf_2 (L47).
+
+L48's tree stage came to 3.441 ns and its final layout to 3.515 ns in the check on the flow's
+extraction, over the limit. Its west tap was the latest by 0.16 ns before the taps were evened out:
+it sits behind a first-level repeater, and its tree of 51 sinks also reaches the delay line's two
+memory gates, 500 um north and south of the band's centre, in three levels and 3,225 um of wire
+(latency 0.92 to 1.04 ns, against 0.54 to 0.67 ns below its neighbour). The first-level branches
+reach 1,044 and 1,195 um on the slot (1,264 and 1,334 um on the strip, whose halfway repeaters
+record L23 added). Without them (L49, the tree stage alone on L48's placement) the west tap came
+0.22 ns earlier, the stage's latest pin fell to 3.198 ns, and the final layout read 3.240 ns with
+0.305 ns of skew at ss; the far first-level nodes see 0.31 and 0.38 ns of routed slew at ss, under
+the ECO stage's 0.45 ns bound, and the ECO stage added no clock repeater.
 
 Spare groups
 ------------

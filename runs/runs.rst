@@ -300,7 +300,28 @@ records of the runs that decided something are in the files beside this one.
      - +0.131 (flow)
      - GR 6 edges over, all with free tracks
      - 0 router
-     - the slot's release layout, see S22
+     - register group 51.5 um from the read flops (check-spares failed); sign-off run on it: every
+       group passed up to the mutants, which were stopped
+   * - L48
+     - 4c96b12
+     - final, GDS
+     - +0.443 (flow)
+     - 0
+     - +0.145 (flow)
+     - GR 23 edges over, all with free tracks
+     - 0 router
+     - register group 11.1 um from the read flops; clk_core 3.515 ns in the clock check on the
+       flow's extraction, over 3.5 (record L40)
+   * - L49
+     - 4ed2776
+     - final, GDS
+     - +0.757 (flow)
+     - 0
+     - +0.153 (flow)
+     - GR 9 edges over, all with free tracks
+     - 0 router
+     - L48's placement, first-level trunk branches unrepeated; clk_core 3.240 / 0.305 ns in the clock
+       check on the flow's extraction; the slot's release layout, see S22
 
 ¹ Runs L1 to L11 used the layout scripts while they were being written, and ebd06e0 commits them as
 run L11 used them. Each run took the RTL of the newest commit before it. Between L1 and L11 the RTL
