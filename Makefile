@@ -202,7 +202,11 @@ ci-layout-%:
 # the three then run side by side, each step's wall time appended to
 # build/times.txt. A verdict of OPEN exits 0 and the checks still run;
 # FAIL stops that side. SIGNOFF_FLAGS=--record writes each run's figures.
+# At most SIGNOFF_AT_ONCE sign-off runs go at once (scripts/signoff_slot.sh):
+# in run S22 three at once ran the machine (47 GB) out of memory.
 SIGNOFF_JOBS ?= 5
+SIGNOFF_AT_ONCE ?= 2
+export SIGNOFF_SLOT = $(CURDIR)/scripts/signoff_slot.sh $(SIGNOFF_AT_ONCE) $(abspath build/signoff_slots)
 # release 1.4's final DEF as its release commit builds it (run S20)
 STRIP_DEF_SHA256 := 6d6de81a3c3ee49cfbbf132aba75e529995cd32dee48373409101210f203ecdb
 
@@ -228,13 +232,13 @@ signoff-1.4:
 	@$(call timed,release-1.4 layout,$(MAKE) -j 1 finish)
 	@$(call timed,release-1.4 final DEF against S20,echo "$(STRIP_DEF_SHA256)  $(FINAL).def" | sha256sum --check)
 	@$(call timed,release-1.4 hand-off views,$(MAKE) -j 1 handoff)
-	@$(call timed,release-1.4 signoff,signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call timed,release-1.4 signoff,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call timed,release-1.4 checks,$(MAKE) -j 1 checks check-faults $(RELEASE_CLOCKS))
 	@$(call timed,release-1.4 90 MHz bench,$(MAKE) -j 1 bench-90 bench-90-fault)
 	@$(call timed,release-1.4 90 MHz calibration,$(MAKE) -j 1 calibration-90 calibration-90-fault)
 	@$(call timed,release-1.4 90 MHz restart set,$(MAKE) -j 1 restart-set-90 restart-four-state-90)
 	@$(call timed,release-1.4 hand-off check,$(MAKE) -j 1 handoff-check)
-	@$(call timed,release-1.4 75 MHz timing,signoff run signoff/$(DESIGN).toml --only timing -D core_period=13.333 \
+	@$(call timed,release-1.4 75 MHz timing,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN).toml --only timing -D core_period=13.333 \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/timing-75)
 
 # The slot anew from the same RTL: its layout, hand-off views, sign-off,
@@ -247,14 +251,14 @@ signoff-1.5: export OUTLINE = 2x1
 signoff-1.5:
 	@$(call timed,release-1.5 layout,$(MAKE) -j 1 finish)
 	@$(call timed,release-1.5 hand-off views,$(MAKE) -j 1 handoff)
-	@$(call timed,release-1.5 signoff,signoff run signoff/$(DESIGN)_2x1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call timed,release-1.5 signoff,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN)_2x1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call timed,release-1.5 checks,$(MAKE) -j 1 checks check-faults $(RELEASE_CLOCKS))
 	@$(call timed,release-1.5 90 MHz bench at gate level,$(MAKE) -j 1 bench-90-gates bench-90-gates-fault)
 	@$(call timed,release-1.5 90 MHz bench in four states,$(MAKE) -j 1 bench-90-four-state bench-90-four-state-fault)
 	@$(call timed,release-1.5 90 MHz restart faults,$(MAKE) -j 1 restart-faults-90)
 	@$(call timed,release-1.5 merged coverage,$(MAKE) -j 1 coverage-merged coverage-merged-fault)
 	@$(call timed,release-1.5 hand-off check,$(MAKE) -j 1 handoff-check)
-	@$(call timed,release-1.5 75 MHz timing,signoff run signoff/$(DESIGN)_2x1.toml --only timing -D core_period=13.333 \
+	@$(call timed,release-1.5 75 MHz timing,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN)_2x1.toml --only timing -D core_period=13.333 \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/timing-75_2x1)
 
 

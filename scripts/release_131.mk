@@ -49,6 +49,6 @@ signoff-1.3.1:
 	@$(call timed,release-1.3.1 release-base,$(MAKE) release-base)
 	@$(call timed,release-1.3.1 source,$(MAKE) release-1.3.1-source)
 	@$(call timed,release-1.3.1 metal-eco,$(MAKE) metal-eco $(ECO_131_VARIABLES))
-	@$(call timed,release-1.3.1 signoff,cd $(ECO_131_SOURCE) && signoff run $(CURDIR)/eco/$(DESIGN).toml \
+	@$(call timed,release-1.3.1 signoff,cd $(ECO_131_SOURCE) && $(or $(SIGNOFF_SLOT),env) signoff run $(CURDIR)/eco/$(DESIGN).toml \
 	  -D base=$(abspath $(BASE_FLOW)) -j $(ECO_131_JOBS) $(SIGNOFF_FLAGS) --out $(abspath $(ECO_131_SIGNOFF)))
 	@$(call timed,release-1.3.1 metal-eco-checks,$(MAKE) metal-eco-checks $(ECO_131_VARIABLES))
