@@ -175,7 +175,10 @@ handoff-views:
 
 # continuous integration: the rtl's checks, and both blocks placed side by
 # side, each in its own build folder, with the early sign-off and the
-# floorplan check; make stops at the first failure
+# floorplan check; make stops at the first failure. The layout targets are
+# phony, so they take a static pattern rule: make looks up no plain pattern
+# rule for a phony target, and up to commit 8f75393 ci-layout-strip and
+# ci-layout-2x1 ran nothing ("Nothing to be done").
 .PHONY: ci-rtl ci-layout-strip ci-layout-2x1
 ci:
 	$(MAKE) -j 3 -O ci-rtl ci-layout-strip ci-layout-2x1
@@ -189,7 +192,7 @@ ci-rtl:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) bench-90 bench-90-fault
 
-ci-layout-%:
+ci-layout-strip ci-layout-2x1: ci-layout-%:
 	$(MAKE) OUTLINE=$* place
 	$(MAKE) OUTLINE=$* equiv-place
 	signoff run signoff/$(DESIGN)$(if $(filter 2x1,$*),_2x1).toml -D flow=build/flow$(if $(filter 2x1,$*),_2x1) \
