@@ -214,8 +214,12 @@ export SIGNOFF_SLOT = $(CURDIR)/scripts/signoff_slot.sh $(SIGNOFF_AT_ONCE) $(abs
 STRIP_DEF_SHA256 := 6d6de81a3c3ee49cfbbf132aba75e529995cd32dee48373409101210f203ecdb
 
 # The release run's clock check reads the final layout with the sign-off's
-# extracted parasitics (record C1).
-RELEASE_CLOCKS = CLOCK_STAGE=$(FINAL).def CLOCK_DEF=$(FINAL).def CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS)
+# extracted parasitics (record C1), each side its own: the paths are spelt
+# from the outline's suffix, since FINAL and SIGNOFF_PARASITICS are set when
+# this file is read, for the default outline (in run S24 the slot's check
+# read the strip's layout).
+release_clocks = CLOCK_STAGE=build/flow$(1)/final/$(DESIGN).def CLOCK_DEF=build/flow$(1)/final/$(DESIGN).def \
+  CLOCK_SPEF_DIR=build/signoff/$(DESIGN)$(1)/parasitics
 
 .PHONY: signoff-1.4 signoff-1.5
 signoff:
@@ -236,7 +240,7 @@ signoff-1.4:
 	@$(call timed,release-1.4 final DEF against S20,echo "$(STRIP_DEF_SHA256)  $(FINAL).def" | sha256sum --check)
 	@$(call timed,release-1.4 hand-off views,$(MAKE) -j 1 handoff)
 	@$(call timed,release-1.4 signoff,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	@$(call timed,release-1.4 checks,$(MAKE) -j 1 checks check-faults $(RELEASE_CLOCKS))
+	@$(call timed,release-1.4 checks,$(MAKE) -j 1 checks check-faults $(call release_clocks,))
 	@$(call timed,release-1.4 90 MHz bench,$(MAKE) -j 1 bench-90 bench-90-fault)
 	@$(call timed,release-1.4 90 MHz calibration,$(MAKE) -j 1 calibration-90 calibration-90-fault)
 	@$(call timed,release-1.4 90 MHz restart set,$(MAKE) -j 1 restart-set-90 restart-four-state-90)
@@ -255,7 +259,7 @@ signoff-1.5:
 	@$(call timed,release-1.5 layout,$(MAKE) -j 1 finish)
 	@$(call timed,release-1.5 hand-off views,$(MAKE) -j 1 handoff)
 	@$(call timed,release-1.5 signoff,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN)_2x1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	@$(call timed,release-1.5 checks,$(MAKE) -j 1 checks check-faults $(RELEASE_CLOCKS))
+	@$(call timed,release-1.5 checks,$(MAKE) -j 1 checks check-faults $(call release_clocks,_2x1))
 	@$(call timed,release-1.5 90 MHz bench at gate level,$(MAKE) -j 1 bench-90-gates bench-90-gates-fault)
 	@$(call timed,release-1.5 90 MHz bench in four states,$(MAKE) -j 1 bench-90-four-state bench-90-four-state-fault)
 	@$(call timed,release-1.5 90 MHz restart faults,$(MAKE) -j 1 restart-faults-90)
