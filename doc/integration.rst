@@ -393,7 +393,57 @@ port, control, test and scan ports on the east edge. No signal pin stands over a
 to met4 obstructions reach the core edge. Positions are those of each pin's origin in the slot's
 final DEF, from the die's south-west corner; the LEF gives every shape.
 
-The pin table and the slot's clock insertion delays follow from its release run.
+.. include:: integration_pins_2x1.rst
+
+The insertion delay of each clock of the slot, from its pin to its registers and macro clock pins,
+gated ones included, is as follows. The latest arrival and the skew over every pin come from the
+project's clock check on the final layout with the sign-off's extracted parasitics, at ss and ff,
+without derates (record C1); the mean arrival at tt is the sign-off's, over each clock's port
+registers. All are from release run S26 (commit a2a816c, layout L49).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, latest / skew (ns)
+     - tt_025C_1v80, mean (ns)
+     - ff_n40C_1v95, latest / skew (ns)
+   * - ``clk_core``
+     - 3.185 / 0.289
+     - 1.676
+     - 1.178 / 0.125
+   * - ``clk_adc``
+     - 0.785 / 0.015
+     - 0.451
+     - 0.321 / 0.009
+   * - ``clk_reg``
+     - 1.517 / 0.082
+     - 0.868
+     - 0.596 / 0.056
+   * - ``clk_sleep``
+     - 1.097 / 0.009
+     - 0.631
+     - 0.437 / 0.007
+
+In the same run and check the strip read ``clk_core`` 3.301 / 0.289 ns and ``clk_adc`` 1.340 /
+0.050 ns at ss (1.198 / 0.141 and 0.533 / 0.028 ns at ff); the strip's table under *Pins and
+clocks* gives S20's, from the check's estimate on the layout after the tree stage. The
+slot's reference latencies (run S26), identical in both modes, are:
+
+========= ============================ ============================ ============================
+Clock     ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
+========= ============================ ============================ ============================
+clk_core  2.908 / 3.214                1.592 / 1.760                1.067 / 1.179
+clk_adc   0.739 / 0.816                0.428 / 0.473                0.301 / 0.332
+clk_reg   1.428 / 1.578                0.825 / 0.911                0.559 / 0.618
+clk_sleep 1.038 / 1.148                0.599 / 0.662                0.412 / 0.456
+========= ============================ ============================ ============================
+
+The adc clock arrives about 0.58 ns earlier at ss than on the strip (1.265 / 1.398 ns), since the
+slot's placement keeps the adc domain's flops, its reset synchronizers included, beside the elastic
+buffer (*Physical design*, The 2:1 slot). Every port budget keeps its figure from the
+reference arrival, so a chip that times the slot by its Liberty views or moves the budgets to the
+clock pins uses these latencies in place of the strip's.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -170,5 +170,5 @@ Not checked here
 ----------------
 
 The clock check on the sign-off's extraction, the hand-off views and the project's checks on the
-final layout ran in the release run (record S22), not on these trial layouts. L41 to L45 were not
+final layout ran in the release runs (record S22 to S25), not on these trial layouts. L41 to L45 were not
 taken to a final layout.
