@@ -699,7 +699,9 @@ time, and judges them as the two-state runs are. Only here can the bench's check
 X and Z after reset fail. On commit 56e12ed all twelve passed in 25 s (46.4 s of run time, 8.3 s the
 longest, ``window_move``). ``make bench-90-four-state-fault`` forces ``tuner_pwr_req`` to X for three
 core cycles in the ``restart`` run (``+restart_fault=unknown``), which must then fail on an unknown
-output. It failed at 125.333 us with ``tuner x``.
+output. It failed at 125.333 us with ``tuner x``. In release run S26 (commit a2a816c, on the slot's
+side) all twelve passed again (61 s for the target with its fault run), and the fault run failed
+at the same time with the same output.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -719,7 +721,10 @@ count started 91.554 us after the held sleep edge against three sleep cycles. Ne
 the netlist.
 
 On the hand-off netlist of release run S20 (commit 56e12ed), all twelve runs passed in 113 s, with
-401 s of run time on four jobs, so the whole set fits the release run.
+401 s of run time on four jobs, so the whole set fits the release run. From release 1.5 the release
+run runs it on the slot's hand-off netlist: in S26 (commit a2a816c) all twelve passed with 582 s of
+run time on four jobs (184 s for the target with its fault run, beside the strip's sign-off), the
+longest ``restart`` at 106 s.
 
 .. list-table::
    :header-rows: 1
@@ -737,7 +742,8 @@ On the hand-off netlist of release run S20 (commit 56e12ed), all twelve runs pas
 
 ``make bench-90-gates-fault`` makes the output buffer of ``fft_smp_i[0]`` an inverter in a copy of
 the netlist (``scripts/break_netlist.py``) and runs ``samples_2k``, which must fail on a sample. On
-S20's netlist it failed with "fft-port sample 0 is 001000, expected 000000".
+S20's netlist it failed with "fft-port sample 0 is 001000, expected 000000", and on S26's slot
+netlist with the same error at 649.433 us.
 
 Two probes on S20's netlist were not kept as targets:
 
@@ -761,7 +767,8 @@ Restart faults
 ``make restart-faults-90`` runs the faults of ``make restart-faults`` on ``g32_worst`` of the 90 MHz
 set: a sample dropped from the FFT port's view and one repeated, in the two-state model, and an
 unknown ``tuner_pwr_req`` in four states. Each run must fail with its error and show ``rate=630`` in
-its result line. On commit 56e12ed the three failed as expected in 130 s with the model's build:
+its result line. In S26 they failed again as expected, with the same samples and time. On commit
+56e12ed the three failed as expected in 130 s with the model's build:
 the dropped and repeated samples at port samples 8,755 and 8,756, and the unknown output at 125.333
 us. The same logs with the rate changed to 525 fail the judgement.
 
@@ -779,6 +786,7 @@ and leaves out 301 in constant functions and switched-off code, so the figures b
 own and compare the benches under one count. Every run must pass, and a point file that is missing, empty, cut short or
 without a point in ``rtl/`` fails the merge. ``make coverage-merged-fault`` shows the last two.
 
+Release run S26 (commit a2a816c) gave the same table below in 406 s beside the strip's sign-off.
 On commit 5efb4a1 the target took 339 s (two model builds, 24 runs three at a time, and the unit
 benches):
 
