@@ -651,26 +651,26 @@ item or the project's own script.
      - serious
      - Band rows follow from an 80 um row reach (six), columns from the group's corner reach (28),
        206 groups; the two special groups placed from a placement without them (L45).
-     - check-spares on the slot and its fault runs (S22)
+     - check-spares on the slot and its fault runs (S26)
    * - R8.3
      - DV3: the project's checks were written for the strip (4:1 die, its group count and register
        group, release 1.2's pin file).
      - serious
      - The checks read the outline's settings and derive the rest from the DEF; the slot has its own
        pin file, written from its first accepted floorplan.
-     - every own check and fault run on both blocks, and the hand-off check on the slot (S22)
+     - every own check and fault run on both blocks, and the hand-off check on the slot (S26)
    * - R8.4
      - DV4: the strip's pins, rows, first column and spare points were chosen, not derived, so
        derived scripts would move them.
      - minor
      - Each outline keeps its chosen and frozen values in its own settings file.
-     - the strip's final DEF against S20's SHA-256 in the release run (S22)
+     - the strip's final DEF against S20's SHA-256 in the release run (S26)
    * - R8.5
      - DV5: CI placed and checked the strip alone.
      - minor
      - CI places both blocks side by side in their own build folders, with the floorplan check and
        ``--early`` on each.
-     - ``.ci/run`` on a fresh clone (ci_15), with its time
+     - ``.ci/run`` on a fresh clone (ci_15b), with its time
    * - R8.6
      - AR1: sharing arithmetic to recover the strip's utilization would take 13% of the logic from
        paths that already share their multipliers or whose latency is fixed.
@@ -683,14 +683,14 @@ item or the project's own script.
      - serious
      - Release 1.5 changes no RTL; a later change keeps the cycle count from ``fft_car_valid`` to
        the integer-offset and scattered-pilot results or compares with the previous RTL at the ports.
-     - no file under ``rtl/`` differs from 56f462c; the sign-off's RTL and equivalence checks (S22)
+     - no file under ``rtl/`` differs from 56f462c; the sign-off's RTL and equivalence checks (S26)
    * - R8.8
      - AR3: release 1.4 kills exactly the sign-off's bar of mutants, so a rewritten unit can fail the
        mutant check.
      - serious
      - No RTL change in release 1.5; a later RTL change runs ``signoff run --only mutants,coverage``
        on its first RTL, before layout.
-     - the sign-off's mutants on both blocks (S22)
+     - the sign-off's mutants on both blocks (S26)
    * - R8.9
      - AR4: every routed layout had gcell edges over the adjusted capacity.
      - serious
@@ -702,84 +702,85 @@ item or the project's own script.
        seen as a band.
      - minor
      - The check states both ends, 45% to 47%; the slot's die area goal spans the same band.
-     - check-floorplan; the sign-off's ``die_area`` goal (S22)
+     - check-floorplan; the sign-off's ``die_area`` goal (S26)
    * - R8.11
      - Item 1: outline-driven scripts and checks, one setting choosing the outline.
      - serious
      - ``OUTLINE`` chooses ``flow/outline_strip.tcl`` or ``flow/outline_2x1.tcl``; columns, zones,
        band, pins, spare rows and columns, trunk span and supply sources are derived by query.
-     - the strip built from the release commit gives release 1.4's final DEF exactly (S22)
+     - the strip built from the release commit gives release 1.4's final DEF exactly (S26)
    * - R8.12
      - Item 2: floorplan of the slot.
      - serious
      - Die exactly 2:1, core sized at the first floorplan for 46% (644 rows) and held; macros in two
        rows of four with the strip's gaps; unit placement read at placement (record L40).
-     - the sign-off's ``die_aspect`` and ``die_area`` goals; check-floorplan (S22)
+     - the sign-off's ``die_aspect`` and ``die_area`` goals; check-floorplan (S26)
    * - R8.13
      - Item 3: pins on the slot.
      - serious
      - Same sides, bus order and grouping as the strip, none over a macro, then fixed from the
        slot's pin file; the integration notes give the pin table.
-     - check-floorplan; the hand-off check's pin comparison (S22)
+     - check-floorplan; the hand-off check's pin comparison (S26)
    * - R8.14
      - Item 4: clock and reset trees of the slot.
      - serious
      - Root at the band's centre, trunk over the slot's span, clkinv_16 climb, free-running chain
        closed with finer steps, tree stage stopped at a foreseen insertion over 3.5 ns; the adc
        domain placed together at placement, the tree stage moving no cell.
-     - the clock check on the extracted final layout; the sign-off's recovery and removal (S22)
+     - the clock check on the extracted final layout; the sign-off's recovery and removal (S26)
    * - R8.15
      - Item 5: grid, spares and scan of the slot.
      - serious
      - met5 straps on the chip grid's tracks, fed at both ends, two via4 per macro supply column;
        supply sources generated from the DEF; spares from the reach; eight chains by location.
-     - the sign-off's IR drop; check-supply, check-spares, check-scan and their fault runs (S22)
+     - the sign-off's IR drop; check-supply, check-spares, check-scan and their fault runs (S26)
    * - R8.16
      - Item 6: routing and timing of the slot.
      - serious
      - Global route judged before detailed routing, the remaining edges listed with their cause;
        path classes at placement; setup and hold in both modes at ss and ff, and the 75 MHz run.
-     - L40 (path classes); the sign-off's timing and the timing run at 13.333 ns (S22)
+     - L40 (path classes); the sign-off's timing and the timing run at 13.333 ns (S26)
    * - R8.17
      - Item 7: sign-off configuration and CI for both blocks.
      - serious
      - ``signoff/baradero_sce_2x1.toml`` includes its locked limits, freezes nothing; ``make
        signoff`` builds release 1.3, 1.3.1, 1.4 and 1.5 with each step's time; CI places both.
-     - S22 (``build/times.txt``); ci_15
+     - S26 (``build/times.txt``); ci_15b
    * - R8.18
      - Item 8: release 1.5 from a clean checkout.
      - serious
      - ``make ci`` and ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout beside the lock,
        ``--release`` after it; the README's table of both blocks.
-     - ci_15, S22, S23
+     - ci_15b, S26, S27 (S22 stopped on memory on release 1.3.1's side; S24's slot clock check read
+       the strip's layout, R8.27)
    * - R8.19
      - Review a: the clock check gave ``clk_core`` 3.457 ns where the flow's figure was 3.333 ns.
      - moderate
      - Cause: the check estimated the tree stage's DEF with every clock net priced as met3 (record
        C1). The release run's check reads the final layout with the sign-off's extraction, and the
        slot's tree stage foresees that figure with an allowance measured on the slot (0.05 ns).
-     - check-clocks in S22; ``make clock-terms`` (record C1)
+     - check-clocks in S26; ``make clock-terms`` (record C1)
    * - R8.20
      - Review b: the strip's write-side reset synchronizers stay about 2 mm from the adc logic and
        the adc tree reaches them there (1.490 ns).
      - minor
      - On the slot the placement stage keeps the adc domain together and the tree stage moves no
        cell; the strip keeps its tree (*Physical design*, What the strip keeps).
-     - check-clocks (``clk_adc`` insertion) on both blocks in S22
+     - check-clocks (``clk_adc`` insertion) on both blocks in S26
    * - R8.21
      - Review c: the 90 MHz bench had run neither at gate level nor in four states, nor the restart
        faults at 90 MHz.
      - moderate
      - ``make bench-90-gates`` on the slot's hand-off netlist, ``make bench-90-four-state`` and
        ``make restart-faults-90``, each with a fault run.
-     - S22 (slot's side)
+     - S26 (slot's side)
    * - R8.22
      - Review d: the sign-off's branch coverage counts the locked bench alone, which never writes
        CORE_RATE.
      - minor
      - ``make coverage-merged`` reports the locked bench, the 90 MHz bench and the unit benches
        merged, beside the sign-off's figure.
-     - S22 (slot's side); *Verification plan*, Merged coverage
+     - S26 (slot's side); *Verification plan*, Merged coverage
    * - R8.23
      - Review e: the README's overflow wording did not say what the figure counts.
      - minor
@@ -790,4 +791,29 @@ item or the project's own script.
      - Review f: rows for the derivative's faults, findings and items.
      - minor
      - This table.
-     - rows R8.1 to R8.23
+     - rows R8.1 to R8.27
+   * - R8.25
+     - The continuous integration's layout targets ``ci-layout-strip`` and ``ci-layout-2x1`` ran
+       nothing: they are phony, and make looks up no plain pattern rule for a phony target, so the
+       CI that passed on 8f75393 placed neither block (found in the first CI run of release 1.5's
+       commit, whose log read "Nothing to be done").
+     - serious
+     - The two targets take a static pattern rule (commit fc4fba3).
+     - ``make -n ci`` lists both layouts; ci_15 placed both blocks
+   * - R8.26
+     - Three sign-off runs at once ran the machine (47 GB) out of memory in S22, and the kernel
+       stopped release 1.3.1's sign-off.
+     - moderate
+     - ``make signoff`` lets at most two sign-off runs go at once (``scripts/signoff_slot.sh``,
+       commit 88dd6bd).
+     - S24 and S26, all three sides
+   * - R8.27
+     - The release run's clock check on the slot read the strip's final layout and parasitics: its
+       paths came from variables that the Makefile sets when it is read, for the default outline.
+       S22 and S24 therefore gave the slot the strip's figures (``clk_core`` 3.301 ns, ``clk_adc``
+       1.340 ns at ss); found on reading S24's slot log beside the sign-off's ``clk_adc`` latency.
+     - serious
+     - Each side names its own final DEF and parasitics (commit a2a816c). The slot's check, run by
+       hand on S24's layout, read ``clk_core`` 3.185 / 0.289 ns and ``clk_adc`` 0.785 / 0.015 ns at
+       ss.
+     - check-clocks on the slot in S26
