@@ -310,7 +310,8 @@ steps, and its tree stage still moves the adc synchronizers that placement left 
 logic, so the write side's reset synchronizers stay near x = 2,770 um and the adc tree reaches them
 there (1.490 ns insertion at ss). From release 1.5 the release run's clock check reads both blocks'
 final layouts with the sign-off's extracted parasitics, so the strip's figure is no longer the
-estimate on its tree stage's DEF (record C1).
+estimate on its tree stage's DEF (record C1): in release run S26 the strip read ``clk_core`` 3.301 /
+0.289 ns and ``clk_adc`` 1.340 / 0.050 ns at ss, the slot 3.185 / 0.289 ns and 0.785 / 0.015 ns.
 
 Scan
 ----
