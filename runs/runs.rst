@@ -321,7 +321,7 @@ records of the runs that decided something are in the files beside this one.
      - GR 9 edges over, all with free tracks
      - 0 router
      - L48's placement, first-level trunk branches unrepeated; clk_core 3.240 / 0.305 ns in the clock
-       check on the flow's extraction; the slot's release layout, see S22
+       check on the flow's extraction; the slot's release layout, see S22 and S24
 
 ¹ Runs L1 to L11 used the layout scripts while they were being written, and ebd06e0 commits them as
 run L11 used them. Each run took the RTL of the newest commit before it. Between L1 and L11 the RTL
@@ -519,4 +519,49 @@ Sign-off runs
      - fresh clone of 66c1912 (56f462c with S20's figures, documents and records), ``.ci/run`` with an
        empty HOME
      - passed in 18.6 min
+     - none
+   * - S22
+     - release 1.5, clean checkout of 4ed2776 beside the locked limits (``make signoff
+       SIGNOFF_FLAGS=--record``), with release 1.4 and release 1.3.1 in its ECO form
+     - release 1.5: SIGNOFF PASS, 29 checks passed; release 1.4: SIGNOFF PASS, 30 checks passed;
+       release 1.3.1: stopped; exit 2 after 91 min
+     - release 1.3.1's sign-off, stopped by the kernel's out-of-memory killer with three sign-off runs
+       at once; the slot's clock check read the strip's layout (found in S24, R8.27)
+   * - S22b, S23
+     - release 1.3.1's side alone on S22's build; ``--release`` on S22's build from 8f75393
+     - no result read before the session ended; the build folders were lost
+     - not counted
+   * - ci (stop 25)
+     - the landing's continuous integration of 8f75393
+     - passed in 907 s
+     - placed neither block: the layout targets ran nothing (R8.25)
+   * - ci_15a
+     - fresh clone of 88dd6bd, ``.ci/run`` with an empty environment
+     - failed
+     - the unit benches found no kit with ``PDK_ROOT`` unset (the run's own setting, not CI's); its
+       log showed "Nothing to be done" for both layout targets (R8.25)
+   * - ci_15
+     - fresh clone of fc4fba3, ``.ci/run`` with an empty HOME
+     - passed in 14.6 min, both blocks placed
+     - none
+   * - S24
+     - release 1.5, clean checkout of fc4fba3 beside the locked limits, all three sides
+     - release 1.5: SIGNOFF PASS, 29; release 1.4: SIGNOFF PASS, 30; release 1.3.1: SIGNOFF PASS, 29;
+       stopped by hand in release 1.4's timing run at 13.333 ns
+     - the slot's clock check read the strip's layout (R8.27); stopped to leave S26 the memory
+   * - S26
+     - release 1.5, clean checkout of a2a816c beside the locked limits (``make signoff
+       SIGNOFF_FLAGS=--record``), all three sides
+     - release 1.5: SIGNOFF PASS, 29 checks passed; release 1.4: SIGNOFF PASS, 30; release 1.3.1:
+       SIGNOFF PASS, 29; exit 0 after 128.5 min
+     - none; the project's checks, the 90 MHz benches, the hand-off checks (169 passed each) and the
+       timing runs at 13.333 ns passed on both blocks (record S22 to S27)
+   * - ci_15b
+     - fresh clone of a2a816c, ``.ci/run`` with an empty HOME, beside S26
+     - passed in 17.0 min, both blocks placed
+     - none
+   * - S27
+     - S26's build, checkout of a2a816c beside the locked limits, ``--release`` for both blocks
+     - release 1.5: SIGNOFF PASS, 30 checks passed (lock and record among them); release 1.4: SIGNOFF
+       PASS, 31 (lock, frozen and record among them); 46 min each, side by side
      - none

@@ -205,3 +205,62 @@ ci_15b, commit a2a816c
 
 ``.ci/run`` with an empty HOME on a fresh clone of a2a816c passed in 1,019 s (17.0 min), beside
 S26's strip sign-off; both layouts were placed, each with its early sign-off and floorplan check.
+
+S27, commit a2a816c
+-------------------
+
+``signoff run --release -j 5`` for both configurations, side by side on S26's build from the same
+checkout of a2a816c beside the locked limits; a2a816c already holds in ``runs/signoff.csv`` the
+figures that S26 wrote, which equal S22's. Release 1.5 (``signoff/baradero_sce_2x1.toml``, output
+``build/signoff/release_2x1``) gave SIGNOFF PASS in 46 minutes:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  clocks       28 of 28 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS baradero_sce_2x1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.4 (``signoff/baradero_sce.toml``, output ``build/signoff/release_strip``) gave SIGNOFF
+PASS with 31 checks passed (not applicable: rebuilt, levels, faults) in 46 minutes, among them:
+
+::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  clocks       28 of 28 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS baradero_sce: 31 passed; not applicable: rebuilt, levels, faults
