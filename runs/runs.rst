@@ -565,3 +565,8 @@ Sign-off runs
      - release 1.5: SIGNOFF PASS, 30 checks passed (lock and record among them); release 1.4: SIGNOFF
        PASS, 31 (lock, frozen and record among them); 46 min each, side by side
      - none
+   * - ci_15c
+     - fresh clone of ddfcd84 (a2a816c with S26's and S27's records and documents), ``.ci/run`` with
+       an empty HOME
+     - passed in 15.4 min, both blocks placed
+     - none
