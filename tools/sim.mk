@@ -15,3 +15,11 @@ bench_run = $(1)/bench $(2) +period_ns=13.333
 # one four-state run, one thread and a fixed seed: sources, plusargs
 bench_four_state = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps -Itb \
 	--top baradero_sce_tb $(1) $(BENCH_KIT) $(2) +period_ns=13.333
+
+# another bench of the same top, two-state model: output folder, top module, sources
+top_bench_build = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb -Itests/extra \
+	-DFUNCTIONAL -DUNIT_DELAY= --top-module $(2) --Mdir $(1) -o bench $(3) $(BENCH_KIT) > $(1)/build.log 2>&1
+
+# the same bench in four states, one thread and a fixed seed: top module, sources, plusargs
+top_bench_four_state = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads 1 --build-threads 1 --seed 1 \
+	--timescale 1ns/1ps -Itb -Itests/extra --top $(1) $(2) $(BENCH_KIT) $(3)
