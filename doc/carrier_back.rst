@@ -208,8 +208,8 @@ value into the datapath. H(k) is computed with that zero in the sum.
 for r = 0 this is the single tap E(p), and for r = 1 and r = 2 it is all
 TAPS taps. The equalizer turns a carrier with ``fi_h_ok`` = 0 into an
 erasure (see below). Erasures are expected only in the first symbols
-after a reset or a state invalidation, until every estimate has been
-updated once.
+after a reset, a state invalidation or an integer-offset decision, until
+every estimate has been updated once.
 
 Order, buffers and latency
 --------------------------

@@ -172,8 +172,7 @@ sce_time_filter
      - in
      - 1
      - pulse, starts an invalidate pass; the top gives the sequencer's pulse or
-       ``int_valid``, since estimates kept for the old carrier positions are
-       useless once the rotator takes out an integer offset
+       ``int_valid``
    * - ``win_move_valid``, ``win_move``
      - in
      - 1, 8
@@ -308,7 +307,7 @@ decision. The holdoff skips the symbols already in the sample path and the FFT
 when the rotator applies a correction. A positive offset means that the
 pilots were found at higher k. The rotator adds ``int_offset`` carriers to its
 frequency word at each pulse, so the residual reported after the correction
-is 0. The correlator gives no fractional report for the window that spans the
+is 0. Each pulse also clears the channel state (Invalidate pass). The correlator gives no fractional report for the window that spans the
 step (*Timing recovery*, Report timing).
 
 Scattered-pilot phase
@@ -534,10 +533,10 @@ word was valid (age < 255) also raises ``dop_valid`` in the same cycle with
 Invalidate pass
 ~~~~~~~~~~~~~~~
 
-After reset, and in the cycle after every ``state_invalidate``, the unit
-writes the word {age = 255, E = 0, P = 0} (both words 0xF0000000) to
-addresses 0 to 511 of all six macros, one address per cycle, which takes 512
-cycles. A pulse during a pass restarts it at address 0. Carriers keep flowing
+After reset, and in the cycle after every ``state_invalidate`` or
+``int_valid`` (also while CONTROL.run = 0), the unit writes the word
+{age = 255, E = 0, P = 0} (both words 0xF0000000) to addresses 0 to 511 of
+all six macros, one address per cycle, which takes 512 cycles. A pulse during a pass restarts it at address 0. Carriers keep flowing
 during a pass. A carrier that is in flight at any time during a pass reads and
 writes nothing and leaves with E' = 0, age' = 255, ``est_ok`` = 0 and no
 Doppler pair.

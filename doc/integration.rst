@@ -227,7 +227,9 @@ the Liberty views, which carry the same insertion.
 The four clocks are asynchronous to each other. ``clk_sleep`` must run whenever the block is powered,
 and ``clk_adc`` may stop and start at any phase while the tuner is off. ``clk_core`` must run while
 the block is awake; the block stops its own core clock at its root gate during a sleep and starts it
-again before the wake, so the chip needs no clock gate of its own for it.
+again before the wake, so the chip needs no clock gate of its own for it. ``clk_core`` may stop while
+the root gate holds the core clock in a sleep. It must run at the end of the off count, during
+``rst_core_n`` and from a reset of the sleep domain on, because the gate control runs on it.
 
 Port budgets
 ~~~~~~~~~~~~

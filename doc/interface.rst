@@ -227,6 +227,9 @@ only changes the value that will be carried. The pending items are served in thi
 4. CONTROL as written, which sets ``cfg_run``.
 5. The context load (a ``ctx_load`` pulse), then the sleep command (a flip of ``sleep_cmd_toggle``).
 
+A stop ahead of THRESHOLD, SCO, mode or guard leaves ``cfg_run`` at 0 until CONTROL is written with
+run = 1.
+
 The core units therefore never see a change of mode, guard, thresholds or ``sco`` while ``cfg_run`` = 1,
 whatever the order of the host's writes. The context words are loaded before the context load that
 uses them, and SLEEP_LENGTH and WAKE_LEAD before a sleep command written after them. A write that

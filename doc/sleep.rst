@@ -88,7 +88,8 @@ goes through the steps below.
 
 1. Symbol boundary. When ``context_valid`` = 1 and ``cfg_run`` = 1 the core waits for
    ``sym_boundary``. While the lock detector places windows this takes at most one symbol, L samples
-   or 42,000 core cycles at the longest 4K symbol. The wait ends at once on ``context_drop``. If no
+   or 42,000 core cycles at the longest 4K symbol. The wait ends at once on ``context_drop`` or when
+   ``context_valid`` falls, as at a loss of lock. If no
    boundary comes within 131,072 core cycles the context is dropped and the entry goes on. When the
    context is not valid, or ``cfg_run`` = 0, this step is skipped.
 2. Stop. ``accept`` falls in the cycle after the boundary (or after the command when the first step is
@@ -153,6 +154,10 @@ Resume arithmetic
 The advance is the number of samples that the ADC delivered between the last accepted sample and
 burst start and that the core never saw. It is made of the off count and the core cycles that ran
 around it.
+
+When the wake lead covers the off length the adc domain is not reset, so samples written before the
+write side saw ``accept`` fall stay in the buffer and are read first after the wake. Burst start is the
+first of them, and the advance, which is measured in time, counts them as well.
 
 Gap cycles
    A counter pair (Q, R) is cleared in every cycle with ``smp_valid`` before burst start. In every
@@ -242,6 +247,9 @@ its phase term (1/64 sample). Per sleep cycle that is about 16 units of 2^-15 sa
 windows share their ends, so the average is usually better, but the bound below takes a single window.
 A Farrow skip or extra output next to a window end adds up to one sample to that window.
 
+The bound assumes a regular stream: a pause of the ADC shorter than the gap limit inside a window lowers
+that window by the samples it lacks.
+
 Over an off count of D sleep cycles the calibration error is at most D * 16 / 2^15 = D / 2048 samples.
 It stays below G/8 for off times up to 256 G sleep cycles.
 
@@ -269,8 +277,8 @@ Context
 -------
 
 ``context_valid`` says that timing, offsets and symbol count describe the received signal and can be
-advanced at the next burst. A change of ``locked`` from 0 to 1 sets it, and so does ``ctx_load``. It
-is cleared by a core reset, by ``context_drop``, by a change of ``mode_4k`` or ``guard``, and by a fall
+advanced at the next burst. A change of ``locked`` from 0 to 1 sets it one core cycle later, so one
+snapshot can show ``locked`` with ``context_valid`` = 0. ``ctx_load`` also sets it. It is cleared by a core reset, by ``context_drop``, by a change of ``mode_4k`` or ``guard``, and by a fall
 of ``locked``. A clearing event wins over a setting one in the same cycle.
 
 After ``ctx_load`` or ``resume_valid`` the lock detector leaves the locked state on purpose, to check

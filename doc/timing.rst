@@ -189,10 +189,12 @@ held until the next one. Peaks below the upper threshold give no frequency
 correction.
 
 A report is dropped, with neither pulse, when ``resume_valid`` is asserted
-after the ``in_valid`` cycle of ``w`` and before sample ``w + 3``, or when
-``search_restrict`` in the ``in_valid`` cycle of sample ``w + 3`` differs from
-the mode of the pass. Otherwise a window that ended just before a sleep would
-be judged against the advanced grid as the resume peak.
+after the ``in_valid`` cycle of ``w`` and no later than that of sample
+``w + 3``, or when ``search_restrict`` in the ``in_valid`` cycle of sample
+``w + 3`` differs from the mode of the pass. Otherwise a window that ended
+just before a sleep would be judged against the advanced grid as the resume
+peak. A ``resume_valid`` after that and no later than the ``in_valid`` cycle
+of sample ``w + 7`` drops ``cfo_frac_valid`` alone.
 
 An integer step (``int_step``, the ``int_valid`` pulse that the top passes
 while CONTROL.run is 1) changes the frequency word between two samples. A
