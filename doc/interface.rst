@@ -419,8 +419,12 @@ what the host sees after its release.
        the clock stops again after the release and the core becomes awake at the end of the count,
        without an advance. Until the first snapshot after the release the status registers hold
        either the last snapshot or the core's reset values, because the snapshot handshake restarts
-       with the reset. A loss of lock not yet loaded by the reg side is dropped, and STATUS[7] keeps
-       its value.
+       with the reset. The reset values include CALIBRATION = 9,142,857 and STATUS[5] = 1. The core
+       part reports sleeping from the reset until it is awake, at the sixth ``clk_core`` edge after
+       ``rst_core_n`` rises or at the end of an off count in progress, so every snapshot until then
+       shows STATUS[5] = 1. After a reset during an off count STATUS[5] therefore reads 1 until the
+       count ends. A loss of lock not yet loaded by the reg side is dropped, and STATUS[7] keeps its
+       value.
    * - ``rst_sleep_n``
      - The sleep part of the sequencer resets with ``tuner_pwr_req``, ``adc_enable`` and
        ``core_clk_request`` at 1. An off count in progress is lost, and a sleeping core clock starts.

@@ -83,6 +83,7 @@ module sce_regs (
   localparam int COPIES             = 8;
 
   localparam logic [9:0] RATE_RESET = 10'd525;
+  localparam logic [23:0] CAL_RESET = 24'd9142857;
 
   // transfer kinds
   localparam logic [3:0] KIND_NONE           = 4'd0;
@@ -692,12 +693,14 @@ module sce_regs (
   assign lost_now = locked_before & ~st_locked & st_lock_state[0] & ~drop_before;
 
   // status snapshot
+  // The word that a reset presents holds the core's reset values, asleep
+  // and the nominal calibration, since the reg side may load it.
   assign snapshot_take = ~(snapshot_ack_sync ^ snapshot_toggle);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_toggle <= 1'b0;
-      snapshot_hold   <= 97'd0;
+      snapshot_hold   <= {1'b0, CAL_RESET, 66'd0, 1'b1, 5'd0};
       overflow_seen   <= 1'b0;
       lost_seen       <= 1'b0;
     end else if (snapshot_take) begin
