@@ -233,9 +233,11 @@ uses them, and SLEEP_LENGTH and WAKE_LEAD before a sleep command written after t
 follows a SLEEP_COMMAND write may already apply to that sleep. The mode and guard are compared with
 the values last carried, so a CONTROL write that changes only the run bit is carried as one transfer.
 
-The core side acknowledges a CORE_RATE transfer only when it has derived the remainder weight, the
-phase coefficient and the gap limit from it, 24 core cycles after it takes the transfer
-(*Baradero-SCE specification*, Core clock rate), so the next transfer waits for that. The host
+The core side takes no transfer while it derives the remainder weight, the phase coefficient and the
+gap limit from CORE_RATE, for 24 core cycles after it takes the CORE_RATE transfer (*Baradero-SCE
+specification*, Core clock rate), so the next transfer finds the derived values in place. The
+CORE_RATE transfer itself is acknowledged when it is taken, like every other, so an acknowledge
+always stands for a transfer that the core side has taken. The host
 writes CORE_RATE while the block is awake with CONTROL run = 0, before the first CONTROL write with
 run = 1. Earlier releases read 0 at 0x17, so software can tell release 1.4 from them by this read.
 
@@ -405,10 +407,14 @@ what the host sees after its release.
        access.
      - Reads of RW registers return reset values until the host writes them again. The status
        registers read 0 until the next snapshot arrives, within eight ``clk_reg`` cycles while the core
-       clock runs, or after it next starts. The reg side no longer knows whether the core runs, so the
-       first write to THRESHOLD, SCO or CONTROL is carried with a stop ahead of it and the datapath
-       stays stopped until CONTROL is written with run = 1. The host should write the whole
-       configuration again, CONTROL last.
+       clock runs, or after it next starts. The reg side starts no transfer until its synchronizer
+       holds the core side's acknowledge, from the third cycle out of reset. When the reset has left
+       the request toggle and that acknowledge apart, the core side first takes the held word of the
+       reset, which carries nothing, so a write taken in the first cycle out of reset is carried like
+       any other, when the core clock runs if it is stopped. The reg side no longer knows whether the
+       core runs, so the first write to THRESHOLD, SCO or CONTROL is carried with a stop ahead of it
+       and the datapath stays stopped until CONTROL is written with run = 1. The host should write the
+       whole configuration again, CONTROL last.
    * - ``rst_core_n``
      - The datapath, the core parts of ``sce_regs`` and ``sce_sequencer``, and the gate control reset.
        The elastic buffer empties. The root gate is enabled while ``rst_core_n`` is low, even during a

@@ -362,10 +362,10 @@ CORE_RATE is carried into the core like the other configuration copies, after WA
 CONTROL (*Baradero-SCE interface*, Configuration copies). The core loads the copy, which sets the
 gap counter's modulus at once, and two restoring dividers form floor(2^22 / K) and floor(67,200 / K),
 one quotient bit each in every core cycle. The weight, the phase coefficient and the gap limit are
-loaded 24 core cycles after the cycle that takes the transfer. The core holds the transfer's
-acknowledge until then, so a transfer that follows, such as CONTROL, finds the derived values in
-place. The resume arithmetic reads them as registers and keeps its 60 cycles at burst start, since
-it forms R times the weight in the first seven of its 24 multiply cycles.
+loaded 24 core cycles after the cycle that takes the transfer. The core takes no other transfer
+until then, so one that follows, such as CONTROL, finds the derived values in place. The resume
+arithmetic reads them as registers and keeps its 60 cycles at burst start, since it forms R times
+the weight in the first seven of its 24 multiply cycles.
 
 After a core reset the copy and the derived values hold the values of 525. The reload carries
 CORE_RATE only when the register holds another value, so a block left at 525 reloads in exactly the

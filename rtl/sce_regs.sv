@@ -150,6 +150,7 @@ module sce_regs (
   logic [3:0]  transfer_kind;
   logic [23:0] transfer_data;
   logic        transfer_ack_sync;
+  logic [1:0]  ack_known;
   logic        transfer_busy;
 
   logic        reload_sync;
@@ -310,7 +311,9 @@ module sce_regs (
     end
   end
 
-  assign transfer_busy = transfer_toggle ^ transfer_ack_sync;
+  // A reg reset leaves the core's acknowledge as it was, so the reg side
+  // stays busy until its synchronizer has refilled with it.
+  assign transfer_busy = (transfer_toggle ^ transfer_ack_sync) | ~ack_known[1];
   assign launch        = ~transfer_busy & (serve_kind != KIND_NONE);
 
   // reload after a core reset
@@ -393,6 +396,14 @@ module sce_regs (
     .d     (transfer_ack),
     .q     (transfer_ack_sync)
   );
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      ack_known <= 2'b00;
+    end else begin
+      ack_known <= {ack_known[0], 1'b1};
+    end
+  end
 
   sce_sync u_reload_sync (
     .clk   (clk_reg),
@@ -493,8 +504,9 @@ module sce_regs (
     .q     (snapshot_ack_sync)
   );
 
-  // the acknowledge of a core rate waits for its derivation, so a transfer
-  // that follows it finds the derived values in place
+  // No transfer is taken while a core rate is derived, so the next one finds
+  // the derived values in place. The rate's own transfer is acknowledged
+  // when it is taken, so the acknowledge never covers a later edge.
   logic        rate_busy;
   logic        rate_start;
   logic        rate_last;
@@ -531,7 +543,7 @@ module sce_regs (
       cfg_loaded     <= 1'b0;
       reload_request <= 1'b1;
     end else begin
-      if (rate_last || !(rate_start || rate_busy)) begin
+      if (!rate_busy) begin
         transfer_ack <= transfer_sync;
       end
       received       <= received_next;
