@@ -399,6 +399,66 @@ say what the pair stands for across a change of K. Such a shortfall reaches a re
 sample stream pauses for more than one sample period just before the write and no sample is
 accepted between the write and the sleep command, and it is listed here rather than tested further.
 
+Reset handshake bench
+---------------------
+
+``sce_regs_reset_tb`` in ``tests/extra/`` instantiates the block's top once, with the register host,
+adc source, FFT model and monitors of the bench, and tests the status and transfer handshakes of
+``sce_regs`` across a reset of one domain alone (*Baradero-SCE interface*, Reset of one domain
+alone). Each of its five tests runs at 90 MHz, with CORE_RATE = 630 written after power-up, and at
+75 MHz with CORE_RATE at 525, so the bench has ten runs. CONTROL run is 0 except where the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Run
+     - Stimulus
+     - Check
+   * - ``held_word``
+     - sleep clock at 32.768 kHz, so no calibration window ends; ten core resets of 2 to 61 core
+       cycles, each with twelve CALIBRATION reads back to back from the release
+     - every read gives 9,142,857
+   * - ``held_sleep``
+     - sleep clock at 1 MHz; three off counts of 60 sleep cycles with WAKE_LEAD 4, and a core reset
+       of 10 to 28 core cycles after 6, 19 and 33 of them; STATUS and CALIBRATION read in turn until
+       one sleep cycle before the count ends
+     - STATUS[5] = 1 and CALIBRATION = 9,142,857 on every read, off count 56, awake after it
+   * - ``handshake_sleep``
+     - adc pattern samples, sleep clock at 1 MHz; three rounds of zero to two CONTEXT_TIMING writes,
+       SLEEP_LENGTH S1 (37, 44, 31), WAKE_LEAD 3 and SLEEP_COMMAND; six sleep cycles after
+       ``tuner_pwr_req`` falls, ``rst_reg_n`` low for 1, 55 and 100 ns with SLEEP_LENGTH S2 (67,
+       72, 60) presented from inside the reset, then WAKE_LEAD W2 (6, 4, 5); a sleep command after
+       the wake-up
+     - the write acknowledged after the third ``clk_reg`` edge of the release, off counts of S1 - 3
+       and then S2 - W2 sleep cycles to the rise of ``tuner_pwr_req``
+   * - ``handshake_threshold``
+     - as ``handshake_sleep`` with CONTROL run = 1 before each sleep, and THRESHOLD as the first
+       write from inside a reset of 3, 43 and 83 ns
+     - STATUS shows idle after the wake-up, from the stop carried ahead of THRESHOLD
+   * - ``handshake_rate``
+     - core clock running; CORE_RATE written, ``rst_reg_n`` low from 29 to 35 ns after the write's
+       last edge, once the core has taken the transfer, to just after the next ``clk_reg`` edge, so
+       inside the 24 cycles of the derivation; SLEEP_LENGTH presented from inside the reset, then
+       WAKE_LEAD and a sleep command, in three rounds
+     - off count of SLEEP_LENGTH - WAKE_LEAD
+
+The rounds with zero, one and two CONTEXT_TIMING writes leave the core side's acknowledge at both
+values when the reg domain resets. A reset pulse spans a ``clk_reg`` edge, since the register host
+sees a reset only at an edge.
+
+``make extra-regs-reset`` builds the bench on the RTL and runs the ten runs three at a time, in
+about 25 s with the build and under half a second a run. A run passes when it exits with 0 and
+closes with ``BENCH PASS``. ``make extra-regs-reset-fault`` builds it twice, on copies of the
+RTL in the build folder with ``tests/extra/regs_reset_fault_held.patch`` (the held status word reset
+to zeros) and with ``tests/extra/regs_reset_fault_handshake.patch`` (the reg side launching before
+its synchronizer holds the core side's acknowledge, and the CORE_RATE acknowledge set from the
+synchronized toggle when the derivation ends). Every run of the patched mechanism must fail,
+``held_word`` on a CALIBRATION read of 0, ``held_sleep`` on a STATUS read of 0, and the three
+handshake tests on an off count of S1 - W2 or on a lock state other than idle. With only the reg
+side's wait taken out, five of the six handshake runs fail, all but ``handshake_rate`` at 75 MHz.
+With only the CORE_RATE acknowledge put back, ``handshake_rate`` at 90 MHz fails.
+
 Sleep-clock calibration bench
 -----------------------------
 
