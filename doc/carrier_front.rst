@@ -251,6 +251,11 @@ Carrier numbering and tables
 ``cp_k`` counts carriers from 0 at ``fft_car_first``. ``cp_first`` and
 ``cp_last`` repeat the port flags.
 
+After reset ``sce_cpilot`` takes no carrier until one comes with
+``fft_car_first``. The FFT engine goes on returning the symbol under way
+through a core reset, and the rest of that symbol gives no ``cp_valid``, is not
+counted in ``symbols_received`` and changes no measurement.
+
 The continual pilots of 2K are those of EN 300 744, section 4.5.3:
 
    0 48 54 87 141 156 192 201 255 279 282 333 432 450 483 525 531 618 636
@@ -384,13 +389,13 @@ symbols. After reset and ``context_drop`` every class is 0.
 Other controls
 --------------
 
-``symbols_received`` counts carriers with ``fft_car_last``. ``ctx_load`` loads
-``int_offset`` from ``ctx_int_offset`` without a pulse. ``context_drop`` sets
-``int_offset``, H, M and every Doppler class to 0 and marks the phase unknown.
-A control pulse takes effect in the cycle after it. When pulses meet in one
-cycle, ``context_drop`` wins over ``ctx_load``, which wins over
-``resume_valid``, and each of them wins over the end-of-symbol update of the
-state it changes.
+``symbols_received`` counts the carriers with ``fft_car_last`` that the unit
+takes. ``ctx_load`` loads ``int_offset`` from ``ctx_int_offset`` without a
+pulse. ``context_drop`` sets ``int_offset``, H, M and every Doppler class to 0
+and marks the phase unknown. A control pulse takes effect in the cycle after
+it. When pulses meet in one cycle, ``context_drop`` wins over ``ctx_load``,
+which wins over ``resume_valid``, and each of them wins over the end-of-symbol
+update of the state it changes.
 
 Time filter
 -----------

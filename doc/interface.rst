@@ -413,6 +413,8 @@ what the host sees after its release.
      - The datapath, the core parts of ``sce_regs`` and ``sce_sequencer``, and the gate control reset.
        The elastic buffer empties. The root gate is enabled while ``rst_core_n`` is low, even during a
        sleep. A sleep in progress goes on counting in the sleep domain.
+       No carrier is numbered before the next ``fft_car_first``, so the rest of a symbol cut by the
+       reset gives no demapper output and writes no channel state.
      - The core side requests a reload of every copy, and ``cfg_loaded`` rises when it is done.
        ``accept`` stays 0 until then. ``state_invalidate`` is issued once when ``cfg_loaded`` rises, and
        the context is not valid. A context load or sleep command in flight is discarded. During a sleep

@@ -94,6 +94,22 @@ module sce_cpilot (
 
   assign kmax = mode_4k ? 12'(sce_pkg::LAST_CARRIER_4K) : 12'(sce_pkg::LAST_CARRIER_2K);
 
+  // The fft goes on returning the symbol under way through a core reset.
+  // Carriers are taken only from the next fft_car_first on, so that the rest
+  // of that symbol is neither numbered nor passed on.
+  logic first_seen;
+  logic carrier_take;
+
+  assign carrier_take = fft_car_valid & (fft_car_first | first_seen);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_seen <= 1'b0;
+    end else if (fft_car_valid && fft_car_first) begin
+      first_seen <= 1'b1;
+    end
+  end
+
   // input register
   logic        in_valid;
   logic [16:0] in_i;
@@ -105,14 +121,14 @@ module sce_cpilot (
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= fft_car_valid;
+      in_valid <= carrier_take;
     end
   end
 
   logic carrier_in_load;
   logic clk_carrier_in;
 
-  assign carrier_in_load = fft_car_valid;
+  assign carrier_in_load = carrier_take;
 
   sce_clock_gate u_carrier_in_gate (
     .clk         (clk),
@@ -127,7 +143,7 @@ module sce_cpilot (
       in_q <= '0;
       in_first <= 1'b0;
       in_last <= 1'b0;
-    end else if (fft_car_valid) begin
+    end else if (carrier_take) begin
       in_i <= fft_car_i;
       in_q <= fft_car_q;
       in_first <= fft_car_first;
@@ -139,7 +155,7 @@ module sce_cpilot (
   logic symbol_count_load;
   logic clk_symbol_count;
 
-  assign symbol_count_load = fft_car_valid & fft_car_last;
+  assign symbol_count_load = carrier_take & fft_car_last;
 
   sce_clock_gate u_symbol_count_gate (
     .clk         (clk),
@@ -151,7 +167,7 @@ module sce_cpilot (
   always_ff @(posedge clk_symbol_count or negedge rst_n) begin
     if (!rst_n) begin
       symbols_received <= '0;
-    end else if (fft_car_valid && fft_car_last) begin
+    end else if (carrier_take && fft_car_last) begin
       symbols_received <= symbols_received + 16'd1;
     end
   end
