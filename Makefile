@@ -37,6 +37,7 @@ include scripts/speed.mk
 include scripts/clock_terms.mk
 include scripts/coverage.mk
 include scripts/extra_regs_reset.mk
+include scripts/extra_carrier_reset.mk
 
 .DELETE_ON_ERROR:
 
