@@ -228,6 +228,7 @@ module baradero_sce #(
   logic        resume_valid;
   logic        burst_start;
   logic        smp_hold;
+  logic [15:0] symbols_lost;
   logic [15:0] resume_symbols;
   logic [12:0] resume_offset;
   logic [23:0] resume_phase;
@@ -410,6 +411,7 @@ module baradero_sce #(
     .win_move_valid   (win_move_valid),
     .win_move         (win_move),
     .symbols_sent     (symbols_sent),
+    .symbols_lost     (symbols_lost),
     .resume_valid     (resume_valid),
     .resume_symbols   (resume_symbols),
     .cp_valid         (cp_valid),
@@ -537,6 +539,7 @@ module baradero_sce #(
     .state_invalidate (state_invalidate),
     .burst_start      (burst_start),
     .smp_hold         (smp_hold),
+    .symbols_lost     (symbols_lost),
     .cal_samples      (cal_samples),
     .sleeping         (sleeping)
   );

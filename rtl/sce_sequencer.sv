@@ -45,6 +45,7 @@ module sce_sequencer (
   output logic        state_invalidate,
   output logic        burst_start,
   output logic        smp_hold,
+  output logic [15:0] symbols_lost,
   output logic [23:0] cal_samples,
   output logic        sleeping
 );
@@ -210,9 +211,12 @@ module sce_sequencer (
   logic        drain_done;
 
   logic        sent_seen;
+  logic        window_start;
   logic        window_open;
+  logic [11:0] window_fill;
+  logic        window_filled;
+  logic        window_abandon;
   logic [15:0] outstanding;
-  logic [15:0] symbols_cut;
   logic        window_cut;
   logic        symbols_done;
 
@@ -299,7 +303,7 @@ module sce_sequencer (
   assign command_take    = (state == STATE_RUN) & command_waiting;
 
   // drain
-  assign outstanding  = symbols_sent - symbols_received - symbols_cut;
+  assign outstanding  = symbols_sent - symbols_received - symbols_lost;
   assign symbols_done = (outstanding == 16'd0) | (window_open & (outstanding == 16'd1));
   assign quiet        = ~tf_busy & ~fi_busy & ~fft_smp_valid & ~dmp_valid;
   assign drain_done   = (quiet_count == 4'd15) & quiet & (symbols_done | drain_timed_out);
@@ -463,29 +467,55 @@ module sce_sequencer (
     end
   end
 
-  // A window counted by symbols_sent but cut before its boundary never
-  // reaches the fft in full. It is counted as lost, and no sample goes to
-  // the fft until the next window start, which makes the fft abandon it.
-  assign window_cut = window_open & (state == STATE_DRAIN) & (state_next == STATE_REQUEST);
+  // A window start seen here is the cycle of its fft_smp_start. A window
+  // is complete with its N-th sample at the fft port; the fft abandons one
+  // that is still open at the next start, and a sleep cuts one that is
+  // open when the drain ends. Both never come back and count as lost. No
+  // sample goes to the fft from a cut until the next window start, which
+  // then finds no window open and does not count the cut one again.
+  assign window_start   = symbols_sent[0] != sent_seen;
+  assign window_filled  = window_open & fft_smp_valid & ~window_start & (window_fill == 12'(fft_size(mode_4k) - 13'd1));
+  assign window_abandon = window_open & window_start;
+  assign window_cut     = window_open & (state == STATE_DRAIN) & (state_next == STATE_REQUEST);
 
   // the gate leaves out state_next, which is too late for its latch
-  logic cut_load;
-  logic clk_cut;
+  logic lost_load;
+  logic clk_lost;
+  logic fill_load;
+  logic clk_fill;
 
-  assign cut_load = window_open & (state == STATE_DRAIN);
+  assign lost_load = window_open & (window_start | (state == STATE_DRAIN));
+  assign fill_load = fft_smp_valid;
 
-  sce_clock_gate u_cut_gate (
+  sce_clock_gate u_lost_gate (
     .clk         (clk),
-    .enable      (cut_load),
+    .enable      (lost_load),
     .test_enable (gates_open),
-    .gclk        (clk_cut)
+    .gclk        (clk_lost)
   );
 
-  always_ff @(posedge clk_cut or negedge rst_n) begin
+  sce_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_load),
+    .test_enable (gates_open),
+    .gclk        (clk_fill)
+  );
+
+  always_ff @(posedge clk_lost or negedge rst_n) begin
     if (!rst_n) begin
-      symbols_cut <= 16'd0;
-    end else if (window_cut) begin
-      symbols_cut <= symbols_cut + 16'd1;
+      symbols_lost <= 16'd0;
+    end else if (window_abandon || window_cut) begin
+      symbols_lost <= symbols_lost + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_fill or negedge rst_n) begin
+    if (!rst_n) begin
+      window_fill <= 12'd0;
+    end else if (window_start) begin
+      window_fill <= 12'd1;
+    end else if (fft_smp_valid) begin
+      window_fill <= window_fill + 12'd1;
     end
   end
 
@@ -496,14 +526,14 @@ module sce_sequencer (
       smp_hold    <= 1'b0;
     end else begin
       sent_seen <= symbols_sent[0];
-      if (symbols_sent[0] != sent_seen) begin
+      if (window_start) begin
         window_open <= 1'b1;
-      end else if (sym_boundary || window_cut) begin
+      end else if (window_filled || window_cut) begin
         window_open <= 1'b0;
       end
       if (window_cut) begin
         smp_hold <= 1'b1;
-      end else if (symbols_sent[0] != sent_seen) begin
+      end else if (window_start) begin
         smp_hold <= 1'b0;
       end
     end

@@ -8,6 +8,7 @@ module sce_time_filter (
   input  logic        win_move_valid,
   input  logic [7:0]  win_move,
   input  logic [15:0] symbols_sent,
+  input  logic [15:0] symbols_lost,
   input  logic        resume_valid,
   input  logic [15:0] resume_symbols,
   input  logic        cp_valid,
@@ -331,9 +332,13 @@ module sce_time_filter (
     return 14'((triple + 20'sd16) >>> 5);
   endfunction
 
-  // a move is tagged with the index of the window that it starts and
-  // applies to the pass of that symbol, because the fft returns symbols in
-  // the order of their window starts
+  // A move is tagged with the number of windows before the one that it
+  // starts that come back from the fft, and applies to the pass of that
+  // symbol, because the fft returns the windows it completes in the order
+  // of their starts. symbols_lost counts an abandoned window one cycle
+  // after the start that abandons it, which is never a start with a move:
+  // the lock detector reports moves only in the locked state, where the
+  // window before it is complete.
   logic        move_pending;
   logic [7:0]  move_value;
   logic [15:0] move_tag;
@@ -373,7 +378,7 @@ module sce_time_filter (
       if (win_move_valid) begin
         move_pending <= 1'b1;
         move_value   <= win_move;
-        move_tag     <= symbols_sent - 16'd1;
+        move_tag     <= symbols_sent - symbols_lost - 16'd1;
       end
     end
   end
