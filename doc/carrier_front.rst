@@ -182,6 +182,10 @@ sce_time_filter
      - in
      - 16
      - window starts marked so far, from ``sce_lock``
+   * - ``symbols_lost``
+     - in
+     - 16
+     - windows started that never come back from the FFT, from ``sce_sequencer``
    * - ``resume_valid``, ``resume_symbols``
      - in
      - 1, 16
@@ -449,11 +453,20 @@ When the FFT window moves by D samples, the state of carrier k is turned by
 exp(+j 2 pi (k - Kmax/2) D / N) in the pass of the first symbol transformed
 with the new window. The move arrives with ``win_move_valid`` in the cycle of
 the marker that starts the moved window, when ``symbols_sent`` already counts
-that marker, so the move is queued with the tag ``symbols_sent - 1``. The time
-filter numbers the symbols whose first carrier it receives from 0 after reset.
-The FFT returns symbols in the order of their window starts, so the move is
-applied in the pass of the symbol whose number equals the tag. A second move
-before that symbol replaces the queued one.
+that marker. Not every window comes back from the FFT. The sequencer counts
+in ``symbols_lost`` each window that the FFT engine abandons and each window
+that a sleep cuts (*Sleep and resume*, Sleep entry). The move is queued with
+the tag ``symbols_sent - symbols_lost - 1``, the number of earlier windows
+that come back. The time filter numbers the symbols whose first carrier it
+receives from 0 after reset. The FFT returns the windows that it completes in
+the order of their starts, so the move is applied in the pass of the symbol
+whose number equals the tag. A second move before that symbol replaces the
+queued one.
+
+``symbols_lost`` counts an abandoned window one cycle after the start that
+abandons it. The start of a moved window never abandons one, because the lock
+detector reports moves only in the locked state, where the window before is
+complete, so the count is up to date when the move arrives.
 
 The phase is kept in units of 2^-16 turn. With c = 2^16 / N (32 in 2K, 16 in
 4K) and Kmax / 2 * c = 27264 in both modes, carrier k = 3p has the phase

@@ -68,6 +68,7 @@ Port                 Dir Bits Domain     Function
 ``state_invalidate`` out 1    core       pulse, mark every channel estimate invalid
 ``burst_start``      out 1    core       pulse in the cycle after the first sample of a burst
 ``smp_hold``         out 1    core       1 from a sleep that cut an FFT window to the next window start
+``symbols_lost``     out 16   core       FFT windows started that never come back, abandoned or cut
 ``cal_samples``      out 24   core       samples per sleep cycle, unsigned Q9.15
 ``sleeping``         out 1    core       1 from a sleep command taken until the burst resumes
 ==================== === ==== ========== ====================================================
@@ -96,15 +97,18 @@ goes through the steps below.
    path, and the last ``smp_valid`` is the last accepted sample.
 3. Drain. The core waits until every complete FFT window has come back from the FFT and has left the
    demapper port, and then for 16 consecutive cycles in which ``tf_busy``, ``fi_busy``,
-   ``fft_smp_valid`` and ``dmp_valid`` are all 0. A window is complete when its ``sym_boundary`` has
-   been seen. An open window (``symbols_sent`` has counted its start but its boundary has not come) was
-   cut by the stop, never reaches the FFT in full and is not waited for. The condition is
-   (``symbols_sent`` - ``symbols_received`` - ``symbols_cut``) mod 2^16 <= 1 when a window is open,
+   ``fft_smp_valid`` and ``dmp_valid`` are all 0. A window is open from its ``fft_smp_start`` until
+   the FFT port has carried its N samples, and it is then complete. The FFT engine abandons a window
+   that is still open when the next window starts, and such a window never comes back. The sequencer
+   counts each abandoned window in ``symbols_lost``. A window that is open when the drain ends was cut
+   by the stop, never reaches the FFT in full and is not waited for. The condition is
+   (``symbols_sent`` - ``symbols_received`` - ``symbols_lost``) mod 2^16 <= 1 when a window is open,
    and = 0 otherwise. When the drain ends with a window open, that window is counted in
-   ``symbols_cut`` and ``smp_hold`` rises. While ``smp_hold`` is 1 no sample reaches the FFT port
-   except one that starts a window, and the next window start clears it. The FFT engine abandons a
-   window when a new one starts before it has N samples, so the cut window never comes back and the
-   count stays exact for the next drain.
+   ``symbols_lost`` and ``smp_hold`` rises. While ``smp_hold`` is 1 no sample reaches the FFT port
+   except one that starts a window, and the next window start clears it. That start makes the FFT
+   engine abandon the cut window, which is already counted and so is not counted again. The count
+   stays exact for the next drain and for the time filter's move tag (*Carrier front end*,
+   Window-move ramp).
    The step is bounded by the FFT's latency for one symbol and the 4-cycle carrier pace. If it has not
    ended after 524,288 core cycles (7.0 ms at 75 MHz) the context is dropped, and the core still
    waits for the 16 quiet cycles.
