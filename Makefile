@@ -36,6 +36,7 @@ include scripts/unit_tests.mk
 include scripts/speed.mk
 include scripts/clock_terms.mk
 include scripts/coverage.mk
+include scripts/extra_abandon.mk
 
 .DELETE_ON_ERROR:
 

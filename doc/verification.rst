@@ -104,6 +104,40 @@ snapshot eight ``clk_reg`` cycles old and the read, or shows verify before sampl
 report the first peak of the burst would need N + G/4 = 2,176 samples of history. The check catches
 mutant 96 of the sign-off draw (run M3).
 
+Abandoned windows
+~~~~~~~~~~~~~~~~~
+
+The bench ``sce_abandon_tb`` (``tests/extra/abandon_tb.sv``) drives the block's top with the same
+source, FFT model, monitors and register host, and the sign-off runs it as an extra bench. Each of
+its six runs acquires a periodic 2K case (G = N/32, N/16 or N/8), pauses the ADC 20 samples after a
+window start and loads a context with timing G - 1 - x, with x from 0 to 7. The next window starts
+22 to 28 samples into the one under way, the FFT engine abandons that one, and the resume peak
+settles the grid. Three runs are at 90 MHz, with CORE_RATE = 630.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Input
+     - Checks
+   * - ``move_2k_g32``, ``move_2k_g16``, ``move_2k_g8``
+     - the signal one block later, four windows after the settling shift, so that every channel
+       estimate comes from a window after it
+     - the window moves by one block. The case repeats every four symbols, so the moved symbol and
+       the two after it must match the symbols four later within -10 dB, each carrier weighted by
+       its two ``dmp_h2`` (-16 to -19 dB with the ramp in the pass of the moved symbol, +0.8 to
+       +2.2 dB with it one pass late)
+   * - ``sleep_2k_g32``, ``sleep_2k_g16``, ``sleep_2k_g8``
+     - a calibration window, then SLEEP_LENGTH 20, 60 or 40, WAKE_LEAD 2 and SLEEP_COMMAND
+     - ``tuner_pwr_req`` falls within FFT_LATENCY + 4 (Kmax + 1) + 200 core cycles and five sleep
+       cycles of the last FFT-port sample, with every carrier out of the demapper port, and the
+       burst resumes and locks within two symbols
+
+``make extra-abandon`` builds the bench and runs all six. ``make extra-abandon-fault`` applies
+``tests/extra/abandon_fault.patch`` to a copy of the RTL, which takes every window start for a
+symbol that comes back, and passes only when every run fails on the move's symbol or on a drain
+that has not ended 100,000 core cycles after the stop.
+
 Restart runs
 ------------
 
