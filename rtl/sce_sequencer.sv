@@ -467,12 +467,12 @@ module sce_sequencer (
     end
   end
 
-  // A window start seen here is the cycle of its fft_smp_start. A window
-  // is complete with its N-th sample at the fft port; the fft abandons one
-  // that is still open at the next start, and a sleep cuts one that is
-  // open when the drain ends. Both never come back and count as lost. No
-  // sample goes to the fft from a cut until the next window start, which
-  // then finds no window open and does not count the cut one again.
+  // A window start is seen here in the cycle of its fft_smp_start, and the
+  // window is complete with its N-th sample at the fft port. The fft
+  // abandons a window still open at the next start, and a sleep cuts one
+  // open when the drain ends. Neither comes back, so both count as lost.
+  // After a cut no sample goes to the fft until the next window start,
+  // which then finds no window open and does not count the cut one again.
   assign window_start   = symbols_sent[0] != sent_seen;
   assign window_filled  = window_open & fft_smp_valid & ~window_start & (window_fill == 12'(fft_size(mode_4k) - 13'd1));
   assign window_abandon = window_open & window_start;

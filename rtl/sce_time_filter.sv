@@ -336,9 +336,9 @@ module sce_time_filter (
   // starts that come back from the fft, and applies to the pass of that
   // symbol, because the fft returns the windows it completes in the order
   // of their starts. symbols_lost counts an abandoned window one cycle
-  // after the start that abandons it, which is never a start with a move:
-  // the lock detector reports moves only in the locked state, where the
-  // window before it is complete.
+  // after the start that abandons it. That start never carries a move,
+  // since the lock detector reports moves only in the locked state, where
+  // the window before a start is complete.
   logic        move_pending;
   logic [7:0]  move_value;
   logic [15:0] move_tag;
