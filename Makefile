@@ -38,6 +38,7 @@ include scripts/clock_terms.mk
 include scripts/coverage.mk
 include scripts/extra_regs_reset.mk
 include scripts/extra_carrier_reset.mk
+include scripts/extra_abandon.mk
 
 .DELETE_ON_ERROR:
 
