@@ -27,6 +27,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/release_base.mk
+include scripts/release_previous.mk
 include scripts/eco.mk
 include scripts/release_131.mk
 include scripts/restart.mk
@@ -194,6 +195,7 @@ ci-rtl:
 	$(MAKE) unit-tests unit-tests-fault
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) bench-90 bench-90-fault
+	$(MAKE) extra-benches extra-benches-fault
 
 ci-layout-strip ci-layout-2x1: ci-layout-%:
 	$(MAKE) OUTLINE=$* place
@@ -202,19 +204,25 @@ ci-layout-strip ci-layout-2x1: ci-layout-%:
 	  --early build/flow$(if $(filter 2x1,$*),_2x1)/place/$(DESIGN).def --out build/signoff/early_$*
 	$(MAKE) OUTLINE=$* check-floorplan check-floorplan-fault
 
-# Sign-off of release 1.5 (the 2:1 slot), of release 1.4 (the strip) and
-# of release 1.3.1's change in its ECO form (scripts/release_131.mk).
-# Release 1.3 is rebuilt first, as the frozen start of the last two, and
-# the three then run side by side, each step's wall time appended to
-# build/times.txt. A verdict of OPEN exits 0 and the checks still run;
-# FAIL stops that side. SIGNOFF_FLAGS=--record writes each run's figures.
-# At most SIGNOFF_AT_ONCE sign-off runs go at once (scripts/signoff_slot.sh):
-# in run S22 three at once ran the machine (47 GB) out of memory.
+# the further benches of the block's top, each with its fault run on a copy
+# of the RTL with the mechanism that it tests put back as it was
+.PHONY: extra-benches extra-benches-fault
+extra-benches: extra-abandon extra-regs-reset extra-carrier-reset
+extra-benches-fault: extra-abandon-fault extra-regs-reset-fault extra-carrier-reset-fault
+
+# Sign-off of both blocks of the checkout's RTL, the strip and the 2:1
+# slot. Release 1.5's commit is rebuilt first (scripts/release_previous.mk),
+# whose final layouts are the frozen starts of the two blocks, and the two
+# sides then run side by side, each step's wall time appended to
+# build/times.txt. A verdict of OPEN exits 0 and the checks still run; FAIL
+# stops that side. SIGNOFF_FLAGS=--record writes each run's figures. At most
+# SIGNOFF_AT_ONCE sign-off runs go at once (scripts/signoff_slot.sh): in run
+# S22 three at once ran the machine (47 GB) out of memory. Release 1.3.1's
+# ECO form (make signoff-1.3.1) and the metal-only ECO stage are not part
+# of it.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_AT_ONCE ?= 2
 export SIGNOFF_SLOT = $(CURDIR)/scripts/signoff_slot.sh $(SIGNOFF_AT_ONCE) $(abspath build/signoff_slots)
-# release 1.4's final DEF as its release commit builds it (run S20)
-STRIP_DEF_SHA256 := 6d6de81a3c3ee49cfbbf132aba75e529995cd32dee48373409101210f203ecdb
 
 # The release run's clock check reads the final layout with the sign-off's
 # extracted parasitics (record C1), each side its own: the paths are spelt
@@ -224,51 +232,50 @@ STRIP_DEF_SHA256 := 6d6de81a3c3ee49cfbbf132aba75e529995cd32dee48373409101210f203
 release_clocks = CLOCK_STAGE=build/flow$(1)/final/$(DESIGN).def CLOCK_DEF=build/flow$(1)/final/$(DESIGN).def \
   CLOCK_SPEF_DIR=build/signoff/$(DESIGN)$(1)/parasitics
 
-.PHONY: signoff-1.4 signoff-1.5
+.PHONY: signoff-strip signoff-2x1
 signoff:
 	@mkdir -p $(dir $(TIMES)) && rm -f $(TIMES)
-	@$(call timed,release-base,$(MAKE) release-base)
+	@$(call timed,release 1.5 rebuilt,$(MAKE) -j 2 release-previous)
 	@$(call timed,views,$(MAKE) OUTLINE=strip $(VIEWS))
 	@$(call timed,90 MHz bench model,$(MAKE) speed-generated $(SPEED_MODEL))
-	$(MAKE) -j 3 -O signoff-1.4 signoff-1.3.1 signoff-1.5 ECO_131_JOBS=$(SIGNOFF_JOBS)
+	$(MAKE) -j 2 -O signoff-strip signoff-2x1
 	@cat $(TIMES)
 
-# The layout anew from the checkout's RTL, held to release 1.4's final DEF,
-# its hand-off views, the sign-off, the project's own checks and their
-# fault runs, the 90 MHz bench, calibration and restart set, the hand-off
-# check, and a timing run of the same layout with the core at 75 MHz.
-signoff-1.4: export OUTLINE = strip
-signoff-1.4:
-	@$(call timed,release-1.4 layout,$(MAKE) -j 1 finish)
-	@$(call timed,release-1.4 final DEF against S20,echo "$(STRIP_DEF_SHA256)  $(FINAL).def" | sha256sum --check)
-	@$(call timed,release-1.4 hand-off views,$(MAKE) -j 1 handoff)
-	@$(call timed,release-1.4 signoff,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	@$(call timed,release-1.4 checks,$(MAKE) -j 1 checks check-faults $(call release_clocks,))
-	@$(call timed,release-1.4 90 MHz bench,$(MAKE) -j 1 bench-90 bench-90-fault)
-	@$(call timed,release-1.4 90 MHz calibration,$(MAKE) -j 1 calibration-90 calibration-90-fault)
-	@$(call timed,release-1.4 90 MHz restart set,$(MAKE) -j 1 restart-set-90 restart-four-state-90)
-	@$(call timed,release-1.4 hand-off check,$(MAKE) -j 1 handoff-check)
-	@$(call timed,release-1.4 75 MHz timing,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN).toml --only timing -D core_period=13.333 \
+# The strip: its layout, hand-off views, the sign-off, the project's own
+# checks and their fault runs, the hand-off check and a timing run of the
+# same layout with the core at 75 MHz. The rtl's own benches run once for
+# both blocks, since both are built from the same rtl files: the 90 MHz
+# bench, calibration and restart set and the further benches of the top on
+# this side.
+signoff-strip: export OUTLINE = strip
+signoff-strip:
+	@$(call timed,strip layout,$(MAKE) -j 1 finish)
+	@$(call timed,strip hand-off views,$(MAKE) -j 1 handoff)
+	@$(call timed,strip signoff,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call timed,strip checks,$(MAKE) -j 1 checks check-faults $(call release_clocks,))
+	@$(call timed,90 MHz bench,$(MAKE) -j 1 bench-90 bench-90-fault)
+	@$(call timed,further benches,$(MAKE) -j 1 extra-benches extra-benches-fault)
+	@$(call timed,90 MHz calibration,$(MAKE) -j 1 calibration-90 calibration-90-fault)
+	@$(call timed,90 MHz restart set,$(MAKE) -j 1 restart-set-90 restart-four-state-90)
+	@$(call timed,strip hand-off check,$(MAKE) -j 1 handoff-check)
+	@$(call timed,strip 75 MHz timing,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN).toml --only timing -D core_period=13.333 \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/timing-75)
 
-# The slot anew from the same RTL: its layout, hand-off views, sign-off,
-# the project's own checks and their fault runs, the 90 MHz bench on its
-# hand-off netlist, the hand-off check and the 75 MHz timing run. The
-# rtl's own benches run once for both blocks, since both are built from the
-# same rtl files: the 90 MHz bench in four states, the restart faults at
-# 90 MHz and the merged coverage on this side, the rest on the strip's.
-signoff-1.5: export OUTLINE = 2x1
-signoff-1.5:
-	@$(call timed,release-1.5 layout,$(MAKE) -j 1 finish)
-	@$(call timed,release-1.5 hand-off views,$(MAKE) -j 1 handoff)
-	@$(call timed,release-1.5 signoff,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN)_2x1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	@$(call timed,release-1.5 checks,$(MAKE) -j 1 checks check-faults $(call release_clocks,_2x1))
-	@$(call timed,release-1.5 90 MHz bench at gate level,$(MAKE) -j 1 bench-90-gates bench-90-gates-fault)
-	@$(call timed,release-1.5 90 MHz bench in four states,$(MAKE) -j 1 bench-90-four-state bench-90-four-state-fault)
-	@$(call timed,release-1.5 90 MHz restart faults,$(MAKE) -j 1 restart-faults-90)
-	@$(call timed,release-1.5 merged coverage,$(MAKE) -j 1 coverage-merged coverage-merged-fault)
-	@$(call timed,release-1.5 hand-off check,$(MAKE) -j 1 handoff-check)
-	@$(call timed,release-1.5 75 MHz timing,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN)_2x1.toml --only timing -D core_period=13.333 \
+# The slot: the same steps on its layout, and on this side the 90 MHz bench
+# on its hand-off netlist and in four states, the restart faults at 90 MHz
+# and the merged coverage.
+signoff-2x1: export OUTLINE = 2x1
+signoff-2x1:
+	@$(call timed,slot layout,$(MAKE) -j 1 finish)
+	@$(call timed,slot hand-off views,$(MAKE) -j 1 handoff)
+	@$(call timed,slot signoff,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN)_2x1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call timed,slot checks,$(MAKE) -j 1 checks check-faults $(call release_clocks,_2x1))
+	@$(call timed,90 MHz bench at gate level,$(MAKE) -j 1 bench-90-gates bench-90-gates-fault)
+	@$(call timed,90 MHz bench in four states,$(MAKE) -j 1 bench-90-four-state bench-90-four-state-fault)
+	@$(call timed,90 MHz restart faults,$(MAKE) -j 1 restart-faults-90)
+	@$(call timed,merged coverage,$(MAKE) -j 1 coverage-merged coverage-merged-fault)
+	@$(call timed,slot hand-off check,$(MAKE) -j 1 handoff-check)
+	@$(call timed,slot 75 MHz timing,$(SIGNOFF_SLOT) signoff run signoff/$(DESIGN)_2x1.toml --only timing -D core_period=13.333 \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/timing-75_2x1)
 
 
