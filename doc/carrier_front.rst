@@ -313,11 +313,12 @@ The decision then follows a holdoff counter H, which is 0 after reset:
 
 H also decreases at the end of a symbol that is not complete, which makes no
 decision. The holdoff skips the symbols already in the sample path and the FFT
-when the rotator applies a correction. A positive offset means that the
-pilots were found at higher k. The rotator adds ``int_offset`` carriers to its
+when the rotator applies a correction. A positive offset means that the pilots
+were found at higher k. The rotator adds ``int_offset`` carriers to its
 frequency word at each pulse, so the residual reported after the correction
-is 0. Each pulse also clears the channel state (Invalidate pass). The correlator gives no fractional report for the window that spans the
-step (*Timing recovery*, Report timing).
+is 0. Each pulse also clears the channel state (Invalidate pass). The
+correlator gives no fractional report for the window that spans the step
+(*Timing recovery*, Report timing).
 
 Scattered-pilot phase
 ---------------------
@@ -553,11 +554,11 @@ Invalidate pass
 
 After reset, and in the cycle after every ``state_invalidate`` or
 ``int_valid`` (also while CONTROL.run = 0), the unit writes the word
-{age = 255, E = 0, P = 0} (both words 0xF0000000) to addresses 0 to 511 of
-all six macros, one address per cycle, which takes 512 cycles. A pulse during a pass restarts it at address 0. Carriers keep flowing
-during a pass. A carrier that is in flight at any time during a pass reads and
-writes nothing and leaves with E' = 0, age' = 255, ``est_ok`` = 0 and no
-Doppler pair.
+{age = 255, E = 0, P = 0} (both words 0xF0000000) to addresses 0 to 511 of all six
+macros, one address per cycle, which takes 512 cycles. A pulse during a pass
+restarts it at address 0. Carriers keep flowing during a pass. A carrier that
+is in flight at any time during a pass reads and writes nothing and leaves
+with E' = 0, age' = 255, ``est_ok`` = 0 and no Doppler pair.
 
 Memory access
 ~~~~~~~~~~~~~

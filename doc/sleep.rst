@@ -282,8 +282,9 @@ Context
 
 ``context_valid`` says that timing, offsets and symbol count describe the received signal and can be
 advanced at the next burst. A change of ``locked`` from 0 to 1 sets it one core cycle later, so one
-snapshot can show ``locked`` with ``context_valid`` = 0. ``ctx_load`` also sets it. It is cleared by a core reset, by ``context_drop``, by a change of ``mode_4k`` or ``guard``, and by a fall
-of ``locked``. A clearing event wins over a setting one in the same cycle.
+snapshot can show ``locked`` with ``context_valid`` = 0. ``ctx_load`` also sets it. It is cleared by a
+core reset, by ``context_drop``, by a change of ``mode_4k`` or ``guard``, and by a fall of ``locked``.
+A clearing event wins over a setting one in the same cycle.
 
 After ``ctx_load`` or ``resume_valid`` the lock detector leaves the locked state on purpose, to check
 the context with one peak. From either pulse until ``locked`` rises, a fall of ``locked`` does not
