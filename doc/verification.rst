@@ -493,6 +493,42 @@ handshake tests on an off count of S1 - W2 or on a lock state other than idle. W
 side's wait taken out, five of the six handshake runs fail, all but ``handshake_rate`` at 75 MHz.
 With only the CORE_RATE acknowledge put back, ``handshake_rate`` at 90 MHz fails.
 
+Core reset inside a symbol
+--------------------------
+
+``sce_carrier_reset_tb`` in ``tests/extra/`` drives the block's top with carriers alone (no samples,
+CONTROL run = 0) from the FFT model of the bench, and reads the demapper port with its monitor
+(*Baradero-SCE interface*, Reset of one domain alone). Each run sends three whole symbols of the
+``carriers_2k`` or ``carriers_4k`` case after power-up, which are the reference, then a fourth that
+``rst_core_n`` cuts at a carrier between 50 and Kmax - 150 for 1 to 40 core cycles while the FFT
+model goes on sending, and then the first three symbols of the case again. Symbols follow each
+other at the carrier pace with a gap of 1,500 core cycles, which leaves room for the reload and the
+invalidate pass after the reset. A run fails on any demapper word between the release and the next
+``fft_car_first``, and on any word of the last three symbols that differs from the reference's, or
+leaves the port at another delay from its carrier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Runs
+     - Cut carrier and reset length
+   * - 2K at 75 MHz
+     - 50 for 1 cycle, 1195 for 40
+   * - 4K at 75 MHz
+     - 1704 for 7, 3258 for 22
+   * - 2K at 90 MHz (CORE_RATE = 630)
+     - 700 for 2, 1554 for 15
+   * - 4K at 90 MHz (CORE_RATE = 630)
+     - 50 for 1, 2401 for 40
+
+The releases fall at every phase of the four-cycle carrier slot. ``make extra-carrier-reset`` builds
+the bench and runs the eight runs, each in 0.7 to 1.6 s. ``make extra-carrier-reset-fault`` builds it
+on a copy of the RTL with ``tests/extra/carrier_reset_fault.patch``, which numbers carriers from the
+first one after the release again, and passes only when every run fails first on the rest of the cut
+symbol. The ports reach only the block's two-tap interpolator (``INTERP_TAPS`` = 2), which the runs
+cover; a copy built with six taps gave the same results outside the repository.
+
 Sleep-clock calibration bench
 -----------------------------
 
@@ -907,7 +943,9 @@ Continuous integration
 
 ``make ci`` runs the model's tests, the check of the RTL sine tables against their formula, the
 mutant proofs, the unit benches with their fault runs, ``signoff
-run --only lock,design,bench,mutants,coverage``, the 90 MHz bench with its fault run, the flow through
+run --only lock,design,bench,mutants,coverage``, the 90 MHz bench with its fault run, the further
+benches of the top (abandoned windows, reset handshakes, core reset inside a symbol) with their fault
+runs, the flow through
 placement (whose mode checks stop it
 on an unconstrained endpoint or a constraint that matches nothing, and whose placement stops on an
 illegal macro or an unconnected supply), the equivalence of the placed netlist, ``signoff run
