@@ -11,7 +11,8 @@ review of release 1.3.1 R7.1 to R7.19 (R7.1 to R7.5 are the faults SG1 to SG5 fo
 release 1.4), and the 2:1 derivative of release 1.5 with its review of release 1.4 R8.1 to R8.24
 (R8.1 to R8.5 are the faults DV1 to DV5 found in the derivative's plan, R8.6 to R8.10 the findings
 AR1 to AR5 of a withdrawn plan to share arithmetic, R8.11 to R8.18 the derivative's items and R8.19
-to R8.24 the review's). Each row gives the
+to R8.24 the review's), and release 1.6, which mends four faults of the RTL seen at the block's
+ports and closes eight gaps of the specification, R9.1 to R9.6. Each row gives the
 failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
@@ -817,3 +818,62 @@ item or the project's own script.
        hand on S24's layout, read ``clk_core`` 3.185 / 0.289 ns and ``clk_adc`` 0.785 / 0.015 ns at
        ss.
      - check-clocks on the slot in S26
+   * - R9.1
+     - A window that the FFT engine abandons (a new window starting before it has N samples, as after
+       a context load into a window under way) was taken for a symbol that comes back. The time
+       filter tagged a window move with ``symbols_sent`` - 1, so the ramp came one pass late (2K,
+       G = N/32 to N/8, 75 and 90 MHz), and the sleep drain waited for the abandoned window until its
+       time-out, which dropped the context at every later sleep until a core reset.
+     - serious
+     - The sequencer follows each window at the FFT port and counts in ``symbols_lost`` every window
+       that is abandoned or cut by a sleep; the move tag is ``symbols_sent - symbols_lost - 1`` and
+       the drain waits for ``symbols_sent - symbols_received - symbols_lost`` (*Carrier front end*,
+       Window-move ramp; *Sleep and resume*, Sleep entry).
+     - ``sce_abandon_tb``, six runs, and its fault run (``make extra-abandon extra-abandon-fault``)
+   * - R9.2
+     - A core reset presented the reg side with a held status word of zeros: CALIBRATION read 0 just
+       after the release, and after a reset during an off count STATUS[5] read 0 although the core
+       was asleep.
+     - minor
+     - The held word resets to the core's reset values (CALIBRATION 9,142,857, STATUS[5] = 1)
+       (*Baradero-SCE interface*, Reset of one domain alone).
+     - ``sce_regs_reset_tb`` runs ``held_word`` and ``held_sleep`` and the fault run
+   * - R9.3
+     - A write taken in the first ``clk_reg`` cycles after a reset of the reg domain alone was lost
+       when the core side's acknowledge was 1: the request toggle and the acknowledge's synchronizer
+       reset to 0, so the reg side launched at once and flipped the toggle to the acknowledge's
+       value. The CORE_RATE acknowledge, set from the synchronized toggle when the derivation ended,
+       could stand for an edge that the core side never took.
+     - serious
+     - The reg side launches nothing until its synchronizer holds the core side's acknowledge, and
+       the core side acknowledges CORE_RATE when it takes it and takes no other transfer during the
+       derivation (*Baradero-SCE interface*, Configuration copies and Reset of one domain alone).
+     - ``sce_regs_reset_tb`` runs ``handshake_sleep``, ``handshake_threshold`` and
+       ``handshake_rate`` and the fault run
+   * - R9.4
+     - After a core reset in the middle of a symbol's carriers, the rest of that symbol was numbered
+       from the first carrier after the release, so carriers that this numbering took for pilots
+       wrote channel state, and the next symbol did not come out as after a reset.
+     - minor
+     - ``sce_cpilot`` takes no carrier before the next ``fft_car_first`` (*Carrier front end*, Carrier
+       numbering and tables; *Baradero-SCE interface*, Reset of one domain alone).
+     - ``sce_carrier_reset_tb``, eight runs, and its fault run
+   * - R9.5
+     - The specification did not state eight things that the RTL does: the invalidate pass at every
+       integer-offset decision, the report drop at a resume between samples w + 3 and w + 7, a stop
+       left without CONTROL, samples kept in the buffer when the wake lead covers the off length,
+       the core clock during a sleep, the calibration bound under ADC pauses, ``context_valid`` one
+       cycle after ``locked``, and the end of the boundary wait at a loss of lock.
+     - minor
+     - Each is stated where a reader looks for it (*Carrier front end*, *Carrier back end*, *Timing
+       recovery*, *Baradero-SCE interface*, *Sleep and resume*, *Integration notes*).
+     - documents only
+   * - R9.6
+     - Both blocks change with the RTL, so the release run could no longer hold the strip to release
+       1.4's final DEF, and the slot had no frozen start.
+     - moderate
+     - ``make signoff`` rebuilds release 1.5's commit, checks both of its final DEFs by SHA-256 and
+       gives them to the sign-off as the frozen starts of the strip and the slot (ports, pins, pin
+       order and outline). Release 1.3.1's ECO form and the metal-only ECO stage stay in the tree,
+       outside the release run and CI; they last ran in S26 at commit a2a816c.
+     - sign-off ``frozen`` on both blocks in S28

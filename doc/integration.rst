@@ -447,6 +447,37 @@ buffer (*Physical design*, The 2:1 slot). Every port budget keeps its figure fro
 reference arrival, so a chip that times the slot by its Liberty views or moves the budgets to the
 clock pins uses these latencies in place of the strip's.
 
+Release 1.6
+-----------
+
+Release 1.6 mends four faults of the RTL that show at the block's ports and is laid out anew as both
+blocks: the strip in place of release 1.4 and the 2:1 slot in place of release 1.5. Each block keeps
+the outline, pins, pin order and ports of the release it replaces, which the sign-off's frozen check
+compares with that release's final layout, rebuilt from its commit in the same run, and the hand-off
+check with the block's pin file. Clocks, modes, port budgets and the software's setting (CORE_RATE
+= 630 at 90 MHz) are unchanged. Every mask and every view is new.
+
+The changes of function, each with the section that states it:
+
+- A window that the FFT engine abandons, or that a sleep cuts, is no longer counted as a symbol that
+  comes back. A window move is turned in the pass of the first symbol transformed with the moved
+  window, and the sleep entry no longer waits for such a window until its time-out, which had
+  dropped the context at every later sleep (*Carrier front end*, Window-move ramp; *Sleep and
+  resume*, Sleep entry).
+- After a core reset the status registers show the core's reset values, CALIBRATION 9,142,857 and
+  STATUS[5] = 1, until the first snapshot, and STATUS[5] stays 1 until the core part is awake
+  (*Baradero-SCE interface*, Reset of one domain alone).
+- A register write taken in the first ``clk_reg`` cycles after a reset of the reg domain alone is
+  carried to the core like any other (*Baradero-SCE interface*, Configuration copies and Reset of
+  one domain alone).
+- After a core reset the rest of a symbol under way gives no demapper output and writes no channel
+  state; the next symbol comes out as after a reset (*Carrier front end*, Carrier numbering and
+  tables).
+
+The ID register still reads ``0x5CE00100``, so software cannot tell release 1.6 from 1.4 or 1.5.
+
+CLOCK_TABLE_S28
+
 Spare cells and metal-only changes
 ----------------------------------
 
