@@ -476,7 +476,78 @@ The changes of function, each with the section that states it:
 
 The ID register still reads ``0x5CE00100``, so software cannot tell release 1.6 from 1.4 or 1.5.
 
-CLOCK_TABLE_S28
+The insertion delay of each clock of both blocks, from its pin to its registers and macro clock pins,
+gated ones included, and the reference latencies that the hand-off SDC gives (identical in both
+modes) are as follows. The latest arrival and the skew over every pin come from the project's clock
+check on the final layout with the sign-off's extracted parasitics, at ss and ff, without derates
+(record C1); the mean arrival at tt is the sign-off's, over each clock's port registers. All are
+from release run S28 (commit bc4ff44) and replace, for release 1.6, the tables of releases 1.4 and
+1.5 above and under *Pins and clocks*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Block
+     - ss_100C_1v60, latest / skew (ns)
+     - tt_025C_1v80, mean (ns)
+     - ff_n40C_1v95, latest / skew (ns)
+   * - ``clk_core``
+     - strip
+     - 3.335 / 0.291
+     - 1.696
+     - 1.210 / 0.151
+   * - ``clk_core``
+     - slot
+     - 3.044 / 0.298
+     - 1.584
+     - 1.139 / 0.142
+   * - ``clk_adc``
+     - strip
+     - 1.610 / 0.101
+     - 0.901
+     - 0.618 / 0.053
+   * - ``clk_adc``
+     - slot
+     - 0.793 / 0.017
+     - 0.462
+     - 0.332 / 0.017
+   * - ``clk_reg``
+     - strip
+     - 1.639 / 0.078
+     - 0.942
+     - 0.657 / 0.071
+   * - ``clk_reg``
+     - slot
+     - 1.290 / 0.064
+     - 0.757
+     - 0.533 / 0.039
+   * - ``clk_sleep``
+     - strip
+     - 1.249 / 0.011
+     - 0.725
+     - 0.505 / 0.009
+   * - ``clk_sleep``
+     - slot
+     - 0.999 / 0.015
+     - 0.587
+     - 0.414 / 0.011
+
+================= ============================ ============================ ============================
+Clock, block      ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
+================= ============================ ============================ ============================
+clk_core, strip   2.956 / 3.267                1.611 / 1.781                1.072 / 1.184
+clk_core, slot    2.740 / 3.029                1.505 / 1.663                1.009 / 1.116
+clk_adc, strip    1.514 / 1.673                0.856 / 0.946                0.577 / 0.638
+clk_adc, slot     0.744 / 0.823                0.439 / 0.485                0.309 / 0.341
+clk_reg, strip    1.547 / 1.710                0.895 / 0.989                0.618 / 0.683
+clk_reg, slot     1.216 / 1.343                0.719 / 0.795                0.500 / 0.552
+clk_sleep, strip  1.183 / 1.308                0.689 / 0.762                0.477 / 0.528
+clk_sleep, slot   0.942 / 1.042                0.557 / 0.616                0.389 / 0.430
+================= ============================ ============================ ============================
+
+A chip that times either block by its Liberty views, or moves the port budgets to the clock pins,
+uses these latencies in place of those of release 1.4 or 1.5.
 
 Spare cells and metal-only changes
 ----------------------------------
