@@ -8,7 +8,8 @@ OpenROAD's commands, run stage by stage by ``make``. Each stage saves its databa
 that run each stage are listed in ``tools/README.rst``.
 
 The same RTL is laid out for two outlines, chosen by ``OUTLINE``: ``strip``, the 4:1 block of
-releases 1.2 to 1.4 (the default), and ``2x1``, the 2:1 slot of release 1.5 (section The 2:1 slot).
+releases 1.2 to 1.4 and 1.6 (the default), and ``2x1``, the 2:1 slot of releases 1.5 and 1.6
+(section The 2:1 slot).
 Each outline has its own settings file (``flow/outline_strip.tcl``, ``flow/outline_2x1.tcl``),
 sourced at the end of ``flow/settings.tcl``, and its own build folders (``build/flow``,
 ``build/flow_2x1``). What follows from the outline, the macros' LEF and the data flow (macro
@@ -304,14 +305,16 @@ without them (record L40).
 What the strip keeps
 ~~~~~~~~~~~~~~~~~~~~
 
-The strip's tree is release 1.4's: its stage has no allowance set, and the strip built from the
-release commit gives release 1.4's final DEF exactly. Its free-running chain keeps whole coarse
+The strip's tree stage is release 1.4's and has no allowance set; release 1.5's commit still
+builds release 1.4's final DEF exactly, and release 1.6 builds the strip from its own RTL with the
+same settings. Its free-running chain keeps whole coarse
 steps, and its tree stage still moves the adc synchronizers that placement left 1 mm from the adc
 logic, so the write side's reset synchronizers stay near x = 2,770 um and the adc tree reaches them
 there (1.490 ns insertion at ss). From release 1.5 the release run's clock check reads both blocks'
 final layouts with the sign-off's extracted parasitics, so the strip's figure is no longer the
-estimate on its tree stage's DEF (record C1): in release run S26 the strip read ``clk_core`` 3.301 /
-0.289 ns and ``clk_adc`` 1.340 / 0.050 ns at ss, the slot 3.185 / 0.289 ns and 0.785 / 0.015 ns.
+estimate on its tree stage's DEF (record C1): in release run S28 (release 1.6) the strip read
+``clk_core`` 3.335 / 0.291 ns and ``clk_adc`` 1.610 / 0.101 ns at ss, the slot 3.044 / 0.298 ns and
+0.793 / 0.017 ns.
 
 Scan
 ----

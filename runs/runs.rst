@@ -570,3 +570,11 @@ Sign-off runs
        an empty HOME
      - passed in 15.4 min, both blocks placed
      - none
+   * - S28
+     - release 1.6, clean checkout of bc4ff44 beside the locked limits (``make signoff
+       SIGNOFF_FLAGS=--record``), strip and slot
+     - strip: SIGNOFF PASS, 30 checks passed, setup +0.974 ns, hold +0.140 ns; slot: SIGNOFF PASS,
+       30, setup +1.018 ns, hold +0.142 ns; frozen passed on both; exit 0 after 108 min
+     - none; the project's checks, the 90 MHz benches, the further benches with their fault runs,
+       the hand-off checks (169 passed each) and the timing runs at 13.333 ns passed on both blocks
+       (record S28 and S29)
