@@ -916,24 +916,26 @@ and leaves out 301 in constant functions and switched-off code, so the figures b
 own and compare the benches under one count. Every run must pass, and a point file that is missing, empty, cut short or
 without a point in ``rtl/`` fails the merge. ``make coverage-merged-fault`` shows the last two.
 
-Release run S26 (commit a2a816c) gave the same table below in 406 s beside the strip's sign-off.
-On commit 5efb4a1 the target took 339 s (two model builds, 24 runs three at a time, and the unit
-benches):
+Release run S28 (commit bc4ff44, release 1.6) gave the table below in 366 s beside the strip's
+sign-off. The mends of release 1.6 add points, so the counts differ from release 1.5's (697 and 706
+of 794 branch points in S26). The further benches of the top are not merged here; the sign-off runs
+them as extra benches in its own coverage check.
 
 ==========================  ======================  ======================
 Benches                     Line points             Branch points
 ==========================  ======================  ======================
-locked bench                462 of 759 (60.87%)     697 of 794 (87.78%)
-and the 90 MHz bench        466 of 759 (61.40%)     706 of 794 (88.92%)
-and the unit benches        466 of 759 (61.40%)     706 of 794 (88.92%)
+locked bench                468 of 765 (61.18%)     702 of 800 (87.75%)
+and the 90 MHz bench        472 of 765 (61.70%)     711 of 800 (88.88%)
+and the unit benches        472 of 765 (61.70%)     711 of 800 (88.88%)
 ==========================  ======================  ======================
 
 The 90 MHz bench covers 13 points that the locked bench misses. Twelve lie in the CORE_RATE logic of
 ``sce_regs`` (the field's read and write, its pending transfer and the derivation's start, busy and
 remainder steps), and one in the sequencer's drain wait. The unit benches cover 12 of the 13 and no
-other. Of the 381 points that stay uncovered, 258 are entries of the time filter's sine table that
-no run reads. Of the other 123, 65 are else arms, most of them of registers loaded under a valid in
-the datapath units, and 27 are case items, among them entries of the correlator's angle table and of
+other (13 and 12 points in S28 as in S26, sorted by place in S26). In S26, of the 381 points that stayed uncovered (382 in S28, not sorted
+again), 258 were entries of the time filter's sine table that
+no run reads. Of the other 123, 65 were else arms, most of them of registers loaded under a valid in
+the datapath units, and 27 were case items, among them entries of the correlator's angle table and of
 the pilot tables. The report in ``build/coverage/report.txt`` lists every point. The restart sets
 at 75 and 90 MHz, the calibration benches, the four-state and gate-level runs, the fault runs and the
 benches of the project's own checks are not merged.
