@@ -196,6 +196,7 @@ ci-rtl:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) bench-90 bench-90-fault
 	$(MAKE) extra-benches extra-benches-fault
+	$(MAKE) extra-benches-four-state extra-benches-four-state-fault
 
 ci-layout-strip ci-layout-2x1: ci-layout-%:
 	$(MAKE) OUTLINE=$* place
@@ -209,6 +210,28 @@ ci-layout-strip ci-layout-2x1: ci-layout-%:
 .PHONY: extra-benches extra-benches-fault
 extra-benches: extra-abandon extra-regs-reset extra-carrier-reset
 extra-benches-fault: extra-abandon-fault extra-regs-reset-fault extra-carrier-reset-fault
+
+# The same runs in four states, with the period that the sign-off appends.
+# The fault run takes a copy of the RTL with every fault patch of the
+# further benches applied, on which every run must fail.
+EXTRA_FOUR_STATE := build/extra/four_state
+EXTRA_FAULT_PATCHES := tests/extra/abandon_fault.patch tests/extra/regs_reset_fault_held.patch \
+  tests/extra/regs_reset_fault_handshake.patch tests/extra/carrier_reset_fault.patch
+extra_four_state_runs = python3 scripts/extra_runs.py --out $(1) --jobs 3 $(2) -- \
+  '$(call top_bench_four_state,{top},{files},{plusargs} +period_ns=13.333)'
+
+.PHONY: extra-benches-four-state extra-benches-four-state-fault
+extra-benches-four-state:
+	@rm -rf $(EXTRA_FOUR_STATE)/design
+	@status=0; $(call extra_four_state_runs,$(EXTRA_FOUR_STATE)/design,) > $(EXTRA_FOUR_STATE)/design.log 2>&1 \
+	  || status=$$?; $(call judge,$(EXTRA_FOUR_STATE)/design.log,extra-benches-four-state)
+
+extra-benches-four-state-fault:
+	@rm -rf $(EXTRA_FOUR_STATE)/fault
+	@mkdir -p $(EXTRA_FOUR_STATE)/fault && cp -r rtl $(EXTRA_FOUR_STATE)/fault/
+	@for patch in $(EXTRA_FAULT_PATCHES); do patch -s -p1 -d $(EXTRA_FOUR_STATE)/fault < $$patch || exit 1; done
+	@status=0; $(call extra_four_state_runs,$(EXTRA_FOUR_STATE)/fault/runs,--rtl $(EXTRA_FOUR_STATE)/fault/rtl --expect-fail) \
+	  > $(EXTRA_FOUR_STATE)/fault.log 2>&1 || status=$$?; $(call judge,$(EXTRA_FOUR_STATE)/fault.log,extra-benches-four-state-fault)
 
 # Sign-off of both blocks of the checkout's RTL, the strip and the 2:1
 # slot. Release 1.5's commit is rebuilt first (scripts/release_previous.mk),

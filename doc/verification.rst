@@ -947,7 +947,7 @@ Continuous integration
 mutant proofs, the unit benches with their fault runs, ``signoff
 run --only lock,design,bench,mutants,coverage``, the 90 MHz bench with its fault run, the further
 benches of the top (abandoned windows, reset handshakes, core reset inside a symbol) with their fault
-runs, the flow through
+runs in two and in four states, the flow through
 placement (whose mode checks stop it
 on an unconstrained endpoint or a constraint that matches nothing, and whose placement stops on an
 illegal macro or an unconnected supply), the equivalence of the placed netlist, ``signoff run
