@@ -222,7 +222,7 @@ extra_four_state_runs = python3 scripts/extra_runs.py --out $(1) --jobs 3 $(2) -
 
 .PHONY: extra-benches-four-state extra-benches-four-state-fault
 extra-benches-four-state:
-	@rm -rf $(EXTRA_FOUR_STATE)/design
+	@rm -rf $(EXTRA_FOUR_STATE)/design && mkdir -p $(EXTRA_FOUR_STATE)
 	@status=0; $(call extra_four_state_runs,$(EXTRA_FOUR_STATE)/design,) > $(EXTRA_FOUR_STATE)/design.log 2>&1 \
 	  || status=$$?; $(call judge,$(EXTRA_FOUR_STATE)/design.log,extra-benches-four-state)
 

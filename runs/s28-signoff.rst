@@ -130,3 +130,64 @@ pixels wide with ImageMagick's ``convert -resize 1600x -strip``. The global rout
 stage left 129 gcell edges over the adjusted capacity on the strip and 16 on the slot, all with
 free tracks, and the router's rule check found no marker.
 
+S29, commit 3761d1d
+-------------------
+
+``signoff run --release -j 5`` for both configurations, side by side on S28's build from a checkout
+of 3761d1d beside the locked limits. 3761d1d holds in ``runs/signoff.csv`` the figures that S28
+wrote and differs from bc4ff44 in documents, run records and pictures only. The slot
+(``signoff/baradero_sce_2x1.toml``, output ``build/signoff/release_2x1``) gave SIGNOFF PASS in 38
+minutes:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  power        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       28 of 28 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS baradero_sce_2x1: 31 passed; not applicable: rebuilt, levels, faults
+
+The strip (``signoff/baradero_sce.toml``, output ``build/signoff/release``) gave SIGNOFF FAIL: 30
+checks passed and the routing check failed, because the kernel's out-of-memory killer stopped one of
+its rule-check sessions (11.5 GB resident) while both sign-off runs were going:
+
+::
+
+    ERROR routing      4 of 5 items passed, 1360 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 189 STEP 6614 ;; see .../signoff/release/routing/tile46.log
+    SIGNOFF FAIL baradero_sce (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
+
+The same check had passed on the same layout in S28, where the two sign-off runs also went side by
+side (``routing 5 of 5``). S27 had run two release bars at once without running out of memory. The
+strip's release bars were run again alone as S30.
+
