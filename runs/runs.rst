@@ -577,4 +577,24 @@ Sign-off runs
        30, setup +1.018 ns, hold +0.142 ns; frozen passed on both; exit 0 after 108 min
      - none; the project's checks, the 90 MHz benches, the further benches with their fault runs,
        the hand-off checks (169 passed each) and the timing runs at 13.333 ns passed on both blocks
-       (record S28 and S29)
+       (record S28 to S30)
+   * - S29
+     - S28's build, checkout of 3761d1d beside the locked limits, ``--release`` for both blocks side by
+       side
+     - slot: SIGNOFF PASS, 31 checks passed (lock, frozen and record among them), 38 min; strip:
+       SIGNOFF FAIL, 30 passed, routing failed
+     - the out-of-memory killer stopped one of the strip's routing rule-check sessions (11.5 GB);
+       the strip's bars were run again alone (S30)
+   * - ci_16
+     - fresh clone of 9b0daa8, ``.ci/run`` with an empty HOME
+     - stopped after 1,069 s at ``make extra-benches-four-state``; every earlier step passed, both
+       blocks placed
+     - the target wrote into a folder that it had not made; commit 6da445e makes it
+   * - S30
+     - S28's build, checkout of 3761d1d, ``--release`` for the strip alone
+     - SIGNOFF PASS, 31 checks passed (lock, frozen, routing and record among them), 40 min
+     - none
+   * - ci_16b
+     - fresh clone of 6da445e, ``.ci/run`` with an empty HOME, beside S30
+     - passed in 17.5 min, both blocks placed, the further benches in two and four states
+     - none

@@ -1,5 +1,5 @@
-S28 and S29: the release runs of release 1.6
-============================================
+S28 to S30: the release runs of release 1.6
+===========================================
 
 S28 is a clean clone beside the locked limits with ``build/`` linked to an empty folder. ``make
 signoff SIGNOFF_FLAGS=--record`` there rebuilds release 1.5's commit a2a816c (both blocks), then
@@ -191,3 +191,39 @@ The same check had passed on the same layout in S28, where the two sign-off runs
 side (``routing 5 of 5``). S27 had run two release bars at once without running out of memory. The
 strip's release bars were run again alone as S30.
 
+ci_16, commit 9b0daa8
+---------------------
+
+``.ci/run`` with an empty HOME on a fresh clone of 9b0daa8, beside the strip's release bars of S30,
+stopped after 1,069 s at ``make extra-benches-four-state``, which wrote its log into a folder that it
+had not made (the target had been tried only in a working tree where the folder existed). Every step
+before it passed, both blocks placed with their early sign-off and floorplan checks. Commit 6da445e
+makes the folder.
+
+S30, commit 3761d1d
+-------------------
+
+The strip's release bars alone, ``signoff run signoff/baradero_sce.toml --release -j 5`` on S28's
+build from the same checkout as S29 (output ``build/signoff/release_strip``), beside ci_16 and
+ci_16b but no other sign-off run, gave SIGNOFF PASS with 31 checks passed (not applicable: rebuilt,
+levels, faults) in 40 minutes, among them:
+
+::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  clocks       28 of 28 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS baradero_sce: 31 passed; not applicable: rebuilt, levels, faults
+
+ci_16b, commit 6da445e
+----------------------
+
+``.ci/run`` with an empty HOME on a fresh clone of 6da445e passed in 1,052 s (17.5 min), beside
+S30: the model's tests, the mutant proofs, the unit benches, the sign-off's lock, design, bench,
+mutants and coverage checks, the 90 MHz bench, the further benches in two and four states with
+their fault runs, and both blocks placed with their equivalence, early sign-off and floorplan
+checks.
