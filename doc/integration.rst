@@ -361,7 +361,7 @@ Release 1.5 is release 1.4's block for a chip whose slot is a 2:1 rectangle, lon
 south, between the same neighbours. Its RTL, function, clocks, modes, port names and port budgets
 are release 1.4's, and so is the software's setting: CORE_RATE (0x17) is written with 630 after
 power-up for 90 MHz. Only the outline, the pins' places and what follows from them change, so
-every mask and view is new. Release 1.4 stays the block of the strip.
+every mask and view is new. Release 1.4 stayed the block of the strip until release 1.6.
 
 .. list-table::
    :header-rows: 1
