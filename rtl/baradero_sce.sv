@@ -229,6 +229,8 @@ module baradero_sce #(
   logic        burst_start;
   logic        smp_hold;
   logic [15:0] symbols_lost;
+  logic [15:0] symbols_unmarked;
+  logic        symbol_first;
   logic [15:0] resume_symbols;
   logic [12:0] resume_offset;
   logic [23:0] resume_phase;
@@ -401,6 +403,8 @@ module baradero_sce #(
   // rotator takes out an integer offset
   assign tf_invalidate = state_invalidate | int_valid;
 
+  assign symbol_first = cp_valid & cp_first;
+
   sce_time_filter u_time_filter (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -412,6 +416,7 @@ module baradero_sce #(
     .win_move         (win_move),
     .symbols_sent     (symbols_sent),
     .symbols_lost     (symbols_lost),
+    .symbols_unmarked (symbols_unmarked),
     .resume_valid     (resume_valid),
     .resume_symbols   (resume_symbols),
     .cp_valid         (cp_valid),
@@ -522,6 +527,7 @@ module baradero_sce #(
     .cfo_word         (cfo_word),
     .symbols_sent     (symbols_sent),
     .symbols_received (symbols_received),
+    .symbol_first     (symbol_first),
     .fft_smp_valid    (fft_smp_valid),
     .dmp_valid        (dmp_valid),
     .tf_busy          (tf_busy),
@@ -540,6 +546,7 @@ module baradero_sce #(
     .burst_start      (burst_start),
     .smp_hold         (smp_hold),
     .symbols_lost     (symbols_lost),
+    .symbols_unmarked (symbols_unmarked),
     .cal_samples      (cal_samples),
     .sleeping         (sleeping)
   );

@@ -27,6 +27,7 @@ module sce_sequencer (
   input  logic [23:0] cfo_word,
   input  logic [15:0] symbols_sent,
   input  logic [15:0] symbols_received,
+  input  logic        symbol_first,
   input  logic        fft_smp_valid,
   input  logic        dmp_valid,
   input  logic        tf_busy,
@@ -46,6 +47,7 @@ module sce_sequencer (
   output logic        burst_start,
   output logic        smp_hold,
   output logic [15:0] symbols_lost,
+  output logic [15:0] symbols_unmarked,
   output logic [23:0] cal_samples,
   output logic        sleeping
 );
@@ -303,7 +305,7 @@ module sce_sequencer (
   assign command_take    = (state == STATE_RUN) & command_waiting;
 
   // drain
-  assign outstanding  = symbols_sent - symbols_received - symbols_lost;
+  assign outstanding  = symbols_sent + symbols_unmarked - symbols_received - symbols_lost;
   assign symbols_done = (outstanding == 16'd0) | (window_open & (outstanding == 16'd1));
   assign quiet        = ~tf_busy & ~fi_busy & ~fft_smp_valid & ~dmp_valid;
   assign drain_done   = (quiet_count == 4'd15) & quiet & (symbols_done | drain_timed_out);
@@ -506,6 +508,27 @@ module sce_sequencer (
       symbols_lost <= 16'd0;
     end else if (window_abandon || window_cut) begin
       symbols_lost <= symbols_lost + 16'd1;
+    end
+  end
+
+  // The fft goes on returning the windows it holds through a core reset,
+  // and none of them is counted in symbols_sent. A symbol whose first
+  // carrier comes while no counted window is outstanding is such a window
+  // and is counted here, so that the drain and the move tag take it in.
+  logic clk_unmarked;
+
+  sce_clock_gate u_unmarked_gate (
+    .clk         (clk),
+    .enable      (symbol_first),
+    .test_enable (gates_open),
+    .gclk        (clk_unmarked)
+  );
+
+  always_ff @(posedge clk_unmarked or negedge rst_n) begin
+    if (!rst_n) begin
+      symbols_unmarked <= 16'd0;
+    end else if (symbol_first && (outstanding == 16'd0)) begin
+      symbols_unmarked <= symbols_unmarked + 16'd1;
     end
   end
 

@@ -9,6 +9,7 @@ module sce_time_filter (
   input  logic [7:0]  win_move,
   input  logic [15:0] symbols_sent,
   input  logic [15:0] symbols_lost,
+  input  logic [15:0] symbols_unmarked,
   input  logic        resume_valid,
   input  logic [15:0] resume_symbols,
   input  logic        cp_valid,
@@ -335,10 +336,12 @@ module sce_time_filter (
   // A move is tagged with the number of windows before the one that it
   // starts that come back from the fft, and applies to the pass of that
   // symbol, because the fft returns the windows it completes in the order
-  // of their starts. symbols_lost counts an abandoned window one cycle
-  // after the start that abandons it. That start never carries a move,
-  // since the lock detector reports moves only in the locked state, where
-  // the window before a start is complete.
+  // of their starts. symbols_unmarked adds the windows from before a core
+  // reset, which have come back before the detector can lock again.
+  // symbols_lost counts an abandoned window one cycle after the start that
+  // abandons it. That start never carries a move, since the lock detector
+  // reports moves only in the locked state, where the window before a
+  // start is complete.
   logic        move_pending;
   logic [7:0]  move_value;
   logic [15:0] move_tag;
@@ -378,7 +381,7 @@ module sce_time_filter (
       if (win_move_valid) begin
         move_pending <= 1'b1;
         move_value   <= win_move;
-        move_tag     <= symbols_sent - symbols_lost - 16'd1;
+        move_tag     <= symbols_sent + symbols_unmarked - symbols_lost - 16'd1;
       end
     end
   end
