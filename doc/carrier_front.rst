@@ -185,6 +185,10 @@ sce_time_filter
      - in
      - 16
      - windows started that never come back from the FFT, from ``sce_sequencer``
+   * - ``symbols_unmarked``
+     - in
+     - 16
+     - symbols that came back from windows started before the core reset, from ``sce_sequencer``
    * - ``resume_valid``, ``resume_symbols``
      - in
      - 1, 16
@@ -257,7 +261,11 @@ Carrier numbering and tables
 After reset ``sce_cpilot`` takes no carrier until one comes with
 ``fft_car_first``. The FFT engine goes on returning the symbol under way
 through a core reset, and the rest of that symbol gives no ``cp_valid``, is not
-counted in ``symbols_received`` and changes no measurement.
+counted in ``symbols_received`` and changes no measurement. The engine also
+returns whole the windows that it holds at the reset, and it completes an open
+one with the samples that the block sends after the release. Those symbols come
+with ``fft_car_first`` and are taken like any other, and the sequencer counts
+them in ``symbols_unmarked`` (*Sleep and resume*, Sleep entry).
 
 The continual pilots of 2K are those of EN 300 744, section 4.5.3:
 
@@ -460,13 +468,21 @@ with the new window. The move arrives with ``win_move_valid`` in the cycle of
 the marker that starts the moved window, when ``symbols_sent`` already counts
 that marker. Not every window comes back from the FFT. The sequencer counts
 in ``symbols_lost`` each window that the FFT engine abandons and each window
-that a sleep cuts (*Sleep and resume*, Sleep entry). The move is queued with
-the tag ``symbols_sent - symbols_lost - 1``, the number of earlier windows
-that come back. The time filter numbers the symbols whose first carrier it
-receives from 0 after reset. The FFT returns the windows that it completes in
-the order of their starts, so the move is applied in the pass of the symbol
-whose number equals the tag. A second move before that symbol replaces the
-queued one.
+that a sleep cuts (*Sleep and resume*, Sleep entry). ``symbols_sent`` counts
+only the windows started since the core reset, and the sequencer counts in
+``symbols_unmarked`` the symbols that came back from windows started before it.
+The move is queued with the tag ``symbols_sent + symbols_unmarked -
+symbols_lost - 1``, the number of earlier windows that come back. The time
+filter numbers the symbols whose first carrier it receives from 0 after reset.
+The FFT returns the windows that it completes in the order of their starts, so
+the move is applied in the pass of the symbol whose number equals the tag. A
+second move before that symbol replaces the queued one.
+
+The windows from before a core reset have come back when the first move
+arrives. After the reset the detector searches, and it needs four peak
+decisions, one per symbol, to lock and two more in the locked state to report
+a move, while the FFT returns such a window within one symbol plus its own
+latency.
 
 ``symbols_lost`` counts an abandoned window one cycle after the start that
 abandons it. The start of a moved window never abandons one, because the lock

@@ -12,8 +12,8 @@ release 1.4), and the 2:1 derivative of release 1.5 with its review of release 1
 (R8.1 to R8.5 are the faults DV1 to DV5 found in the derivative's plan, R8.6 to R8.10 the findings
 AR1 to AR5 of a withdrawn plan to share arithmetic, R8.11 to R8.18 the derivative's items and R8.19
 to R8.24 the review's), and release 1.6, which mends four faults of the RTL seen at the block's
-ports and closes eight gaps of the specification, R9.1 to R9.6. Each row gives the
-failing case,
+ports and closes eight gaps of the specification, R9.1 to R9.6, and release 1.7, which mends one
+more, R10.1. Each row gives the failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
 item or the project's own script.
@@ -877,3 +877,17 @@ item or the project's own script.
        order and outline). Release 1.3.1's ECO form and the metal-only ECO stage stay in the tree,
        outside the release run and CI; they last ran in S26 at commit a2a816c.
      - sign-off ``frozen`` on both blocks in S28
+   * - R10.1
+     - ``symbols_sent`` and ``symbols_lost`` restart at 0 with a core reset, while the FFT engine
+       goes on returning the windows that it holds, or completes an open one with the samples sent
+       after the release, and those symbols were counted in ``symbols_received`` and numbered by the
+       time filter. The next window move was applied one pass early, and the next sleep drain ended
+       with the burst's last complete window still in the FFT engine (2K, G = N/32 to N/8, 75 and
+       90 MHz).
+     - serious
+     - The sequencer counts in ``symbols_unmarked`` each symbol whose first carrier comes while no
+       window counted in ``symbols_sent`` is outstanding; the move tag is ``symbols_sent +
+       symbols_unmarked - symbols_lost - 1`` and the drain waits for ``symbols_sent +
+       symbols_unmarked - symbols_received - symbols_lost`` (*Carrier front end*, Window-move ramp;
+       *Sleep and resume*, Sleep entry; *Baradero-SCE interface*, Reset of one domain alone).
+     - ``sce_window_reset_tb`` and its fault run

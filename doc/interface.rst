@@ -426,7 +426,12 @@ what the host sees after its release.
        reset gives no demapper output and writes no channel state.
      - The core side requests a reload of every copy, and ``cfg_loaded`` rises when it is done.
        ``accept`` stays 0 until then. ``state_invalidate`` is issued once when ``cfg_loaded`` rises, and
-       the context is not valid. A context load or sleep command in flight is discarded. During a sleep
+       the context is not valid. The FFT engine returns whole the windows that it held at the reset,
+       and it completes an open one with the samples sent once ``cfg_loaded`` is 1. Such a symbol is
+       taken and reaches the demapper port like any other, and the sequencer counts it in
+       ``symbols_unmarked`` when its first carrier comes, so the next drain waits for it and the next
+       window move counts it. A sleep command taken before its first carrier comes does not wait for
+       it. A context load or sleep command in flight is discarded. During a sleep
        the clock stops again after the release and the core becomes awake at the end of the count,
        without an advance. Until the first snapshot after the release the status registers hold
        either the last snapshot or the core's reset values, because the snapshot handshake restarts

@@ -51,6 +51,7 @@ Port                 Dir Bits Domain     Function
 ``cfo_word``         in  24   core       carrier frequency word of the rotator
 ``symbols_sent``     in  16   core       FFT windows started (``fft_smp_start`` markers)
 ``symbols_received`` in  16   core       symbols returned by the FFT (``fft_car_last``)
+``symbol_first``     in  1    core       pulse, ``sce_cpilot`` gave a symbol's first carrier (``cp_valid`` and ``cp_first``)
 ``fft_smp_valid``    in  1    core       FFT port valid
 ``dmp_valid``        in  1    core       demapper port valid
 ``tf_busy``          in  1    core       time filter busy
@@ -69,6 +70,7 @@ Port                 Dir Bits Domain     Function
 ``burst_start``      out 1    core       pulse in the cycle after the first sample of a burst
 ``smp_hold``         out 1    core       1 from a sleep that cut an FFT window to the next window start
 ``symbols_lost``     out 16   core       FFT windows started that never come back, abandoned or cut
+``symbols_unmarked`` out 16   core       symbols that came back from windows started before the core reset
 ``cal_samples``      out 24   core       samples per sleep cycle, unsigned Q9.15
 ``sleeping``         out 1    core       1 from a sleep command taken until the burst resumes
 ==================== === ==== ========== ====================================================
@@ -101,11 +103,15 @@ goes through the steps below.
    ``fft_smp_valid`` and ``dmp_valid`` are all 0. A window is open from its ``fft_smp_start`` until
    the FFT port has carried its N samples, and it is then complete. The FFT engine abandons a window
    that is still open when the next window starts, and such a window never comes back. The sequencer
-   counts each abandoned window in ``symbols_lost``. A window that is open when the drain ends was cut
-   by the stop, never reaches the FFT in full and is not waited for. The condition is
-   (``symbols_sent`` - ``symbols_received`` - ``symbols_lost``) mod 2^16 <= 1 when a window is open,
-   and = 0 otherwise. When the drain ends with a window open, that window is counted in
-   ``symbols_lost`` and ``smp_hold`` rises. While ``smp_hold`` is 1 no sample reaches the FFT port
+   counts each abandoned window in ``symbols_lost``. ``symbols_sent`` counts only the windows started
+   since the core reset, while the FFT engine goes on returning those that it held at the reset. A
+   symbol whose first carrier comes while no window counted in ``symbols_sent`` is outstanding is
+   such a window, and the sequencer counts it in ``symbols_unmarked`` with that first carrier. A
+   window that is open when the drain ends was cut by the stop, never reaches the FFT in full and is
+   not waited for. The condition is (``symbols_sent`` + ``symbols_unmarked`` -
+   ``symbols_received`` - ``symbols_lost``) mod 2^16 <= 1 when a window is open, and = 0 otherwise.
+   When the drain ends with a window open, that window is counted in ``symbols_lost`` and
+   ``smp_hold`` rises. While ``smp_hold`` is 1 no sample reaches the FFT port
    except one that starts a window, and the next window start clears it. That start makes the FFT
    engine abandon the cut window, which is already counted and so is not counted again. The count
    stays exact for the next drain and for the time filter's move tag (*Carrier front end*,
