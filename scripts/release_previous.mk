@@ -1,11 +1,10 @@
-# Release 1.5's commit, which builds release 1.4's strip and release 1.5's
-# slot, rebuilt by its own make files in a folder of its own. Each final DEF
-# must equal its release run's (S20 for the strip, S26 for the slot), by
+# Release 1.6's commit, rebuilt by its own make files in a folder of its
+# own. Each final DEF must equal its release run's (S28 for both blocks), by
 # SHA-256, and is the frozen start of the same block in this release.
-PREVIOUS_COMMIT := a2a816c4396718c613bfa880fbada5bcbd032352
-PREVIOUS_SOURCE := build/release-1.5
-PREVIOUS_DEF_SHA256_strip := 6d6de81a3c3ee49cfbbf132aba75e529995cd32dee48373409101210f203ecdb
-PREVIOUS_DEF_SHA256_2x1 := 4e75e207b2faa1a8991cdfafb441a36c840836d592c95c4d6ff97018a400ca28
+PREVIOUS_COMMIT := bc4ff44ff3a6941f189dc3cfe257076ac55a963d
+PREVIOUS_SOURCE := build/release-1.6
+PREVIOUS_DEF_SHA256_strip := ba9277084e06527ff1c35193998fd25e48dcb3cb2378a98d1b7e01b7f7ee4306
+PREVIOUS_DEF_SHA256_2x1 := 5adf3755c676e9da266570af2fdfbffb01bbca47abb4065d5bd077a9dd7785de
 
 .PHONY: release-previous release-previous-strip release-previous-2x1
 
