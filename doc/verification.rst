@@ -138,6 +138,51 @@ settles the grid. Three runs are at 90 MHz, with CORE_RATE = 630.
 symbol that comes back, and passes only when every run fails on the move's symbol or on a drain
 that has not ended 100,000 core cycles after the stop.
 
+Windows across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench ``sce_window_reset_tb`` (``tests/extra/window_reset_tb.sv``) drives the block's top with
+the same source, FFT model, monitors and register host, and the sign-off runs it as an extra bench.
+Each of its eight runs acquires a periodic 2K case (G = N/32, N/16 or N/8) with the FFT model's
+latency set between 300 and 2,500 core cycles, and then holds ``rst_core_n`` low for 2 to 41 core
+cycles while the model goes on. A ``complete`` run resets in the cycle after a window's N-th sample
+reaches the FFT port, before its first carrier comes back. An ``open`` run resets 1,300 to 1,900
+samples into a window, once every earlier carrier has come back, and the model completes the window
+with the samples sent after the release. The run fails unless that window's carriers all leave the
+demapper port and the detector searches and locks again. Four runs are at 90 MHz, with CORE_RATE =
+630.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Input
+     - Checks
+   * - ``move_complete_g32``, ``move_open_g16`` (75 MHz), ``move_complete_g8``, ``move_open_g8``
+       (90 MHz)
+     - the signal one block later ten windows after the lock, and again if the step costs the lock
+     - the window moves by one block. The moved symbol and the two after it must match the symbols
+       four later within -10 dB, as in ``sce_abandon_tb``, and the symbol before the move within
+       -5 dB, since it comes after the step with the old window (-14.5 to -18.5 dB and -9.5 to
+       -16.9 dB with the mended count; +1.9 to +2.8 dB for the symbol before the move with the
+       ramp one pass early)
+   * - ``sleep_complete_g16``, ``sleep_open_g32`` (75 MHz), ``sleep_complete_g32``,
+       ``sleep_open_g8`` (90 MHz)
+     - a calibration window after the lock, then SLEEP_LENGTH 20, 33, 40 or 60, WAKE_LEAD 2 and
+       SLEEP_COMMAND
+     - as in ``sce_abandon_tb``, with the run's latency in the bound: the off count starts with the
+       FFT model empty and every carrier out of the demapper port (7,967 to 9,898 cycles after the
+       stop, bounds 8,378 to 10,235), and the burst resumes
+
+After an open window the equalized data settled up to four symbols later than after a complete one
+(``move_open_g8``), because that window's carriers, partly from samples after the release, enter the
+channel state. ``make extra-window-reset`` builds the bench and runs all eight, three at a time, in
+45 s, each run 4 to 8 ms of simulated time. ``make extra-window-reset-fault`` applies
+``tests/extra/window_reset_fault.patch`` to a copy of the RTL, which stops the count in
+``symbols_unmarked``, and passes only when every run fails, the move runs on the symbol before the
+move and the sleep runs on carriers still in the FFT model when the off count starts (456 to 585
+cycles after the stop).
+
 Restart runs
 ------------
 
