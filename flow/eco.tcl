@@ -46,6 +46,32 @@ foreach entry $slow_nets {
   puts $out [format "clock net %s: slew %.3f ns, over %.2f ns" [$net getName] $worst $eco_clock_slew]
 }
 
+# A tap whose span holds only a few registers gets no tree below it and
+# drives them over the band's wire. The tree stage sizes each tap on its
+# placed estimate for its latency, and a clkbuf_2 left that way gave
+# 167 ps at one register 205 um away at tt in run S31, over the sign-off's
+# 150 ps. Such a tap takes at least eco_bare_tap_cell, whose wire to
+# registers 460 um away read 0.21 ns at ss in the same run.
+proc bare_taps {} {
+  set found {}
+  set floor [lsearch $::tap_cells $::eco_bare_tap_cell]
+  foreach inst [$::block getInsts] {
+    if {![string match clk_core_tap_* [$inst getName]]} continue
+    if {[lsearch $::tap_cells [[$inst getMaster] getName]] <= $floor} continue
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {__(clkbuf|clkinv|buf|inv|dlygate|clkdlybuf|sdlclkp)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+set weak_taps [bare_taps]
+foreach inst $weak_taps {
+  puts $out [format "tap %s: %s drives registers without a tree" [$inst getName] [[$inst getMaster] getName]]
+}
+
 # The gate-control flops ahead of the root gate end a chain of delay
 # buffers, built at the clock tree stage to the gated sinks' mean arrival
 # as estimated then. The figures are the latest arrival at the chain's
@@ -131,9 +157,10 @@ foreach entry $far_ports {
 
 # A round runs only where the routed layout keeps less setup slack than the
 # repair margin, misses hold or a limit, a clock net is over the slew bound,
-# the free-running flops are early or an input port's wire runs far.
+# the free-running flops are early, an input port's wire runs far or a
+# tap drives registers bare.
 if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] > 0 || $free_early
-    || [llength $far_ports] > 0} {
+    || [llength $far_ports] > 0 || [llength $weak_taps] > 0} {
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
@@ -197,6 +224,15 @@ if {$setup < $setup_margin || $hold < 0 || $limits > 0 || [llength $slow_nets] >
     set_dont_touch [get_cells [concat $held [list [$repeater getName]]]]
     puts $out [format "repeater %s at (%.1f, %.1f) um drives %s, %d loads" [$repeater getName] \
       [expr {$x / $dbu}] [expr {$y / $dbu}] [$repeated getName] [llength $loads]]
+  }
+
+  foreach inst $weak_taps {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    unset_dont_touch [get_cells $name]
+    replace_cell $name $eco_bare_tap_cell
+    set_dont_touch [get_cells $name]
+    puts $out [format "tap %s: %s replaced by %s" $name $master $eco_bare_tap_cell]
   }
 
   # a buffer beside each far input pin, inside the core's edge, drives every

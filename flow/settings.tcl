@@ -142,6 +142,8 @@ set eco_hold_margin 0.05
 # keeps 50 ps under the 0.5 ns limit and leaves the leaves alone.
 set eco_clock_slew 0.45
 set eco_repeater_cell sky130_fd_sc_hd__clkbuf_16
+# the weakest tap that drives registers without a tree below it
+set eco_bare_tap_cell sky130_fd_sc_hd__clkbuf_8
 # the constraints' slew limit, and the share of it in percent that the ECO's
 # repair keeps free
 set max_transition 0.5
