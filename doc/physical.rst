@@ -289,7 +289,9 @@ the strip), through two clkinv_16. The trunk's eight taps split the gated sinks'
 repeaters, which on the slot made the west tap the latest by 0.22 ns; their far nodes see 0.31 and
 0.38 ns of slew at ss once routed (layout L49). The farthest sink lies
 about 2.3 mm (manhattan) from the root. The free-running flops' delay chain stops short of the gated
-mean with the coarse delay cell and closes the rest with clkbuf_2. The tree stage stops when its
+mean with the coarse delay cell and closes the rest with clkbuf_2. A tap whose span holds so few
+sinks that the tree builder leaves it driving registers over its own wire takes at least clkbuf_8 in
+the ECO stage, since the tree stage sizes taps for latency alone (record S31). The tree stage stops when its
 latest core pin plus an allowance of 0.05 ns, measured on the slot as the clock check's figure on
 the extracted final layout less the stage's own (record C1), passes 3.5 ns.
 
