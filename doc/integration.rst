@@ -549,6 +549,92 @@ clk_sleep, slot   0.942 / 1.042                0.557 / 0.616                0.38
 A chip that times either block by its Liberty views, or moves the port budgets to the clock pins,
 uses these latencies in place of those of release 1.4 or 1.5.
 
+Release 1.7
+-----------
+
+Release 1.7 mends one fault of the RTL that shows at the block's ports and is laid out anew as both
+blocks, each in place of release 1.6. Each block keeps release 1.6's outline, pins, pin order and
+ports, which the sign-off's frozen check compares with release 1.6's final layout, rebuilt from its
+commit in the same run, and the hand-off check with the block's pin file. Clocks, modes, port
+budgets and the software's setting (CORE_RATE = 630 at 90 MHz) are unchanged. Every mask and every
+view is new.
+
+The change of function: after a core reset, a symbol that the FFT engine returns from a window
+started before the reset, held whole or completed with the samples sent after the release, is
+counted, so the next window move is turned in the pass of the first symbol transformed with the
+moved window and the next sleep entry waits until the burst's last complete window has left the
+demapper port (*Baradero-SCE interface*, Reset of one domain alone; *Carrier front end*, Window-move
+ramp; *Sleep and resume*, Sleep entry). The ID register still reads ``0x5CE00100``, so software
+cannot tell release 1.7 from 1.4, 1.5 or 1.6.
+
+The clocks of both blocks, measured as for release 1.6, are as follows, from release run S31 (the strip, commit 65e1ff1)
+and its slot side rerun as S32 (commit dee9b29), and replace the tables of release 1.6 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Block
+     - ss_100C_1v60, latest / skew (ns)
+     - tt_025C_1v80, mean (ns)
+     - ff_n40C_1v95, latest / skew (ns)
+   * - ``clk_core``
+     - strip
+     - 3.312 / 0.303
+     - 1.704
+     - 1.203 / 0.133
+   * - ``clk_core``
+     - slot
+     - 3.042 / 0.283
+     - 1.585
+     - 1.129 / 0.138
+   * - ``clk_adc``
+     - strip
+     - 1.421 / 0.067
+     - 0.817
+     - 0.565 / 0.052
+   * - ``clk_adc``
+     - slot
+     - 0.827 / 0.016
+     - 0.480
+     - 0.340 / 0.010
+   * - ``clk_reg``
+     - strip
+     - 1.643 / 0.080
+     - 0.933
+     - 0.651 / 0.030
+   * - ``clk_reg``
+     - slot
+     - 1.507 / 0.056
+     - 0.841
+     - 0.592 / 0.039
+   * - ``clk_sleep``
+     - strip
+     - 1.136 / 0.017
+     - 0.665
+     - 0.465 / 0.013
+   * - ``clk_sleep``
+     - slot
+     - 1.019 / 0.013
+     - 0.586
+     - 0.405 / 0.008
+
+================= ============================ ============================ ============================
+Clock, block      ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
+================= ============================ ============================ ============================
+clk_core, strip   2.968 / 3.280                1.619 / 1.789                1.077 / 1.190
+clk_core, slot    2.743 / 3.032                1.506 / 1.664                1.009 / 1.115
+clk_adc, strip    1.338 / 1.479                0.776 / 0.858                0.531 / 0.587
+clk_adc, slot     0.779 / 0.861                0.456 / 0.504                0.319 / 0.352
+clk_reg, strip    1.530 / 1.691                0.886 / 0.980                0.605 / 0.669
+clk_reg, slot     1.406 / 1.554                0.797 / 0.881                0.547 / 0.604
+clk_sleep, strip  1.075 / 1.188                0.632 / 0.698                0.439 / 0.485
+clk_sleep, slot   0.964 / 1.066                0.557 / 0.615                0.382 / 0.422
+================= ============================ ============================ ============================
+
+A chip that times either block by its Liberty views, or moves the port budgets to the clock pins,
+uses these latencies in place of those of release 1.6.
+
 Spare cells and metal-only changes
 ----------------------------------
 

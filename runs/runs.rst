@@ -598,3 +598,21 @@ Sign-off runs
      - fresh clone of 6da445e, ``.ci/run`` with an empty HOME, beside S30
      - passed in 17.5 min, both blocks placed, the further benches in two and four states
      - none
+   * - S31
+     - release 1.7, clean checkout of 65e1ff1 beside the locked limits (``make signoff
+       SIGNOFF_FLAGS=--record``), strip and slot
+     - strip: SIGNOFF PASS, 30 checks passed, setup +0.998 ns, hold +0.147 ns; slot: SIGNOFF FAIL,
+       29 passed; exit 2 after the strip's side had passed every step
+     - slot: clocks, 167 ps at one register's clock pin at tt against 150 ps, behind a tap left a
+       clkbuf_2 on 205 um of wire; commit dee9b29 adds the ECO's rule for such taps (record S31 and
+       S32)
+   * - ci_17
+     - fresh clone of dee9b29, ``.ci/run`` with an empty HOME, beside S32
+     - passed in 24.4 min, both blocks placed, the further benches in two and four states
+     - none
+   * - S32
+     - S31's clone brought to dee9b29, ``make signoff-2x1 SIGNOFF_FLAGS=--record``, slot
+     - SIGNOFF PASS, 30 checks passed (frozen among them), setup +0.901 ns, hold +0.119 ns; the
+       remaining steps of the slot's side by hand, all passed
+     - the project's spare check: the register-port group 40.5 um from its read flops, 40 allowed
+       (listed miss)
