@@ -236,7 +236,7 @@ extra-benches-four-state-fault:
 	  > $(EXTRA_FOUR_STATE)/fault.log 2>&1 || status=$$?; $(call judge,$(EXTRA_FOUR_STATE)/fault.log,extra-benches-four-state-fault)
 
 # Sign-off of both blocks of the checkout's RTL, the strip and the 2:1
-# slot. Release 1.6's commit is rebuilt first (scripts/release_previous.mk),
+# slot. Release 1.7's commit is rebuilt first (scripts/release_previous.mk),
 # whose final layouts are the frozen starts of the two blocks, and the two
 # sides then run side by side, each step's wall time appended to
 # build/times.txt. A verdict of OPEN exits 0 and the checks still run; FAIL
@@ -260,7 +260,7 @@ release_clocks = CLOCK_STAGE=build/flow$(1)/final/$(DESIGN).def CLOCK_DEF=build/
 .PHONY: signoff-strip signoff-2x1
 signoff:
 	@mkdir -p $(dir $(TIMES)) && rm -f $(TIMES)
-	@$(call timed,release 1.6 rebuilt,$(MAKE) -j 2 release-previous)
+	@$(call timed,release 1.7 rebuilt,$(MAKE) -j 2 release-previous)
 	@$(call timed,views,$(MAKE) OUTLINE=strip $(VIEWS))
 	@$(call timed,90 MHz bench model,$(MAKE) speed-generated $(SPEED_MODEL))
 	$(MAKE) -j 2 -O signoff-strip signoff-2x1

@@ -1,10 +1,10 @@
-# Release 1.6's commit, rebuilt by its own make files in a folder of its
-# own. Each final DEF must equal its release run's (S28 for both blocks), by
+# Release 1.7's commit, rebuilt by its own make files in a folder of its
+# own. Each final DEF must equal its release run's (S31 for the strip, S32 for the slot), by
 # SHA-256, and is the frozen start of the same block in this release.
-PREVIOUS_COMMIT := bc4ff44ff3a6941f189dc3cfe257076ac55a963d
-PREVIOUS_SOURCE := build/release-1.6
-PREVIOUS_DEF_SHA256_strip := ba9277084e06527ff1c35193998fd25e48dcb3cb2378a98d1b7e01b7f7ee4306
-PREVIOUS_DEF_SHA256_2x1 := 5adf3755c676e9da266570af2fdfbffb01bbca47abb4065d5bd077a9dd7785de
+PREVIOUS_COMMIT := dee9b2913d59a3fdcf496f3ff40f152ea73ccf9e
+PREVIOUS_SOURCE := build/release-1.7
+PREVIOUS_DEF_SHA256_strip := 557704e583dfe9f0451de05efe6a73479e1c5cbdc0ab7e6f1a7f330251b31ae5
+PREVIOUS_DEF_SHA256_2x1 := 4fef02faa0a4c1258f6be3ab0234b0bc61d633d97d1c2de7bed0301fad0eabc2
 
 .PHONY: release-previous release-previous-strip release-previous-2x1
 
