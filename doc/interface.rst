@@ -122,7 +122,8 @@ has N samples. After a sleep has cut a window, the block sends no sample until t
 The FFT engine returns the active carriers of every transformed window in order, k = 0 to Kmax
 (1,704 in 2K, 3,408 in 4K), with ``fft_car_first`` on k = 0 and ``fft_car_last`` on k = Kmax, and at
 most one ``fft_car_valid`` in any four core cycles, at any phase. The first carrier of a window comes
-no earlier than 64 core cycles after the last carrier of the window before it. An engine that takes a
+no earlier than 64 core cycles after the last carrier of the window before it, and no later than 8,192
+core cycles after the window's N-th sample has reached the FFT port. An engine that takes a
 window's N samples at the port rate before it returns the window's carriers leaves more than a
 thousand cycles there. The Doppler measurement of a symbol is closed 17 cycles after its last carrier
 (``sce_cpilot``), and a next symbol that began within that time would be counted with the wrong
@@ -406,7 +407,9 @@ what the host sees after its release.
    * - ``rst_reg_n``
      - The register file, the pending items, the status registers and the overflow and lost-lock
        bits go to their reset values, so writes and events not yet carried into the core are lost.
-       The core copies, the datapath and any sleep in progress are unchanged. The port takes no
+       The bit that records whether the FFT engine may hold windows of the block clears, and sets
+       again within four ``clk_reg`` cycles of the release while the core has a window open,
+       outstanding or held. The core copies, the datapath and any sleep in progress are unchanged. The port takes no
        access.
      - Reads of RW registers return reset values until the host writes them again. The status
        registers read 0 until the next snapshot arrives, within eight ``clk_reg`` cycles while the core
@@ -430,8 +433,17 @@ what the host sees after its release.
        and it completes an open one with the samples sent once ``cfg_loaded`` is 1. Such a symbol is
        taken and reaches the demapper port like any other, and the sequencer counts it in
        ``symbols_unmarked`` when its first carrier comes, so the next drain waits for it and the next
-       window move counts it. A sleep command taken before its first carrier comes does not wait for
-       it. A context load or sleep command in flight is discarded. During a sleep
+       window move counts it. Whether the FFT engine may hold windows of the block is kept in the reg
+       domain, which the core reset does not reach: the bit sets while a window is open, outstanding
+       or held by ``smp_hold`` and clears only with ``rst_reg_n``. When it is set, a drain that runs
+       before such a window has come back still waits for it, since it waits until 8,192 core cycles
+       have passed since the release and since the last sample that could complete an open one, and
+       a drain that ends before the next window start, and before 4,096 samples have been sent after
+       the release, cuts the window that may be open and raises ``smp_hold``, so no sample reaches the
+       FFT port after the wake until the next window start. A reset during an off count cuts it in the
+       same way. When the bit is clear, as after a reset of every domain at power-up, the core takes
+       the FFT engine to hold nothing of the block. A context load or sleep command in flight is
+       discarded. During a sleep
        the clock stops again after the release and the core becomes awake at the end of the count,
        without an advance. Until the first snapshot after the release the status registers hold
        either the last snapshot or the core's reset values, because the snapshot handshake restarts

@@ -386,6 +386,7 @@ FFT port
 The FFT port register loads ``fft_smp_i``/``fft_smp_q`` from ``rot_i``/``rot_q`` when ``rot_valid``
 is 1 and holds them otherwise. ``fft_smp_valid`` is ``rot_valid`` AND (``win_start_next`` OR NOT
 ``smp_hold``) delayed by one cycle, and ``fft_smp_start`` is ``rot_valid`` AND ``win_start_next``
-delayed by one cycle. The sequencer raises ``smp_hold`` when a sleep cuts an FFT window, and drops
-it after the next window start, so that the FFT engine abandons the cut window and never completes
-it with samples of the next burst (see *Sleep and resume*).
+delayed by one cycle. The sequencer raises ``smp_hold`` when a sleep cuts an FFT window, or one
+that may be open from before a core reset, and drops it after the next window start, so that the FFT
+engine abandons the cut window and never completes it with samples of the next burst (see *Sleep
+and resume*).

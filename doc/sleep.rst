@@ -56,6 +56,7 @@ Port                 Dir Bits Domain     Function
 ``dmp_valid``        in  1    core       demapper port valid
 ``tf_busy``          in  1    core       time filter busy
 ``fi_busy``          in  1    core       frequency interpolator busy
+``fft_seen``         in  1    reg        the FFT engine may hold windows of the block (``sce_regs``)
 ``tuner_pwr_req``    out 1    sleep      tuner power request, 1 while awake
 ``adc_enable``       out 1    sleep      0 holds the adc domain in reset, 1 in ``test_mode``
 ``core_clk_request`` out 1    sleep      1 while the core clock must run
@@ -73,6 +74,7 @@ Port                 Dir Bits Domain     Function
 ``symbols_unmarked`` out 16   core       symbols that came back from windows started before the core reset
 ``cal_samples``      out 24   core       samples per sleep cycle, unsigned Q9.15
 ``sleeping``         out 1    core       1 from a sleep command taken until the burst resumes
+``fft_busy``         out 1    core       level, a window open, outstanding or held by ``smp_hold``
 ==================== === ==== ========== ====================================================
 
 ``mode_4k``, ``guard`` and ``cfg_run`` are the core configuration copies. ``core_rate``, ``rate_weight``
@@ -106,17 +108,30 @@ goes through the steps below.
    counts each abandoned window in ``symbols_lost``. ``symbols_sent`` counts only the windows started
    since the core reset, while the FFT engine goes on returning those that it held at the reset. A
    symbol whose first carrier comes while no window counted in ``symbols_sent`` is outstanding is
-   such a window, and the sequencer counts it in ``symbols_unmarked`` with that first carrier. A
+   such a window, and the sequencer counts it in ``symbols_unmarked`` with that first carrier. Before
+   that first carrier the sequencer does not know of such a window, so after a core reset, when the
+   FFT engine may hold windows of the block (*Baradero-SCE interface*, Reset of one domain alone),
+   the drain also waits until 8,192 core cycles, the FFT engine's latency bound (*Baradero-SCE interface*,
+   Sample ports), have passed since the release and since the last FFT-port sample that could
+   complete a window open at the reset: any sample before the next window start, up to the 4,096th
+   after the release. By then the first carrier of every window from before the reset has come and
+   is counted. A
    window that is open when the drain ends was cut by the stop, never reaches the FFT in full and is
    not waited for. The condition is (``symbols_sent`` + ``symbols_unmarked`` -
-   ``symbols_received`` - ``symbols_lost``) mod 2^16 <= 1 when a window is open, and = 0 otherwise.
+   ``symbols_received`` - ``symbols_lost``) mod 2^16 <= 1 when a window is open, and = 0 otherwise,
+   together with the wait after a core reset.
    When the drain ends with a window open, that window is counted in ``symbols_lost`` and
-   ``smp_hold`` rises. While ``smp_hold`` is 1 no sample reaches the FFT port
+   ``smp_hold`` rises. In the same case, from a core reset until the next window start or the 4,096th
+   sample after the release, a window from before the reset may be open, and a drain that ends then
+   cuts it too:
+   ``smp_hold`` rises, and the window is not counted in ``symbols_lost``, since ``symbols_sent`` does
+   not hold it. While ``smp_hold`` is 1 no sample reaches the FFT port
    except one that starts a window, and the next window start clears it. That start makes the FFT
-   engine abandon the cut window, which is already counted and so is not counted again. The count
+   engine abandon the cut window, which is not counted again. The count
    stays exact for the next drain and for the time filter's move tag (*Carrier front end*,
    Window-move ramp).
-   The step is bounded by the FFT's latency for one symbol and the 4-cycle carrier pace. If it has not
+   The step is bounded by the FFT's latency for one symbol and the 4-cycle carrier pace, and after a
+   core reset by the 8,192 cycles above. If it has not
    ended after 524,288 core cycles (7.0 ms at 75 MHz) the context is dropped, and the core still
    waits for the 16 quiet cycles.
 4. Request. ``sleep_request`` rises. The sleep part sees it two or three sleep edges later and
@@ -335,8 +350,10 @@ Resets during a sleep
 
 A reset of the core alone leaves the sleep part counting. The root gate is enabled while
 ``rst_core_n`` is low, and after the release the clock stops again until the count ends. The core part
-starts in a state that waits for ``sleep_ack`` to be low. It then becomes awake without an advance,
-since the context is not valid after a reset.
+starts in a state that waits for ``sleep_ack`` to be low. A window that the sleep cut may still be open in
+the FFT engine, so when the core part sees ``sleep_ack`` high in that state, from its third cycle out of
+reset, and the FFT engine may hold windows of the block, it raises ``smp_hold``, and after the wake no sample reaches the FFT port until the next window
+start. It then becomes awake without an advance, since the context is not valid after a reset.
 
 A reset of the sleep domain alone raises ``tuner_pwr_req``, ``adc_enable`` and ``core_clk_request`` at
 once and marks the off count invalid. A sleeping core wakes and drops its context at burst start. A

@@ -118,7 +118,8 @@ Units and pipeline
      - root gate enable, synchronized from the sequencer
    * - ``sce_regs``
      - reg and core
-     - register file, core configuration copies, status capture
+     - register file, core configuration copies, status capture, the bit that records whether the FFT
+       engine may hold windows of the block
 
 Memories, clock gates and synchronizers are used only through the wrappers ``sce_sram_512x32``,
 ``sce_clock_gate``, ``sce_sync`` and ``sce_reset_sync``.

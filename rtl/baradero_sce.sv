@@ -228,6 +228,8 @@ module baradero_sce #(
   logic        resume_valid;
   logic        burst_start;
   logic        smp_hold;
+  logic        fft_busy;
+  logic        fft_seen;
   logic [15:0] symbols_lost;
   logic [15:0] symbols_unmarked;
   logic        symbol_first;
@@ -532,6 +534,7 @@ module baradero_sce #(
     .dmp_valid        (dmp_valid),
     .tf_busy          (tf_busy),
     .fi_busy          (fi_busy),
+    .fft_seen         (fft_seen),
     .tuner_pwr_req    (tuner_pwr_req),
     .adc_enable       (adc_enable),
     .core_clk_request (core_clk_request),
@@ -548,7 +551,8 @@ module baradero_sce #(
     .symbols_lost     (symbols_lost),
     .symbols_unmarked (symbols_unmarked),
     .cal_samples      (cal_samples),
-    .sleeping         (sleeping)
+    .sleeping         (sleeping),
+    .fft_busy         (fft_busy)
   );
 
   sce_clock_ctrl u_clock_ctrl (
@@ -601,7 +605,9 @@ module baradero_sce #(
     .st_cal_samples   (cal_samples),
     .st_overflow      (fifo_overflow),
     .st_drop          (context_drop),
-    .st_sleeping      (sleeping)
+    .st_sleeping      (sleeping),
+    .fft_busy         (fft_busy),
+    .fft_seen         (fft_seen)
   );
 
 endmodule

@@ -45,7 +45,12 @@ module sce_regs (
   input  logic [23:0] st_cal_samples,
   input  logic        st_overflow,
   input  logic        st_drop,
-  input  logic        st_sleeping
+  input  logic        st_sleeping,
+
+  // the FFT engine holds or may hold windows of the block (core level), and
+  // whether it has done so since the reg domain's reset
+  input  logic        fft_busy,
+  output logic        fft_seen
 );
 
   // addresses
@@ -418,6 +423,27 @@ module sce_regs (
     .d     (snapshot_toggle),
     .q     (snapshot_sync)
   );
+
+  // A core reset leaves the FFT engine as it is, so whether the engine may
+  // still hold windows of the block is kept here, where rst_core_n does not
+  // reach. The bit sets with the core's level and stays set until the reg
+  // domain resets.
+  logic fft_busy_sync;
+
+  sce_sync u_fft_busy_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (fft_busy),
+    .q     (fft_busy_sync)
+  );
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      fft_seen <= 1'b0;
+    end else if (fft_busy_sync) begin
+      fft_seen <= 1'b1;
+    end
+  end
 
   // status registers
   assign snapshot_new = snapshot_sync ^ snapshot_ack;

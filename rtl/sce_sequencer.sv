@@ -32,6 +32,7 @@ module sce_sequencer (
   input  logic        dmp_valid,
   input  logic        tf_busy,
   input  logic        fi_busy,
+  input  logic        fft_seen,
 
   output logic        tuner_pwr_req,
   output logic        adc_enable,
@@ -49,7 +50,8 @@ module sce_sequencer (
   output logic [15:0] symbols_lost,
   output logic [15:0] symbols_unmarked,
   output logic [23:0] cal_samples,
-  output logic        sleeping
+  output logic        sleeping,
+  output logic        fft_busy
 );
 
   // The register gates are also open while the reset is asserted, so that
@@ -75,6 +77,12 @@ module sce_sequencer (
   localparam logic [18:0] DRAIN_LIMIT    = 19'h7FFFF;
   localparam logic [16:0] CONFIRM_LIMIT  = 17'h1FFFF;
   localparam logic [23:0] CAL_NOMINAL    = 24'd9142857;
+
+  // the FFT engine's latency rule (Interface, Sample ports): the first
+  // carrier of a window comes at most 8,192 core cycles after its N-th sample
+  localparam logic [12:0] CARRY_LIMIT    = 13'h1FFF;
+  // the longest window, 4K
+  localparam logic [11:0] CARRY_FILL     = 12'd4095;
 
   // core-domain words held for the sleep part while sleep_request is high
   logic        sleep_request;
@@ -222,6 +230,15 @@ module sce_sequencer (
   logic        window_cut;
   logic        symbols_done;
 
+  logic        carry_open;
+  logic [12:0] carry_wait;
+  logic        carry_filled;
+  logic        carry_cut;
+  logic [1:0]  start_age;
+  logic        start_asleep;
+  logic        seen_sync;
+  logic        carry_wait_on;
+
   logic        gap_on;
   logic        gap_clear;
   logic [16:0] gap_samples;
@@ -306,7 +323,7 @@ module sce_sequencer (
 
   // drain
   assign outstanding  = symbols_sent + symbols_unmarked - symbols_received - symbols_lost;
-  assign symbols_done = (outstanding == 16'd0) | (window_open & (outstanding == 16'd1));
+  assign symbols_done = ((outstanding == 16'd0) | (window_open & (outstanding == 16'd1))) & ~carry_wait_on;
   assign quiet        = ~tf_busy & ~fi_busy & ~fft_smp_valid & ~dmp_valid;
   assign drain_done   = (quiet_count == 4'd15) & quiet & (symbols_done | drain_timed_out);
 
@@ -532,6 +549,82 @@ module sce_sequencer (
     end
   end
 
+  // The core reset leaves the FFT engine as it is, so after the release the
+  // engine may still hold complete windows and one open window, none of them
+  // known here. carry_open stands for the open one: it may be completed by
+  // any sample sent until the next window start, which abandons it, or until
+  // the longest window's N samples have been sent. carry_wait holds the drain
+  // until the latency rule has passed since the release and since the last
+  // sample that may have completed that window, so that the first carrier of
+  // every such window has come and is counted in symbols_unmarked by then.
+  // A drain that ends with carry_open cuts the window as it cuts a counted
+  // one, but does not count it in symbols_lost, since symbols_sent does not
+  // hold it. A window cut by a sleep before the reset is still open in the
+  // engine if the reset comes during the off count, and the core part then
+  // starts with sleep_ack high: the third cycle out of reset, when ack_sync
+  // no longer holds its reset value, cuts it as well.
+  assign carry_filled  = carry_open & fft_smp_valid & ~window_start & (window_fill == CARRY_FILL);
+  assign start_asleep  = (state == STATE_START) & ack_sync & (start_age == 2'd2);
+  assign carry_cut     = carry_open & seen_sync & (((state == STATE_DRAIN) & (state_next == STATE_REQUEST)) | start_asleep);
+  assign carry_wait_on = seen_sync & (carry_wait != 13'd0);
+
+  // Both hold only when the FFT engine may have windows of the block from
+  // before the reset: sce_regs keeps that bit in the reg domain, set by
+  // fft_busy, a level of the windows open, outstanding or held here, so a
+  // reset of every domain at power-up leaves an engine that had none
+  // waited for by nothing. The synchronizer's reset value 0 is read only in
+  // the first two cycles out of reset, before any drain or start_asleep.
+  sce_sync u_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fft_seen),
+    .q     (seen_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_busy <= 1'b0;
+    end else begin
+      fft_busy <= window_open | (outstanding != 16'd0) | smp_hold | (seen_sync & (carry_open | (carry_wait != 13'd0)));
+    end
+  end
+
+  logic carry_load;
+  logic clk_carry;
+
+  assign carry_load = carry_open | (carry_wait != 13'd0);
+
+  sce_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (carry_load),
+    .test_enable (gates_open),
+    .gclk        (clk_carry)
+  );
+
+  always_ff @(posedge clk_carry or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_open <= 1'b1;
+      carry_wait <= CARRY_LIMIT;
+    end else begin
+      if (window_start || carry_filled || carry_cut) begin
+        carry_open <= 1'b0;
+      end
+      if (carry_open && fft_smp_valid && !window_start) begin
+        carry_wait <= CARRY_LIMIT;
+      end else if (carry_wait != 13'd0) begin
+        carry_wait <= carry_wait - 13'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_age <= 2'd0;
+    end else if ((state == STATE_START) && (start_age != 2'd2)) begin
+      start_age <= start_age + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk_fill or negedge rst_n) begin
     if (!rst_n) begin
       window_fill <= 12'd0;
@@ -554,7 +647,7 @@ module sce_sequencer (
       end else if (window_filled || window_cut) begin
         window_open <= 1'b0;
       end
-      if (window_cut) begin
+      if (window_cut || carry_cut) begin
         smp_hold <= 1'b1;
       end else if (window_start) begin
         smp_hold <= 1'b0;
