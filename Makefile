@@ -41,6 +41,7 @@ include scripts/extra_regs_reset.mk
 include scripts/extra_carrier_reset.mk
 include scripts/extra_abandon.mk
 include scripts/extra_window_reset.mk
+include scripts/extra_sleep_reset.mk
 
 .DELETE_ON_ERROR:
 
@@ -209,8 +210,9 @@ ci-layout-strip ci-layout-2x1: ci-layout-%:
 # the further benches of the block's top, each with its fault run on a copy
 # of the RTL with the mechanism that it tests put back as it was
 .PHONY: extra-benches extra-benches-fault
-extra-benches: extra-abandon extra-regs-reset extra-carrier-reset extra-window-reset
-extra-benches-fault: extra-abandon-fault extra-regs-reset-fault extra-carrier-reset-fault extra-window-reset-fault
+extra-benches: extra-abandon extra-regs-reset extra-carrier-reset extra-window-reset extra-sleep-reset
+extra-benches-fault: extra-abandon-fault extra-regs-reset-fault extra-carrier-reset-fault extra-window-reset-fault \
+  extra-sleep-reset-fault
 
 # The same runs in four states, with the period that the sign-off appends.
 # The fault run takes a copy of the RTL with every fault patch of the
@@ -218,7 +220,7 @@ extra-benches-fault: extra-abandon-fault extra-regs-reset-fault extra-carrier-re
 EXTRA_FOUR_STATE := build/extra/four_state
 EXTRA_FAULT_PATCHES := tests/extra/abandon_fault.patch tests/extra/regs_reset_fault_held.patch \
   tests/extra/regs_reset_fault_handshake.patch tests/extra/carrier_reset_fault.patch \
-  tests/extra/window_reset_fault.patch
+  tests/extra/window_reset_fault.patch tests/extra/sleep_reset_fault.patch
 extra_four_state_runs = python3 scripts/extra_runs.py --out $(1) --jobs 3 $(2) -- \
   '$(call top_bench_four_state,{top},{files},{plusargs} +period_ns=13.333)'
 

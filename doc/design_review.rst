@@ -12,8 +12,8 @@ release 1.4), and the 2:1 derivative of release 1.5 with its review of release 1
 (R8.1 to R8.5 are the faults DV1 to DV5 found in the derivative's plan, R8.6 to R8.10 the findings
 AR1 to AR5 of a withdrawn plan to share arithmetic, R8.11 to R8.18 the derivative's items and R8.19
 to R8.24 the review's), and release 1.6, which mends four faults of the RTL seen at the block's
-ports and closes eight gaps of the specification, R9.1 to R9.6, and release 1.7, which mends one
-more, R10.1. Each row gives the failing case,
+ports and closes eight gaps of the specification, R9.1 to R9.6, release 1.7, which mends one
+more, R10.1, and release 1.8, which mends one more, R10.2. Each row gives the failing case,
 its severity, the fix that the specification now carries (or the reason for none), and the test or run
 that covers it. Bench runs are named by their plusarg (``test=NAME``), layout checks by the sign-off
 item or the project's own script.
@@ -891,3 +891,18 @@ item or the project's own script.
        symbols_unmarked - symbols_received - symbols_lost`` (*Carrier front end*, Window-move ramp;
        *Sleep and resume*, Sleep entry; *Baradero-SCE interface*, Reset of one domain alone).
      - ``sce_window_reset_tb`` and its fault run
+   * - R10.2
+     - A sleep command taken after a core reset, before the first carrier of a window from before
+       the reset has come back, found nothing outstanding: the off count started while that window's
+       carriers were coming, the clock could stop with ``dmp_valid`` high and the next drain ran
+       into its time-out. A window open at the reset was neither waited for nor held, so the FFT
+       engine completed it with samples of the next burst (2K and 4K, 75 and 90 MHz).
+     - serious
+     - ``sce_regs`` keeps, out of the core reset's reach, whether the FFT engine may hold windows of
+       the block. When it may, the drain after a core reset waits until the FFT engine's latency
+       bound of 8,192 core cycles, a rule of the interface, has passed since the release and
+       since the last sample that could complete an open window, and a drain that ends while such a
+       window may be open, or a core reset during an off count, raises ``smp_hold`` (*Sleep and
+       resume*, Sleep entry and Resets during a sleep; *Baradero-SCE interface*, Sample ports and
+       Reset of one domain alone).
+     - ``sce_sleep_reset_tb`` and its fault run

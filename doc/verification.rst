@@ -183,6 +183,45 @@ channel state. ``make extra-window-reset`` builds the bench and runs all eight, 
 move and the sleep runs on carriers still in the FFT model when the off count starts (456 to 585
 cycles after the stop).
 
+A sleep command after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench ``sce_sleep_reset_tb`` (``tests/extra/sleep_reset_tb.sv``) drives the block's top like
+``sce_window_reset_tb`` and takes 2K and 4K cases. Each of its nine runs acquires a periodic case
+with the FFT model's latency set between 900 and 2,500 core cycles and SLEEP_LENGTH (20 to 59) and
+WAKE_LEAD 2 written, then holds ``rst_core_n`` low for 2 to 41 core cycles while the model goes on
+and presents SLEEP_COMMAND so that it is taken in the first ``clk_reg`` cycle after ``rst_core_n``
+rises. The context is not valid, so the entry skips the boundary wait. A ``complete`` run resets in
+the cycle after a window's N-th sample reaches the FFT port, before its first carrier comes back; an
+``open`` run resets 200 to 3,000 samples into a window, once every earlier carrier has come back,
+and the model abandons that window at the next window start. ``open_4k_g32_off`` also holds
+``rst_core_n`` low for 19 cycles at the fourth sleep edge of the off count. Five runs are at 90 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Checks
+   * - sleep after the reset
+     - the off count starts with the FFT model empty, every carrier out of the demapper port and
+       ``dmp_valid`` at 0, within 1,000 + max(8,192, latency + 4 x carriers) + 200 core cycles and
+       five sleep cycles of the release; ``dmp_valid`` is 0 at every sleep edge of the off count
+   * - wake
+     - the first FFT-port sample of the burst starts a window, and the detector locks within ten
+       symbols
+   * - next sleep, after a calibration window
+     - as in ``sce_window_reset_tb``: the off count starts with the FFT model empty and every carrier
+       out of the demapper port within the run's bound of the stop, and the burst resumes
+
+``make extra-sleep-reset`` builds the bench and runs all nine, three at a time, each run 5 to 10 ms of
+simulated time. ``make extra-sleep-reset-fault`` applies ``tests/extra/sleep_reset_fault.patch`` to a
+copy of the RTL, whose drain neither waits for a window from before the reset nor cuts one that may be
+open, and passes only when every run fails: the ``complete`` runs with carriers still in the FFT
+model when the off count starts, the ``open`` runs with FFT-port samples before the first window start
+after the wake. That the core takes the FFT engine to hold nothing after a reset of every domain is
+checked by the ``resets`` run of the locked bench, whose sleep command after power-up must end in an
+off count within 20 sleep cycles and whose samples must flow after the wake without a window start.
+
 Restart runs
 ------------
 
