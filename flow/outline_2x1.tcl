@@ -2,8 +2,10 @@
 # neighbours as the strip. The core is sized for 46% at the first
 # floorplan, and the macro columns stand in the middle of it.
 
-# floorplan
+# floorplan: outline of releases 1.5 to 1.7, held at its 644 rows, core
+# 3526.36 x 1751.68 um, die 3546.88 x 1773.44 um
 set die_aspect 2
+set frozen_rows 644
 
 # pins: derived from the macro columns and the strip's order until the
 # first floorplan is accepted, then from the slot's own pin file

@@ -18,8 +18,9 @@ set spare_band_columns 30
 # register port's read flops, and one in the core clock trunk's column
 # among the lock detector's cells, north of the trunk's rows and clear of
 # its wiring. The first stands just south of the read flops so as not to
-# push them aside.
-set spare_register_point {2813.0 595.0}
+# push them aside; the flops' middle moved west with each RTL change (the
+# group 69.4 um from it at (2748, 605) in run S33), and the point follows it.
+set spare_register_point {2744.0 595.0}
 set spare_trunk_point {2496.0 715.0}
 
 # clock tree
