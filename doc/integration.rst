@@ -635,6 +635,99 @@ clk_sleep, slot   0.964 / 1.066                0.557 / 0.615                0.38
 A chip that times either block by its Liberty views, or moves the port budgets to the clock pins,
 uses these latencies in place of those of release 1.6.
 
+Release 1.8
+-----------
+
+Release 1.8 mends one fault of the RTL that shows at the block's ports and is laid out anew as both
+blocks, each in place of release 1.7. Each block keeps release 1.7's outline, pins, pin order and
+ports, which the sign-off's frozen check compares with release 1.7's final layout, rebuilt from its
+commit in the same run, and the hand-off check with the block's pin file. Clocks, modes, port
+budgets and the software's setting (CORE_RATE = 630 at 90 MHz) are unchanged. Every mask and every
+view is new.
+
+The change of function: a sleep command taken after a core reset waits for the windows that the
+FFT engine may still hold from before the reset, and a window that may still be open is cut, so that
+after the wake no sample reaches the FFT port until the next window start (*Sleep and resume*,
+Sleep entry and Resets during a sleep; *Baradero-SCE interface*, Reset of one domain alone). The
+block relies for it on a rule of the FFT engine that the interface now states: the first carrier of
+a window comes no later than 8,192 core cycles after the window's N-th sample has reached the FFT
+port (*Baradero-SCE interface*, Sample ports). The chip's FFT engine must meet it. Whether the
+engine may hold windows of the block is kept in the reg domain and cleared only by ``rst_reg_n``, so
+a chip that resets the FFT engine with ``rst_core_n`` and not ``rst_reg_n`` gets a longer sleep entry
+after such a reset, up to about 8,192 core cycles after the release and the last sample sent, but
+no error. A reset of ``rst_reg_n`` together with ``rst_core_n`` is taken as a power-up: the block then
+takes the FFT engine to hold nothing, so a chip whose FFT engine keeps its windows through such a
+reset must not take a sleep command before they have come back. The ID register still reads ``0x5CE00100``, so software cannot tell release 1.8 from 1.4 to
+1.7.
+
+The clocks of both blocks, measured as for release 1.7, are as follows, from release run S34
+(commit c70e2e4), and replace the tables of release 1.7 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Block
+     - ss_100C_1v60, latest / skew (ns)
+     - tt_025C_1v80, mean (ns)
+     - ff_n40C_1v95, latest / skew (ns)
+   * - ``clk_core``
+     - strip
+     - 3.336 / 0.341
+     - 1.710
+     - 1.211 / 0.144
+   * - ``clk_core``
+     - slot
+     - 3.268 / 0.310
+     - 1.697
+     - 1.191 / 0.136
+   * - ``clk_adc``
+     - strip
+     - 1.332 / 0.043
+     - 0.774
+     - 0.546 / 0.039
+   * - ``clk_adc``
+     - slot
+     - 0.795 / 0.019
+     - 0.456
+     - 0.321 / 0.009
+   * - ``clk_reg``
+     - strip
+     - 1.703 / 0.134
+     - 0.973
+     - 0.673 / 0.083
+   * - ``clk_reg``
+     - slot
+     - 1.313 / 0.057
+     - 0.766
+     - 0.538 / 0.020
+   * - ``clk_sleep``
+     - strip
+     - 1.117 / 0.007
+     - 0.651
+     - 0.454 / 0.005
+   * - ``clk_sleep``
+     - slot
+     - 1.063 / 0.012
+     - 0.624
+     - 0.439 / 0.008
+
+================= ============================ ============================ ============================
+Clock, block      ss_100C_1v60 early/late (ns) tt_025C_1v80 early/late (ns) ff_n40C_1v95 early/late (ns)
+================= ============================ ============================ ============================
+clk_core, strip   2.979 / 3.293                1.624 / 1.795                1.080 / 1.194
+clk_core, slot    2.941 / 3.251                1.612 / 1.782                1.080 / 1.193
+clk_adc, strip    1.252 / 1.384                0.734 / 0.811                0.507 / 0.561
+clk_adc, slot     0.748 / 0.827                0.434 / 0.479                0.301 / 0.333
+clk_reg, strip    1.596 / 1.764                0.925 / 1.022                0.631 / 0.698
+clk_reg, slot     1.235 / 1.365                0.727 / 0.804                0.505 / 0.558
+clk_sleep, strip  1.058 / 1.169                0.619 / 0.684                0.429 / 0.474
+clk_sleep, slot   1.003 / 1.109                0.592 / 0.654                0.411 / 0.454
+================= ============================ ============================ ============================
+
+A chip that times either block by its Liberty views, or moves the port budgets to the clock pins,
+uses these latencies in place of those of release 1.7.
+
 Spare cells and metal-only changes
 ----------------------------------
 

@@ -234,8 +234,8 @@ Release 1.5 places the block in a 2:1 slot, long sides north and south, between 
 the FFT engine north, the demapper south, the ADC west, and the host, sleep clock and resets east.
 
 Its core was sized at the first floorplan by the strip's rule, 46% of the netlist's cells, taps and
-macros, and held there (644 rows). Cells, taps and macros fill 45.9% of it, 46.7% with the scan
-flops and 47.1% with the spare cells.
+macros, and held there (644 rows, ``frozen_rows`` in ``flow/outline_2x1.tcl``). Cells, taps and
+macros fill 45.9% of it, 46.7% with the scan flops and 47.1% with the spare cells.
 
 =================== ==================================
 Item                Size
