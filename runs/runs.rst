@@ -616,3 +616,34 @@ Sign-off runs
        remaining steps of the slot's side by hand, all passed
      - the project's spare check: the register-port group 40.5 um from its read flops, 40 allowed
        (listed miss)
+   * - S33
+     - release 1.8 candidate, clean checkout of 6ab9d78 beside the locked limits (``make signoff
+       SIGNOFF_FLAGS=--record``), strip and slot
+     - strip: SIGNOFF PASS, 30 checks passed, setup +0.870 ns, hold +0.128 ns; slot: SIGNOFF FAIL,
+       29 passed; the strip's side stopped at the project's spare check
+     - slot: frozen outline, one more row from the netlist's area (core 3542.0 x 1765.28 um); strip:
+       register-port spare group 69.4 um from its read flops, 40 allowed; commit c70e2e4 holds the
+       slot's 644 rows and moves the strip's point (record S33 and S34)
+   * - ci_18
+     - fresh clone of 6ab9d78, ``.ci/run`` under ``env -i`` with only PATH and HOME
+     - failed at once: the views and unit benches did not find the kit's files, since ``env -i`` had
+       dropped the machine's kit variables
+     - none in the project; the next attempts keep the environment and set an empty HOME alone
+   * - ci_18b
+     - fresh clone of 6ab9d78, ``.ci/run`` with an empty HOME, beside S33
+     - failed after about 21 min: the strip's equivalence of the placed netlist (``equiv-place``)
+       ended undecided at its 1,200 s budget on 19 points of the rotator's products; the same check
+       on the same placement, run again in the working tree with the machine less loaded, was
+       equivalent in about a minute
+     - none in the design; the check's time budget is spent in wall time, so load can exhaust it
+   * - ci_18c
+     - fresh clone of c70e2e4, ``.ci/run`` with an empty HOME, beside S34
+     - passed in 31.7 min, both blocks placed, the further benches (41 runs) in two and four states
+     - none
+   * - S34
+     - release 1.8, clean checkout of c70e2e4 beside the locked limits (``make signoff
+       SIGNOFF_FLAGS=--record``), strip and slot
+     - slot: SIGNOFF PASS, 30 checks passed (frozen among them), setup +0.820 ns, hold +0.120 ns, and
+       every step of its side passed; strip: SIGNOFF PASS with 30 checks passed, setup +0.991 ns, hold +0.141 ns, on the rerun alone
+     - strip: the routing check's rule-check session stopped by the kernel for memory with both
+       sign-offs running; rerun alone on the same build (record S33 and S34)
